@@ -1,0 +1,475 @@
+Piculet-CGJ interface
+=====================
+
+Piculet-CGJ takes write descriptors from the front end, tags each one with
+the open epoch of its consistency group, sends the tagged descriptors to the
+local media path and streams every closed epoch to the replication link once
+all of its local writes have completed. This document specifies what is seen
+at the ports of ``piculet_cgj``. The testbench and the reference model are
+written from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``clk``
+     - core clock, 900 MHz (1.111 ns); 100 MHz in scan shift
+   * - ``rclk``
+     - replication link clock, 781.25 MHz (1.28 ns), asynchronous to ``clk``;
+       100 MHz in scan shift
+   * - ``rst_n``
+     - active-low reset of the ``clk`` domain, asynchronous assertion
+   * - ``rrst_n``
+     - active-low reset of the ``rclk`` domain, asynchronous assertion
+
+Both clocks must run while either reset is asserted. ``rst_n`` must stay low
+for at least 32 ``clk`` cycles and ``rrst_n`` for at least 32 ``rclk``
+cycles. These lengths cover the synchronizer into the other domain and the
+handshake that takes both halves of the link in and out of reset together.
+The two resets may be asserted and released in any order and at any time.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - in, out, in
+     - 1, 1, 128
+     - clk
+     - command stream (writes and configuration packets)
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - in, out, in
+     - 1, 1, 32
+     - clk
+     - local completions from the media path
+   * - ``jrn_valid``, ``jrn_ready``, ``jrn_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk
+     - tagged descriptors to the media path
+   * - ``rep_valid``, ``rep_ready``, ``rep_data``
+     - out, in, out
+     - 1, 1, 128
+     - rclk
+     - replication stream to the link
+   * - ``err_status``
+     - out
+     - 8
+     - clk
+     - sticky error flags
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - clk
+     - scan controls, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - clk (chain 15 on rclk)
+     - scan chains
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - in, out, out
+     - 1, 1, 14
+     - clk
+     - memory BIST
+
+Every stream is a valid/ready handshake: a word moves on a rising edge at
+which both valid and ready are high. A source holds valid and the data until
+the word moves. ``cmd_ready``, ``cpl_ready`` and ``rep_valid`` are driven
+from registers and are forced low asynchronously while their domain's reset
+is asserted, so no word moves in any cycle in which the logic behind the
+port is in reset.
+
+Port timing, from the mean clock arrival at the registers: command 500 ps,
+completion 445 ps, journal 555 ps and replication 575 ps, as input delay for
+the inputs and as output delay for the outputs of each interface. The other
+ports are given half a period.
+
+Command word
+------------
+
+``cmd_data[127:124]`` is the opcode. Opcode 1 is a write and opcode 2 a
+configuration packet. Any other opcode is dropped and sets ``err_status[0]``.
+
+Write (opcode 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 41:0
+     - ``lba``
+     - first sector, in 512-byte sectors
+   * - 50:42
+     - ``count_m1``
+     - sector count minus one (1 to 512 sectors)
+   * - 56:51
+     - ``group``
+     - consistency group
+   * - 88:57
+     - ``dram``
+     - DRAM journal address of the first sector, in 512-byte units
+   * - 123:89
+     - reserved
+     - ignored
+
+A write for a group at or above ``NUM_GROUPS``, or for a disabled group, is
+dropped whole and sets ``err_status[1]``.
+
+Configuration (opcode 2), selected by ``cmd_data[123:120]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - fields
+     - action
+   * - 0, group set-up
+     - ``[5:0]`` group, ``[8]`` enable, ``[24:16]`` descriptor limit
+     - sets the group's enable and limit; a limit of 0 means none
+   * - 1, close
+     - ``[5:0]`` group
+     - closes the group's open epoch if it holds a record, else nothing
+   * - 2, clear errors
+     - ``[7:0]`` mask
+     - clears the ``err_status`` bits that are set in the mask
+
+A set-up or close for a group at or above ``NUM_GROUPS`` sets
+``err_status[1]``. Any other function sets ``err_status[0]``. After reset
+every group is enabled with no limit. Packets take effect in order with the
+writes around them.
+
+Regions and sets
+----------------
+
+A region is 8 KiB, 16 sectors. A write is split at region boundaries into
+region operations, each with a region number ``region = lba[41:4]`` and a
+16-bit sector mask. A write of ``count`` sectors starting at ``lba`` touches
+every region from ``lba >> 4`` to ``(lba + count - 1) >> 4``. The operation
+for each region covers the write's sectors in that region. Its journal word
+gives the first of those sectors and their number, and a DRAM address
+advanced by the sectors that come before it in the write.
+
+Each region hashes to one of 256 sets. The tag is ``region[37:8]`` and the
+set is ``region[7:0] ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {2'b0,
+tag[29:24]}``.
+
+Journal rules
+-------------
+
+Each group ``g`` has an open epoch, numbered 0 to 3 and advancing by one
+(modulo 4) at each close. For one region operation of group ``g`` with mask
+``m``, the scoreboard entry of interest is the one with the same region, group
+``g`` and ``g``'s open epoch. Its mask is the union of the sectors written to
+the region by the live records of that epoch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - condition
+     - result
+   * - new
+     - no such entry
+     - the operation is recorded in the open epoch
+   * - add
+     - ``mask & m == 0``
+     - recorded in the open epoch; the older records stay live
+   * - coalesce
+     - ``m & mask == mask``
+     - recorded in the open epoch; every record that wrote the region in
+       this epoch becomes dead and is never replicated
+   * - partial
+     - otherwise
+     - the open epoch closes, and the write goes to the next epoch as new
+
+Within an epoch, no two live records overlap, so the remote site may apply
+an epoch's live records in any order. A write whose region operations span
+more than one region is recorded whole in one epoch. If any of its regions
+would close the open epoch (partial overlap, a full set of the group's own
+entries, the descriptor limit or a full store), the epoch closes before the
+first of its regions is recorded, and every region of the write is then new
+in the next epoch. Such a write is looked up twice, so it takes two issue
+slots per region.
+
+An open epoch also closes:
+
+- on a close packet, if it holds a record;
+- when a write would take it past the group's descriptor limit (the epoch
+  closes first, and the write goes to the next epoch);
+- when the 512-slot descriptor store is full: the engine closes the next
+  non-empty open epoch in round-robin order over the groups, starting after
+  the group last closed this way, and the waiting operation goes on once a
+  slot is free. If the waiting operation's own group is closed, its
+  decision is redone and it is new in the next epoch;
+- when all eight ways of the operation's set hold open-epoch entries and
+  none matches: the entry in the lowest way whose group is not the
+  operation's own is evicted, and its group's open epoch closes. If all
+  eight belong to the operation's own group, that group's epoch closes and
+  the operation is new in the next epoch.
+
+A closed epoch is released to the link once the local completions of all
+of its records, live and dead, have arrived. A group holds at most three
+epoch values at once (open, pending and closing). When a group that already
+has an epoch pending closes again, or the shared queue of eight pending
+epochs is full, the engine stops taking commands until the release frees
+room.
+
+Journal word
+------------
+
+One journal word is sent for every recorded region operation, in the order
+in which the operations were accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 41:0
+     - ``lba``
+     - first sector of the operation
+   * - 45:42
+     - ``count_m1``
+     - sectors in the operation minus one
+   * - 77:46
+     - ``dram``
+     - DRAM address of the operation's first sector
+   * - 83:78
+     - ``group``
+     - consistency group
+   * - 85:84
+     - ``epoch``
+     - epoch in which the operation is recorded
+   * - 94:86
+     - ``slot``
+     - descriptor slot, 0 to 511
+   * - 98:95
+     - ``generation``
+     - reset generation
+   * - 100:99
+     - ``decision``
+     - 0 new, 1 add, 2 coalesce
+   * - 127:101
+     - zero
+     -
+
+A single-region write that is accepted while the engine is idle, with
+``jrn_ready`` high, raises ``jrn_valid`` within 7 cycles of the cycle in
+which it was accepted. The engine issues one region operation every two
+cycles, so its sustained rate is one single-region write every two cycles.
+
+Completion word
+---------------
+
+The media path returns one completion for each journal word, after the
+word has moved, echoing its fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 8:0
+     - ``slot``
+     - from the journal word
+   * - 14:9
+     - ``group``
+     - from the journal word
+   * - 16:15
+     - ``epoch``
+     - from the journal word
+   * - 20:17
+     - ``generation``
+     - from the journal word
+   * - 23:21
+     - ``status``
+     - 0 written; any other value is a media error
+   * - 31:24
+     - reserved
+     - ignored
+
+``cpl_ready`` is high whenever the ``clk`` domain is out of reset, so one
+completion is taken every cycle. A completion whose generation differs from
+the current one is dropped and sets ``err_status[2]``. A completion for a
+slot that is not outstanding is dropped and sets ``err_status[3]``. A
+completion with a non-zero status sets ``err_status[4]`` and leaves the slot
+outstanding, so the media path must retry the write and send a good
+completion for it later. The group and epoch fields must echo the journal
+word, because they select the epoch that the completion is counted against.
+
+Replication word
+----------------
+
+``rep_data[127:126]`` gives the kind of word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - fields used
+   * - 0
+     - record
+     - record fields
+   * - 1
+     - record and commit
+     - record fields and commit fields
+   * - 2
+     - commit
+     - group, epoch and commit fields
+   * - 3
+     - reset marker
+     - none, all other bits zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 41:0, 45:42, 77:46
+     - ``lba``, ``count_m1``, ``dram``
+     - as in the journal word
+   * - 83:78, 85:84, 94:86
+     - ``group``, ``epoch``, ``slot``
+     - as in the journal word
+   * - 110:95
+     - ``sequence``
+     - the group's epoch sequence number (commit fields)
+   * - 120:111
+     - ``records``
+     - live records sent in the epoch (commit fields)
+   * - 125:121
+     - zero
+     -
+
+An epoch goes out as its live records followed by its commit. The commit
+rides in the last record's word (kind 1) where the release can, and is a
+word of its own (kind 2) otherwise. The records of one epoch are sent
+together, in any order, and no word of another epoch comes between them.
+Epochs of one group go out in the order in which they closed. The order
+between groups is free. The sequence number of a group starts at 0 after a
+reset of the ``clk`` domain and rises by one with each epoch that closes.
+
+Resets of one domain
+--------------------
+
+A reset of the ``rclk`` domain alone (``rrst_n``) empties the link in both
+domains and stops the release. Every epoch and reset marker whose commit or
+marker word had not been taken by the link when the reset began is sent
+again from its first record once the link is up again. The remote site must
+drop a partial epoch on a link reset, and drops a repeated epoch by its
+sequence number. Journal words, completions and commands are not affected.
+
+A reset of the ``clk`` domain alone (``rst_n``) clears every epoch, every
+slot and the scoreboard, empties the link through a synchronized copy of the
+reset, and advances the reset generation (modulo 16). The first word on the
+link afterwards is a reset marker, which tells the remote site to drop any
+partial epoch and to expect sequence numbers from 0. The marker is held
+until the link has taken it and is sent again first after every link reset
+until then, and no epoch is sent before it. ``cmd_ready`` rises no later than
+300 cycles after ``rst_n`` rises, once the scoreboard and list memories are
+cleared. Completions of journal words sent before the reset carry the old
+generation and are dropped.
+
+When both resets are asserted together, the generation returns to 0. The
+media path must hold no completion across such a reset, nor across fifteen
+resets of the ``clk`` domain alone.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high, the functional logic of both domains is held in
+reset and every port behaves as in reset. The BIST runs March C- over every
+macro at the ``clk`` rate, raises ``mbist_done`` when it ends and holds it
+with ``mbist_fail`` until ``mbist_en`` falls. A run takes less than 3,000
+cycles. The engine must be reset (``rst_n`` and ``rrst_n``) before
+functional use afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mbist_fail`` bit
+     - macro
+   * - 0 to 7
+     - scoreboard ways 0 to 7 (256x64)
+   * - 8 to 11
+     - descriptor store, bank 0 low, bank 0 high, bank 1 low, bank 1 high
+       (256x64)
+   * - 12
+     - open list heads (64x28)
+   * - 13
+     - closing list heads (64x28)
+
+Error flags
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set by
+   * - 0
+     - unknown opcode or configuration function
+   * - 1
+     - write or packet for a group at or above ``NUM_GROUPS``, or a write to
+       a disabled group
+   * - 2
+     - completion with a stale generation
+   * - 3
+     - completion for a slot that is not outstanding
+   * - 4
+     - completion with a failing status
+   * - 7:5
+     - always zero
+
+Each flag is sticky until a clear-errors packet or a reset of the ``clk``
+domain.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - consecutive operations on one set or one group
+     - each is decided as if the one before had been applied in full
+   * - completion and close of one group in one cycle
+     - the completion counts against the epoch that it names, whether that
+       epoch is open, pending or closing
+   * - release scrub against a lookup write-back on one set and way
+     - the write-back wins and the scrub is dropped
+   * - release walk against a record write
+     - they never meet on one slot, because a slot is not reused before its
+       epoch's commit has been taken; a walk waits a cycle when its bank is
+       being written
+   * - close packet against a partial overlap
+     - taken in command order: a packet after a write that closed the epoch
+       closes the epoch that the write opened
+   * - full store
+     - round-robin close of another non-empty open epoch, as in the journal
+       rules
+   * - full set
+     - eviction, as in the journal rules
+   * - link reset during an epoch's release
+     - the epoch is sent again from its first record
+   * - ``mbist_en`` during traffic
+     - both domains are reset, and all epochs and slots are lost
