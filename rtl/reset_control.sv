@@ -1,0 +1,80 @@
+// Reset synchronizers for both clock domains, with the MBIST hold and the scan bypass
+module reset_control (
+  input  logic clk,
+  input  logic rclk,
+  input  logic rst_n,
+  input  logic rrst_n,
+  input  logic mbist_en,
+  input  logic test_mode,
+  output logic clk_reset,
+  output logic clk_ready_gate,
+  output logic clk_both_reset,
+  output logic rclk_reset,
+  output logic rclk_ready_gate,
+  output logic mbist_reset
+);
+
+  logic [1:0] clk_sync_q;
+  logic [1:0] rclk_sync_q;
+  logic       mbist_q;
+  logic       mbist_rclk;
+  logic       rclk_up_clk;
+  logic       both_q;
+
+  // Reset synchronizers
+  // These are the only flops with an asynchronous clear. They stay out of the
+  // scan chains, and test_mode takes the reset pins around them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_sync_q <= 2'b00;
+    end else begin
+      clk_sync_q <= {clk_sync_q[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      rclk_sync_q <= 2'b00;
+    end else begin
+      rclk_sync_q <= {rclk_sync_q[0], 1'b1};
+    end
+  end
+
+  // MBIST hold on both domains
+  always_ff @(posedge clk) begin
+    mbist_q <= mbist_en;
+  end
+
+  synchronizer u_mbist_sync (
+    .clk (rclk),
+    .d   (mbist_q),
+    .q   (mbist_rclk)
+  );
+
+  // clk domain
+  assign clk_reset = test_mode ? ~rst_n : (~clk_sync_q[1] | mbist_q);
+  assign clk_ready_gate = test_mode ? rst_n : (clk_sync_q[1] & ~mbist_q);
+  assign mbist_reset = test_mode ? ~rst_n : ~clk_sync_q[1];
+
+  // rclk domain
+  assign rclk_reset = test_mode ? ~rrst_n : (~rclk_sync_q[1] | mbist_rclk);
+  assign rclk_ready_gate = test_mode ? rrst_n : (rclk_sync_q[1] & ~mbist_rclk);
+
+  // rclk reset seen during a clk reset
+  synchronizer u_rclk_state_sync (
+    .clk (clk),
+    .d   (rclk_sync_q[1]),
+    .q   (rclk_up_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!clk_reset) begin
+      both_q <= 1'b0;
+    end else if (!rclk_up_clk) begin
+      both_q <= 1'b1;
+    end
+  end
+
+  assign clk_both_reset = both_q | ~rclk_up_clk;
+
+endmodule
