@@ -86,10 +86,10 @@ Ports
 
 Every stream is a valid/ready handshake: a word moves on a rising edge at
 which both valid and ready are high. A source holds valid and the data until
-the word moves. ``cmd_ready``, ``cpl_ready`` and ``rep_valid`` are driven
-from registers and are forced low asynchronously while their domain's reset
-is asserted, so no word moves in any cycle in which the logic behind the
-port is in reset.
+the word moves. ``cmd_ready``, ``cpl_ready``, ``jrn_valid`` and
+``rep_valid`` are driven from registers and are forced low asynchronously
+while their domain's reset is asserted, so no word moves in any cycle in
+which the logic behind the port is in reset.
 
 Port timing, from the mean clock arrival at the registers: command 500 ps,
 completion 445 ps, journal 555 ps and replication 575 ps, as input delay for
@@ -377,7 +377,8 @@ again from its first record once the link is up again. The remote site must
 drop a partial epoch on a link reset, and drops a repeated epoch by its
 sequence number. Journal words, completions and commands are not affected.
 
-A reset of the ``clk`` domain alone (``rst_n``) clears every epoch, every
+A reset of the ``clk`` domain (``rst_n``, alone or with ``rrst_n``, and the
+reset that follows MBIST) clears every epoch, every
 slot and the scoreboard, empties the link through a synchronized copy of the
 reset, and advances the reset generation (modulo 16). The first word on the
 link afterwards is a reset marker, which tells the remote site to drop any

@@ -1,0 +1,227 @@
+Piculet-CGJ design review
+=========================
+
+The plan of Piculet-CGJ was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+Findings DR-1 to DR-16 come from that review. A second review of the plan
+found cases R2-1 to R2-6 in the journal protocol, and each of those is
+settled in the interface specification. The fixes below are in the plan or the
+interface specification.
+
+The last column names the testbench run, or the journal or pipeline model,
+that covers each case. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two operations of one group issued back to back (a 12 KiB write, or
+       two one-sector writes) both read the open-list tail before the first
+       writes it. The second links to the old tail, and the first record
+       drops off the list and is never replicated.
+     - serious
+     - The previous operation's list update (head, tail, count and any
+       close) is forwarded into cycle 2 when the group matches. A close
+       forced by evicting another group's entry stalls two cycles for its
+       list accesses.
+     - rules, pipeline model (planned)
+   * - DR-2
+     - A scrub reads entry (set 17, way 2). A lookup then rewrites that entry
+       for a new write of the open epoch, and the scrub's write erases it. A
+       later partial write finds no entry and is taken as new, so two
+       overlapping live records share an epoch.
+     - serious
+     - A scrub is dropped when a lookup write-back hits its set and way
+       between its read and its write.
+     - rules (scrub race swept over the window), pipeline model (planned)
+   * - DR-3
+     - With all 512 slots in the open epochs of groups 0 to 39, a write for
+       idle group 50 finds the store full. Closing the requester's own empty
+       epoch frees nothing, close packets wait behind the stalled write, and
+       the engine deadlocks.
+     - serious
+     - A full store closes the next non-empty open epoch in round-robin order
+       over the groups, never an empty one.
+     - resources, journal model
+   * - DR-4
+     - Accesses sat at fixed offsets from acceptance, which can fall on any
+       cycle. A command accepted three cycles after another reads the ways
+       while the other writes back, and a single-port macro loses one
+       access.
+     - serious
+     - Operations issue on one phase of a free-running toggle, a command
+       accepted on the other phase waits a cycle (latency 5 or 6 cycles), and
+       stalls last an even number of cycles.
+     - latency, throughput, pipeline model (planned)
+   * - DR-5
+     - A group with one closing slot meets a second partial overlap before
+       its first closed epoch is released (90 cycles or more of media
+       latency). All groups stall for the round trip, missing the
+       throughput and the 7-cycle latency.
+     - serious
+     - A shared queue of eight pending epochs in flops. The pipeline stalls
+       only when the group already has a pending epoch or the queue is full.
+       Three live epoch values still fit the 2-bit epoch.
+     - resources, throughput
+   * - DR-6
+     - After a reset of the ``clk`` domain alone, closed epochs that were
+       never sent are lost and sequence numbers restart. The remote site
+       either drops new epochs as repeats or applies later writes without the
+       earlier epoch.
+     - serious
+     - The first link word after a ``clk`` reset is a reset marker. The
+       remote site drops partial epochs and restarts its sequence state, and
+       the controller resynchronizes the groups.
+     - reset_clk, journal model
+   * - DR-7
+     - Completions counted per group and epoch let a stale completion after
+       a reset, or a duplicate from the media path, release an epoch before
+       its writes are on media, or underflow the count so that the epoch is
+       never released.
+     - serious
+     - 512 outstanding flags, set when the journal word is sent and cleared
+       by its completion, and a reset generation in the journal word that the
+       completion echoes. A completion that does not match is dropped and
+       flagged in ``err_status``.
+     - errors, reset_clk, journal model
+   * - DR-8
+     - ``rrst_n`` reached only the ``rclk`` half of the FIFO and of the commit
+       count. After a link reset in mid-epoch the read side replays stale
+       words, and the ``clk`` side reads the count's jump as taken commits,
+       frees unsent epochs and resends nothing.
+     - serious
+     - Each reset reaches the other domain through a synchronizer, both
+       halves leave reset together through a handshake, the minimum
+       ``rrst_n`` length covers the round trip, and slots and the closing
+       slot are held until the commit is counted as taken.
+     - reset_rclk, reset_both, journal model
+   * - DR-9
+     - ``mbist_en`` rising during traffic lets March writes corrupt the list
+       and store macros. The release sends zeroed records under a real
+       commit, and lookups match March data.
+     - serious
+     - ``mbist_en`` holds the functional logic of both domains in reset, the
+       ports behave as in reset, and MBIST owns all macro ports.
+     - mbist
+   * - DR-10
+     - With the walk at one record every two cycles and one closing slot per
+       group, throughput is N/(2N + L + 16) for epochs of N records and media
+       latency L, which is 373 M/s at N = 256 and L = 90.
+     - serious
+     - The walk reads one record per cycle, which fits the cycle by the
+       plan's budget. Each way has a short scrub queue, and the plan states
+       the epoch sizes and traffic at which full rate holds.
+     - throughput, virus
+   * - DR-11
+     - Scaled from the kit's measured drop (1.3% at 1.6 W/mm2 with each
+       rail's bumps 50 um apart), a 50 um checkerboard with about 13 mA per
+       VDD bump and extra straps only on M5 to M7 over the macros lands at
+       2.5 to 3.8% against the 2.4% limit. Straps over the macros do not feed
+       the channel cells, whose rails end at the macros.
+     - serious
+     - The plan splits the drop budget by layer, lands each bump on a 20 um
+       patch of its own net, makes M8 and M9 densest within 25 um of each
+       bump, and gives each channel separate M5 and M6 straps.
+     - IR check on the virus run (planned)
+   * - DR-12
+     - The kit's Liberty already gives about 2.4 mW of clock power per macro
+       at 900 MHz. Adding 3 mW and 0.6 mW per macro on top counted macro
+       power twice, about 79 mW against the specified 37 mW.
+     - serious
+     - Nothing is added on top. The power report lists each macro's figure
+       beside the specified one. The plan estimates 2.8 mW for a 256x64, so
+       if the virus run confirms a shortfall under 3 mW, only that shortfall
+       is added for the IR run.
+     - power and IR checks on the virus run (planned)
+   * - DR-13
+     - Epochs of one record need two link words per operation (record and
+       commit), 900 M words/s against 781 M on ``rclk``.
+     - minor
+     - The commit rides in the last record's word where the walk allows.
+     - rules (commit words), link rate with one-record epochs (planned)
+   * - DR-14
+     - A ready output registered behind a synchronous reset stays high for
+       one edge after the reset is asserted, so one transfer is taken and
+       lost.
+     - minor
+     - Each ready is forced low by the asynchronously asserted reset.
+     - reset_clk, reset_rclk
+   * - DR-15
+     - Sixteen one-sector writes to one region put all their scrubs on one way,
+       which has only every other cycle free, so the walk falls behind.
+     - minor
+     - Each way has a scrub queue, and the walk pauses while the queue
+       that it needs is full.
+     - a rules case of sixteen one-sector writes to one region (planned),
+       pipeline model (planned)
+   * - DR-16
+     - Two stacked 42 um macros do not fit the north half of a 134 um core,
+       and the north row's 20 um bump patches pass the die edge.
+     - minor
+     - The quads stand flush with the north edge from y = 51 um up, and bump
+       patches are clipped at the die edge.
+     - floorplan check in CI, sign-off placement and grid checks (planned)
+   * - R2-1
+     - A write over two regions whose second region overlaps the open epoch
+       partially, or needs an eviction, the limit or a full-store close
+       there, had its first region recorded in one epoch and its second in
+       the next. The remote site could apply half of the write.
+     - serious
+     - All regions of a multi-region write are looked up before any is
+       recorded (the probe), and the epoch closes first where needed. The
+       whole write lands in one epoch, at two issue slots per region.
+     - rules (second region overlaps partially), journal model
+   * - R2-2
+     - A store-full close that picks the waiting operation's group left
+       that operation's coalesce decision pointing into the epoch that had
+       just closed, so it would mark a record of that epoch dead.
+     - serious
+     - The decision is redone, and the operation is new in the next epoch.
+     - resources (full store of the requester's own group), journal model
+   * - R2-3
+     - A link reset before the link had taken the reset marker destroyed it,
+       so the remote site kept a partial epoch and its old sequence state.
+     - serious
+     - The marker is held until the link takes it and is sent first again
+       after each link reset. No epoch goes before it.
+     - reset_rclk (marker held through two link resets), journal model
+   * - R2-4
+     - Clearing the Gray commit count on a link reset could be sampled
+       half-way on the ``clk`` side and read as taken commits, freeing an
+       epoch that was never sent.
+     - serious
+     - The ``rclk`` count is held until the ``clk`` side acknowledges that it
+       ignores it, within the minimum reset length.
+     - reset_rclk (reset while commits are counted back), reset_both,
+       journal model
+   * - R2-5
+     - A 1-bit reset generation repeats after two ``clk`` resets, so a slow
+       completion from before both matches again and is counted.
+     - serious
+     - A 4-bit generation that returns to 0 only when both domains reset
+       together. The media path holds no completion across such a reset or
+       across fifteen ``clk`` resets.
+     - reset_clk (slow completion across two resets), reset_both, journal
+       model
+   * - R2-6
+     - The effect of a completion with a failing status was undefined, so an
+       epoch could be released with a write that never reached media.
+     - serious
+     - The slot stays outstanding, ``err_status[4]`` is set and the media
+       path retries. Other groups go on unless the failing group must close
+       a third time.
+     - errors (failing status and retry), resources (third close)
+
+The first review also worked through several cases and found them sound:
+eviction of a group's own entry, long backpressure on either output (a stall
+without deadlock), scrubs against entries that a later epoch has overwritten,
+the area and 3:2 outline, the pin counts per edge, the port budgets, the
+cycle-2 SRAM read path and the hold buffers' area in the channels. It showed
+no fault in the 80 ps skew target or the 35% SLVT share.
