@@ -222,7 +222,12 @@ An open epoch also closes:
   the operation is new in the next epoch.
 
 A closed epoch is released to the link once the local completions of all
-of its records, live and dead, have arrived. A group holds at most three
+of its records, live and dead, have arrived. A group's epochs are released
+in the order in which they closed, so a closed epoch waits in the pending
+queue while an older epoch of its group is pending, even if the group's
+closing slot is free. An epoch's slots are freed once the link has taken its
+commit and every scrub of its scoreboard entries is done, so no stale scrub
+can meet an entry after the 2-bit epoch value has come round again. A group holds at most three
 epoch values at once (open, pending and closing). When a group that already
 has an epoch pending closes again, or the shared queue of eight pending
 epochs is full, the engine stops taking commands until the release frees
