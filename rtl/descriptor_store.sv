@@ -1,0 +1,313 @@
+// Descriptor store: 512 records of 128 bits in two banks, each a low and a high 256x64 SRAM,
+// with slot s in bank s[0] at word s[8:1]. Per slot it keeps the free, live, outstanding and
+// entry-owner flags and the tag of the in-flight release that walked it, so that a whole epoch is
+// freed in one cycle once the link has taken its commit. A free slot is found ahead of need by a
+// search that alternates between a per-chunk scan and the pick, one slot every two cycles.
+module descriptor_store
+  import piculet_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  output logic [8:0]        slot,
+  output logic              slot_ready,
+  output logic [9:0]        free_count,
+  input  logic              record,
+  input  logic              reserve,
+  input  logic [5:0]        reserve_amount,
+  input  record_low_t       record_low,
+  input  record_high_t      record_high,
+  input  logic              kill,
+  input  logic [8:0]        kill_slot,
+  input  logic              decided_hit,
+  input  logic              decided_close,
+  input  logic [8:0]        hit_pointer,
+  input  logic              free_owned,
+  input  logic [8:0]        free_pointer,
+  input  logic              reuse_owned,
+  input  logic [8:0]        reuse_pointer,
+  input  logic              walk_read,
+  input  logic [8:0]        walk_slot,
+  output logic [1:0]        bank_busy,
+  output record_low_t       walk_low,
+  output record_high_t      walk_high,
+  input  logic [8:0]        live_slot,
+  output logic              live,
+  output logic              owns,
+  input  logic              walk_kill,
+  input  logic [8:0]        walk_kill_slot,
+  input  logic              tag_set,
+  input  logic [8:0]        tag_slot,
+  input  logic [1:0]        tag_value,
+  input  logic              free_request,
+  input  logic [1:0]        free_tag,
+  input  logic [9:0]        free_amount,
+  input  logic              outstanding_set,
+  input  logic [8:0]        outstanding_set_slot,
+  input  logic              outstanding_clear,
+  input  logic [8:0]        outstanding_clear_slot,
+  input  logic [5:0]        outstanding_slot,
+  output logic [7:0]        outstanding_chunks,
+  input  logic [3:0]        bist_sel,
+  input  logic [3:0]        bist_ce,
+  input  logic [3:0]        bist_we,
+  input  logic [3:0][7:0]   bist_addr,
+  input  logic [3:0]        bist_wbit,
+  output logic [3:0][63:0]  rdata
+);
+
+  logic [SLOTS-1:0] free_q;
+  logic [SLOTS-1:0] live_q;
+  logic [SLOTS-1:0] outstanding_q;
+  logic [SLOTS-1:0] owns_q;
+  logic [1:0]       tag_q [SLOTS];
+
+  // Free slot search
+  logic        search_phase_q;
+  logic [7:0]  chunk_any_q;
+  logic [5:0]  chunk_first_q [8];
+  logic [8:0]  found_slot;
+  logic        found;
+  logic [8:0]  prefetch_q [2];
+  logic [1:0]  prefetch_count_q;
+  logic        push;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_phase_q <= 1'b0;
+    end else begin
+      search_phase_q <= !search_phase_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!search_phase_q) begin
+      for (int c = 0; c < 8; c++) begin
+        chunk_any_q[c] <= |free_q[64*c +: 64];
+        chunk_first_q[c] <= 6'd0;
+        for (int i = 63; i >= 0; i--) begin
+          if (free_q[64*c + i]) begin
+            chunk_first_q[c] <= 6'(i);
+          end
+        end
+      end
+    end
+  end
+
+  // The lowest chunk with a free slot, also as a one-hot set, so that each slot flag compares
+  // only its own chunk's first free slot
+  logic [7:0] chunk_pick;
+
+  always_comb begin
+    found = 1'b0;
+    found_slot = 9'd0;
+    chunk_pick = 8'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (chunk_any_q[c]) begin
+        found = 1'b1;
+        found_slot = {3'(c), chunk_first_q[c]};
+        chunk_pick = 8'd1 << c;
+      end
+    end
+  end
+
+  assign push = search_phase_q && found && prefetch_count_q != 2'd2;
+  assign slot = prefetch_q[0];
+  assign slot_ready = prefetch_count_q != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_count_q <= 2'd0;
+    end else begin
+      prefetch_count_q <= prefetch_count_q + 2'(push) - 2'(record);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record) begin
+      prefetch_q[0] <= (prefetch_count_q == 2'd1) ? found_slot : prefetch_q[1];
+      prefetch_q[1] <= found_slot;
+    end else if (push && prefetch_count_q == 2'd0) begin
+      prefetch_q[0] <= found_slot;
+    end else if (push) begin
+      prefetch_q[1] <= found_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 10'(SLOTS);
+    end else begin
+      free_count <= free_count - (reserve ? 10'(reserve_amount) : 10'd0) + (free_request ? free_amount : 10'd0);
+    end
+  end
+
+  // Record write in cycle 4
+  logic         write_valid_q;
+  logic [8:0]   write_slot_q;
+  record_low_t  write_low_q;
+  record_high_t write_high_q;
+  logic         kill_valid_q;
+  logic [8:0]   kill_slot_q;
+  logic         decided_hit_q;
+  logic         decided_close_q;
+  logic [8:0]   hit_pointer_q;
+  logic         free_owned_q;
+  logic [8:0]   free_pointer_q;
+  logic         reuse_owned_q;
+  logic [8:0]   reuse_pointer_q;
+  logic         displace_valid;
+  logic [8:0]   displace_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid_q <= 1'b0;
+      kill_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= record;
+      kill_valid_q <= kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot_q <= slot;
+    write_low_q <= record_low;
+    write_high_q <= record_high;
+    kill_slot_q <= kill_slot;
+    decided_hit_q <= decided_hit;
+    decided_close_q <= decided_close;
+    hit_pointer_q <= hit_pointer;
+    free_owned_q <= free_owned;
+    free_pointer_q <= free_pointer;
+    reuse_owned_q <= reuse_owned;
+    reuse_pointer_q <= reuse_pointer;
+  end
+
+  // The record whose entry the write-back replaces no longer owns it
+  always_comb begin
+    if (decided_hit_q) begin
+      displace_valid = write_valid_q;
+      displace_slot = hit_pointer_q;
+    end else if (decided_close_q) begin
+      displace_valid = write_valid_q && reuse_owned_q;
+      displace_slot = reuse_pointer_q;
+    end else begin
+      displace_valid = write_valid_q && free_owned_q;
+      displace_slot = free_pointer_q;
+    end
+  end
+
+  assign bank_busy[0] = write_valid_q && !write_slot_q[0];
+  assign bank_busy[1] = write_valid_q && write_slot_q[0];
+
+  // Slot flags
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        free_q[s] <= 1'b1;
+        live_q[s] <= 1'b0;
+        outstanding_q[s] <= 1'b0;
+        owns_q[s] <= 1'b0;
+        tag_q[s] <= 2'd0;
+      end else begin
+        if (free_request && tag_q[s] == free_tag) begin
+          free_q[s] <= 1'b1;
+          tag_q[s] <= 2'd0;
+        end else if (push && chunk_pick[s / 64] && chunk_first_q[s / 64] == 6'(s % 64)) begin
+          free_q[s] <= 1'b0;
+        end else if (tag_set && tag_slot == 9'(s)) begin
+          tag_q[s] <= tag_value;
+        end
+
+        if (write_valid_q && write_slot_q == 9'(s)) begin
+          live_q[s] <= 1'b1;
+        end else if ((kill_valid_q && kill_slot_q == 9'(s)) || (walk_kill && walk_kill_slot == 9'(s))) begin
+          live_q[s] <= 1'b0;
+        end
+
+        // A record owns its scoreboard entry until a write-back replaces it or its scrub is queued
+        if (write_valid_q && write_slot_q == 9'(s)) begin
+          owns_q[s] <= 1'b1;
+        end else if ((displace_valid && displace_slot == 9'(s)) || (tag_set && tag_slot == 9'(s))) begin
+          owns_q[s] <= 1'b0;
+        end
+
+        if (outstanding_set && outstanding_set_slot == 9'(s)) begin
+          outstanding_q[s] <= 1'b1;
+        end else if (outstanding_clear && outstanding_clear_slot == 9'(s)) begin
+          outstanding_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Flags of the slot the release reads, with this cycle's updates applied
+  logic live_set;
+  logic live_clear;
+  logic owns_set;
+  logic owns_clear;
+
+  assign live_set = write_valid_q && write_slot_q == live_slot;
+  assign live_clear = (kill_valid_q && kill_slot_q == live_slot) || (walk_kill && walk_kill_slot == live_slot);
+  assign owns_set = write_valid_q && write_slot_q == live_slot;
+  assign owns_clear = (displace_valid && displace_slot == live_slot) || (tag_set && tag_slot == live_slot);
+  assign live = live_set || (live_q[live_slot] && !live_clear);
+  assign owns = owns_set || (owns_q[live_slot] && !owns_clear);
+  // The completion check picks the slot's flag in each chunk of 64 here and the chunk a
+  // cycle later
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      outstanding_chunks[c] = outstanding_q[64*c + int'(outstanding_slot)];
+    end
+  end
+
+  // Banks
+  logic walk_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (walk_read) begin
+      walk_bank_q <= walk_slot[0];
+    end
+  end
+
+  assign walk_low = record_low_t'(rdata[2*walk_bank_q]);
+  assign walk_high = record_high_t'(rdata[2*walk_bank_q+1]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       bank_write;
+    logic       bank_read;
+    logic [7:0] bank_addr;
+
+    assign bank_write = write_valid_q && write_slot_q[0] == 1'(b);
+    assign bank_read = walk_read && walk_slot[0] == 1'(b);
+    assign bank_addr = bank_write ? write_slot_q[8:1] : walk_slot[8:1];
+
+    sram_256x64 u_low (
+      .clk       (clk),
+      .ce        (bank_write || bank_read),
+      .we        (bank_write),
+      .addr      (bank_addr),
+      .wdata     (write_low_q),
+      .rdata     (rdata[2*b]),
+      .bist_sel  (bist_sel[2*b]),
+      .bist_ce   (bist_ce[2*b]),
+      .bist_we   (bist_we[2*b]),
+      .bist_addr (bist_addr[2*b]),
+      .bist_wbit (bist_wbit[2*b])
+    );
+
+    sram_256x64 u_high (
+      .clk       (clk),
+      .ce        (bank_write || bank_read),
+      .we        (bank_write),
+      .addr      (bank_addr),
+      .wdata     (write_high_q),
+      .rdata     (rdata[2*b+1]),
+      .bist_sel  (bist_sel[2*b+1]),
+      .bist_ce   (bist_ce[2*b+1]),
+      .bist_we   (bist_we[2*b+1]),
+      .bist_addr (bist_addr[2*b+1]),
+      .bist_wbit (bist_wbit[2*b+1])
+    );
+  end
+
+endmodule

@@ -1,0 +1,250 @@
+// Command intake: decodes packets, checks groups and splits writes into region operations.
+// A write that spans several regions is offered twice, first as a probe pass and then as the
+// real pass, so that the tagger can close the epoch before any of its regions is recorded.
+module ingress
+  import piculet_pkg::*;
+#(
+  parameter int NUM_GROUPS = 64
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         accept_enable,
+  input  logic         cmd_valid,
+  output logic         cmd_ready_q,
+  input  logic [127:0] cmd_data,
+  output logic         op_valid,
+  output op_t          op,
+  input  logic         op_take,
+  output logic         error_opcode,
+  output logic         error_group,
+  output logic         clear_valid,
+  output logic [7:0]   clear_mask
+);
+
+  // The increments are written as a prefix tree of the carries (Sklansky), which keeps them
+  // at six levels where synthesis would otherwise chain them
+  function automatic logic [37:0] next_region(input logic [37:0] value);
+    logic [37:0] ones;
+    logic [37:0] result;
+    ones = value;
+    for (int span = 1; span < 38; span = span * 2) begin
+      for (int i = 0; i < 38; i++) begin
+        if ((i / span) % 2 == 1) begin
+          ones[i] = ones[i] & ones[(i / span) * span - 1];
+        end
+      end
+    end
+    result[0] = !value[0];
+    for (int i = 1; i < 38; i++) begin
+      result[i] = value[i] ^ ones[i-1];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] next_dram(input logic [31:0] value, input logic [4:0] amount);
+    logic [5:0]  low;
+    logic [26:0] ones;
+    logic [31:0] result;
+    low = 6'(value[4:0]) + 6'(amount);
+    ones = value[31:5];
+    for (int span = 1; span < 27; span = span * 2) begin
+      for (int i = 0; i < 27; i++) begin
+        if ((i / span) % 2 == 1) begin
+          ones[i] = ones[i] & ones[(i / span) * span - 1];
+        end
+      end
+    end
+    result[4:0] = low[4:0];
+    result[5] = value[5] ^ low[5];
+    for (int i = 1; i < 27; i++) begin
+      result[5+i] = value[5+i] ^ (low[5] && ones[i-1]);
+    end
+    return result;
+  endfunction
+
+  logic                  command_valid_q;
+  logic [127:0]          command_q;
+  logic [37:0]           region_q;
+  logic [3:0]            first_q;
+  logic [8:0]            remaining_q;
+  logic [31:0]           dram_q;
+  logic                  started_q;
+  logic                  probe_q;
+  logic                  pass_start_q;
+  logic [NUM_GROUPS-1:0] enable_q;
+  logic [63:0]           enable_padded;
+
+  // Decode
+  logic [3:0] opcode;
+  logic [3:0] config_function;
+  logic [5:0] write_group;
+  logic [5:0] config_group;
+  logic       is_write;
+  logic       is_setup;
+  logic       is_close;
+  logic       is_clear;
+  logic       bad_opcode;
+  logic       write_enabled;
+  logic       config_group_ok;
+  logic       write_ok;
+  logic       packet_ok;
+  logic       drop_opcode;
+  logic       drop_group;
+
+  assign opcode = command_q[127:124];
+  assign config_function = command_q[123:120];
+  assign write_group = command_q[56:51];
+  assign config_group = command_q[5:0];
+  assign enable_padded = 64'(enable_q);
+
+  assign is_write = opcode == 4'd1;
+  assign is_setup = opcode == 4'd2 && config_function == 4'd0;
+  assign is_close = opcode == 4'd2 && config_function == 4'd1;
+  assign is_clear = opcode == 4'd2 && config_function == 4'd2;
+  assign bad_opcode = !is_write && !is_setup && !is_close && !is_clear;
+
+  assign write_enabled = enable_padded[write_group];
+  assign config_group_ok = 7'(config_group) < 7'(NUM_GROUPS);
+  assign write_ok = is_write && write_enabled;
+  assign packet_ok = (is_setup || is_close) && config_group_ok;
+
+  assign drop_opcode = command_valid_q && bad_opcode;
+  assign drop_group = command_valid_q && ((is_write && !write_enabled) || ((is_setup || is_close) && !config_group_ok));
+
+  assign error_opcode = drop_opcode;
+  assign error_group = drop_group;
+  assign clear_valid = command_valid_q && is_clear;
+  assign clear_mask = command_q[7:0];
+
+  // Region split
+  logic [9:0] span;
+  logic       last_region;
+  logic [3:0] last_sector;
+  logic [4:0] sectors;
+  op_kind_t   write_kind;
+
+  assign span = 10'(first_q) + 10'(remaining_q);
+  assign last_region = span[9:4] == 6'd0;
+  assign last_sector = last_region ? span[3:0] : 4'd15;
+  assign sectors = 5'(last_sector) - 5'(first_q) + 5'd1;
+
+  always_comb begin
+    if (started_q) begin
+      write_kind = probe_q ? OP_PROBE : OP_WRITE;
+    end else begin
+      write_kind = last_region ? OP_WRITE : OP_PROBE;
+    end
+  end
+
+  // Offered operation
+  always_comb begin
+    op = '0;
+    op.group = config_group;
+    op.limit = command_q[24:16];
+    if (is_write) begin
+      op.kind = write_kind;
+      op.group = write_group;
+      op.region = region_q;
+      op.first = first_q;
+      op.last = last_sector;
+      op.dram = dram_q;
+      op.first_op = write_kind == OP_WRITE && pass_start_q;
+      op.first_probe = write_kind == OP_PROBE && pass_start_q;
+      op.regions = span[9:4] + 6'd1;
+      op.limit = '0;
+    end else if (is_setup) begin
+      op.kind = OP_SETUP;
+    end else begin
+      op.kind = OP_CLOSE;
+    end
+  end
+
+  assign op_valid = command_valid_q && (write_ok || packet_ok);
+
+  // Command register
+  logic accept;
+  logic consumed;
+  logic command_valid_next;
+  logic take_last;
+
+  assign accept = cmd_valid && cmd_ready_q;
+  assign take_last = op_take && (!is_write || (last_region && write_kind == OP_WRITE));
+  assign consumed = drop_opcode || drop_group || clear_valid || take_last;
+  assign command_valid_next = accept || (command_valid_q && !consumed);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_valid_q <= 1'b0;
+      cmd_ready_q <= 1'b0;
+    end else begin
+      command_valid_q <= command_valid_next;
+      cmd_ready_q <= accept_enable && !command_valid_next;
+    end
+  end
+
+  // Cursor over the regions of a write. The register samples the port whenever it is empty, so
+  // cmd_valid only sets the valid flag. The cursor steps in the cycle after the take, which
+  // keeps the issue decision off its many enables: nothing else moves the cursor in that
+  // cycle, and the next issue comes a cycle later.
+  logic take_write_q;
+  logic take_setup_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_write_q <= 1'b0;
+      take_setup_q <= 1'b0;
+    end else begin
+      take_write_q <= op_take && is_write;
+      take_setup_q <= op_take && is_setup;
+    end
+  end
+
+  // The next region and DRAM address are formed a cycle ahead, from a cursor that holds still
+  logic [37:0] region_next_q;
+  logic [31:0] dram_next_q;
+
+  always_ff @(posedge clk) begin
+    region_next_q <= next_region(region_q);
+    dram_next_q <= next_dram(dram_q, sectors);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_ready_q) begin
+      command_q <= cmd_data;
+      region_q <= cmd_data[41:4];
+      first_q <= cmd_data[3:0];
+      remaining_q <= cmd_data[50:42];
+      dram_q <= cmd_data[88:57];
+      started_q <= 1'b0;
+      probe_q <= 1'b0;
+      pass_start_q <= 1'b1;
+    end else if (take_write_q) begin
+      started_q <= 1'b1;
+      if (last_region) begin
+        region_q <= command_q[41:4];
+        first_q <= command_q[3:0];
+        remaining_q <= command_q[50:42];
+        dram_q <= command_q[88:57];
+        probe_q <= 1'b0;
+        pass_start_q <= 1'b1;
+      end else begin
+        region_q <= region_next_q;
+        first_q <= 4'd0;
+        remaining_q <= span[8:0] - 9'd16;
+        dram_q <= dram_next_q;
+        probe_q <= write_kind == OP_PROBE;
+        pass_start_q <= 1'b0;
+      end
+    end
+  end
+
+  // Group enables, applied in command order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_q <= '1;
+    end else if (take_setup_q) begin
+      enable_q[config_group] <= command_q[8];
+    end
+  end
+
+endmodule
