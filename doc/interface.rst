@@ -126,8 +126,9 @@ Write (opcode 1)
      - reserved
      - ignored
 
-A write for a group at or above ``NUM_GROUPS``, or for a disabled group, is
-dropped whole and sets ``err_status[1]``.
+The engine holds ``NUM_GROUPS`` group contexts, 48 in this block, so groups
+0 to 47 are valid. A write for a group at or above ``NUM_GROUPS``, or for a
+disabled group, is dropped whole and sets ``err_status[1]``.
 
 Configuration (opcode 2), selected by ``cmd_data[123:120]``
 
@@ -149,8 +150,9 @@ Configuration (opcode 2), selected by ``cmd_data[123:120]``
 
 A set-up or close for a group at or above ``NUM_GROUPS`` sets
 ``err_status[1]``. Any other function sets ``err_status[0]``. After reset
-every group is enabled with no limit. Packets take effect in order with the
-writes around them.
+every group is enabled with no limit, and its open epoch is 0. Packets take
+effect in order with the writes around them. A close packet acts on a
+disabled group as on any other.
 
 Regions and sets
 ----------------
@@ -203,7 +205,7 @@ would close the open epoch (partial overlap, a full set of the group's own
 entries, the descriptor limit or a full store), the epoch closes before the
 first of its regions is recorded, and every region of the write is then new
 in the next epoch. Such a write is looked up twice, so it takes two issue
-slots per region.
+slots per region. Its journal words come in ascending region order.
 
 An open epoch also closes:
 
@@ -219,7 +221,8 @@ An open epoch also closes:
   none matches: the entry in the lowest way whose group is not the
   operation's own is evicted, and its group's open epoch closes. If all
   eight belong to the operation's own group, that group's epoch closes and
-  the operation is new in the next epoch.
+  the operation is new in the next epoch. A new entry may take any free
+  way.
 
 A closed epoch is released to the link once the local completions of all
 of its records, live and dead, have arrived. A group's epochs are released
@@ -309,8 +312,10 @@ word has moved, echoing its fields.
      - reserved
      - ignored
 
-``cpl_ready`` is high whenever the ``clk`` domain is out of reset, so one
-completion is taken every cycle. A completion whose generation differs from
+``cpl_ready`` rises within 8 cycles after ``rst_n`` rises and then stays
+high, so one completion is taken every cycle. The checks below are made in
+this order, and only the first that fails sets its flag. A completion whose
+generation differs from
 the current one is dropped and sets ``err_status[2]``. A completion for a
 slot that is not outstanding is dropped and sets ``err_status[3]``. A
 completion with a non-zero status sets ``err_status[4]`` and leaves the slot
@@ -364,7 +369,8 @@ Replication word
      - zero
      -
 
-An epoch goes out as its live records followed by its commit. The commit
+Fields that a word's kind does not use carry no meaning. An epoch goes out
+as its live records followed by its commit. The commit
 rides in the last record's word (kind 1) where the release can, and is a
 word of its own (kind 2) otherwise. The records of one epoch are sent
 together, in any order, and no word of another epoch comes between them.
@@ -401,8 +407,12 @@ resets of the ``clk`` domain alone.
 Memory BIST
 -----------
 
-While ``mbist_en`` is high, the functional logic of both domains is held in
-reset and every port behaves as in reset. The BIST runs March C- over every
+``mbist_en`` is sampled on ``clk`` like the other ``clk``-domain inputs.
+From the first rising edge at which it is high, the functional logic of both
+domains is held in reset, and after that edge no word moves on a ``clk``-domain
+port. The ``rclk`` domain follows through a synchronizer, so a word that is
+already on the replication port may still move in the first three ``rclk``
+cycles. The BIST runs March C- over every
 macro at the ``clk`` rate, raises ``mbist_done`` when it ends and holds it
 with ``mbist_fail`` until ``mbist_en`` falls. A run takes less than 3,000
 cycles. The engine must be reset (``rst_n`` and ``rrst_n``) before

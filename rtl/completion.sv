@@ -3,7 +3,7 @@
 // The reset generation lives here too. It is not cleared by the clk-domain reset: it advances
 // once per such reset and returns to zero only when the rclk domain was reset with it.
 module completion #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic                  clk,
   input  logic                  reset,

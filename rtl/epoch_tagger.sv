@@ -7,7 +7,7 @@
 module epoch_tagger
   import piculet_pkg::*;
 #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic                    clk,
   input  logic                    reset,

@@ -4,7 +4,7 @@
 module ingress
   import piculet_pkg::*;
 #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic         clk,
   input  logic         reset,

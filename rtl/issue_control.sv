@@ -6,7 +6,7 @@
 module issue_control
   import piculet_pkg::*;
 #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic                  clk,
   input  logic                  reset,

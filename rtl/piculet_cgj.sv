@@ -2,7 +2,7 @@
 module piculet_cgj
   import piculet_pkg::*;
 #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

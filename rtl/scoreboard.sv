@@ -5,7 +5,7 @@
 module scoreboard
   import piculet_pkg::*;
 #(
-  parameter int NUM_GROUPS = 64
+  parameter int NUM_GROUPS = 48
 ) (
   input  logic                    clk,
   input  logic                    reset,

@@ -6,7 +6,7 @@ module tb_piculet_cgj;
   import journal_model::*;
   import bench_traffic::*;
 
-  localparam int  NUM_GROUPS  = 64;
+  localparam int  NUM_GROUPS  = 48;
   localparam real RCLK_PERIOD = 1.28;
 
   // Ports
