@@ -1,0 +1,24 @@
+# Tool commands; the Makefile names only the variables below
+
+# Synthesis: OUT_DIR TOP SDC THREADS PARAMETERS RTL_FILES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_THREADS ?= 4
+
+# Layout stages: one Tcl script each, threads from THREADS in the environment
+LAYOUT = laypnr -exit
+LAYOUT_THREADS ?= 4
+
+# Equivalence of a netlist with the RTL: NETLIST WORK_DIR SCAN(0|1) STAGES_DIR
+EQUIVALENCE = tools/equiv.sh
+EQUIV_THREADS ?= 4
+
+# Four-state simulation
+SIMULATE = poppy sim
+SIM_THREADS ?= 1
+
+# Versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Messages of the layout tool that mark a constraint that matched nothing; a stage whose
+# log holds one fails.
+LAYOUT_LOG_FAULTS = not found\.|does nothing:
