@@ -51,14 +51,16 @@ module reset_control (
     .q   (mbist_rclk)
   );
 
-  // clk domain
-  assign clk_reset = test_mode ? ~rst_n : (~clk_sync_q[1] | mbist_q);
-  assign clk_ready_gate = test_mode ? rst_n : (clk_sync_q[1] & ~mbist_q);
-  assign mbist_reset = test_mode ? ~rst_n : ~clk_sync_q[1];
+  // Scan bypass
+  // Written as an AND-OR rather than a mux: synthesis merged the mux into a
+  // complex gate whose extra term let the raw reset pin reach functional
+  // logic, which the crossing check rejects.
+  assign clk_reset = (test_mode & ~rst_n) | (~test_mode & (~clk_sync_q[1] | mbist_q));
+  assign clk_ready_gate = (test_mode & rst_n) | (~test_mode & clk_sync_q[1] & ~mbist_q);
+  assign mbist_reset = (test_mode & ~rst_n) | (~test_mode & ~clk_sync_q[1]);
 
-  // rclk domain
-  assign rclk_reset = test_mode ? ~rrst_n : (~rclk_sync_q[1] | mbist_rclk);
-  assign rclk_ready_gate = test_mode ? rrst_n : (rclk_sync_q[1] & ~mbist_rclk);
+  assign rclk_reset = (test_mode & ~rrst_n) | (~test_mode & (~rclk_sync_q[1] | mbist_rclk));
+  assign rclk_ready_gate = (test_mode & rrst_n) | (~test_mode & rclk_sync_q[1] & ~mbist_rclk);
 
   // rclk reset seen during a clk reset
   synchronizer u_rclk_state_sync (
