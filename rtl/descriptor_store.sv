@@ -61,15 +61,19 @@ module descriptor_store
   logic [SLOTS-1:0] owns_q;
   logic [1:0]       tag_q [SLOTS];
 
-  // Free slot search
-  logic        search_phase_q;
-  logic [7:0]  chunk_any_q;
-  logic [5:0]  chunk_first_q [8];
-  logic [8:0]  found_slot;
-  logic        found;
-  logic [8:0]  prefetch_q [2];
-  logic [1:0]  prefetch_count_q;
-  logic        push;
+  // Free slot search, over chunks of 16 slots. The scan registers each chunk's first free slot,
+  // and the pick takes the lowest chunk that has one.
+  localparam int CHUNK = 16;
+  localparam int CHUNKS = SLOTS / CHUNK;
+
+  logic              search_phase_q;
+  logic [CHUNKS-1:0] chunk_any_q;
+  logic [3:0]        chunk_first_q [CHUNKS];
+  logic [8:0]        found_slot;
+  logic              found;
+  logic [8:0]        prefetch_q [2];
+  logic [1:0]        prefetch_count_q;
+  logic              push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -81,32 +85,43 @@ module descriptor_store
 
   always_ff @(posedge clk) begin
     if (!search_phase_q) begin
-      for (int c = 0; c < 8; c++) begin
-        chunk_any_q[c] <= |free_q[64*c +: 64];
-        chunk_first_q[c] <= 6'd0;
-        for (int i = 63; i >= 0; i--) begin
-          if (free_q[64*c + i]) begin
-            chunk_first_q[c] <= 6'(i);
+      for (int c = 0; c < CHUNKS; c++) begin
+        chunk_any_q[c] <= |free_q[CHUNK*c +: CHUNK];
+        chunk_first_q[c] <= 4'd0;
+        for (int i = CHUNK - 1; i >= 0; i--) begin
+          if (free_q[CHUNK*c + i]) begin
+            chunk_first_q[c] <= 4'(i);
           end
         end
       end
     end
   end
 
-  // The lowest chunk with a free slot, also as a one-hot set, so that each slot flag compares
-  // only its own chunk's first free slot
-  logic [7:0] chunk_pick;
+  // The lowest chunk with a free slot, as a one-hot set, so that each slot flag compares only
+  // its own chunk's first free slot. It is found in two levels over rows of eight chunks, and
+  // the slot number is an OR of the picked chunk's fields.
+  localparam int ROWS = CHUNKS / 8;
+
+  logic [ROWS-1:0]   row_any;
+  logic [CHUNKS-1:0] chunk_pick;
 
   always_comb begin
-    found = 1'b0;
-    found_slot = 9'd0;
-    chunk_pick = 8'd0;
-    for (int c = 7; c >= 0; c--) begin
-      if (chunk_any_q[c]) begin
-        found = 1'b1;
-        found_slot = {3'(c), chunk_first_q[c]};
-        chunk_pick = 8'd1 << c;
+    for (int r = 0; r < ROWS; r++) begin
+      row_any[r] = |chunk_any_q[8*r +: 8];
+    end
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunk_pick[c] = chunk_any_q[c];
+      for (int i = 8 * (c / 8); i < c; i++) begin
+        chunk_pick[c] = chunk_pick[c] && !chunk_any_q[i];
       end
+      for (int r = 0; r < c / 8; r++) begin
+        chunk_pick[c] = chunk_pick[c] && !row_any[r];
+      end
+    end
+    found = |row_any;
+    found_slot = 9'd0;
+    for (int c = 0; c < CHUNKS; c++) begin
+      found_slot = found_slot | (chunk_pick[c] ? {5'(c), chunk_first_q[c]} : 9'd0);
     end
   end
 
@@ -212,7 +227,7 @@ module descriptor_store
         if (free_request && tag_q[s] == free_tag) begin
           free_q[s] <= 1'b1;
           tag_q[s] <= 2'd0;
-        end else if (push && chunk_pick[s / 64] && chunk_first_q[s / 64] == 6'(s % 64)) begin
+        end else if (push && chunk_pick[s / CHUNK] && chunk_first_q[s / CHUNK] == 4'(s % CHUNK)) begin
           free_q[s] <= 1'b0;
         end else if (tag_set && tag_slot == 9'(s)) begin
           tag_q[s] <= tag_value;

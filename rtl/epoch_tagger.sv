@@ -63,8 +63,8 @@ module epoch_tagger
   output logic [2*NUM_GROUPS-1:0] open_epochs,
   output logic [NUM_GROUPS-1:0]   room,
   output logic                    release_idle,
-  output logic                    rotation_valid_q,
-  output logic [5:0]              rotation_group_q,
+  output logic                    rotation_valid,
+  output logic [5:0]              rotation_group,
   input  logic                    rotation_take,
   input  logic                    completion_valid,
   input  logic [NUM_GROUPS-1:0]   completion_groups,
@@ -83,19 +83,39 @@ module epoch_tagger
   localparam int GROUPS_PER_BANK = 8;
   localparam int BANKS = (NUM_GROUPS + GROUPS_PER_BANK - 1) / GROUPS_PER_BANK;
 
-  function automatic logic [6:0] first_after(input logic [63:0] bits, input logic [5:0] after);
-    logic [63:0] upper;
-    logic [6:0]  found;
-    upper = bits & ~((64'd2 << after) - 64'd1);
-    found = 7'd0;
-    for (int i = 63; i >= 0; i--) begin
+  // Round-robin searches run in two levels. The first finds, in each bank of eight groups, the
+  // first flagged group after the pointer and the first flagged group at all, and is registered.
+  // The second takes the first bank with a group after the pointer, else the first with any.
+  function automatic logic [3:0] first_of_bank(input logic [7:0] bits);
+    logic [3:0] found;
+    found = 4'd0;
+    for (int i = 7; i >= 0; i--) begin
       if (bits[i]) begin
-        found = {1'b1, 6'(i)};
+        found = {1'b1, 3'(i)};
       end
     end
-    for (int i = 63; i >= 0; i--) begin
-      if (upper[i]) begin
-        found = {1'b1, 6'(i)};
+    return found;
+  endfunction
+
+  function automatic logic [63:0] groups_after(input logic [5:0] pointer);
+    logic [63:0] after;
+    for (int g = 0; g < 64; g++) begin
+      after[g] = 6'(g) > pointer;
+    end
+    return after;
+  endfunction
+
+  function automatic logic [6:0] first_of_banks(input logic [BANKS-1:0][3:0] after, input logic [BANKS-1:0][3:0] any);
+    logic [6:0] found;
+    found = 7'd0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (any[b][3]) begin
+        found = {1'b1, 3'(b), any[b][2:0]};
+      end
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (after[b][3]) begin
+        found = {1'b1, 3'(b), after[b][2:0]};
       end
     end
     return found;
@@ -163,8 +183,7 @@ module epoch_tagger
   logic        s3_limit_hit_q;
   logic        s3_room_q;
   logic        s3_store_q;
-  logic [8:0]  s2_limit;
-  logic [10:0] s2_total;
+  logic [10:0] s2_headroom;
 
   // The operation's open epoch is read in cycle 1, and a close by the operation ahead of it,
   // decided in the same cycle, is added in cycle 2
@@ -176,16 +195,33 @@ module epoch_tagger
     s2_epoch_bump_q <= closes && s3_op.group == s1_group;
   end
 
+  // The limit is read in cycle 1 as well, beside the limit of a set-up in cycle 3, which takes
+  // effect too late for that read. A set-up is never cancelled, so its valid flag is enough.
+  logic [8:0] s2_limit_read_q;
+  logic       s2_limit_set_q;
+  logic [8:0] s2_limit_new_q;
+  logic [8:0] s2_limit;
+
+  always_ff @(posedge clk) begin
+    s2_limit_read_q <= limit[s1_group];
+    s2_limit_set_q <= s3_valid && s3_op.kind == OP_SETUP && s3_op.group == s1_group;
+    s2_limit_new_q <= s3_op.limit;
+  end
+
+  assign s2_limit = s2_limit_set_q ? s2_limit_new_q : s2_limit_read_q;
+
   assign s2_nonempty = nonempty[s2_op.group];
   assign s2_open_epoch = s2_epoch_read_q + 2'(s2_epoch_bump_q);
-  assign s2_limit = limit[s2_op.group];
-  assign s2_total = 11'(s2_list.count) + 11'(s2_op.regions);
+
+  // The list count arrives late from the SRAM, so it is compared with the limit less the
+  // operation's regions, which is formed from registers, rather than added to the regions
+  assign s2_headroom = 11'(s2_limit) - 11'(s2_op.regions);
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_nonempty_q <= s2_nonempty;
       s3_open_epoch_q <= s2_open_epoch;
-      s3_limit_hit_q <= s2_op.first_op && s2_limit != 9'd0 && s2_list.count != 10'd0 && s2_total > 11'(s2_limit);
+      s3_limit_hit_q <= s2_op.first_op && s2_limit != 9'd0 && s2_list.count != 10'd0 && (s2_headroom[10] || s2_list.count > s2_headroom[9:0]);
       s3_room_q <= room_padded[s2_op.group];
       s3_store_q <= slot_ready && (!s2_op.first_op || free_count >= 10'(s2_op.regions));
     end
@@ -614,42 +650,66 @@ module epoch_tagger
     assign done_open_any[g] = 1'b0;
   end
 
-  // Next group for an engine close on a full store
-  logic [5:0] rotation_pointer_q;
-  logic [6:0] rotation_next;
+  // Next group for an engine close on a full store. A take moves the pointer, which the first
+  // level sees a cycle later, so the choice is held invalid for that cycle.
+  logic [5:0]            rotation_pointer_q;
+  logic                  rotation_taken_q;
+  logic [BANKS-1:0][3:0] rotation_after_q;
+  logic [BANKS-1:0][3:0] rotation_any_q;
+  logic [63:0]           rotation_after;
+  logic [6:0]            rotation_next;
 
-  assign rotation_next = first_after(nonempty_padded, rotation_pointer_q);
+  assign rotation_after = nonempty_padded & groups_after(rotation_pointer_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rotation_pointer_q <= 6'(NUM_GROUPS - 1);
-      rotation_valid_q <= 1'b0;
-      rotation_group_q <= 6'd0;
+      rotation_taken_q <= 1'b0;
+      rotation_after_q <= '0;
+      rotation_any_q <= '0;
     end else begin
       if (rotation_take) begin
-        rotation_pointer_q <= rotation_group_q;
+        rotation_pointer_q <= rotation_group;
       end
-      rotation_valid_q <= rotation_next[6] && !rotation_take;
-      rotation_group_q <= rotation_next[5:0];
+      rotation_taken_q <= rotation_take;
+      for (int b = 0; b < BANKS; b++) begin
+        rotation_after_q[b] <= first_of_bank(rotation_after[8*b +: 8]);
+        rotation_any_q[b] <= first_of_bank(nonempty_padded[8*b +: 8]);
+      end
     end
   end
 
-  // Next closing epoch for the release
-  // The ready flags are registered before the rotation, and a group just picked is taken out
-  // of them at once, since its walk flag is one cycle late in the register
-  logic [5:0]  candidate_pointer_q;
-  logic [6:0]  candidate_next;
-  logic [63:0] ready_q;
+  assign rotation_next = first_of_banks(rotation_after_q, rotation_any_q);
+  assign rotation_valid = rotation_next[6] && !rotation_taken_q;
+  assign rotation_group = rotation_next[5:0];
+
+  // Next closing epoch for the release. The first level works on this cycle's pointer, and a
+  // group just picked is taken out of it at once, since its walk flag is one cycle late.
+  logic [5:0]            candidate_pointer_q;
+  logic [5:0]            candidate_pointer;
+  logic [63:0]           ready;
+  logic [63:0]           ready_after;
+  logic [BANKS-1:0][3:0] ready_after_q;
+  logic [BANKS-1:0][3:0] ready_any_q;
+  logic [6:0]            candidate_next;
+
+  assign candidate_pointer = pick ? candidate_group_q : candidate_pointer_q;
+  assign ready = closing_padded & ~(pick ? 64'd1 << candidate_group_q : 64'd0);
+  assign ready_after = ready & groups_after(candidate_pointer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready_q <= '0;
+      ready_after_q <= '0;
+      ready_any_q <= '0;
     end else begin
-      ready_q <= closing_padded & ~(pick ? 64'd1 << candidate_group_q : 64'd0);
+      for (int b = 0; b < BANKS; b++) begin
+        ready_after_q[b] <= first_of_bank(ready_after[8*b +: 8]);
+        ready_any_q[b] <= first_of_bank(ready[8*b +: 8]);
+      end
     end
   end
 
-  assign candidate_next = first_after(ready_q, candidate_pointer_q);
+  assign candidate_next = first_of_banks(ready_after_q, ready_any_q);
   assign candidate_epoch = closing_epoch[candidate_group_q];
   assign candidate_sequence = sequence_number[candidate_group_q];
 
@@ -659,9 +719,7 @@ module epoch_tagger
       candidate_valid_q <= 1'b0;
       candidate_group_q <= 6'd0;
     end else begin
-      if (pick) begin
-        candidate_pointer_q <= candidate_group_q;
-      end
+      candidate_pointer_q <= candidate_pointer;
       candidate_valid_q <= candidate_next[6] && !pick;
       candidate_group_q <= candidate_next[5:0];
     end

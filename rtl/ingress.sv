@@ -120,13 +120,11 @@ module ingress
   logic [9:0] span;
   logic       last_region;
   logic [3:0] last_sector;
-  logic [4:0] sectors;
   op_kind_t   write_kind;
 
   assign span = 10'(first_q) + 10'(remaining_q);
   assign last_region = span[9:4] == 6'd0;
   assign last_sector = last_region ? span[3:0] : 4'd15;
-  assign sectors = 5'(last_sector) - 5'(first_q) + 5'd1;
 
   always_comb begin
     if (started_q) begin
@@ -199,13 +197,15 @@ module ingress
     end
   end
 
-  // The next region and DRAM address are formed a cycle ahead, from a cursor that holds still
+  // The next region and DRAM address are formed a cycle ahead, from a cursor that holds still.
+  // They are used only when the write goes on past this region, which it then covers to its
+  // last sector, so the DRAM step is 16 less the first sector and needs no part of the split.
   logic [37:0] region_next_q;
   logic [31:0] dram_next_q;
 
   always_ff @(posedge clk) begin
     region_next_q <= next_region(region_q);
-    dram_next_q <= next_dram(dram_q, sectors);
+    dram_next_q <= next_dram(dram_q, 5'd16 - 5'(first_q));
   end
 
   always_ff @(posedge clk) begin

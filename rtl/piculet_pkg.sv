@@ -50,6 +50,37 @@ package piculet_pkg;
     logic [8:0]  pointer;
   } entry_t;
 
+  // Flags of one scoreboard entry against a lookup
+  typedef struct packed {
+    logic own;
+    logic other;
+    logic hit;
+    logic covered;
+    logic disjoint;
+  } match_t;
+
+  // An entry is open when it carries its group's open epoch. open_epochs holds two bits for each
+  // group below the count in groups.
+  function automatic match_t match_entry(
+    input entry_t       entry,
+    input logic [127:0] open_epochs,
+    input logic [6:0]   groups,
+    input logic [29:0]  tag,
+    input logic [5:0]   group,
+    input logic [1:0]   epoch,
+    input logic [15:0]  mask
+  );
+    logic   open_entry;
+    match_t match;
+    open_entry = entry.valid && 7'(entry.group) < groups && entry.epoch == open_epochs[2*entry.group +: 2];
+    match.own = entry.valid && entry.group == group && entry.epoch == epoch;
+    match.other = open_entry && entry.group != group;
+    match.hit = match.own && entry.tag == tag;
+    match.covered = (entry.mask & ~mask) == 16'd0;
+    match.disjoint = (entry.mask & mask) == 16'd0;
+    return match;
+  endfunction
+
   // List head entry, one 28-bit word of a list SRAM
   typedef struct packed {
     logic [8:0] head;

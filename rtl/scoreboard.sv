@@ -137,6 +137,11 @@ module scoreboard
     write_entry_q <= write_entry;
   end
 
+  // Flags of the forwarded write-back, shared by the ways
+  match_t forward_match;
+
+  assign forward_match = match_entry(write_entry_q, 128'(open_epochs), 7'(NUM_GROUPS), s2_op.region[37:8], s2_op.group, s2_open_epoch, s2_mask_q);
+
   // Ways
   entry_t              way_entry [WAYS];
   logic [WAYS-1:0]     way_own;
@@ -162,6 +167,7 @@ module scoreboard
       .open_epochs   (open_epochs),
       .forward       (forward_q[w]),
       .forward_entry (write_entry_q),
+      .forward_match (forward_match),
       .entry         (way_entry[w]),
       .own           (way_own[w]),
       .other         (way_other[w]),

@@ -20,6 +20,7 @@ module scoreboard_way
   input  logic [2*NUM_GROUPS-1:0] open_epochs,
   input  logic                    forward,
   input  entry_t                  forward_entry,
+  input  match_t                  forward_match,
   output entry_t                  entry,
   output logic                    own,
   output logic                    other,
@@ -46,22 +47,21 @@ module scoreboard_way
 
   localparam int INDEX = $clog2(SCRUB_DEPTH);
 
-  // Compare in cycle 2
-  logic [127:0] epochs_padded;
-  logic [1:0]   entry_open_epoch;
-  logic         group_known;
-  logic         open_entry;
+  // Compare in cycle 2. The forwarded write-back is compared once for all ways, so the
+  // forward select meets only the flags at the end of the SRAM data's compare.
+  entry_t ram_entry;
+  match_t ram_match;
+  match_t match;
 
-  assign entry = forward ? forward_entry : entry_t'(rdata);
-  assign epochs_padded = 128'(open_epochs);
-  assign entry_open_epoch = epochs_padded[2*entry.group +: 2];
-  assign group_known = 7'(entry.group) < 7'(NUM_GROUPS);
-  assign open_entry = entry.valid && group_known && entry.epoch == entry_open_epoch;
-  assign own = entry.valid && entry.group == compare_group && entry.epoch == compare_epoch;
-  assign other = open_entry && entry.group != compare_group;
-  assign hit = own && entry.tag == compare_tag;
-  assign covered = (entry.mask & ~compare_mask) == 16'd0;
-  assign disjoint = (entry.mask & compare_mask) == 16'd0;
+  assign ram_entry = entry_t'(rdata);
+  assign ram_match = match_entry(ram_entry, 128'(open_epochs), 7'(NUM_GROUPS), compare_tag, compare_group, compare_epoch, compare_mask);
+  assign match = forward ? forward_match : ram_match;
+  assign entry = forward ? forward_entry : ram_entry;
+  assign own = match.own;
+  assign other = match.other;
+  assign hit = match.hit;
+  assign covered = match.covered;
+  assign disjoint = match.disjoint;
 
   // Scrub queue
   logic [7:0]       queue_set [SCRUB_DEPTH];
