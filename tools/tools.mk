@@ -7,6 +7,8 @@ SYNTH_THREADS ?= 4
 # Layout stages: one Tcl script each, threads from THREADS in the environment
 LAYOUT = laypnr -exit
 LAYOUT_THREADS ?= 4
+# The tree builder spends skew on timing unless it is bounded (target 80 ps at flops).
+LAYOUT_CTS_OPTIONS = -max_skew 60
 
 # Equivalence of a netlist with the RTL: NETLIST WORK_DIR SCAN(0|1) STAGES_DIR
 EQUIVALENCE = tools/equiv.sh
@@ -15,6 +17,8 @@ EQUIV_THREADS ?= 4
 # Four-state simulation
 SIMULATE = poppy sim
 SIM_THREADS ?= 1
+# Runner of the project's own simulations (scan shift, four-state, power windows)
+SIM_RUN = tools/simulate.sh
 
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
