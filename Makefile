@@ -118,16 +118,20 @@ bump-sources: $(BUILD)/pdn.odb
 model:
 	$(MAKE) -C model
 
+include flow/backend.mk
+include scripts/checks.mk
+
 # CI runs this with -k, so that each check reports even when an earlier one fails.
-ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad
+ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad checks-bad
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole sign-off, then the project's own checks of what it does not measure
+signoff: signoff-full
+	$(MAKE) -k checks IR_RUN=build/signoff/full
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full
 
 FORCE:

@@ -82,13 +82,16 @@ proc on_pin_grid {y} {
 
 # A quad is two columns of two macros facing a channel. The left column is mirrored, so
 # both columns have their pins on the channel side; the four stand flush with the core top.
+# The lower macro of a column sits stack_gap below the upper one: stacked flush, the upper
+# macro's lowest pin could only be reached within spacing of the lower one's obstruction.
 proc place_quad {names left top channel} {
+  global stack_gap
   lassign [macro_size [lindex $names 0]] width height
   set right [expr {$left + $width + $channel}]
   set columns [list [list $left MY] [list $right R0]]
   foreach name $names index {0 1 2 3} {
     lassign [lindex $columns [expr {$index / 2}]] x orientation
-    set y [on_pin_grid [expr {$top - $height * (1 + $index % 2)}]]
+    set y [on_pin_grid [expr {$top - $height * (1 + $index % 2) - $stack_gap * ($index % 2)}]]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   }
 }

@@ -21,6 +21,8 @@ set core_size {}
 set core_margin 1.08
 set macro_halo 2.0
 set quad_channel 20.0
+# Twenty M4 tracks between the two macros of a column
+set stack_gap 0.96
 set min_gap_width 10.0
 set way_pattern {u_scoreboard.*}
 set store_pattern {u_store.*}

@@ -1,0 +1,136 @@
+# The project's own checks of what sign-off does not measure
+
+CHECK_BUILD ?= build/checks
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
+SIM_MODELS := $(SIM_CELLS) tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
+BENCH_FILES := tb/journal_model.sv tb/bench_traffic.sv tb/tb_piculet_cgj.sv
+CHECK_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIMULATE="$(SIMULATE)" SIM_THREADS=$(CHECK_THREADS)
+CHECK_LAYOUT_ENV = LAYOUT="$(LAYOUT)"
+CHECK_THREADS ?= 4
+
+# Inputs, by default from the final layout; any can be pointed at an earlier stage
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+XCHECK_NETLIST ?= $(BUILD)/synth/synth.v
+SKEW_DB ?= $(BUILD)/final.odb
+SKEW_CASE_DB ?= $(BUILD)/cts.odb
+CELL_MIX_DEF ?= $(BUILD)/final.def
+IR_RUN ?= build/signoff/$(TOP)
+IR_DEF ?= $(BUILD)/final.def
+POWER_DB ?= $(BUILD)/final.odb
+
+.PHONY: checks checks-bad check-scan check-scan-bad check-xcheck check-xcheck-rtl check-xcheck-synth \
+	check-xcheck-bad check-skew check-skew-bad check-cell-mix check-cell-mix-bad check-ir-maps \
+	check-ir-maps-bad check-power check-power-bad
+
+# Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
+# passes only if its check rejects a bad input for the expected reason.
+checks: check-scan check-xcheck check-skew check-cell-mix check-ir-maps check-power
+checks-bad: check-scan-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad check-power-bad
+
+# Kit cell models for simulation
+# Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
+# zero-delay clock tree or clock gate cannot take the new value of the flop before it.
+$(SIM_CELLS): $(wildcard $(KIT_CELL_MODELS)/*.v)
+	@mkdir -p $(@D)
+	@: > $@.new
+	@for vt in R L SL; do \
+	  for file in $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v $(KIT_CELL_MODELS)/empty.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' \
+	      -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.001 (\2, \3);/' $$file >> $@.new || exit 1; \
+	  done; \
+	done
+	@test $$(grep -c 'buf #0.001' $@.new) -gt 0 || { echo "no flop output found in the kit's cell models"; exit 1; }
+	@mv $@.new $@
+
+# Scan shift through every chain
+check-scan: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --models $(SIM_MODELS) --work $(CHECK_BUILD)/scan --result $(CHECK_BUILD)/scan.result
+
+check-scan-bad: $(SIM_CELLS)
+	@$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --cut tests/cases/scan_cut.txt --models $(SIM_MODELS) --work $(CHECK_BUILD)/scan_bad \
+	  --result $(CHECK_BUILD)/scan_bad.result > $(CHECK_BUILD)/scan_bad.log 2>&1 || true
+	@grep -q '^FAIL scan shift: 1 of 16 chains do not shift' $(CHECK_BUILD)/scan_bad.result \
+	  && echo "scan shift check rejected the cut chain: $$(cat $(CHECK_BUILD)/scan_bad.result)" \
+	  || { echo "scan shift check did not reject the cut chain: $$(cat $(CHECK_BUILD)/scan_bad.result)"; exit 1; }
+
+# Four-state run: no control output unknown after reset
+check-xcheck: check-xcheck-rtl check-xcheck-synth
+
+check-xcheck-rtl: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name RTL --sources $(RTL_FILES) --models $(SIM_MODELS) \
+	  --work $(CHECK_BUILD)/xcheck_rtl --result $(CHECK_BUILD)/xcheck_rtl.result
+
+check-xcheck-synth: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name "synthesized netlist" --sources $(XCHECK_NETLIST) \
+	  --models $(SIM_MODELS) --work $(CHECK_BUILD)/xcheck_synth --result $(CHECK_BUILD)/xcheck_synth.result
+
+check-xcheck-bad: $(SIM_CELLS)
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name "RTL without one reset" --sources $(RTL_FILES) \
+	  --patch tests/cases/xcheck_no_reset.patch --models $(SIM_MODELS) --work $(CHECK_BUILD)/xcheck_bad \
+	  --result $(CHECK_BUILD)/xcheck_bad.result > $(CHECK_BUILD)/xcheck_bad.log 2>&1 || true
+	@grep -q 'unknown control output samples' $(CHECK_BUILD)/xcheck_bad.result \
+	  && echo "four-state check rejected the missing reset: $$(cat $(CHECK_BUILD)/xcheck_bad.result)" \
+	  || { echo "four-state check did not reject the missing reset: $$(cat $(CHECK_BUILD)/xcheck_bad.result)"; exit 1; }
+
+# Clock skew at flops at every corner
+check-skew:
+	$(CHECK_LAYOUT_ENV) python3 scripts/clock_skew.py --db $(SKEW_DB) --threads $(CHECK_THREADS) \
+	  --work $(CHECK_BUILD)/skew --result $(CHECK_BUILD)/skew.result
+
+check-skew-bad:
+	@mkdir -p $(CHECK_BUILD)/skew_bad
+	@test -f $(SKEW_CASE_DB) || { echo "no clock-tree database $(SKEW_CASE_DB) to build the skewed case from"; exit 1; }
+	@SKEW_DB=$(SKEW_CASE_DB) SKEW_CASE=tests/cases/skewed_clock_pin.txt SKEW_OUT=$(CHECK_BUILD)/skew_bad/skewed.odb \
+	  $(LAYOUT) scripts/skew_case.tcl > $(CHECK_BUILD)/skew_bad/case.log 2>&1 \
+	  || { tail -5 $(CHECK_BUILD)/skew_bad/case.log; exit 1; }
+	@$(CHECK_LAYOUT_ENV) python3 scripts/clock_skew.py --db $(CHECK_BUILD)/skew_bad/skewed.odb --threads $(CHECK_THREADS) \
+	  --work $(CHECK_BUILD)/skew_bad --result $(CHECK_BUILD)/skew_bad.result > $(CHECK_BUILD)/skew_bad.log 2>&1 || true
+	@grep -q '^FAIL clk skew at flops: [0-9.]* ps slow' $(CHECK_BUILD)/skew_bad.result \
+	  && echo "skew check rejected the skewed clock pin: $$(cat $(CHECK_BUILD)/skew_bad.result)" \
+	  || { echo "skew check did not reject the skewed clock pin: $$(cat $(CHECK_BUILD)/skew_bad.result)"; exit 1; }
+
+# SLVT share and core utilization
+check-cell-mix:
+	python3 scripts/cell_mix.py --def $(CELL_MIX_DEF) --result $(CHECK_BUILD)/cell_mix.result
+
+check-cell-mix-bad:
+	@python3 scripts/cell_mix.py --def tests/cases/slvt_heavy.def --result $(CHECK_BUILD)/cell_mix_bad.result \
+	  > $(CHECK_BUILD)/cell_mix_bad.log 2>&1 || true
+	@grep -q '^FAIL SLVT share [0-9.]*%' $(CHECK_BUILD)/cell_mix_bad.result \
+	  && echo "cell mix check rejected the SLVT-heavy layout: $$(cat $(CHECK_BUILD)/cell_mix_bad.result)" \
+	  || { echo "cell mix check did not reject the SLVT-heavy layout: $$(cat $(CHECK_BUILD)/cell_mix_bad.result)"; exit 1; }
+
+# IR maps of both rails from a sign-off run
+check-ir-maps:
+	python3 scripts/ir_maps.py --ir-dir $(IR_RUN)/ir --def $(IR_DEF) --config $(SIGNOFF_CONFIG) \
+	  --out $(CHECK_BUILD)/ir_maps --result $(CHECK_BUILD)/ir_maps.result
+
+check-ir-maps-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 scripts/ir_maps.py --ir-dir tests/cases/ir_unreadable --def tests/cases/slvt_heavy.def \
+	  --config $(SIGNOFF_CONFIG) --out $(CHECK_BUILD)/ir_maps_bad --result $(CHECK_BUILD)/ir_maps_bad.result \
+	  > $(CHECK_BUILD)/ir_maps_bad.log 2>&1 || true
+	@grep -q '^FAIL IR maps: .*unreadable row' $(CHECK_BUILD)/ir_maps_bad.result \
+	  && echo "IR map check rejected the unreadable voltage file: $$(cat $(CHECK_BUILD)/ir_maps_bad.result)" \
+	  || { echo "IR map check did not reject the unreadable voltage file: $$(cat $(CHECK_BUILD)/ir_maps_bad.result)"; exit 1; }
+
+# Power of the virus, MBIST and scan shift runs, and of each SRAM
+POWER_ARGS = --db $(POWER_DB) --chains $(SCAN_CHAINS) --rtl $(RTL_FILES) --bench $(BENCH_FILES) \
+  --models $(SIM_MODELS) --signoff-power $(IR_RUN)/power/instances.tsv --threads $(CHECK_THREADS)
+
+check-power: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) \
+	  --work $(CHECK_BUILD)/power --result $(CHECK_BUILD)/power.result
+
+check-power-bad: $(SIM_CELLS)
+	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) \
+	  --virus-window tests/cases/power_idle_virus.txt --work $(CHECK_BUILD)/power_bad \
+	  --result $(CHECK_BUILD)/power_bad.result > $(CHECK_BUILD)/power_bad.log 2>&1 || true
+	@grep -q 'is above the virus' $(CHECK_BUILD)/power_bad.result \
+	  && echo "power check rejected the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)" \
+	  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)"; exit 1; }
