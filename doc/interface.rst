@@ -215,7 +215,9 @@ An open epoch also closes:
 - when the 512-slot descriptor store is full: the engine closes the next
   non-empty open epoch in round-robin order over the groups, starting after
   the group last closed this way, and the waiting operation goes on once a
-  slot is free. If the waiting operation's own group is closed, its
+  slot is free. A multi-region write needs a free slot for each of its
+  regions, and while fewer are free and no release is under way, the engine
+  closes further non-empty open epochs in the same order. If the waiting operation's own group is closed, its
   decision is redone and it is new in the next epoch;
 - when all eight ways of the operation's set hold open-epoch entries and
   none matches: the entry in the lowest way whose group is not the

@@ -121,6 +121,15 @@ package bench_traffic;
       end
     endfunction
 
+    function void release_epoch(int group, int epoch, longint cycle);
+      foreach (items[i]) begin
+        if (items[i].held && items[i].group == group && int'(items[i].data[16:15]) == epoch) begin
+          items[i].held = 1'b0;
+          items[i].due  = cycle;
+        end
+      end
+    endfunction
+
     // Held completions go back newest first
     function void release_newest_first(longint cycle);
       completion_item_t held[$];
@@ -187,6 +196,7 @@ package bench_traffic;
   // a set never holds more than one region of a group and, with at most eight
   // groups, no set can overflow.
   class TrafficMix;
+    int          num_groups;
     int          pool[$];
     logic [29:0] tag_of[MAX_GROUPS];
     int          max_sectors;
@@ -198,17 +208,18 @@ package bench_traffic;
     int          fill_next[MAX_GROUPS];
     Rng          rng;
 
-    function new(Rng rng);
-      this.rng = rng;
-      fill     = 1'b0;
+    function new(Rng rng, int num_groups);
+      this.rng        = rng;
+      this.num_groups = num_groups;
+      fill            = 1'b0;
       for (int g = 0; g < MAX_GROUPS; g++) tag_of[g] = 30'h0153_0000 + 30'(g) * 30'h0002_1F35;
       profile(4, 16, 10, 0, 0, 2);
     endfunction
 
-    // The pool is spread over all group numbers
+    // The pool is spread over all valid group numbers
     function void profile(int groups, int sectors, int close, int setup, int clear, int gap);
       pool.delete();
-      for (int i = 0; i < groups; i++) pool.push_back((i * 37 + 5) % MAX_GROUPS);
+      for (int i = 0; i < groups; i++) pool.push_back((i * 37 + 5) % num_groups);
       max_sectors = sectors;
       close_pct   = close;
       setup_pct   = setup;

@@ -68,6 +68,7 @@ module tb_piculet_cgj;
   real          clk_period;
   longint       cycle;
   realtime      clk_edge_time;
+  realtime      clk_last_period;
   realtime      rclk_edge_time;
   string        test;
   int unsigned  seed;
@@ -89,11 +90,19 @@ module tb_piculet_cgj;
   int           rep_ready_pct;
   bit           rep_force_enable;
   int           rep_force;
-  realtime      clk_reset_time;
-  realtime      rclk_reset_time;
+
+  // Input values for the next cycle, driven a quarter period after the edge
+  logic         cmd_valid_next;
+  logic [127:0] cmd_data_next;
+  logic         cpl_valid_next;
+  logic [31:0]  cpl_data_next;
+  logic         jrn_ready_next;
+  logic         rep_ready_next;
 
   int           clk_reset_edges;
+  int           rclk_reset_edges;
   int           mbist_edges;
+  realtime      mbist_sample_time;
   int           rclk_mbist_edges;
   longint       since_release;
   bit           ready_seen;
@@ -113,6 +122,8 @@ module tb_piculet_cgj;
   longint       commits_seen;
   int           first_accesses;
   logic [127:0] journal_log[$];
+  bit           link_watch;
+  logic [127:0] link_first;
 
   // Failure and end of run
 
@@ -142,12 +153,14 @@ module tb_piculet_cgj;
   initial begin
     clk_period = 1.111;
     void'($value$plusargs("period_ns=%f", clk_period));
-    clk           = 1'b0;
-    cycle         = 0;
-    clk_edge_time = -1.0;
+    clk             = 1'b0;
+    cycle           = 0;
+    clk_edge_time   = -1.0;
+    clk_last_period = clk_period;
     forever begin
       #(clk_period / 2.0);
-      cycle         = cycle + 1;
+      cycle = cycle + 1;
+      if (clk_edge_time >= 0.0) clk_last_period = $realtime - clk_edge_time;
       clk_edge_time = $realtime;
       clk           = 1'b1;
       #(clk_period / 2.0);
@@ -177,13 +190,51 @@ module tb_piculet_cgj;
     return int'((last >> 4) - (first >> 4) + 1);
   endfunction
 
+  // Inputs change a quarter period after the rising edge of their clock, so
+  // that none of them moves in the time step of an edge
+
+  always @(posedge clk) begin
+    #(clk_period / 4.0);
+    cmd_valid = cmd_valid_next;
+    cmd_data  = cmd_data_next;
+    cpl_valid = cpl_valid_next;
+    cpl_data  = cpl_data_next;
+    jrn_ready = jrn_ready_next;
+  end
+
+  always @(posedge rclk) begin
+    #(RCLK_PERIOD / 4.0);
+    rep_ready = rep_ready_next;
+  end
+
   // clk side: command driver, media path and port checks
 
   always @(posedge clk) begin
     if (model != null && !finished) begin
 
+      // edges in reset and in MBIST; mbist_en is sampled like any input
+      if (!rst_n) clk_reset_edges++;
+      else clk_reset_edges = 0;
+      if (mbist_en) mbist_edges++;
+      else mbist_edges = 0;
+      if (mbist_edges == 1) mbist_sample_time = $realtime;
+
+      // ports forced low in every cycle of a clk-domain reset
+      if (clk_reset_edges > 0) begin
+        if (cmd_ready !== 1'b0) fail("cmd_ready not low while rst_n is asserted");
+        if (cpl_ready !== 1'b0) fail("cpl_ready not low while rst_n is asserted");
+        if (jrn_valid !== 1'b0) fail("jrn_valid not low while rst_n is asserted");
+      end
+
+      // a word may still move at the edge that samples mbist_en high, and none after it
+      if (armed && mbist_edges > 1) begin
+        if (cmd_valid && cmd_ready) fail("command taken after mbist_en was sampled high");
+        if (cpl_valid && cpl_ready) fail("completion taken after mbist_en was sampled high");
+        if (jrn_valid && jrn_ready) fail("journal word moved after mbist_en was sampled high");
+      end
+
       // command port
-      if (cmd_valid && cmd_ready) begin
+      if (cmd_valid && cmd_ready && rst_n) begin
         model.command_accepted(cmd_data);
         if (!ready_seen) first_accesses++;
         if (cycle >= window_start && cycle < window_end) window_ops += regions_of(cmd_data);
@@ -202,51 +253,43 @@ module tb_piculet_cgj;
           cmd_offer = 1'b1;
         end
       end
-      cmd_valid <= cmd_offer;
-      cmd_data  <= cmd_offer ? source.items[0].data : '0;
+      cmd_valid_next = cmd_offer;
+      cmd_data_next  = cmd_offer ? source.items[0].data : '0;
 
-      // journal port; a word at the first edge of a reset is not taken
+      // journal port
       if (probe_waiting && jrn_valid && rst_n) begin
         probe_waiting = 1'b0;
         probe_latency = int'(cycle - probe_accept);
       end
-      if (jrn_valid && jrn_ready && rst_n && !mbist_en && functional) begin
+      if (jrn_valid && jrn_ready && rst_n && functional) begin
         model.journal_word(jrn_data, cycle);
         media.journal_taken(jrn_data, cycle);
         journal_log.push_back(jrn_data);
         if (journal_log.size() > 64) void'(journal_log.pop_front());
-      end else if (armed && jrn_stalled && rst_n && !mbist_en && (!jrn_valid || jrn_data != jrn_stalled_data)) begin
+      end else if (armed && jrn_stalled && rst_n && mbist_edges < 2 && (!jrn_valid || jrn_data != jrn_stalled_data)) begin
         fail($sformatf("journal word %h withdrawn or changed before it moved", jrn_stalled_data));
       end
-      jrn_stalled      = jrn_valid && !jrn_ready && rst_n && !mbist_en;
+      jrn_stalled      = jrn_valid && !jrn_ready && rst_n && mbist_edges == 0;
       jrn_stalled_data = jrn_data;
-      jrn_ready <= functional && (jrn_ready_pct >= 100 || rng.chance(jrn_ready_pct));
+      jrn_ready_next   = functional && (jrn_ready_pct >= 100 || rng.chance(jrn_ready_pct));
 
       // completion port
-      if (cpl_valid && cpl_ready) begin
+      if (cpl_valid && cpl_ready && rst_n) begin
         model.completion_taken(cpl_data);
         cpl_offer = 1'b0;
       end
+
+      // the engine forgets everything from the edge that samples mbist_en high
+      if (mbist_edges == 1) model.clk_reset(1'b1);
+
       if (cpl_drop) begin
         cpl_drop  = 1'b0;
         cpl_offer = 1'b0;
         media.items.delete();
       end
       if (!cpl_offer) cpl_offer = media.next(cycle, cpl_current);
-      cpl_valid <= cpl_offer;
-      cpl_data  <= cpl_current;
-
-      // ports while the clk domain is in reset or in MBIST
-      // a reset asserted at the very time of this edge is judged from the next one
-      if (!rst_n && $realtime > clk_reset_time) clk_reset_edges++;
-      else if (rst_n) clk_reset_edges = 0;
-      if (mbist_en) mbist_edges++;
-      else mbist_edges = 0;
-      if (armed && (clk_reset_edges > 0 || mbist_edges > 0)) begin
-        if (cmd_ready) fail("cmd_ready high while the clk domain is in reset");
-        if (cpl_ready) fail("cpl_ready high while the clk domain is in reset");
-        if (jrn_valid && (clk_reset_edges > 1 || mbist_edges > 1)) fail("jrn_valid high while the clk domain is in reset");
-      end
+      cpl_valid_next = cpl_offer;
+      cpl_data_next  = cpl_current;
 
       // ports out of reset
       if (!rst_n || mbist_en) begin
@@ -256,7 +299,7 @@ module tb_piculet_cgj;
         since_release++;
         if (cmd_ready) ready_seen = 1'b1;
         if (!ready_seen && since_release > 300) fail("cmd_ready still low 300 cycles after rst_n rose");
-        if (since_release > 8 && !cpl_ready) fail("cpl_ready low while the clk domain is out of reset");
+        if (since_release > 8 && cpl_ready !== 1'b1) fail("cpl_ready not high 8 cycles after rst_n rose");
         if (since_release > 2 && $isunknown({cmd_ready, cpl_ready, jrn_valid, err_status, mbist_done})) begin
           fail("unknown value on a control output after reset");
         end
@@ -273,23 +316,30 @@ module tb_piculet_cgj;
 
   always @(posedge rclk) begin
     if (model != null && !finished) begin
+      if (!rrst_n) rclk_reset_edges++;
+      else rclk_reset_edges = 0;
+      if (mbist_en && mbist_edges > 0 && $realtime > mbist_sample_time) rclk_mbist_edges++;
+      else if (!mbist_en) rclk_mbist_edges = 0;
+
+      // rep_valid is forced low in every cycle of a link reset, and the link
+      // may finish a word only in the first three rclk cycles of MBIST
+      if (rclk_reset_edges > 0 && rep_valid !== 1'b0) fail("rep_valid not low while rrst_n is asserted");
+      if (armed && rclk_mbist_edges > 3 && rep_valid && rep_ready) fail("link word moved more than three rclk cycles into MBIST");
+
       if (rep_valid && rep_ready && rrst_n && functional) begin
         model.link_word(rep_data, cycle, !rst_n || mbist_en);
+        if (link_watch) link_first = rep_data;
+        link_watch = 1'b0;
         if (rep_data[127:126] == 2'd1 || rep_data[127:126] == 2'd2) commits_seen++;
       end else if (armed && rep_stalled && rrst_n && rst_n && !mbist_en && (!rep_valid || rep_data != rep_stalled_data)) begin
         fail($sformatf("link word %h withdrawn or changed before it moved", rep_stalled_data));
       end
       rep_stalled      = rep_valid && !rep_ready && rrst_n && rst_n && !mbist_en;
       rep_stalled_data = rep_data;
-      if (mbist_en) rclk_mbist_edges++;
-      else rclk_mbist_edges = 0;
-      if (armed && rep_valid && ((!rrst_n && $realtime > rclk_reset_time) || rclk_mbist_edges > 3)) begin
-        fail("rep_valid high while the rclk domain is in reset");
-      end
       if (armed && rrst_n && !mbist_en && functional && $isunknown(rep_valid)) fail("unknown value on rep_valid after reset");
       if (!rrst_n) rep_force = rep_force_enable ? 4 : 0;
       else if (rep_force > 0) rep_force--;
-      rep_ready <= functional && (rep_force > 0 || rep_ready_pct >= 100 || rng.chance(rep_ready_pct));
+      rep_ready_next = functional && (rep_force > 0 || rep_ready_pct >= 100 || rng.chance(rep_ready_pct));
       if (model.error_count > 0) fail(model.first_error);
     end
   end
@@ -330,6 +380,16 @@ module tb_piculet_cgj;
     string got;
     got = model.outcome.exists(id) ? model.outcome[id] : "(not accepted)";
     if (got != want) fail($sformatf("command %0d recorded as \"%s\", expected \"%s\"", id, got, want));
+  endtask
+
+  // Every region operation of a write in one epoch
+  task automatic expect_same_epoch(int id);
+    string got;
+    got = model.outcome.exists(id) ? model.outcome[id] : "";
+    if (got.len() < 2) fail($sformatf("command %0d not journaled", id));
+    for (int i = 2; i < got.len(); i += 2) begin
+      if (got[i] != got[0]) fail($sformatf("command %0d recorded as \"%s\", across epochs", id, got));
+    end
   endtask
 
   task automatic expect_unjournaled(int id);
@@ -394,42 +454,54 @@ module tb_piculet_cgj;
 
   // Resets
 
-  // A reset that falls on a rising clock edge would race the edge, so it is
-  // moved at least 5 ps away from the last and the next edge of both clocks
+  // Resets change at least 20 ps away from the last and the next edge of
+  // both clocks, so that no reset edge shares a time step with a clock edge
   function automatic bit near_edge();
     realtime now;
-    now = $realtime;
-    return now - clk_edge_time < 0.005 || clk_edge_time + clk_period - now < 0.005 ||
-           now - rclk_edge_time < 0.005 || rclk_edge_time + RCLK_PERIOD - now < 0.005;
+    realtime margin;
+    now    = $realtime;
+    margin = 0.020;
+    return now - clk_edge_time < margin || clk_edge_time + clk_last_period - now < margin ||
+           now - rclk_edge_time < margin || rclk_edge_time + RCLK_PERIOD - now < margin;
   endfunction
 
   task automatic off_edge();
-    while (near_edge()) #0.011;
+    while (near_edge()) #0.007;
+  endtask
+
+  // The ready and valid outputs fall as soon as their reset is asserted
+  task automatic check_forced_low(bit clk_side, bit link_side);
+    #0.002;
+    if (clk_side && (cmd_ready !== 1'b0 || cpl_ready !== 1'b0 || jrn_valid !== 1'b0)) begin
+      fail($sformatf("cmd_ready %b, cpl_ready %b, jrn_valid %b just after rst_n fell", cmd_ready, cpl_ready, jrn_valid));
+    end
+    if (link_side && rep_valid !== 1'b0) fail("rep_valid high just after rrst_n fell");
   endtask
 
   task automatic pulse_reset(bit clk_side, bit link_side, real clk_length = 32.0, real rclk_length = 32.0);
     off_edge();
     if (clk_side) begin
-      clk_reset_time = $realtime;
       rst_n = 1'b0;
       model.clk_reset(link_side);
       if (link_side) cpl_drop = 1'b1;
     end
     if (link_side) begin
-      rclk_reset_time = $realtime;
       rrst_n = 1'b0;
       model.link_reset();
     end
+    check_forced_low(clk_side, link_side);
     fork
       begin
         if (clk_side) begin
-          #(clk_length * clk_period);
+          #(clk_length * clk_period - 0.002);
+          off_edge();
           rst_n = 1'b1;
         end
       end
       begin
         if (link_side) begin
-          #(rclk_length * RCLK_PERIOD);
+          #(rclk_length * RCLK_PERIOD - 0.002);
+          off_edge();
           rrst_n = 1'b1;
         end
       end
@@ -459,16 +531,12 @@ module tb_piculet_cgj;
     if (first_accesses != accesses + 1) fail("command offered through the reset not taken in the first ready cycle");
   endtask
 
+  // Both resets are asserted a little after time 0, so that their falling
+  // edges clear the synchronizers before the first clock edge
   task automatic power_up();
+    #0.1;
     fork
-      begin
-        #(32.0 * clk_period);
-        rst_n = 1'b1;
-      end
-      begin
-        #(32.0 * RCLK_PERIOD);
-        rrst_n = 1'b1;
-      end
+      pulse_reset(1'b1, 1'b1);
       begin
         repeat (4) @(posedge clk);
         repeat (4) @(posedge rclk);
@@ -482,6 +550,9 @@ module tb_piculet_cgj;
   task automatic test_rules();
     int id[16];
     int multi;
+    int epoch;
+    int first_seq;
+    string earlier;
     logic [29:0] tag;
     set_rates(100, 100, 3, 12, 1'b0);
 
@@ -609,7 +680,6 @@ module tb_piculet_cgj;
     // release scrub against a new write to the same entry, swept over the race
     tag = mix.tag_of[7];
     for (int delay = 0; delay < 32; delay++) begin
-      int epoch;
       media.hold = 1'b1;
       id[0]    = source.write(7, sector_at(tag, 77, 0), 4);
       void'(source.close(7));
@@ -632,6 +702,92 @@ module tb_piculet_cgj;
       expect_outcome(id[3], $sformatf("%0dA", epoch));
       expect_outcome(id[4], $sformatf("%0dA", epoch));
       expect_outcome(id[5], $sformatf("%0dN", (epoch + 1) % 4));
+    end
+
+    // two one-sector writes back to back in different regions, both on the link
+    tag       = mix.tag_of[0];
+    earlier   = model.groups[0].commits;
+    first_seq = model.groups[0].next_seq;
+    id[0]     = source.write(0, sector_at(tag, 30, 0), 1);
+    id[1]     = source.write(0, sector_at(tag, 31, 0), 1);
+    void'(source.close(0));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], "0N");
+    expect_outcome(id[1], "0N");
+    expect_commits(0, $sformatf("%s%0d/2 ", earlier, first_seq));
+
+    // a full-region write, then at once its sector 0: partial, so the epoch closes
+    epoch = model.open_epoch(0);
+    id[0] = source.write(0, sector_at(tag, 32, 0), 16);
+    id[1] = source.write(0, sector_at(tag, 32, 0), 1);
+    void'(source.close(0));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], $sformatf("%0dN", epoch));
+    expect_outcome(id[1], $sformatf("%0dN", (epoch + 1) % 4));
+    expect_commits(0, $sformatf("%s%0d/2 %0d/1 %0d/1 ", earlier, first_seq, first_seq + 1, first_seq + 2));
+
+    // a close packet acts on a disabled group
+    tag   = mix.tag_of[9];
+    id[0] = source.write(9, sector_at(tag, 33, 0), 2);
+    void'(source.setup(9, 1'b0, 0));
+    id[1] = source.write(9, sector_at(tag, 33, 2), 2);
+    void'(source.close(9));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], "0N");
+    expect_outcome(id[1], "dropped");
+    expect_commits(9, "0/1 ");
+    void'(source.setup(9, 1'b1, 0));
+    void'(source.clear(8'h02));
+    id[0] = source.write(9, sector_at(tag, 33, 0), 2);
+    void'(source.close(9));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], "1N");
+
+    // writes of more regions than the descriptor limit are recorded whole;
+    // the epoch closes first only when it holds a record
+    tag = mix.tag_of[11];
+    void'(source.setup(11, 1'b1, 2));
+    id[0] = source.write(11, {tag, 8'd34, 4'd4}, 40);
+    id[1] = source.write(11, sector_at(tag, 40, 0), 1);
+    id[2] = source.write(11, {tag, 8'd44, 4'd0}, 48);
+    id[3] = source.write(11, {tag, 8'd50, 4'd15}, 2);
+    void'(source.close(11));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], "0N0N0N");
+    expect_outcome(id[1], "1N");
+    expect_outcome(id[2], "2N2N2N");
+    expect_outcome(id[3], "3N3N");
+    expect_commits(11, "0/3 1/1 2/3 3/2 ");
+    void'(source.setup(11, 1'b1, 0));
+
+    // group 1 leaves a way of set 200 to a release scrub, and group 0 takes
+    // that way for a new region, swept over the cycles after group 1's last
+    // completion; a partial write to that region must still close the epoch
+    for (int delay = 0; delay <= 16; delay++) begin
+      logic [29:0] other;
+      other = mix.tag_of[1] + 30'(delay + 1);
+      media.hold = 1'b1;
+      epoch = model.open_epoch(0);
+      for (int k = 0; k < 7; k++) void'(source.write(0, sector_at(mix.tag_of[0] + 30'(k * 4099), 200, 0), 1));
+      void'(source.write(1, sector_at(other, 200, 0), 4));
+      void'(source.close(1));
+      wait_journaled();
+      media.hold = 1'b0;
+      media.release_held(1, cycle);
+      cycles(1 + delay);
+      id[0] = source.write(0, sector_at(mix.tag_of[0] + 30'(7 * 4099), 200, 0), 4);
+      id[1] = source.write(0, sector_at(mix.tag_of[0] + 30'(7 * 4099), 200, 2), 4);
+      void'(source.close(0));
+      wait_journaled();
+      media.release_held(0, cycle);
+      wait_released();
+      expect_outcome(id[0], $sformatf("%0dN", epoch));
+      expect_outcome(id[1], $sformatf("%0dN", (epoch + 1) % 4));
     end
     drain();
   endtask
@@ -779,6 +935,34 @@ module tb_piculet_cgj;
     expect_outcome(id[9], "0N");
     drain();
 
+    // a set full of groups that each hold a closing and a pending epoch: the
+    // evicted group has no room for its close, so the write waits for a release
+    media.hold = 1'b1;
+    for (int g = 20; g < 28; g++) begin
+      for (int i = 0; i < 2; i++) begin
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(51 + i), 0), 1));
+        void'(source.close(g));
+      end
+      void'(source.write(g, sector_at(mix.tag_of[g], 53, 0), 1));
+    end
+    epoch = model.open_epoch(28);
+    id[0] = source.write(28, sector_at(mix.tag_of[28], 53, 0), 1);
+    cycles(300);
+    expect_unjournaled(id[0]);
+    media.hold = 1'b0;
+    media.release_held(-1, cycle);
+    wait_journaled();
+    expect_outcome(id[0], $sformatf("%0dN", epoch));
+    begin
+      longint start;
+      start = cycle;
+      while (model.evictions.size() > 0) begin
+        @(posedge clk);
+        if (cycle - start > 3000) fail("no group closed after an eviction from set 53");
+      end
+    end
+    drain();
+
     // a group with closing and pending epochs closes a third time
     media.hold = 1'b1;
     tag = mix.tag_of[44];
@@ -796,6 +980,24 @@ module tb_piculet_cgj;
     expect_outcome(id[1], "3N");
     drain();
     expect_commits(44, "0/1 1/1 2/1 3/1 ");
+
+    // in every group, completions of the open epoch come back in the cycles
+    // in which its later records are decided; the last completion is held,
+    // and the epoch must wait for it
+    set_rates(100, 100, 1, 4, 1'b0);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int k = 0; k < 12; k++) void'(source.write(g, sector_at(mix.tag_of[g], 8'(230 + k), 0), 1));
+      wait_journaled();
+      media.hold = 1'b1;
+      void'(source.write(g, sector_at(mix.tag_of[g], 245, 0), 1));
+      void'(source.close(g));
+      wait_journaled();
+      cycles(60);
+      media.hold = 1'b0;
+      media.release_held(g, cycle);
+    end
+    wait_released();
+    set_rates(100, 100, 3, 12, 1'b0);
 
     // every group in turn holds a closing, a pending and an open epoch, and
     // gets its completions back newest first
@@ -823,6 +1025,159 @@ module tb_piculet_cgj;
       for (int i = 0; i < 8; i++) begin
         expect_commits(batch * 8 + i, $sformatf("%s%0d/2 %0d/2 %0d/1 ", earlier[i], first_seq[i], first_seq[i] + 1, first_seq[i] + 2));
       end
+    end
+
+    // one slot short of full, then a two-region write of the only group with
+    // records: its epoch closes and both regions go to the next one
+    cycles(600);
+    if (model.occupied != 0) fail($sformatf("%0d slots still held before the store test", model.occupied));
+    media.hold = 1'b1;
+    epoch      = model.open_epoch(5);
+    for (int k = 0; k < SLOTS - 1; k++) void'(source.write(5, sector_at(mix.tag_of[5] + 30'(k / 256), 8'(k), 0), 1));
+    wait_journaled();
+    id[0] = source.write(5, {mix.tag_of[5] + 30'd2, 8'd20, 4'd8}, 16);
+    cycles(300);
+    expect_unjournaled(id[0]);
+    media.release_held(-1, cycle);
+    wait_journaled();
+    expect_outcome(id[0], $sformatf("%0dN%0dN", (epoch + 1) % 4, (epoch + 1) % 4));
+    drain();
+
+    // the same with the store held by two groups, one of them the writer
+    cycles(600);
+    media.hold = 1'b1;
+    void'(source.write(5, sector_at(mix.tag_of[5], 3, 0), 1));
+    for (int k = 0; k < SLOTS - 2; k++) void'(source.write(3, sector_at(mix.tag_of[3] + 30'(k / 256), 8'(k), 0), 1));
+    wait_journaled();
+    id[0] = source.write(5, {mix.tag_of[5] + 30'd2, 8'd21, 4'd12}, 8);
+    cycles(300);
+    expect_unjournaled(id[0]);
+    media.release_held(-1, cycle);
+    wait_journaled();
+    expect_same_epoch(id[0]);
+    drain();
+
+    // group 1's second epoch heads the pending queue and group 0's waits behind
+    // it; once group 0's first epoch is complete, group 0 closes a third time
+    begin
+      string  earlier[2];
+      int     first_seq[2];
+      longint start;
+      for (int g = 0; g < 2; g++) begin
+        earlier[g]   = model.groups[g].commits;
+        first_seq[g] = model.groups[g].next_seq;
+      end
+      media.hold = 1'b1;
+      for (int g = 1; g >= 0; g--) begin
+        for (int i = 0; i < 2; i++) begin
+          void'(source.write(g, sector_at(mix.tag_of[g], 8'(60 + i), 0), 1));
+          void'(source.close(g));
+        end
+      end
+      wait_journaled();
+      media.release_epoch(0, model.groups[0].closed[0].value, cycle);
+      start = cycle;
+      while (model.groups[0].closed.size() > 1) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail("group 0's first epoch not released while group 1's waited");
+      end
+      void'(source.write(0, sector_at(mix.tag_of[0], 62, 0), 1));
+      void'(source.close(0));
+      wait_journaled();
+      media.hold = 1'b0;
+      media.release_held(-1, cycle);
+      wait_released();
+      expect_commits(0, $sformatf("%s%0d/1 %0d/1 %0d/1 ", earlier[0], first_seq[0], first_seq[0] + 1, first_seq[0] + 2));
+      expect_commits(1, $sformatf("%s%0d/1 %0d/1 ", earlier[1], first_seq[1], first_seq[1] + 1));
+    end
+    drain();
+
+    // all 512 slots in group 1's open epoch with every completion in, then a
+    // write of group 0: group 1's epoch closes and the write goes through
+    cycles(600);
+    begin
+      string earlier;
+      int    first_seq;
+      earlier   = model.groups[1].commits;
+      first_seq = model.groups[1].next_seq;
+      forced    = model.forced_group.size();
+      epoch     = model.open_epoch(0);
+      for (int k = 0; k < SLOTS; k++) void'(source.write(1, sector_at(mix.tag_of[1] + 30'(k / 256 + 8), 8'(k), 0), 1));
+      wait_journaled();
+      cycles(100);
+      id[0] = source.write(0, sector_at(mix.tag_of[0], 70, 0), 1);
+      wait_journaled();
+      expect_outcome(id[0], $sformatf("%0dN", epoch));
+      wait_released();
+      expect_commits(1, $sformatf("%s%0d/512 ", earlier, first_seq));
+      if (model.forced_group.size() != forced + 1 || model.forced_group[forced] != 1) fail("full store: group 1 did not close");
+    end
+    drain();
+
+    // release scrubs held up in one way while group 0 closes four epochs in a
+    // row. An epoch freed before its scrubs are done would leave entries that
+    // the partial writes at the end meet once the epoch value comes round.
+    cycles(600);
+    begin
+      int          first_epoch;
+      logic [41:0] busy_region;
+      first_epoch = model.open_epoch(0);
+      busy_region = sector_at(mix.tag_of[3] + 30'(7 * 4099), 170, 0);
+      media.hold  = 1'b1;
+      for (int i = 0; i < 16; i++) void'(source.write(0, sector_at(mix.tag_of[0], 160, i), 1));
+
+      // group 2 fills seven ways of sets 150 to 155, eight records a set, so
+      // that the way left free is the same in every set. Six scrubs in that
+      // way leave the walk running, so the commit goes out with them queued.
+      for (int s = 0; s < 6; s++) begin
+        for (int k = 0; k < 7; k++) void'(source.write(2, sector_at(mix.tag_of[2] + 30'(k * 4099), 8'(150 + s), 0), 1));
+        void'(source.write(2, sector_at(mix.tag_of[2], 8'(150 + s), 1), 1));
+      end
+      for (int s = 0; s < 6; s++) void'(source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 0), 4));
+
+      // group 3 puts its busy region in that way of set 170 and leaves one
+      // other way of the set free for group 0
+      for (int k = 0; k < 3; k++) void'(source.write(3, sector_at(mix.tag_of[3], 8'(171 + k), 0), 1));
+      for (int k = 1; k < 7; k++) void'(source.write(3, sector_at(mix.tag_of[3] + 30'(k * 4099), 170, 0), 1));
+      void'(source.write(3, busy_region, 16));
+
+      // epochs A (closing) and B (pending) of group 0, and C open; the
+      // one-record epochs of groups 4 and 5 are released right behind A, so
+      // that their commits are taken while A waits for its scrubs
+      void'(source.close(0));
+      for (int g = 4; g < 6; g++) begin
+        void'(source.write(g, sector_at(mix.tag_of[g], 180, 0), 1));
+        void'(source.close(g));
+      end
+      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd9, 170, 0), 1));
+      void'(source.close(0));
+      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd10, 170, 0), 1));
+      wait_journaled();
+      media.hold = 1'b0;
+      media.release_held(2, cycle);
+      media.release_held(3, cycle);
+
+      // covering writes to the busy region keep its way written back while
+      // A is released and closes C and D go in between
+      for (int i = 0; i < 10; i++) void'(source.write(3, busy_region, 16));
+      cycles(4);
+      media.release_held(0, cycle);
+      media.release_held(4, cycle);
+      media.release_held(5, cycle);
+      for (int i = 0; i < 100; i++) void'(source.write(3, busy_region, 16));
+      void'(source.close(0));
+      for (int i = 0; i < 40; i++) void'(source.write(3, busy_region, 16));
+      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd11, 170, 0), 1));
+      void'(source.close(0));
+      for (int s = 0; s < 6; s++) begin
+        id[s] = source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 2), 4);
+        void'(source.write(3, busy_region, 16));
+        void'(source.write(3, busy_region, 16));
+      end
+      id[6] = source.write(0, sector_at(mix.tag_of[0], 160, 2), 4);
+      for (int i = 0; i < 20; i++) void'(source.write(3, busy_region, 16));
+      wait_journaled();
+      for (int s = 0; s < 7; s++) expect_outcome(id[s], $sformatf("%0dN", first_epoch));
     end
     drain();
   endtask
@@ -884,14 +1239,15 @@ module tb_piculet_cgj;
     longint start;
     real    start_ns;
     set_rates(100, 100, 4, 24, 1'b1);
-    mix.profile(8, 1, 0, 0, 0, 0);
-    foreach (mix.pool[i]) void'(source.setup(mix.pool[i], 1'b1, 32));
+    // every group takes part, so that every group context's clock gate toggles
+    mix.profile(NUM_GROUPS, 1, 0, 0, 0, 0);
+    foreach (mix.pool[i]) void'(source.setup(mix.pool[i], 1'b1, 8));
     start    = cycle;
     start_ns = $realtime;
     for (int k = 0; k < 14000; k++) begin
       int g;
       while (source.items.size() > 8) @(posedge clk);
-      g = mix.pool[rng.range(0, 7)];
+      g = mix.pool[rng.range(0, NUM_GROUPS - 1)];
       void'(source.write(g, sector_at(mix.tag_of[g], 8'(rng.range(0, 255)), rng.range(0, 15)), 1));
     end
     wait_journaled();
@@ -920,6 +1276,22 @@ module tb_piculet_cgj;
     clk_reset_with_access(0.81);
     cycles(1000);
     drain();
+
+    // every group's open epoch is 0 after a reset, whatever it was before
+    for (int i = 0; i < 2; i++) begin
+      void'(source.write(6, sector_at(mix.tag_of[6], 8'(110 + i), 0), 1));
+      void'(source.close(6));
+    end
+    id[0] = source.write(6, sector_at(mix.tag_of[6], 112, 0), 1);
+    wait_journaled();
+    if (model.open_epoch(6) == 0) fail("group 6 still in epoch 0 before the reset");
+    pulse_reset(1'b1, 1'b0);
+    id[1] = source.write(6, sector_at(mix.tag_of[6], 112, 0), 1);
+    void'(source.close(6));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[1], "0N");
+    expect_commits(6, "0/1 ");
 
     // two resets in a row with a slow completion from before both
     cycles(200);
@@ -1018,6 +1390,82 @@ module tb_piculet_cgj;
     cycles(600);
     drain();
     if (model.remote.dropped_partials == 0) fail("no link reset hit an epoch in flight");
+
+    // the link takes the reset marker and the clk side counts it; rrst_n then
+    // pulses at swept times while two epochs follow the marker, and new
+    // records written while the link is stopped must not reuse their slots
+    for (int delay = 0; delay <= 12; delay++) begin
+      longint start;
+      longint markers;
+      rep_ready_pct = 0;
+      pulse_reset(1'b1, 1'b0);
+      for (int g = 2; g < 4; g++) begin
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(delay), 0), 2));
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(delay + 20), 0), 2));
+        void'(source.close(g));
+      end
+      wait_journaled(1000);
+      cycles(80);
+      markers       = model.markers;
+      rep_ready_pct = 100;
+      start         = cycle;
+      while (model.markers == markers) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail("reset marker not taken by the link");
+      end
+      cycles(delay);
+      rep_ready_pct = 0;
+      pulse_reset(1'b0, 1'b1);
+      for (int g = 4; g < 6; g++) begin
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(delay), 0), 2));
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(delay + 20), 0), 2));
+      end
+      wait_journaled();
+      cycles(50);
+      rep_ready_pct = 100;
+      for (int g = 4; g < 6; g++) void'(source.close(g));
+      wait_released();
+      for (int g = 2; g < 6; g++) expect_commits(g, "0/2 ");
+    end
+
+    // the marker waits behind a low rep_ready through a link reset; it must
+    // lead the link, and the group's sequence 0 after it must be applied
+    void'(source.write(6, sector_at(mix.tag_of[6], 3, 0), 1));
+    void'(source.close(6));
+    wait_released();
+    if (model.remote.wanted[6] == 0) fail("group 6 has no epoch applied before the reset");
+    rep_force_enable = 1'b0;
+    rep_ready_pct    = 0;
+    pulse_reset(1'b1, 1'b0);
+    void'(source.write(6, sector_at(mix.tag_of[6], 4, 0), 1));
+    void'(source.close(6));
+    wait_journaled(1000);
+    cycles(60);
+    pulse_reset(1'b0, 1'b1);
+    cycles(40);
+    begin
+      int repeats;
+      repeats    = model.remote.repeats;
+      link_watch = 1'b1;
+      rep_ready_pct    = 100;
+      rep_force_enable = 1'b1;
+      wait_released();
+      if (link_watch || link_first[127:126] != 2'd3) fail($sformatf("first link word after the held marker is %h", link_first));
+      if (model.remote.repeats != repeats) fail("an epoch after the reset marker was dropped as a repeat");
+      expect_commits(6, "0/1 ");
+    end
+
+    // a second link reset swept over the handshake that ends the first
+    for (int gap = 0; gap < 40; gap++) begin
+      void'(source.write(7, sector_at(mix.tag_of[7], 8'(gap), 0), 3));
+      void'(source.close(7));
+      wait_journaled();
+      pulse_reset(1'b0, 1'b1);
+      #(gap * RCLK_PERIOD / 2.0);
+      pulse_reset(1'b0, 1'b1);
+      wait_released();
+    end
+    drain();
   endtask
 
   // Run 8: both resets, alone and together, swept over a word's crossing
@@ -1099,6 +1547,7 @@ module tb_piculet_cgj;
 
   task automatic test_mbist(bit fault);
     longint start;
+    logic [127:0] word;
     if (fault && !$test$plusargs("sram_fault")) fail("this run needs +sram_fault=u_ram");
     set_rates(100, 100, 2, 8, 1'b0);
     if (!fault) begin
@@ -1110,13 +1559,37 @@ module tb_piculet_cgj;
       cycles(600);
     end
     if (mbist_done !== 1'b0) fail("mbist_done high before MBIST");
+
+    // Every port has a word on offer from before the edge that samples
+    // mbist_en until the run ends: link words behind a low rep_ready, journal
+    // words behind a low jrn_ready, stale completions and a clear packet. The
+    // readies rise and the packet arrives just after that edge, so that their
+    // first chance to move comes one edge (or rclk cycle) after it.
+    traffic_on = 1'b0;
+    if (!fault) begin
+      wait_journaled();
+      rep_ready_pct = 0;
+      for (int i = 0; i < 6; i++) void'(source.write(2, sector_at(mix.tag_of[2], 8'(60 + i), 0), 1));
+      void'(source.close(2));
+      wait_journaled();
+      cycles(100);
+      jrn_ready_pct = 0;
+      for (int i = 0; i < 3; i++) void'(source.write(3, sector_at(mix.tag_of[3], 8'(60 + i), 0), 1));
+      cycles(30);
+      @(posedge clk);
+      #(0.2 * clk_period);
+      word = journal_log[$];
+      word[98:95] = word[98:95] + 4'd1;
+      for (int i = 0; i < 6; i++) media.inject(completion_of(word, 0));
+    end
     @(posedge clk);
     #(0.2 * clk_period);
-    traffic_on = 1'b0;
-    mbist_en   = 1'b1;
-    model.clk_reset(1'b1);
-    cpl_drop   = 1'b1;
-    if (source.items.size() == 0) void'(source.write(1, sector_at(mix.tag_of[1], 5, 0), 1));
+    mbist_en      = 1'b1;
+    jrn_ready_pct = 100;
+    void'(source.clear(8'h00));
+    @(posedge clk);
+    #(0.1 * clk_period);
+    rep_ready_pct = 100;
     start = cycle;
     while (mbist_done !== 1'b1) begin
       @(posedge clk);
@@ -1132,13 +1605,13 @@ module tb_piculet_cgj;
 
     // reset before functional use; mbist_en falls while both resets are held
     functional = 1'b0;
-    #(0.3 * clk_period);
-    clk_reset_time  = $realtime;
-    rclk_reset_time = $realtime;
+    off_edge();
     rst_n  = 1'b0;
     rrst_n = 1'b0;
     model.clk_reset(1'b1);
     model.link_reset();
+    cpl_drop = 1'b1;
+    check_forced_low(1'b1, 1'b1);
     cycles(4);
     off_edge();
     mbist_en   = 1'b0;
@@ -1146,10 +1619,12 @@ module tb_piculet_cgj;
     fork
       begin
         #(32.0 * clk_period);
+        off_edge();
         rst_n = 1'b1;
       end
       begin
         #(32.0 * RCLK_PERIOD);
+        off_edge();
         rrst_n = 1'b1;
       end
     join
@@ -1197,20 +1672,45 @@ module tb_piculet_cgj;
     wait_journaled();
     check_errors();
 
-    // groups at or above NUM_GROUPS
-    if (NUM_GROUPS < 64) begin
-      void'(source.write(NUM_GROUPS, sector_at(mix.tag_of[0], 3, 0), 1));
-      void'(source.write(63, sector_at(mix.tag_of[0], 3, 0), 1));
-      void'(source.setup(63, 1'b1, 4));
-      void'(source.close(NUM_GROUPS));
+    // groups at or above NUM_GROUPS: every kind of command flags on its own and
+    // leaves the valid groups alone (0, 8 and 16 share low bits with 48 and 56)
+    id[0] = source.write(16, sector_at(mix.tag_of[16], 3, 0), 2);
+    id[1] = source.write(0, sector_at(mix.tag_of[0], 3, 0), 2);
+    wait_journaled();
+    check_errors();
+    for (int k = 0; k < 9; k++) begin
+      int group;
+      group = (k % 3 == 0) ? NUM_GROUPS : (k % 3 == 1) ? NUM_GROUPS + 8 : 63;
+      case (k / 3)
+        0: id[2] = source.write(group, sector_at(mix.tag_of[group - 32], 3, 2), 2);
+        1: void'(source.setup(group, 1'b0, 1));
+        default: void'(source.close(group));
+      endcase
       wait_journaled();
+      wait_error(1, 1'b1);
       check_errors();
+      if (k / 3 == 0) expect_outcome(id[2], "dropped");
       void'(source.clear(8'h02));
       wait_journaled();
       check_errors();
-    end else begin
-      $display("NOTE: NUM_GROUPS is 64, so no group number lies at or above it");
     end
+    id[2] = source.write(16, sector_at(mix.tag_of[16], 3, 2), 1);
+    id[3] = source.write(0, sector_at(mix.tag_of[0], 3, 2), 1);
+    id[4] = source.write(8, sector_at(mix.tag_of[8], 3, 0), 1);
+    id[5] = source.write(8, sector_at(mix.tag_of[8], 3, 1), 1);
+    id[6] = source.write(8, sector_at(mix.tag_of[8], 3, 2), 1);
+    void'(source.close(16));
+    void'(source.close(0));
+    void'(source.close(8));
+    wait_journaled();
+    wait_released();
+    check_errors();
+    expect_outcome(id[2], "0A");
+    expect_outcome(id[3], "0A");
+    expect_outcome(id[6], "0A");
+    expect_commits(16, "0/2 ");
+    expect_commits(0, "0/2 ");
+    expect_commits(8, "0/3 ");
 
     // disabled group
     void'(source.setup(7, 1'b0, 0));
@@ -1259,7 +1759,36 @@ module tb_piculet_cgj;
       check_errors();
     end
 
-    // every slot in turn: its completion, then a duplicate
+    // only the first failing check flags: generation, then slot, then status
+    media.hold = 1'b1;
+    id[0] = source.write(14, sector_at(mix.tag_of[14], 3, 0), 1);
+    wait_journaled();
+    word = journal_log[$];
+    media.drop_held(word);
+    media.hold = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] completion;
+      completion = completion_of(word, 5 + i % 2);
+      if (i == 0) completion[20:17] = completion[20:17] + 4'd1;
+      if (i == 1) completion[8:0] = 9'(free_slot());
+      media.inject(completion);
+      cycles(10);
+      check_errors();
+      if (err_status != (8'h04 << i)) fail($sformatf("completion check %0d set err_status %b", i, err_status));
+      void'(source.clear(8'hff));
+      wait_journaled();
+      check_errors();
+    end
+    void'(source.close(14));
+    wait_journaled();
+    cycles(100);
+    if (model.group_released(14)) fail("epoch released while a failed completion was outstanding");
+    media.inject(completion_of(word, 0));
+    wait_released();
+    expect_commits(14, "0/1 ");
+
+    // every slot in turn: its completion, a duplicate right behind it and
+    // another one after the flag has been cleared
     drain();
     cycles(600);
     media.hold = 1'b1;
@@ -1275,9 +1804,12 @@ module tb_piculet_cgj;
     foreach (stash[i]) begin
       media.inject(stash[i].data);
       media.inject(stash[i].data);
-      wait_error(3, 1'b1);
-      void'(source.clear(8'h08));
-      wait_error(3, 1'b0);
+      for (int round = 0; round < 2; round++) begin
+        wait_error(3, 1'b1);
+        void'(source.clear(8'h08));
+        wait_error(3, 1'b0);
+        if (round == 0) media.inject(stash[i].data);
+      end
     end
     void'(source.close(12));
     wait_released();
@@ -1333,6 +1865,46 @@ module tb_piculet_cgj;
     check_errors();
     media.inject(completion_of(retry, 0));
     drain();
+
+    // a completion held through two clk-domain resets meets a new record in
+    // its own slot: it is dropped as stale and the new epoch waits for its own
+    begin
+      logic [127:0] old_word;
+      int           slot;
+      bit           same_slot;
+      pulse_reset(1'b1, 1'b0);
+      media.hold = 1'b1;
+      void'(source.write(13, sector_at(mix.tag_of[13], 3, 0), 1));
+      wait_journaled(1000);
+      old_word = journal_log[$];
+      slot     = int'(old_word[94:86]);
+      media.drop_held(old_word);
+      pulse_reset(1'b1, 1'b0);
+      cycles(40);
+      pulse_reset(1'b1, 1'b0);
+      same_slot = 1'b0;
+      for (int i = 0; i < 16 && !same_slot; i++) begin
+        void'(source.write(13, sector_at(mix.tag_of[13], 8'(10 + i), 0), 1));
+        wait_journaled(1000);
+        same_slot = int'(journal_log[$][94:86]) == slot;
+      end
+      if (!same_slot) $display("NOTE: no new record took slot %0d after the resets", slot);
+      void'(source.close(13));
+      wait_journaled();
+      media.inject(completion_of(old_word, 0));
+      cycles(10);
+      check_errors();
+      if (err_status != 8'h04) fail($sformatf("completion from two resets back set err_status %b", err_status));
+      cycles(200);
+      if (model.group_released(13)) fail("epoch released on a completion from two resets back");
+      media.hold = 1'b0;
+      media.release_held(13, cycle);
+      wait_released();
+      void'(source.clear(8'h04));
+      wait_journaled();
+      check_errors();
+    end
+    drain();
   endtask
 
   // Run 12: constrained-random mix
@@ -1385,8 +1957,8 @@ module tb_piculet_cgj;
   // Main
 
   initial begin
-    rst_n            = 1'b0;
-    rrst_n           = 1'b0;
+    rst_n            = 1'b1;
+    rrst_n           = 1'b1;
     mbist_en         = 1'b0;
     test_mode        = 1'b0;
     scan_en          = 1'b0;
@@ -1401,10 +1973,16 @@ module tb_piculet_cgj;
     cpl_drop         = 1'b0;
     rep_force_enable = 1'b1;
     rep_force        = 0;
-    clk_reset_time   = 0.0;
-    rclk_reset_time  = 0.0;
+    cmd_valid_next   = 1'b0;
+    cmd_data_next    = '0;
+    cpl_valid_next   = 1'b0;
+    cpl_data_next    = '0;
+    jrn_ready_next   = 1'b0;
+    rep_ready_next   = 1'b0;
     clk_reset_edges  = 0;
+    rclk_reset_edges = 0;
     mbist_edges      = 0;
+    mbist_sample_time = 0.0;
     rclk_mbist_edges = 0;
     since_release    = 0;
     ready_seen       = 1'b0;
@@ -1420,6 +1998,8 @@ module tb_piculet_cgj;
     commits_seen     = 0;
     first_accesses   = 0;
     journal_log.delete();
+    link_watch       = 1'b0;
+    link_first       = '0;
 
     test = "rules";
     seed = 1;
@@ -1428,7 +2008,7 @@ module tb_piculet_cgj;
     rng    = new(seed);
     source = new();
     media  = new(rng);
-    mix    = new(rng);
+    mix    = new(rng, NUM_GROUPS);
     set_rates(100, 100, 2, 8, 1'b0);
     model  = new(NUM_GROUPS);
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
