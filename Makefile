@@ -122,14 +122,19 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails.
-ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad checks-bad
+ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-bad
+
+# The own checks' bad inputs that need no clock tree; the rest run with make signoff
+ci-checks-bad: $(BUILD)/place.odb
+	$(MAKE) check-scan-bad SCAN_NETLIST=$(BUILD)/place.v
+	$(MAKE) check-xcheck-bad check-cell-mix-bad check-ir-maps-bad
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
-	$(MAKE) -k checks IR_RUN=build/signoff/full
+	$(MAKE) -k checks checks-bad IR_RUN=build/signoff/full
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full

@@ -10,7 +10,7 @@ settled in the interface specification. The fixes below are in the plan or the
 interface specification.
 
 The last column names the testbench run, or the journal or pipeline model,
-that covers each case. A run marked planned does not exist yet.
+that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ that covers each case. A run marked planned does not exist yet.
        close) is forwarded into cycle 2 when the group matches. A close
        forced by evicting another group's entry stalls two cycles for its
        list accesses.
-     - rules, pipeline model (planned)
+     - rules, pipeline model
    * - DR-2
      - A scrub reads entry (set 17, way 2). A lookup then rewrites that entry
        for a new write of the open epoch, and the scrub's write erases it. A
@@ -40,7 +40,7 @@ that covers each case. A run marked planned does not exist yet.
      - serious
      - A scrub is dropped when a lookup write-back hits its set and way
        between its read and its write.
-     - rules (scrub race swept over the window), pipeline model (planned)
+     - rules (scrub race swept over the window), pipeline model
    * - DR-3
      - With all 512 slots in the open epochs of groups 0 to 39, a write for
        idle group 50 finds the store full. Closing the requester's own empty
@@ -59,7 +59,7 @@ that covers each case. A run marked planned does not exist yet.
      - Operations issue on one phase of a free-running toggle, a command
        accepted on the other phase waits a cycle (latency 5 or 6 cycles), and
        stalls last an even number of cycles.
-     - latency, throughput, pipeline model (planned)
+     - latency, throughput, pipeline model
    * - DR-5
      - A group with one closing slot meets a second partial overlap before
        its first closed epoch is released (90 cycles or more of media
@@ -129,23 +129,24 @@ that covers each case. A run marked planned does not exist yet.
      - The plan splits the drop budget by layer, lands each bump on a 20 um
        patch of its own net, makes M8 and M9 densest within 25 um of each
        bump, and gives each channel separate M5 and M6 straps.
-     - IR check on the virus run (planned)
+     - IR check of the whole sign-off run ``full_signoff_4``: 2.61% on VDD
+       and 2.44% on VSS at the list-head memories, still open
    * - DR-12
      - The kit's Liberty already gives about 2.4 mW of clock power per macro
        at 900 MHz. Adding 3 mW and 0.6 mW per macro on top counted macro
        power twice, about 79 mW against the specified 37 mW.
      - serious
-     - Nothing is added on top. The power report lists each macro's figure
-       beside the specified one. The plan estimates 2.8 mW for a 256x64, so
-       if the virus run confirms a shortfall under 3 mW, only that shortfall
-       is added for the IR run.
-     - power and IR checks on the virus run (planned)
+     - Nothing is added on top of what is specified. The kit's Liberty gives
+       a flat 2.56 mW per macro, so each 256x64 gets the missing 0.44 mW and
+       a 64x28 nothing. The own power check lists each macro beside its
+       specified figure.
+     - power and IR checks of ``full_signoff_4``, own power check
    * - DR-13
      - Epochs of one record need two link words per operation (record and
        commit), 900 M words/s against 781 M on ``rclk``.
      - minor
      - The commit rides in the last record's word where the walk allows.
-     - rules (commit words), link rate with one-record epochs (planned)
+     - rules (commit words), link rate with one-record epochs not measured
    * - DR-14
      - A ready output registered behind a synchronous reset stays high for
        one edge after the reset is asserted, so one transfer is taken and
@@ -159,15 +160,15 @@ that covers each case. A run marked planned does not exist yet.
      - minor
      - Each way has a scrub queue, and the walk pauses while the queue
        that it needs is full.
-     - a rules case of sixteen one-sector writes to one region (planned),
-       pipeline model (planned)
+     - resources (six entries of one way kept busy by covering writes while
+       epochs close), pipeline model
    * - DR-16
      - Two stacked 42 um macros do not fit the north half of a 134 um core,
        and the north row's 20 um bump patches pass the die edge.
      - minor
      - The quads stand flush with the north edge from y = 51 um up, and bump
        patches are clipped at the die edge.
-     - floorplan check in CI, sign-off placement and grid checks (planned)
+     - floorplan check in CI, sign-off placement and grid checks
    * - R2-1
      - A write over two regions whose second region overlaps the open epoch
        partially, or needs an eviction, the limit or a full-store close

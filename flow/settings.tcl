@@ -15,8 +15,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 # Cells, taps and macros over the core; the outline is 3:2, wider than high.
 set core_utilization 0.56
 set core_aspect 1.5
-# Core width and height, fixed at RTL freeze; while empty the core follows the synthesized area.
-set core_size {}
+# Core width and height, fixed at RTL freeze from 56% of the synthesized area (3,966 sites by
+# 529 rows); the die adds core_margin on every side, 216.324 x 144.990 um.
+set core_size {214.164 142.830}
 # Keeps the core's straps off the pins at the die edge; a whole number of rows and sites.
 set core_margin 1.08
 set macro_halo 2.0

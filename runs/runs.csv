@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+full_signoff_1,2026-12-23,1f6007b (flow not yet committed),signoff,0.031,0.000,0.006,0,8 router markers; 12 M4.S.2,10599,SIGNOFF FAIL; stacked SRAMs; SRAM shapes in GDS; clock slew at SRAM leaves; mbist_en slew; function fails on both netlists; see full_signoff_1.rst
+full_signoff_2,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.044,0.000,-0.024,0,6 router markers,9834,new netlist; SRAM clock buffers and clean GDS; shift hold from mbist_en after its slew repair
+full_signoff_3,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.049,0.000,0.008,0,6 router markers,9832,test controls free in the layout; only routing (stacked SRAMs) and power/ir (no virus activity) fail
+full_signoff_4,2026-12-23,6c02be4,signoff,0.070,0.000,0.010,0,0,9883,SIGNOFF FAIL only on IR drop (VDD 2.61% and VSS 2.44% against 2.4%) once the stale open-item rows are removed; 28 of 30 mutants; virus 61.0 mW
