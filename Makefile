@@ -130,7 +130,7 @@ ci-checks-bad: $(BUILD)/place.odb
 	$(MAKE) check-xcheck-bad check-cell-mix-bad check-ir-maps-bad
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full

@@ -1238,7 +1238,7 @@ module tb_piculet_cgj;
   task automatic test_virus();
     longint start;
     real    start_ns;
-    set_rates(100, 100, 4, 24, 1'b1);
+    set_rates(100, 100, 1, 6, 1'b1);
     // every group takes part, so that every group context's clock gate toggles
     mix.profile(NUM_GROUPS, 1, 0, 0, 0, 0);
     foreach (mix.pool[i]) void'(source.setup(mix.pool[i], 1'b1, 8));
@@ -1248,7 +1248,9 @@ module tb_piculet_cgj;
       int g;
       while (source.items.size() > 8) @(posedge clk);
       g = mix.pool[rng.range(0, NUM_GROUPS - 1)];
-      void'(source.write(g, sector_at(mix.tag_of[g], 8'(rng.range(0, 255)), rng.range(0, 15)), 1));
+      // random tags and DRAM addresses, so that the data paths toggle as much as they can
+      source.dram_next = {16'(rng.range(0, 65535)), 16'(rng.range(0, 65535))};
+      void'(source.write(g, sector_at({15'(rng.range(0, 32767)), 15'(rng.range(0, 32767))}, 8'(rng.range(0, 255)), rng.range(0, 15)), 1));
     end
     wait_journaled();
     $display("FIGURE virus_start_ns %0d", longint'(start_ns));

@@ -25,8 +25,9 @@ south half.
 (outline below). The last whole sign-off run (run `full_signoff_4`, see
 [runs/full_signoff_4.rst](runs/full_signoff_4.rst)) passes every check except the
 static IR drop, which misses the specification's 2.4% on both rails at the two
-list-head memories, and the own power check finds the MBIST run 0.6 mW above the
-virus. Both stand in [signoff/pending](signoff/pending) with their figures and causes.
+list-head memories. That item stands in [signoff/pending](signoff/pending) with its
+figure and cause. The virus now draws 0.1 mW more than the MBIST run, which holds
+every clock gate open, so that margin is thin.
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
@@ -39,7 +40,7 @@ virus. Both stand in [signoff/pending](signoff/pending) with their figures and c
 | journal latency of a single-region write | 7 cycles | 6 cycles | bench, `test=latency` |
 | power virus length | under 50,000 cycles | 28,820 cycles | bench, `test=virus` |
 | static IR drop at the virus power, per rail | 2.4% | VDD 2.61%, VSS 2.44% (open) | full_signoff_4 |
-| virus power above MBIST and scan shift | highest | virus 56.0 mW, MBIST 56.6 mW, shift 10.9 mW (open) | own check, full_signoff_4 layout |
+| virus power above MBIST and scan shift | highest | virus 56.7 mW, MBIST 56.6 mW, shift 10.9 mW | own check, full_signoff_4 layout |
 | power at the virus, 256x64 macros at 3 mW | | 61.0 mW | full_signoff_4 |
 | cells | 100,000 (about 50,000 planned) | 58,981 synthesized | synthesis at RTL freeze |
 | core utilization at the floorplan | 56% | 55.4% | floorplan stage |
@@ -56,7 +57,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 the layout through global placement, equivalence of the synthesized and placed
 netlists with the RTL, the sign-off command's early check on the placed DEF, the
 floorplan and scan target check, and the own checks' bad-input cases. It takes about
