@@ -219,6 +219,34 @@ that covers each case.
        path retries. Other groups go on unless the failing group must close
        a third time.
      - errors (failing status and retry), resources (third close)
+   * - M-1
+     - Found by the journal model. Group 1's second closed epoch waits in the
+       pending queue while group 0 closes twice. When group 0's closing slot
+       frees, its newer epoch could take the slot ahead of its own older
+       pending epoch, and the remote site would see a sequence gap.
+     - serious
+     - An epoch takes its group's closing slot only when the group has no
+       epoch pending, so a group's epochs are released in close order.
+     - resources (two groups with pending epochs), journal model
+   * - M-2
+     - Found by the journal model. An epoch's slots were freed as soon as its
+       commit was taken, while a scrub of one of its entries was still queued.
+       After the 2-bit epoch value came round, the stale scrub could erase a
+       new entry with the same group and epoch.
+     - serious
+     - Slots are freed once the commit is taken and every scrub of the epoch
+       is done.
+     - resources (scrub queue of one way kept busy), journal model
+   * - M-3
+     - Two regions of one write can hash to one set (regions 0x7FFF and
+       0x8000 both fall in set 0x80). If that set holds seven open entries
+       of the write's own group, the probe pass does not count the write's
+       own first region, so the second region finds the set full of its own
+       group and closes the epoch between the two regions.
+     - minor
+     - None yet. The probe pass should count the write's earlier regions in
+       each set that it tests.
+     - not tested; listed as an open weakness
 
 The first review also worked through several cases and found them sound:
 eviction of a group's own entry, long backpressure on either output (a stall

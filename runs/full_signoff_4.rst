@@ -94,7 +94,9 @@ cycles instead of 4 to 24. A descriptor limit of 2 (55.0 mW) and of 16 (56.0
 mW) were tried first and drew less. With the change the own check gives
 56.7 mW for the virus against 56.6 mW for MBIST on this layout, so the virus
 is the highest, by a thin margin. The sign-off's power and IR figures above
-are from the earlier virus.
+are from the earlier virus. A run of the sign-off's power and IR checks alone
+on the same layout with the new virus (``power_ir_5``, ``--only power,ir``)
+gives 61.7 mW, and 2.62% on VDD and 2.45% on VSS at the same two points.
 
 Not checked
 -----------

@@ -3,3 +3,4 @@ full_signoff_1,2026-12-23,1f6007b (flow not yet committed),signoff,0.031,0.000,0
 full_signoff_2,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.044,0.000,-0.024,0,6 router markers,9834,new netlist; SRAM clock buffers and clean GDS; shift hold from mbist_en after its slew repair
 full_signoff_3,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.049,0.000,0.008,0,6 router markers,9832,test controls free in the layout; only routing (stacked SRAMs) and power/ir (no virus activity) fail
 full_signoff_4,2026-12-23,6c02be4,signoff,0.070,0.000,0.010,0,0,9883,SIGNOFF FAIL only on IR drop (VDD 2.61% and VSS 2.44% against 2.4%) once the stale open-item rows are removed; 28 of 30 mutants; virus 61.0 mW
+power_ir_5,2026-12-23,5ee29ab,signoff (power ir),,,,,,,final virus on the full_signoff_4 layout: 61.7 mW; IR drop VDD 2.62% and VSS 2.45% against 2.4%

@@ -29,6 +29,14 @@ list-head memories. That item stands in [signoff/pending](signoff/pending) with 
 figure and cause. The virus now draws 0.1 mW more than the MBIST run, which holds
 every clock gate open, so that margin is thin.
 
+Known weaknesses, also in the review table (doc/design_review.rst): a multi-region
+write whose two regions share a set that holds seven of its group's open entries can
+still split across two epochs (case M-3, not tested); the rclk scan chain holds only
+the 160 rclk flops, against about 830 in each clk chain; one branch of the issue
+control (a later region of a write finding the store short) is not reached by the
+bench, and two mutants survive (a scoreboard read for packets that never use it, and
+an inverted clock on a stage register that loads every other cycle).
+
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
 | clk period, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +0.070 ns worst slack | full_signoff_4 |
@@ -39,9 +47,9 @@ every clock gate open, so that margin is thin.
 | region operations per 1,000 cycles | 500 or more | 500 | bench, `test=throughput` |
 | journal latency of a single-region write | 7 cycles | 6 cycles | bench, `test=latency` |
 | power virus length | under 50,000 cycles | 28,820 cycles | bench, `test=virus` |
-| static IR drop at the virus power, per rail | 2.4% | VDD 2.61%, VSS 2.44% (open) | full_signoff_4 |
+| static IR drop at the virus power, per rail | 2.4% | VDD 2.62%, VSS 2.45% (open) | power_ir_5 (the final virus on the full_signoff_4 layout) |
 | virus power above MBIST and scan shift | highest | virus 56.7 mW, MBIST 56.6 mW, shift 10.9 mW | own check, full_signoff_4 layout |
-| power at the virus, 256x64 macros at 3 mW | | 61.0 mW | full_signoff_4 |
+| power at the virus, 256x64 macros at 3 mW | | 61.7 mW | power_ir_5 |
 | cells | 100,000 (about 50,000 planned) | 58,981 synthesized | synthesis at RTL freeze |
 | core utilization at the floorplan | 56% | 55.4% | floorplan stage |
 | core outline (3:2) | | 214.164 x 142.830 um, die 216.324 x 144.990 um | RTL freeze |
