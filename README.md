@@ -21,15 +21,15 @@ south half.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared at the commit that carries this README
-(outline below). The last whole sign-off run (run `full_signoff_4`, see
-[runs/full_signoff_4.rst](runs/full_signoff_4.rst)) passes every check except the
+**Not signed off.** RTL freeze was declared at commit 99d2446, with the outline in
+the table below. The last whole sign-off run (run `full_signoff_4`, see
+[its run record](runs/full_signoff_4.rst)) passes every check except the
 static IR drop, which misses the specification's 2.4% on both rails at the two
-list-head memories. That item stands in [signoff/pending](signoff/pending) with its
+list-head memories. That item stands in the [open items](signoff/pending) with its
 figure and cause. The virus now draws 0.1 mW more than the MBIST run, which holds
 every clock gate open, so that margin is thin.
 
-Known weaknesses, also in the review table (doc/design_review.rst): a multi-region
+Known weaknesses, also in the design review table: a multi-region
 write whose two regions share a set that holds seven of its group's open entries can
 still split across two epochs (case M-3, not tested); the rclk scan chain holds only
 the 160 rclk flops, against about 830 in each clk chain; one branch of the issue
@@ -56,7 +56,7 @@ an inverted clock on a stage register that loads every other cycle).
 | coverage, lines and branches | 90% | 100% and 99.8% | bench coverage run |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | bench coverage run |
 
-Open items are listed in [signoff/pending](signoff/pending). The IR drop needs a
+The open items are listed in [signoff/pending](signoff/pending). The IR drop needs a
 denser grid around the list-head memories, which sit between the bump columns.
 
 ## Using the repository
@@ -76,7 +76,7 @@ floorplan and scan target check, and the own checks' bad-input cases. It takes a
     make model       # the two protocol models (outside CI; needs the rumur package)
 
 The project needs the `signoff` command (the sign-off), and the synthesis, layout,
-simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with
+simulation and equivalence tools named in the [tools' notes](tools/README.rst), with
 OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts. Builds
 go to `build/`.
 
@@ -89,7 +89,7 @@ go to `build/`.
 | `model/` | the Murphi models of the journal protocol and the lookup pipeline |
 | `constraints/` | one SDC per mode: `func`, `shift`, `mbist` |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the own checks, the GDS merge and helpers of the flow |
+| `scripts/` | the own checks, the GDS merge and small scripts of the flow |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, integration notes and the review table |
