@@ -98,3 +98,9 @@ min = 500
 [[goal]]
 figure = "bench_max_journal_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 3:2, from 56% utilization of the freeze synthesis
+# (core 214.164 x 142.830 um, die 216.324 x 144.990 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31365
