@@ -8,11 +8,14 @@ BENCH_FILES := tb/journal_model.sv tb/bench_traffic.sv tb/tb_piculet_cgj.sv
 CHECK_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIMULATE="$(SIMULATE)" SIM_THREADS=$(CHECK_THREADS)
 CHECK_LAYOUT_ENV = LAYOUT="$(LAYOUT)"
 CHECK_THREADS ?= 4
+comma := ,
 
 # Inputs, by default from the final layout; any can be pointed at an earlier stage
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+MBIST_NETLIST ?= $(BUILD)/final.v
 XCHECK_NETLIST ?= $(BUILD)/synth/synth.v
+XCHECK_FINAL_NETLIST ?= $(BUILD)/final.v
 SKEW_DB ?= $(BUILD)/final.odb
 SKEW_CASE_DB ?= $(BUILD)/cts.odb
 CELL_MIX_DEF ?= $(BUILD)/final.def
@@ -20,14 +23,15 @@ IR_RUN ?= build/signoff/$(TOP)
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-xcheck check-xcheck-rtl check-xcheck-synth \
-	check-xcheck-bad check-skew check-skew-bad check-cell-mix check-cell-mix-bad check-ir-maps \
-	check-ir-maps-bad check-power check-power-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
+	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
+	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad
 
 # Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects a bad input for the expected reason.
-checks: check-scan check-xcheck check-skew check-cell-mix check-ir-maps check-power
-checks-bad: check-scan-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad check-power-bad
+checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power
+checks-bad: check-scan-bad check-mbist-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad \
+	check-power-bad
 
 # Kit cell models for simulation
 # Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
@@ -45,20 +49,42 @@ $(SIM_CELLS): $(wildcard $(KIT_CELL_MODELS)/*.v)
 	@mv $@.new $@
 
 # Scan shift through every chain
+SCAN_ARGS = --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SIM_MODELS)
+
 check-scan: $(SIM_CELLS)
-	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --models $(SIM_MODELS) --work $(CHECK_BUILD)/scan --result $(CHECK_BUILD)/scan.result
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan $(SCAN_ARGS) --work $(CHECK_BUILD)/scan \
+	  --result $(CHECK_BUILD)/scan.result
+
+# Bad case NAME, planted in a copy of the netlist, and the start of the result line that it must give
+define scan_bad_case
+@$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan $(SCAN_ARGS) --fault tests/cases/scan_$(1).txt \
+  --work $(CHECK_BUILD)/scan_$(1) --result $(CHECK_BUILD)/scan_$(1).result > $(CHECK_BUILD)/scan_$(1).log 2>&1 || true
+@grep -q '^FAIL scan shift: $(2)' $(CHECK_BUILD)/scan_$(1).result \
+  && echo "scan shift check rejected the $(1) case: $$(cat $(CHECK_BUILD)/scan_$(1).result)" \
+  || { echo "scan shift check did not reject the $(1) case: $$(cat $(CHECK_BUILD)/scan_$(1).result)"; exit 1; }
+endef
 
 check-scan-bad: $(SIM_CELLS)
-	@$(CHECK_SIM_ENV) python3 scripts/sim_checks.py scan --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --cut tests/cases/scan_cut.txt --models $(SIM_MODELS) --work $(CHECK_BUILD)/scan_bad \
-	  --result $(CHECK_BUILD)/scan_bad.result > $(CHECK_BUILD)/scan_bad.log 2>&1 || true
-	@grep -q '^FAIL scan shift: 1 of 16 chains do not shift' $(CHECK_BUILD)/scan_bad.result \
-	  && echo "scan shift check rejected the cut chain: $$(cat $(CHECK_BUILD)/scan_bad.result)" \
-	  || { echo "scan shift check did not reject the cut chain: $$(cat $(CHECK_BUILD)/scan_bad.result)"; exit 1; }
+	$(call scan_bad_case,cut,1 of 16 chains do not shift (chain 7 shows no chain.s pattern at any lag))
+	$(call scan_bad_case,swap,2 of 16 .*chain 0 carries the pattern of chain 1 .*chain 1 carries the pattern of chain 0 )
+	$(call scan_bad_case,invert,1 of 16 chains do not shift (chain 11 shows its pattern at its length$(comma) inverted))
+
+# Memory BIST of every macro: one run without a fault, and one with a stuck cell in each macro
+check-mbist: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py mbist --netlist $(MBIST_NETLIST) --models $(SIM_MODELS) \
+	  --jobs $(CHECK_THREADS) --work $(CHECK_BUILD)/mbist --result $(CHECK_BUILD)/mbist.result
+
+check-mbist-bad: $(SIM_CELLS)
+	@$(CHECK_SIM_ENV) python3 scripts/sim_checks.py mbist --netlist $(MBIST_NETLIST) --cut tests/cases/mbist_fail_cut.txt \
+	  --models $(SIM_MODELS) --jobs $(CHECK_THREADS) --work $(CHECK_BUILD)/mbist_bad \
+	  --result $(CHECK_BUILD)/mbist_bad.result > $(CHECK_BUILD)/mbist_bad.log 2>&1 || true
+	@grep -q '^FAIL MBIST: 1 of 15 runs wrong: fault in scoreboard way 5: .*mbist_fail 00000000000000, expected' \
+	  $(CHECK_BUILD)/mbist_bad.result \
+	  && echo "MBIST check rejected the cut fail output: $$(cat $(CHECK_BUILD)/mbist_bad.result)" \
+	  || { echo "MBIST check did not reject the cut fail output: $$(cat $(CHECK_BUILD)/mbist_bad.result)"; exit 1; }
 
 # Four-state run: no control output unknown after reset
-check-xcheck: check-xcheck-rtl check-xcheck-synth
+check-xcheck: check-xcheck-rtl check-xcheck-synth check-xcheck-final
 
 check-xcheck-rtl: $(SIM_CELLS)
 	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name RTL --sources $(RTL_FILES) --models $(SIM_MODELS) \
@@ -67,6 +93,10 @@ check-xcheck-rtl: $(SIM_CELLS)
 check-xcheck-synth: $(SIM_CELLS)
 	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name "synthesized netlist" --sources $(XCHECK_NETLIST) \
 	  --models $(SIM_MODELS) --work $(CHECK_BUILD)/xcheck_synth --result $(CHECK_BUILD)/xcheck_synth.result
+
+check-xcheck-final: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) python3 scripts/sim_checks.py xcheck --name "final netlist" --sources $(XCHECK_FINAL_NETLIST) \
+	  --models $(SIM_MODELS) --work $(CHECK_BUILD)/xcheck_final --result $(CHECK_BUILD)/xcheck_final.result
 
 check-xcheck-bad: $(SIM_CELLS)
 	@mkdir -p $(CHECK_BUILD)

@@ -1,4 +1,4 @@
-// Scan shift through every chain of a netlist: each chain must return its pattern after exactly its length
+// Scan shift through every chain: each returns its own pattern, in the stitched polarity, after exactly its length
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -63,6 +63,7 @@ module scan_shift_tb;
   );
 
   int   length [CHAINS];
+  bit   invert [CHAINS];
   int   cycles;
   bit   pattern [CHAINS][MAX_LENGTH + WINDOW];
   logic seen [CHAINS][MAX_LENGTH + WINDOW];
@@ -87,6 +88,21 @@ module scan_shift_tb;
     cycles = longest + WINDOW;
   end
 
+  // Expected polarity per chain, from the stitching. Without +invertN we take the plain rule of a
+  // chain that passes QN to SI at every flop, which the power runs rely on.
+  initial begin
+    for (int c = 0; c < CHAINS; c++) begin
+      int value;
+      if ($value$plusargs($sformatf("invert%0d=%%d", c), value)) begin
+        invert[c] = value[0];
+      end else begin
+        wait (length[c] > 0);
+        invert[c] = length[c][0];
+        $display("chain %0d: no polarity given, inverted if its length is odd", c);
+      end
+    end
+  end
+
   // Patterns from a 31-bit LFSR, seeded differently for each chain
   initial begin
     for (int c = 0; c < CHAINS; c++) begin
@@ -97,6 +113,24 @@ module scan_shift_tb;
         pattern[c][k] = lfsr[0];
       end
       scan_in[c] = pattern[c][0];
+    end
+
+    // Any two chains must disagree in about half of their bits, in both polarities and at lags a
+    // few bits apart, so that two swapped chains of about the same length cannot pass.
+    wait (cycles > 0);
+    for (int a = 0; a < CHAINS; a++) begin
+      for (int b = a + 1; b < CHAINS; b++) begin
+        for (int offset = -2; offset <= 2; offset++) begin
+          int agree;
+          agree = 0;
+          for (int k = 2; k < cycles - 2; k++) agree += (pattern[a][k] == pattern[b][k + offset]);
+          if (agree < (cycles - 4) / 4 || agree > (cycles - 4) * 3 / 4) begin
+            $display("SCAN FAIL: patterns of chains %0d and %0d agree in %0d of %0d bits at offset %0d", a, b, agree,
+                     cycles - 4, offset);
+            $fatal(1);
+          end
+        end
+      end
     end
   end
 
@@ -166,15 +200,44 @@ module scan_shift_tb;
     end
   end
 
-  // Bits seen at lag L, counted from sample index L - 1; a chain of L flops that pass QN to SI
-  // inverts the pattern when L is odd.
-  function automatic int mismatches(int c, int lag, bit invert, int count);
+  // Bits seen at lag L, counted from sample index L - 1
+  function automatic int mismatches(int c, int lag, bit flip, int count);
     int errors;
     errors = 0;
     for (int k = 0; k < count; k++) begin
-      if (seen[c][k + lag - 1] !== (pattern[c][k] ^ invert)) errors++;
+      if (seen[c][k + lag - 1] !== (pattern[c][k] ^ flip)) errors++;
     end
     return errors;
+  endfunction
+
+  function automatic bit carries(int c, int source, int lag, bit flip, int count);
+    for (int k = 0; k < count; k++) begin
+      if (seen[c][k + lag - 1] !== (pattern[source][k] ^ flip)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Diagnosis of a failing chain: which pattern comes out, at which lag and polarity
+  function automatic string diagnosis(int c);
+    int last_lag;
+    last_lag = cycles - WINDOW / 2 + 1;
+    for (int step = 0; step < CHAINS; step++) begin
+      int source;
+      source = (c + step) % CHAINS;
+      for (int lag = 1; lag <= last_lag; lag++) begin
+        for (int flip = 0; flip < 2; flip++) begin
+          if (carries(c, source, lag, flip[0], WINDOW / 2)) begin
+            string polarity;
+            polarity = (flip[0] != invert[c]) ? "inverted" : "with the stitched polarity";
+            if (source != c) return $sformatf("carries the pattern of chain %0d at lag %0d, %s", source, lag, polarity);
+            if (lag != length[c]) return $sformatf("shows its pattern at lag %0d, %s", lag, polarity);
+            if (flip[0] != invert[c]) return "shows its pattern at its length, inverted";
+            return "shows its pattern at its length at first, and wrong bits later";
+          end
+        end
+      end
+    end
+    return "shows no chain's pattern at any lag";
   endfunction
 
   initial begin
@@ -189,30 +252,15 @@ module scan_shift_tb;
     total = 0;
     for (int c = 0; c < CHAINS; c++) begin
       int count;
-      bit invert;
       int errors;
       count = cycles - length[c] + 1;
-      invert = length[c][0];
-      errors = mismatches(c, length[c], invert, count);
+      errors = mismatches(c, length[c], invert[c], count);
       total += length[c];
       if (errors == 0) begin
-        $display("chain %0d: %0d flops, %0d bits back after exactly %0d shifts", c, length[c], count, length[c]);
+        $display("chain %0d: %0d flops, %0d bits back after exactly %0d shifts, %s", c, length[c], count, length[c],
+                 invert[c] ? "inverted" : "not inverted");
       end else begin
-        int found;
-        found = 0;
-        // Diagnosis: the lag at which the pattern does come out, if any
-        for (int lag = 1; lag <= length[c] + WINDOW / 2 && found == 0; lag++) begin
-          for (int polarity = 0; polarity < 2; polarity++) begin
-            if (found == 0 && mismatches(c, lag, polarity[0], WINDOW / 2) == 0) found = lag * 2 + polarity;
-          end
-        end
-        if (found != 0) begin
-          $display("chain %0d: %0d of %0d bits wrong at lag %0d; the pattern comes out at lag %0d%s", c, errors, count,
-                   length[c], found / 2, (found % 2 != invert) ? ", inverted" : "");
-        end else begin
-          $display("chain %0d: %0d of %0d bits wrong at lag %0d; the pattern does not come out at any lag", c, errors,
-                   count, length[c]);
-        end
+        $display("chain %0d: %0d flops, %0d of %0d bits wrong; it %s", c, length[c], errors, count, diagnosis(c));
         failed++;
       end
     end

@@ -26,6 +26,7 @@ module fakeram_256x64 (
         end
       end
     end
+    if (faulty) $display("SRAM fault planted in %m: word 17, bit 3 stuck at 1");
   end
 
   always @(posedge clk) begin
