@@ -9,6 +9,11 @@ LAYOUT = laypnr -exit
 LAYOUT_THREADS ?= 4
 # The tree builder spends skew on timing unless it is bounded (target 80 ps at flops).
 LAYOUT_CTS_OPTIONS = -max_skew 60
+# The ECO's repairs keep every placed cell where it stands. Hold repair otherwise pads every
+# end near its margin as well, which took about 1,500 buffers for ten ends that missed by up
+# to 1.4 ps.
+LAYOUT_ECO_OPTIONS = -skip_placing_again -skip_cell_moves
+LAYOUT_ECO_HOLD_OPTIONS = -hold_missed_only
 
 # Equivalence of a netlist with the RTL: NETLIST WORK_DIR SCAN(0|1) STAGES_DIR
 EQUIVALENCE = tools/equiv.sh
