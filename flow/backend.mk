@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 8
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route finish gds views signoff-full picture
+.PHONY: cts route eco eco-cases finish gds views signoff-full picture
 
 # Clock tree
 # LAYOUT_CTS_OPTIONS holds the tree builder's own options, from the tool settings.
@@ -27,8 +27,49 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 	@! grep -E '$(LAYOUT_LOG_FAULTS)' $(BUILD)/route.log
 	@grep -E '^route: ' $(BUILD)/route.log
 
+# ECO on the routed database
+# ECO_STRAPS may name a committed list of extra power straps and vias, which the stage draws
+# before it repairs what misses. The stage times every sign-off mode beside the layout view.
+# LAYOUT_ECO_OPTIONS and LAYOUT_ECO_HOLD_OPTIONS are the repair's own options, from the tool
+# settings.
+ECO_STRAPS ?=
+ECO_MODE_SDCS := $(SDC_FUNC) constraints/shift.sdc constraints/mbist.sdc
+ECO_ENV = $(LAYOUT_ENV) MODE_SDCS="$(ECO_MODE_SDCS)" ECO_STRAPS="$(ECO_STRAPS)" \
+  ECO_OPTIONS="$(LAYOUT_ECO_OPTIONS)" ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
+
+$(BUILD)/eco.sha: STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS)
+$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(ECO_MODE_SDCS) $(ECO_STRAPS) FORCE
+	$(update_stamp)
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	$(ECO_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@! grep -E '$(LAYOUT_LOG_FAULTS)' $(BUILD)/eco.log
+	@grep -E '^(result|cells added|nets rerouted|misses after)' $(BUILD)/eco.summary
+
+# The ECO's own cases, each on a link to the routed database in a folder of its own. The
+# tightened constraints ask for more setup and hold margin than the layout has, which the stage
+# must repair; the strap list must be drawn and routed without a marker.
+ECO_CASES_DIR := $(BUILD)/eco_cases
+eco-cases: $(BUILD)/route.odb
+	@for case in timing straps; do mkdir -p $(ECO_CASES_DIR)/$$case; \
+	  ln -sf $(abspath $(BUILD))/route.odb $(abspath $(BUILD))/route.def $(ECO_CASES_DIR)/$$case/; done
+	$(ECO_ENV) BUILD_DIR=$(ECO_CASES_DIR)/timing SDC=tests/cases/eco_tight.sdc $(LAYOUT) flow/eco.tcl \
+	  > $(ECO_CASES_DIR)/timing/eco.log 2>&1 || { tail -20 $(ECO_CASES_DIR)/timing/eco.log; exit 1; }
+	@awk '/^misses before/ {before = $$3} /^misses after/ {after = $$3} /^router markers/ {markers = $$3} \
+	  END {exit !(before > 0 && after == 0 && markers == 0)}' $(ECO_CASES_DIR)/timing/eco.summary \
+	  && echo "ECO repaired the tightened constraints: $$(grep -E '^(misses (before|after)|cells added|nets rerouted)' \
+	    $(ECO_CASES_DIR)/timing/eco.summary | tr -s ' ' | paste -sd ',')" \
+	  || { echo "ECO did not repair the tightened constraints"; cat $(ECO_CASES_DIR)/timing/eco.summary; exit 1; }
+	$(ECO_ENV) BUILD_DIR=$(ECO_CASES_DIR)/straps ECO_STRAPS=tests/cases/eco_straps.txt $(LAYOUT) flow/eco.tcl \
+	  > $(ECO_CASES_DIR)/straps/eco.log 2>&1 || { tail -20 $(ECO_CASES_DIR)/straps/eco.log; exit 1; }
+	@awk '/^power straps added/ {straps = $$4; vias = $$6} /^misses after/ {after = $$3} \
+	  /^router markers/ {markers = $$3} END {exit !(straps > 0 && vias > 0 && after == 0 && markers == 0)}' \
+	  $(ECO_CASES_DIR)/straps/eco.summary \
+	  && echo "ECO drew and routed the strap list: $$(grep -E '^(power straps|nets rerouted|router markers)' \
+	    $(ECO_CASES_DIR)/straps/eco.summary | tr -s ' ' | paste -sd ',')" \
+	  || { echo "ECO did not draw and route the strap list"; cat $(ECO_CASES_DIR)/straps/eco.summary; exit 1; }
+
 # Fillers and the routed DEF
-$(BUILD)/finish.sha: $(BUILD)/route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
+$(BUILD)/finish.sha: $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/final.def: $(BUILD)/finish.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
@@ -44,6 +85,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.sha
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 

@@ -1,7 +1,7 @@
 # Finish: filler cells, supply connections, the routed database and DEF
 
 source [file dirname [info script]]/backend.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Fillers
 # Every row is filled, so that the wells and implants run unbroken for the deck. Each gap
