@@ -106,10 +106,12 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sdc
 views: $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 	@ls $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/$(TOP)_*.lib
 
-# The whole sign-off on the routed layout, in a folder of its own
+# The whole sign-off on the routed layout, in a folder of its own. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-full: $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # Layout picture for the documents
-picture: $(BUILD)/route.odb
-	DEF=$(BUILD)/route.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+picture: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
