@@ -120,6 +120,7 @@ model:
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails.
 ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-bad
@@ -127,6 +128,7 @@ ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-b
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
 	$(MAKE) check-scan-bad SCAN_NETLIST=$(BUILD)/place.v
+	$(MAKE) check-mbist-bad MBIST_NETLIST=$(BUILD)/place.v
 	$(MAKE) check-xcheck-bad check-cell-mix-bad check-ir-maps-bad
 
 ci-bench:
@@ -134,7 +136,7 @@ ci-bench:
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
-	$(MAKE) -k checks checks-bad IR_RUN=build/signoff/full
+	$(MAKE) -k checks checks-bad eco-cases IR_RUN=build/signoff/full
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full

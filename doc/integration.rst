@@ -3,70 +3,476 @@ Piculet-CGJ integration
 
 Piculet-CGJ tags each front-end write with an epoch of its consistency
 group, sends it to the local media path, and streams each closed epoch to the
-replication link once its local writes have completed. This note says what
-the controller around it and the chip team must do for that to hold. Port
-names, word formats and error flags are defined in the interface
-specification, and the block's design in the plan.
+replication link once its local writes have completed. It is one flat, hard
+block of 216.324 x 144.990 um in ASAP7, with its own power mesh up to M9 and
+flip-chip bumps over its whole area. This note tells the controller team and
+the chip team what they must do for the block to work as specified, and how
+to use the hand-off views. Port names, word formats and error flags are
+defined in the interface specification, and the block's design in the plan.
 
-Clocks, pins and timing
------------------------
+Figures below name the run that made them. Most come from the layout of run
+``full_signoff_4``, from the sign-off power and IR run ``power_ir_5`` on that
+layout, or from the hand-off run ``handoff_1``, which wrote and checked the
+views of that layout. Figures marked "(final run)" are filled in from the
+last whole sign-off run before release.
+
+Outline and pins
+----------------
+
+The die is 216.324 x 144.990 um, and the core inside it 214.164 x 142.830
+um. The block must be placed in R0 only. Its bump map, described below,
+alternates the rails, so a mirrored block would put VDD under a VSS bump.
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only its
+power mesh. The abstract therefore blocks M1 to M7 over the whole die, and
+the chip must not route over the block on any layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 10 12 36
+   :widths: 42 10 10 12 26
 
    * - ports
      - edge
+     - layer
      - clock
      - note
    * - ``cmd_*``, ``cpl_*``
      - west
+     - M4
      - ``clk``
      - completion pins at the bottom of the edge, command pins above
    * - ``jrn_*``
      - south
+     - M5
      - ``clk``
      - the media path lies across the die
    * - ``rep_*``, ``rclk``, ``rrst_n``
      - east
+     - M4
      - ``rclk``
      - next to the link
    * - ``clk``, ``rst_n``, ``err_status``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``, ``mbist_*``
      - north
+     - M5
      - ``clk``
      - ``scan_in[15]`` and ``scan_out[15]`` are timed to ``rclk``
+
+There are 486 signal pins, 164 west, 130 south, 132 east and 60 north. Each
+pin is a 0.084 x 0.024 um shape at the die edge, on the track that the
+layout placed it on. The west pins lie between y = 2.0 and 56.9 um and the
+east pins between y = 34.9 and 56.9 um, below the memory quads. The south pins
+lie between x = 50.7 and 110.6 um.
+
+The block was timed with a BUFx2 driving each input and a load of 4 fF on
+each output (10 fF on ``jrn_valid`` and ``jrn_data``). The chip's drivers and
+wires at the pins must stay within those.
+
+Supply and bumps
+----------------
+
+Flip-chip bumps at 50 um pitch cover the block in a checkerboard, centred at
+(25 + 50i, 25 + 50j) um from the die origin. A bump is VDD where i + j is
+even and VSS where it is odd. The die holds four columns and three rows, six
+bumps a rail, and no bump is clipped at this outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - row
+     - j
+     - x = 25 and 125 um
+     - x = 75 and 175 um
+   * - y = 125 um
+     - 2
+     - VDD
+     - VSS
+   * - y = 75 um
+     - 1
+     - VSS
+     - VDD
+   * - y = 25 um
+     - 0
+     - VDD
+     - VSS
+
+Each bump lands on a 20 um square patch of its own net on M9, centred on the
+bump. The block's M9 straps run north to south and its M8 straps east to
+west, and both are pins of VDD or VSS in the abstract. The layout of run
+``full_signoff_4`` has 27 straps a rail, 11 on M8 and 16 on M9, and the final
+layout (final run). The bump and its via to M9 are the chip's. Sign-off
+analyses the block's drop with an ideal supply at the points of M9 straps
+within each patch (48 points a rail in run ``power_ir_5``).
+
+The static drop limit of the specification is 3% of the supply per rail at
+1.25 times the power of the virus. Static drop is linear in current, so we
+check 2.4% at the virus power, at the typical corner (0.7 V), which is 16.8
+mV. The chip's own drop, in the package, the bumps and whatever lies between
+them and the block's M9, adds to the block's figures below. The chip must
+budget for it on top of the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure (typical corner, 0.7 V)
+     - VDD
+     - VSS
+     - final run
+   * - power at the virus (``power_ir_5``)
+     - 61.7 mW
+     - 61.7 mW
+     - (final run)
+   * - current per rail at the virus, and per bump on average
+     - 88.2 and 14.7 mA
+     - 88.2 and 14.7 mA
+     - (final run)
+   * - worst static drop at the virus power (``power_ir_5``)
+     - 18.3 mV, 2.62%
+     - 17.1 mV, 2.45%
+     - (final run)
+   * - worst static drop at 1.25 times that power, scaled
+     - 22.9 mV, 3.27%
+     - 21.4 mV, 3.06%
+     - (final run)
+   * - limit at 1.25 times the virus power
+     - 21.0 mV, 3%
+     - 21.0 mV, 3%
+     -
+
+The block is not signed off on this figure. Both worst points lie on the two
+64x28 list-head memories below the centre quad, at (127.6, 56.1) um for VDD
+and (88.7, 55.7) um for VSS, between the bump columns. The open item is
+listed with the sign-off configuration. At 1.25 times the virus power each
+rail carries 110 mA, 18.4 mA a bump on average.
+
+The hand-off holds an IR map of each rail, drawn from the same run. It shows
+the drop in 2 um bins on the die, the bump patches and their feed points, and
+marks the worst point.
+
+Clocks
+------
 
 ``clk`` runs at 900 MHz and ``rclk`` at 781.25 MHz from the link,
 asynchronous to each other. Both must run while either reset is asserted. In
 scan shift both run at 100 MHz. No clock is generated or divided inside the
-block.
+block. ``clk`` enters at the north edge (x = 121.1 um) and has one tree, and
+``rclk`` enters at the east edge and has a small tree there.
 
-The port budgets of the interface specification, Ports, count from the mean
-clock arrival at the block's registers. The block's Liberty views carry its
-clock insertion delay, so the chip team balances the ``clk`` and ``rclk``
-pins against its own registers with that delay included. The block was timed
-with a BUFx2 driving each input and a 4 fF load on each output (10 fF on the
-journal outputs), and the chip must stay within those.
+The table gives the arrival of the rising edge at the block's registers,
+counted from an ideal edge at the clock pin, in ps. The mean is taken midway
+between the early and the late arrival of each flop, which is the point that
+the port budgets count from. Skew is the spread of the late arrivals over the
+flops, which the project's skew check holds to the 80 ps limit. The SRAM
+clock pins hang on the register tree and are listed apart.
 
-Start-up
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 16 14 18 12
+
+   * - clock, corner
+     - flops
+     - earliest early
+     - mean
+     - latest late
+     - SRAM pins, late
+     - skew
+   * - ``clk``, SS
+     - 12,548
+     - 196.2
+     - 222.0
+     - 249.0
+     - 235.2 to 254.0
+     - 20.6
+   * - ``clk``, TT
+     - 12,548
+     - 148.7
+     - 169.6
+     - 191.7
+     - 179.0 to 192.7
+     - 18.3
+   * - ``clk``, FF
+     - 12,548
+     - 120.2
+     - 140.3
+     - 160.1
+     - 147.7 to 157.9
+     - 20.2
+   * - ``rclk``, SS
+     - 160
+     - 52.4
+     - 58.2
+     - 64.3
+     -
+     - 2.7
+   * - ``rclk``, TT
+     - 160
+     - 40.0
+     - 44.7
+     - 49.7
+     -
+     - 3.1
+   * - ``rclk``, FF
+     - 160
+     - 33.1
+     - 37.3
+     - 41.8
+     -
+     - 3.3
+   * - final run, all rows
+     - (final run)
+     - (final run)
+     - (final run)
+     - (final run)
+     - (final run)
+     - (final run)
+
+These come from run ``handoff_1``, with the 5% timing derates of the
+constraints and the extracted wires of each corner. The project's own skew
+check on the same layout gave the same skew (20.6, 18.3 and 20.2 ps for
+``clk``). That check drives the pin with a BUFx2, as the sign-off constraints
+do, which moves every arrival later by the buffer's delay (latest late
+arrival 266.1 ps at SS against 249.0 ps here). The Liberty views give the
+insertion delay as a minimum and maximum clock-tree path on each clock pin
+(``clk`` 206.6 and 241.9 ps at SS, 156.5 and 183.5 ps at TT, 126.6 and 152.4
+ps at FF, in run ``handoff_1``).
+
+The port budgets of the interface specification count from the mean arrival
+at the block's registers, not from the clock pin. The chip must therefore
+balance the block's clock pins so that the mean arrival above lines up with
+its own registers on the other side of each interface. For example, at SS
+the chip's ``clk`` tree must reach the block's ``clk`` pin about 222 ps before
+it reaches the registers that drive ``cmd_data``. A chip timed with the
+Liberty views sees this directly, because their arcs hold the insertion
+delay.
+
+Port timing
+-----------
+
+Each interface has its budget of the interface specification, outside the
+block, as input delay for the inputs and output delay for the outputs: command
+500 ps, completion 445 ps, journal 555 ps and replication 575 ps (on
+``rclk``). Status, test and reset ports have half a period.
+
+We timed one port path of each interface through each Liberty view and flat
+on the routed block, at each corner, with the same constraints and the port
+delays counted from the clock pin. The table gives the flat slack in ps and
+the difference of the view from it. Counted from the clock pin rather than
+from the mean arrival, every input gains the mean insertion delay on setup
+and loses it on hold, and every output the reverse. That is why the inputs
+show negative hold slack here, while sign-off, which counts from the mean
+arrival, finds every port path meeting setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 12 10 12 12
+
+   * - port
+     - check
+     - SS flat
+     - SS view
+     - TT flat
+     - TT view
+     - FF flat
+     - FF view
+   * - ``cmd_data[0]`` in
+     - setup
+     - 567.13
+     - 0.00
+     - 587.86
+     - 0.00
+     - 598.93
+     - 0.00
+   * -
+     - hold
+     - -146.14
+     - 0.00
+     - -122.67
+     - 0.00
+     - -109.72
+     - 0.00
+   * - ``cmd_ready`` out
+     - setup
+     - 51.46
+     - -0.12
+     - 200.06
+     - -0.04
+     - 283.42
+     - -0.08
+   * -
+     - hold
+     - 375.62
+     - -0.14
+     - 267.25
+     - -0.15
+     - 206.16
+     - -0.15
+   * - ``cpl_data[0]`` in
+     - setup
+     - 682.11
+     - 0.00
+     - 689.37
+     - 0.00
+     - 685.25
+     - 0.00
+   * -
+     - hold
+     - -134.73
+     - 0.00
+     - -118.88
+     - 0.00
+     - -109.01
+     - 0.00
+   * - ``cpl_ready`` out
+     - setup
+     - 60.12
+     - -0.12
+     - 224.37
+     - -0.04
+     - 316.38
+     - -0.07
+   * -
+     - hold
+     - 364.10
+     - -0.31
+     - 258.63
+     - -0.28
+     - 199.25
+     - -0.14
+   * - ``jrn_data[0]`` out
+     - setup
+     - -67.87
+     - -0.41
+     - 103.67
+     - -0.24
+     - 200.58
+     - -0.25
+   * -
+     - hold
+     - 444.59
+     - -0.31
+     - 312.94
+     - -0.07
+     - 239.00
+     - -0.05
+   * - ``jrn_ready`` in
+     - setup
+     - 416.71
+     - 0.00
+     - 471.02
+     - 0.00
+     - 500.19
+     - 0.00
+   * -
+     - hold
+     - -128.59
+     - 0.00
+     - -112.03
+     - 0.00
+     - -102.82
+     - 0.00
+   * - ``rep_data[0]`` out (``rclk``)
+     - setup
+     - 430.50
+     - -0.32
+     - 505.02
+     - -0.15
+     - 545.92
+     - -0.17
+   * -
+     - hold
+     - 185.75
+     - -0.01
+     - 127.07
+     - -0.01
+     - 93.98
+     - -0.01
+   * - ``rep_ready`` in (``rclk``)
+     - setup
+     - 348.91
+     - 0.00
+     - 442.81
+     - 0.00
+     - 494.56
+     - 0.00
+   * -
+     - hold
+     - 26.34
+     - 0.00
+     - 8.37
+     - 0.00
+     - -0.42
+     - 0.00
+   * - ``err_status[0]`` out
+     - setup
+     - 31.02
+     - -0.19
+     - 175.65
+     - -0.13
+     - 256.83
+     - -0.16
+   * -
+     - hold
+     - 396.02
+     - -0.02
+     - 284.11
+     - -0.01
+     - 219.36
+     - -0.01
+   * - ``mbist_done`` out
+     - setup
+     - 44.11
+     - -0.13
+     - 184.34
+     - -0.05
+     - 262.12
+     - -0.12
+   * -
+     - hold
+     - 383.60
+     - -0.33
+     - 275.17
+     - -0.27
+     - 212.96
+     - -0.14
+
+These figures come from run ``handoff_1``. Every view is within 0.41 ps of
+flat timing, and ``make handoff`` fails if one differs by more than 5 ps.
+The largest difference in the final run is (final run). The check also
+rejects a view that is timed against another corner (the SS view against FF
+flat timing differs by up to 269 ps).
+
+Start-up and resets
+-------------------
 
 At power-up the controller brings the engine up as follows.
 
 1. Start both clocks, hold ``test_mode``, ``scan_en`` and ``mbist_en`` low,
-   and hold ``rst_n`` low for at least 32 ``clk`` cycles and ``rrst_n`` for
-   at least 32 ``rclk`` cycles. The two resets must overlap, so that the reset
-   generation starts at 0.
+   and hold ``rst_n`` low for at least 32 ``clk`` cycles (35.6 ns) and
+   ``rrst_n`` for at least 32 ``rclk`` cycles (41 ns). The two resets must
+   overlap, so that the reset generation starts at 0.
 2. Wait for ``cmd_ready``. It rises within 300 ``clk`` cycles of ``rst_n``
-   rising, once the scoreboard and list memories are cleared. The first word
-   on the link is a reset marker.
+   rising, once the scoreboard and list memories are cleared.
+   ``cpl_ready`` rises within 8 cycles. The first word on the link is a reset
+   marker.
 3. All groups start enabled with no descriptor limit. Send a group set-up
    packet (configuration function 0) for each group that must be disabled or
-   limited. The block's ``NUM_GROUPS`` is given with the hand-off views, and
-   a packet for a group at or above it sets ``err_status[1]``.
+   limited. The block holds 48 groups, so groups 0 to 47 are valid, and a
+   packet for a group at or above 48 sets ``err_status[1]``.
 4. Send a clear-errors packet (function 2) with mask 0xFF, then start the
    writes. Packets take effect in order with the writes around them.
+
+Both resets are active low with asynchronous assertion, and after start-up
+they may be asserted and released in any order and at any time, each for at
+least the same 32 cycles. The minimum lengths cover the synchronizer into the
+other domain and the handshake that takes both halves of the link in and out
+of reset together. No word moves on ``cmd``, ``cpl``, ``jrn`` or ``rep``
+while the logic behind the port is in reset. A reset of one domain alone
+behaves as the interface specification, Resets of one domain, describes. In
+short, ``rrst_n`` alone makes the engine send again every epoch whose commit
+the link had not taken, and ``rst_n`` alone loses the epochs not yet sent and
+starts the link with a reset marker.
 
 The engine closes an epoch only on a partial overlap, its limit, a full
 descriptor store, an eviction or a close packet, never on time. The
@@ -125,8 +531,7 @@ its first record, each epoch whose commit the link had not taken, so the
 remote site can see an epoch twice. It drops a repeated epoch by its sequence
 number, which for each group is 16 bits and rises by one per epoch. A
 sequence number at or below the last one applied for that group, compared
-modulo 65,536, is a repeat. Journal words, completions and commands are not
-affected by a link reset.
+modulo 65,536, is a repeat.
 
 A reset of the ``clk`` domain loses the epochs that had not been sent,
 although its writes are on local media. The first word on the link afterwards
@@ -137,89 +542,167 @@ because the remote copy is no longer a state of the primary until it does.
 The marker is held until the link has taken it and is sent first again after
 each link reset, and no epoch goes out before it.
 
-Resets
-------
-
-``rst_n`` resets the ``clk`` domain and ``rrst_n`` the ``rclk`` domain. Both
-are active low with asynchronous assertion, and may be asserted and released
-in any order and at any time. ``rst_n`` must stay low for at least 32 ``clk``
-cycles (35.6 ns) and ``rrst_n`` for at least 32 ``rclk`` cycles (41 ns). No
-word moves on ``cmd``, ``cpl`` or ``rep`` while the logic behind the port is
-in reset. The effect of each reset on the journal, the link and the
-generation is given in the interface specification, Resets of one domain.
-
 Memory BIST
 -----------
 
-MBIST tests all 14 macros at speed with March C-. The chip's test controller
-runs it as follows.
+MBIST tests all 14 macros at speed with March C-, in parallel, at the ``clk``
+rate. The chip's test controller runs it as follows.
 
-1. Raise ``mbist_en`` with both clocks running. The functional logic of both
-   domains is held in reset, the ports behave as in reset, and all epochs
-   and slots are lost.
-2. Wait for ``mbist_done``, which rises in under 3,000 ``clk`` cycles.
-3. Read ``mbist_fail``. A set bit names a failing macro, as listed in the
-   interface specification, Memory BIST. Both outputs hold until
-   ``mbist_en`` falls.
-4. Lower ``mbist_en`` and reset both domains together before functional use.
+1. Raise ``mbist_en`` with both clocks running. From the first ``clk`` edge
+   that samples it high, the functional logic of both domains is held in
+   reset, the ports behave as in reset, and all epochs and slots are lost. A
+   word already on the replication port may still move in the first three
+   ``rclk`` cycles.
+2. Wait for ``mbist_done``, which rises in under 3,000 ``clk`` cycles
+   (2,560 cycles of March C- on a 256-word macro).
+3. Read ``mbist_fail``. A set bit names a failing macro. Both outputs hold
+   until ``mbist_en`` falls.
+4. Lower ``mbist_en`` and reset both domains together, as at power-up, before
+   functional use.
 
-That last reset returns the generation to 0 and starts the link with a reset
-marker, so the controller treats an MBIST run like a power-up.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - ``mbist_fail`` bit
+     - macro
+   * - 0 to 7
+     - scoreboard ways 0 to 7 (256x64)
+   * - 8 to 11
+     - descriptor store, bank 0 low, bank 0 high, bank 1 low, bank 1 high
+       (256x64)
+   * - 12
+     - open list heads (64x28)
+   * - 13
+     - closing list heads (64x28)
+
+The reset of step 4 returns the generation to 0 and starts the link with a
+reset marker, so the controller treats an MBIST run like a power-up. The
+chip times the BIST with the ``mbist`` constraints and the netlist, because
+the Liberty views are of the functional mode.
 
 Scan
 ----
 
 ``test_mode`` high opens the clock gates through their test pins and lets the
 internal resets follow ``rst_n`` and ``rrst_n`` directly. ``scan_en`` high
-shifts the 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
-are clocked by ``clk`` and chain 15 by ``rclk``, both at 100 MHz at most in
-shift. The chain lengths and order come with the final netlist. The kit's
-scan flops have an inverted output only, so the pattern generator must take
-each flop's polarity from the netlist. The two reset synchronizers are not on
-any chain. In functional use ``test_mode`` and ``scan_en`` are tied low.
+shifts the 16 chains from ``scan_in[i]`` to ``scan_out[i]``, at 100 MHz at
+most on both clocks. In functional use ``test_mode`` and ``scan_en`` are tied
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flops each
+     - flops in all
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 836
+     - 7,524
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 837
+     - 5,022
+   * - 15
+     - ``rclk``
+     - 158
+     - 158
+
+The chains hold 12,704 flops, as stitched in the layout of run
+``full_signoff_4``. The final lengths are (final run).
+A load takes 837 shift cycles, 8.4 us at 100 MHz. The two flops of each
+reset synchronizer are on no chain. The kit's scan flops have an inverted
+output only, and each flop takes its scan input from the inverted output of
+the one before, so the pattern generator must take each flop's polarity from
+the netlist. The chain file of the hand-off lists each chain's flops from
+``scan_in`` to ``scan_out``. The project's scan check flushes every chain in
+simulation of the final netlist.
 
 Hand-off views
 --------------
 
-``make`` builds the block from its RTL to the routed database and GDS, and
-``make views`` then writes the hand-off views into ``build/views/``. None of
-them is committed. ``make signoff`` rebuilds everything from a clean checkout
-and runs the sign-off checks. Which tool runs each step is listed in
-``tools/``.
+``make handoff`` builds the block from its RTL to the routed database and
+GDS where that has not been done, writes the views, checks them, and copies
+everything into ``build/piculet_cgj/handoff/`` with a manifest. None of these
+files is committed. The manifest lists each file with its size, its SHA-256,
+the stage that made it and its source in the build, the git commit of the
+checkout, the virus workload and window, the IR figures, and the result of
+each check. The power and IR figures come from the whole sign-off run of
+``make signoff`` where there is one, else from a run of the sign-off power
+and IR checks alone, and the hand-off stops if that run read another layout.
+Which tool runs each step is listed in the tools' notes.
+
+Run ``handoff_1`` built and checked the views of the ``full_signoff_4``
+layout in 46 seconds with three jobs, given the routed database and a power
+run. Its own run of the sign-off power and IR checks on that layout, with two
+jobs, took 21 minutes and gave the same figures and the same activity file as
+``power_ir_5``. The time of the final run is (final run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - view
-     - contents and how it is made
-   * - GDS
+   * - file
+     - contents and use
+   * - ``piculet_cgj.gds``
      - The final layout merged with the kit's cell layouts. The kit ships no
        layout for its SRAMs, so each macro stands as an empty cell of its name
        that the chip team replaces with the real memory.
-   * - LEF
-     - An abstract of the routed block with its outline, its pins by edge and
-       layer, an obstruction over M1 to M7, and the supply on the M9 bump
-       patches.
-   * - Liberty
-     - One timing model per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77
-       V 0 C), each written from the routed database with extracted
-       parasitics in a separate session, so that each view carries only its
-       corner's delays. The constraints used for it set no driving cell.
-       The SRAM arcs inside rest on the kit's typical-only views with a 10%
-       derate, so the models are estimates at SS and FF.
-   * - netlist
-     - The final Verilog netlist with scan, the SRAMs as instances of their
-       kit names.
-   * - SPEF
-     - Parasitics extracted from the final layout. ASAP7 has one set of RC
-       rules.
-   * - SDC
-     - The block's constraints for the ``func``, ``shift`` and ``mbist``
-       modes, as signed off.
-   * - routed database
-     - The final layout as DEF, for the chip team's extraction and
-       timing.
-   * - virus activity and IR maps
-     - The switching activity of the power virus run on the final netlist,
-       and the static IR map of each rail computed from it.
+   * - ``piculet_cgj.def``, ``piculet_cgj.odb``
+     - The routed database, with fill. The DEF is read with the kit's
+       technology and cell LEFs and the two SRAM LEFs. The ``.odb`` file is
+       the layout tool's own database, for that tool only.
+   * - ``piculet_cgj.lef``
+     - The abstract: outline, signal pins as placed, M1 to M7 blocked over
+       the die, and every M8 and M9 strap as a shape of the ``VDD`` or ``VSS``
+       pin. M8 and M9 carry no obstruction, so that the chip's bump vias can
+       reach the pins. ``make handoff`` checks the abstract against the
+       routed DEF: every signal pin in place, and every M8 and M9 strap of
+       each rail among its pin shapes.
+   * - ``piculet_cgj_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C). Each is written in a session with only its
+       corner loaded, from the extracted layout, with the functional
+       constraints without driving cells, so that each view holds only its
+       own corner's delays. The arcs hold the clock insertion delay. The
+       setup and hold arcs already hold the block's 5% derates, while the
+       clock-to-output arcs do not, so the chip applies its usual 5% cell
+       and net delay derates to the block as to any cell, and no derate on
+       checks. That is how the port table above was timed. The test inputs
+       (``test_mode``, ``scan_en``, ``mbist_en``) have no arcs, and neither
+       do the reserved command and completion bits and ``err_status[7:5]``.
+       The SRAM paths rest on the kit's typical-only views with a 10% derate,
+       so the models are estimates at SS and FF.
+   * - ``piculet_cgj.v``
+     - The final netlist with scan, without tap and filler cells, the SRAMs
+       as instances of ``fakeram_256x64`` and ``fakeram7_64x28``.
+   * - ``piculet_cgj_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - The extraction that each corner's Liberty view was timed with. ASAP7
+       has one set of extraction rules, so the three hold the same extraction.
+       With the netlist they give flat timing of the block inside the chip.
+   * - ``piculet_cgj_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - The constraints of each mode as signed off, resolved on the routed
+       clock tree at SS. Each port delay names the register at the mean clock
+       arrival as its reference pin, so these files hold only for this
+       netlist. They set the BUFx2 drivers and the output loads given above.
+   * - ``piculet_cgj_scan_chains.txt``
+     - Each chain's length and its flops in shift order.
+   * - ``piculet_cgj_virus_activity.tcl``
+     - The switching activity of every pin and port of the final netlist in
+       the power virus (``test=virus``), as the sign-off power check counted
+       it, over the window that the manifest gives (42 to 31,574 ns of the
+       run in ``power_ir_5``). Each entry is a rate
+       of transitions per second and the share of time high, keyed by the
+       block's own names. Sourced into a timing session that has the block
+       as its top, it sets the activity for a power report.
+   * - ``piculet_cgj_ir_VDD.png``, ``_VSS.png``
+     - The static IR maps of both rails at the virus power, from the same
+       sign-off run.
+   * - ``piculet_cgj_port_timing.txt``
+     - The port paths of each view against flat timing, and the clock
+       arrival at each corner, as in the tables above.
+   * - ``MANIFEST.txt``
+     - The list of files and the figures described above.
