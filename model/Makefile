@@ -14,6 +14,9 @@ SET ?=
 # with a three-slot store and one link reset.
 journal_store_set := SLOTS=3 CLK_RESETS=0 LINK_RESETS=1
 
+# The pipeline model runs without and with the two-region write.
+pipeline_probe_set := MULTI_REGION=true
+
 .PHONY: all journal pipeline clean
 all: journal pipeline
 
@@ -47,6 +50,7 @@ journal:
 
 pipeline:
 	$(call run,pipeline,pipeline,$(SET))
+	$(call run,pipeline_probe,pipeline,$(pipeline_probe_set) $(SET))
 
 clean:
 	rm -rf $(BUILD)

@@ -3,15 +3,19 @@
 const
   WAYS: 2;
   GROUPS: 2;
-  REGIONS: 2;
+  REGIONS: 3;
   SLOTS: 3;
   QUEUE_DEPTH: 1;
+
+  -- traffic with the two-region write (the pipeline_probe run)
+  MULTI_REGION: false;
 
   -- fixes, each of which can be switched off to show its counterexample
   LIST_FORWARD: true;
   SCOREBOARD_FORWARD: true;
   SCRUB_DROP: true;
   SCRUB_BEFORE_FREE: true;
+  PROBE_COUNTS_REGIONS: true;
 
 type
   way_t: 0..WAYS-1;
@@ -22,6 +26,7 @@ type
   mask_t: 0..3;
   epoch_t: 0..3;
   age_t: 0..2;
+  pass_t: enum { SINGLE, PROBE, WRITE };
 
   entry_t: record
     valid: boolean;
@@ -38,6 +43,8 @@ type
     group: group_t;
     region: region_t;
     mask: mask_t;
+    pass: pass_t;
+    first: boolean;
   end;
 
   record_t: record
@@ -122,6 +129,12 @@ var
   walk_group: group_t;
   walk_slot: ptr_t;
 
+  -- two-region write in the ingress
+  ingress_step: 0..3;
+  probe_close: boolean;
+  probe_claims: 0..2;
+  first_slot: slot_t;
+
 function mask_and(a: mask_t; b: mask_t): mask_t;
 begin
   return (a % 2) * (b % 2) + 2 * ((a / 2) * (b / 2));
@@ -198,6 +211,19 @@ begin
   return SLOTS;
 end;
 
+function free_count(): 0..SLOTS;
+var
+  n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if !store[s].used then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- Atomic reference: the inputs that cycle 3 sees must equal the memories
 -- with every earlier operation applied in full. The clock rule has already
 -- done this cycle's write-back when it gets here.
@@ -236,9 +262,13 @@ var
   slot: ptr_t;
   e: entry_t;
   closed_now: boolean;
+  close_own: boolean;
+  own: 0..WAYS+2;
+  need: 1..2;
 begin
   done := false;
   closed_now := false;
+  close_own := false;
   evicted := false;
   g := stage2.op.group;
   r := stage2.op.region;
@@ -255,18 +285,60 @@ begin
     end;
   end;
 
-  -- partial overlap closes the own epoch first
+  -- probe pass: look up without recording
+  if stage2.op.pass = PROBE then
+    if stage2.op.first then
+      probe_close := false;
+      probe_claims := 0;
+    end;
+    if hit then
+      e := stage2.ways[hit_way];
+      if mask_and(e.mask, m) != 0 & mask_and(m, e.mask) != e.mask then
+        probe_close := true;
+      end;
+    else
+      own := 0;
+      for w: way_t do
+        if in_open_epoch(stage2.ways[w]) then
+          if stage2.ways[w].group = g then
+            own := own + 1;
+          end;
+        end;
+      end;
+      -- An earlier region of the write that has no entry will take a way of
+      -- this set before this region is recorded.
+      if PROBE_COUNTS_REGIONS then
+        own := own + probe_claims;
+      end;
+      if own = WAYS then
+        probe_close := true;
+      end;
+      probe_claims := probe_claims + 1;
+    end;
+    done := true;
+    return;
+  end;
+
+  -- partial overlap, or a close that the probe found, closes the own epoch first
   if hit then
     e := stage2.ways[hit_way];
     if mask_and(e.mask, m) != 0 & mask_and(m, e.mask) != e.mask then
-      if !can_close(g) then
-        return;
-      end;
-      close_group(g, stage2.tail);
-      stage2.tail := SLOTS;
-      closed_now := true;
-      hit := false;
+      close_own := true;
     end;
+  end;
+  if stage2.op.pass = WRITE & stage2.op.first then
+    if probe_close & nonempty[g] then
+      close_own := true;
+    end;
+  end;
+  if close_own then
+    if !can_close(g) then
+      return;
+    end;
+    close_group(g, stage2.tail);
+    stage2.tail := SLOTS;
+    closed_now := true;
+    hit := false;
   end;
 
   -- way for a new entry, with eviction on a full set
@@ -308,9 +380,13 @@ begin
     way := hit_way;
   end;
 
-  -- store full: round-robin close of the next non-empty open epoch
-  slot := free_slot();
-  if slot = SLOTS then
+  -- store full: round-robin close of the next non-empty open epoch. The first
+  -- region of a two-region write needs a slot for each region.
+  need := 1;
+  if stage2.op.pass = WRITE & stage2.op.first then
+    need := 2;
+  end;
+  if free_count() < need then
     if forced_armed & !closed_now then
       found := false;
       h := last_forced;
@@ -335,6 +411,17 @@ begin
   end;
 
   -- record
+  slot := free_slot();
+  if stage2.op.pass = WRITE then
+    if stage2.op.first then
+      first_slot := slot;
+    else
+      assert store[first_slot].used & store[first_slot].epoch = open[g] "write split over two epochs";
+      undefine first_slot;
+      undefine probe_close;
+      undefine probe_claims;
+    end;
+  end;
   store[slot].used := true;
   store[slot].group := g;
   store[slot].epoch := open[g];
@@ -478,14 +565,32 @@ begin
   walk_active := false;
   undefine walk_group;
   undefine walk_slot;
+  ingress_step := 0;
+  undefine probe_close;
+  undefine probe_claims;
+  undefine first_slot;
 end;
 
--- One clk cycle. Choice 0 offers no command. Choices 1 to 6 offer a write of
--- group 0 to region (c - 1) / 3 with mask (c - 1) % 3 + 1, and choice 7 a
--- write of group 1 that covers region 0.
-ruleset choice: 0..7 do
+-- Commands offered. Choice 0 offers none. Choices 1 to 6 offer a write of
+-- group 0 to region (c - 1) / 3 with mask (c - 1) % 3 + 1, choice 7 a write of
+-- group 1 that covers region 0 and choice 8 one of group 0 that covers
+-- region 2. Choice 9 is a write of group 0 from the last sector of region 0
+-- into the first of region 1. With the two-region write, group 0 does not
+-- write the whole of region 0 or 1, which keeps the run within the time bound.
+function offered(choice: 0..9): boolean;
+begin
+  if MULTI_REGION then
+    return choice != 3 & choice != 6;
+  else
+    return choice < 8;
+  end;
+end;
+
+-- One clk cycle. After choice 9 the ingress issues the rest of the probe pass
+-- and the write pass (ingress_step 1 to 3) on the next issue slots.
+ruleset choice: 0..9 do
   rule "clock"
-    choice = 0 | phase = 0
+    offered(choice) & (choice = 0 | phase = 0 & ingress_step = 0)
   ==>
   var
     done: boolean;
@@ -557,21 +662,43 @@ ruleset choice: 0..7 do
     end;
 
     -- cycle 1: issue reads every way and the open list
-    if choice != 0 then
-      if issue & !stage2.valid then
-        stage1.valid := true;
-        if choice = 7 then
-          stage1.op.group := 1;
-          stage1.op.region := 0;
-          stage1.op.mask := 3;
+    if issue & !stage2.valid & (choice != 0 | ingress_step != 0) then
+      stage1.valid := true;
+      stage1.op.pass := SINGLE;
+      stage1.op.first := true;
+      if ingress_step != 0 then
+        stage1.op.group := 0;
+        stage1.op.region := ingress_step % 2;
+        stage1.op.mask := 2 - ingress_step % 2;
+        if ingress_step = 1 then
+          stage1.op.pass := PROBE;
+          stage1.op.first := false;
         else
-          stage1.op.group := 0;
-          stage1.op.region := (choice - 1) / 3;
-          stage1.op.mask := (choice - 1) % 3 + 1;
+          stage1.op.pass := WRITE;
+          stage1.op.first := ingress_step = 2;
         end;
-        for v: way_t do
-          busy[v] := true;
-        end;
+        ingress_step := (ingress_step + 1) % 4;
+      elsif choice = 9 then
+        stage1.op.group := 0;
+        stage1.op.region := 0;
+        stage1.op.mask := 2;
+        stage1.op.pass := PROBE;
+        ingress_step := 1;
+      elsif choice = 8 then
+        stage1.op.group := 0;
+        stage1.op.region := 2;
+        stage1.op.mask := 3;
+      elsif choice = 7 then
+        stage1.op.group := 1;
+        stage1.op.region := 0;
+        stage1.op.mask := 3;
+      else
+        stage1.op.group := 0;
+        stage1.op.region := (choice - 1) / 3;
+        stage1.op.mask := (choice - 1) % 3 + 1;
+      end;
+      for v: way_t do
+        busy[v] := true;
       end;
     end;
 
