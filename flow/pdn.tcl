@@ -1,4 +1,4 @@
-# Power grid: rails, straps up to M7, bump-aligned M8 and M9 mesh, macro grids
+# Power grid: rails, straps up to M7, M8 and M9 mesh, macro grids
 
 source [file dirname [info script]]/load.tcl
 load_stage floorplan
@@ -25,32 +25,17 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
 
-# Bump-aligned mesh
-# The bumps form a checkerboard at the bump pitch, so every bump column and row carries
-# both rails. Within a patch around each column (M9) and row (M8) the straps alternate
-# VDD and VSS at the mesh step, which leaves each bump three straps of its own net. The
-# offset of a strap set counts from the core corner to the first strap's centre line.
-set pairs [expr {int(($bump_patch - $mesh_width) / (2 * $mesh_step)) + 1}]
-set patch_start [expr {-($pairs * 2 - 1) * $mesh_step / 2}]
-for {set x $bump_offset} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
-  set offset [expr {$x + $patch_start - $core_left}]
-  if {$offset < 0} continue
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
-    -pitch [expr {2 * $mesh_step}] -offset $offset -number_of_straps $pairs -starts_with POWER
-}
-for {set y $bump_offset} {$y < $core_top} {set y [expr {$y + $bump_pitch}]} {
-  set offset [expr {$y + $patch_start - $core_bottom}]
-  if {$offset < 0} continue
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
-    -pitch [expr {2 * $mesh_step}] -offset $offset -number_of_straps $pairs -starts_with POWER
-}
-
-# Between the patches a single pair on each layer ties the mesh together.
-set between [expr {$bump_offset + $bump_pitch / 2 - $mesh_step / 2}]
+# M8 and M9 mesh
+# Straps alternate VDD and VSS at the mesh step over the whole core, with a pair centred on the
+# first bump column and row, so that every bump patch holds at least three straps of its own
+# net. The offset counts from the core edge to the first strap's centre line.
+set mesh_pitch [expr {2 * $mesh_step}]
+set m9_offset [expr {fmod($bump_offset - $mesh_step / 2 - $core_left, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
-  -pitch $bump_pitch -offset [expr {$between - $core_left}] -starts_with POWER
+  -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+set m8_offset [expr {fmod($bump_offset - $mesh_step / 2 - $core_bottom, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_step - $mesh_width}] \
-  -pitch $bump_pitch -offset [expr {$between - $core_bottom}] -starts_with POWER
+  -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -58,7 +58,8 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_step 3.6
+# M8 and M9 carry only power, so their straps stand at the deck's 1.0 um spacing for wide metal.
+set mesh_step 2.6
 set macro_m5_pitch 2.16
 # Smaller than the row halo, so that the rails next to a macro still meet the core straps
 set macro_grid_halo 1.0

@@ -65,12 +65,14 @@ def read_voltages(path, die, units):
     x_column = column(header, "x location", "x")
     y_column = column(header, "y location", "y")
     volt_column = column(header, "voltage", "volts", "v")
+    name_column = column(header, "instance")
     if None in (x_column, y_column, volt_column) or len({x_column, y_column, volt_column}) < 3:
         raise CheckError(f"{path}: no x, y and voltage columns in header {rows[0]}")
     points = []
     for number, row in enumerate(rows[1:], 2):
         try:
-            points.append((float(row[x_column]), float(row[y_column]), float(row[volt_column])))
+            name = row[name_column].replace("\\", "") if name_column is not None else ""
+            points.append((float(row[x_column]), float(row[y_column]), float(row[volt_column]), name))
         except (ValueError, IndexError):
             raise CheckError(f"{path}:{number}: unreadable row {row}")
     # Coordinates in database units are brought to um.
@@ -79,7 +81,7 @@ def read_voltages(path, die, units):
     largest_y = max(abs(point[1]) for point in points)
     if largest_x > width * 1.01 or largest_y > height * 1.01:
         if largest_x <= width * units * 1.01 and largest_y <= height * units * 1.01:
-            points = [(x / units, y / units, volts) for x, y, volts in points]
+            points = [(x / units, y / units, volts, name) for x, y, volts, name in points]
         else:
             raise CheckError(f"{path}: points lie outside the die in um and in database units")
     return points
@@ -111,7 +113,7 @@ def colour(fraction):
 
 
 def draw(rail, points, supply, limit_pct, die, settings, sources, svg_path):
-    drops = [(x, y, (supply - volts) if rail == "VDD" else volts) for x, y, volts in points]
+    drops = [(x, y, (supply - volts) if rail == "VDD" else volts) for x, y, volts, _ in points]
     limit_volts = supply * limit_pct / 100.0
     worst = max(drops, key=lambda point: point[2])
 
@@ -193,6 +195,23 @@ def draw(rail, points, supply, limit_pct, die, settings, sources, svg_path):
     return worst
 
 
+def worst_regions(rail, points, supply, count=3, size=10.0):
+    """The worst point of each of the worst square regions, no two of them side by side."""
+    regions = {}
+    for x, y, volts, name in points:
+        drop = (supply - volts) if rail == "VDD" else volts
+        key = (int(x // size), int(y // size))
+        if key not in regions or drop > regions[key][2]:
+            regions[key] = (x, y, drop, name)
+    picked = []
+    for key in sorted(regions, key=lambda key: -regions[key][2]):
+        if all(max(abs(key[0] - other[0]), abs(key[1] - other[1])) > 1 for other in picked):
+            picked.append(key)
+        if len(picked) == count:
+            break
+    return [regions[key] for key in picked]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir-dir", required=True, help="ir folder of a sign-off run")
@@ -232,6 +251,8 @@ def main():
             percent = 100.0 * worst[2] / args.supply
             print(f"{rail}: {len(points)} points, worst drop {worst[2] * 1e3:.2f} mV ({percent:.2f}%) "
                   f"at ({worst[0]:.1f}, {worst[1]:.1f}) um, map {png}")
+            for x, y, drop, name in worst_regions(rail, points, args.supply):
+                print(f"  {drop * 1e3:.2f} mV at ({x:.1f}, {y:.1f}) um, {name or 'no instance named'}")
             figures.append(f"{rail} {percent:.2f}%" + (" (over the limit)" if percent > limit_pct else ""))
         # The limit is judged by the sign-off run, so the drop is only quoted here.
         line = (f"PASS IR maps drawn: worst drop {', '.join(figures)}, limit {limit_pct:g}%; "

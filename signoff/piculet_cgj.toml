@@ -89,8 +89,8 @@ to_ns = "virus_end_ns"
 # draws more than its specified 0.6 mW.
 macro_mw.fakeram_256x64 = 0.44
 # bump sources begin
-sources.VDD = [["M9", 16.000, 17.000], ["M9", 16.000, 25.000], ["M9", 16.000, 33.000], ["M9", 23.200, 17.000], ["M9", 23.200, 25.000], ["M9", 23.200, 33.000], ["M9", 30.400, 17.000], ["M9", 30.400, 25.000], ["M9", 30.400, 33.000], ["M9", 16.000, 117.000], ["M9", 16.000, 125.000], ["M9", 23.200, 117.000], ["M9", 23.200, 125.000], ["M9", 30.400, 117.000], ["M9", 30.400, 125.000], ["M9", 66.000, 67.000], ["M9", 66.000, 75.000], ["M9", 66.000, 83.000], ["M9", 73.200, 67.000], ["M9", 73.200, 75.000], ["M9", 73.200, 83.000], ["M9", 80.400, 67.000], ["M9", 80.400, 75.000], ["M9", 80.400, 83.000], ["M9", 116.000, 17.000], ["M9", 116.000, 25.000], ["M9", 116.000, 33.000], ["M9", 123.200, 17.000], ["M9", 123.200, 25.000], ["M9", 123.200, 33.000], ["M9", 130.400, 17.000], ["M9", 130.400, 25.000], ["M9", 130.400, 33.000], ["M9", 116.000, 117.000], ["M9", 116.000, 125.000], ["M9", 123.200, 117.000], ["M9", 123.200, 125.000], ["M9", 130.400, 117.000], ["M9", 130.400, 125.000], ["M9", 166.000, 67.000], ["M9", 166.000, 75.000], ["M9", 166.000, 83.000], ["M9", 173.200, 67.000], ["M9", 173.200, 75.000], ["M9", 173.200, 83.000], ["M9", 180.400, 67.000], ["M9", 180.400, 75.000], ["M9", 180.400, 83.000]]
-sources.VSS = [["M9", 19.600, 67.000], ["M9", 19.600, 75.000], ["M9", 19.600, 83.000], ["M9", 26.800, 67.000], ["M9", 26.800, 75.000], ["M9", 26.800, 83.000], ["M9", 34.000, 67.000], ["M9", 34.000, 75.000], ["M9", 34.000, 83.000], ["M9", 69.600, 25.000], ["M9", 69.600, 33.000], ["M9", 76.800, 25.000], ["M9", 76.800, 33.000], ["M9", 84.000, 25.000], ["M9", 84.000, 33.000], ["M9", 69.600, 117.000], ["M9", 69.600, 125.000], ["M9", 69.600, 133.000], ["M9", 76.800, 117.000], ["M9", 76.800, 125.000], ["M9", 76.800, 133.000], ["M9", 84.000, 117.000], ["M9", 84.000, 125.000], ["M9", 84.000, 133.000], ["M9", 119.600, 67.000], ["M9", 119.600, 75.000], ["M9", 119.600, 83.000], ["M9", 126.800, 67.000], ["M9", 126.800, 75.000], ["M9", 126.800, 83.000], ["M9", 134.000, 67.000], ["M9", 134.000, 75.000], ["M9", 134.000, 83.000], ["M9", 169.600, 25.000], ["M9", 169.600, 33.000], ["M9", 176.800, 25.000], ["M9", 176.800, 33.000], ["M9", 184.000, 25.000], ["M9", 184.000, 33.000], ["M9", 169.600, 117.000], ["M9", 169.600, 125.000], ["M9", 169.600, 133.000], ["M9", 176.800, 117.000], ["M9", 176.800, 125.000], ["M9", 176.800, 133.000], ["M9", 184.000, 117.000], ["M9", 184.000, 125.000], ["M9", 184.000, 133.000]]
+sources.VDD = [["M9", 18.500, 17.000], ["M9", 18.500, 25.000], ["M9", 18.500, 33.000], ["M9", 23.700, 17.000], ["M9", 23.700, 25.000], ["M9", 23.700, 33.000], ["M9", 28.900, 17.000], ["M9", 28.900, 25.000], ["M9", 28.900, 33.000], ["M9", 34.100, 17.000], ["M9", 34.100, 25.000], ["M9", 34.100, 33.000], ["M9", 18.500, 117.000], ["M9", 18.500, 125.000], ["M9", 18.500, 133.000], ["M9", 23.700, 117.000], ["M9", 23.700, 125.000], ["M9", 23.700, 133.000], ["M9", 28.900, 117.000], ["M9", 28.900, 125.000], ["M9", 28.900, 133.000], ["M9", 34.100, 117.000], ["M9", 34.100, 125.000], ["M9", 34.100, 133.000], ["M9", 65.300, 67.000], ["M9", 65.300, 75.000], ["M9", 65.300, 83.000], ["M9", 70.500, 67.000], ["M9", 70.500, 75.000], ["M9", 70.500, 83.000], ["M9", 75.700, 67.000], ["M9", 75.700, 75.000], ["M9", 75.700, 83.000], ["M9", 80.900, 67.000], ["M9", 80.900, 75.000], ["M9", 80.900, 83.000], ["M9", 117.300, 17.000], ["M9", 117.300, 25.000], ["M9", 117.300, 33.000], ["M9", 122.500, 17.000], ["M9", 122.500, 25.000], ["M9", 122.500, 33.000], ["M9", 127.700, 17.000], ["M9", 127.700, 25.000], ["M9", 127.700, 33.000], ["M9", 132.900, 17.000], ["M9", 132.900, 25.000], ["M9", 132.900, 33.000], ["M9", 117.300, 117.000], ["M9", 117.300, 125.000], ["M9", 117.300, 133.000], ["M9", 122.500, 117.000], ["M9", 122.500, 125.000], ["M9", 122.500, 133.000], ["M9", 127.700, 117.000], ["M9", 127.700, 125.000], ["M9", 127.700, 133.000], ["M9", 132.900, 117.000], ["M9", 132.900, 125.000], ["M9", 132.900, 133.000], ["M9", 169.300, 67.000], ["M9", 169.300, 75.000], ["M9", 169.300, 83.000], ["M9", 174.500, 67.000], ["M9", 174.500, 75.000], ["M9", 174.500, 83.000], ["M9", 179.700, 67.000], ["M9", 179.700, 75.000], ["M9", 179.700, 83.000], ["M9", 184.900, 67.000], ["M9", 184.900, 75.000], ["M9", 184.900, 83.000]]
+sources.VSS = [["M9", 15.900, 67.000], ["M9", 15.900, 75.000], ["M9", 15.900, 83.000], ["M9", 21.100, 67.000], ["M9", 21.100, 75.000], ["M9", 21.100, 83.000], ["M9", 26.300, 67.000], ["M9", 26.300, 75.000], ["M9", 26.300, 83.000], ["M9", 31.500, 67.000], ["M9", 31.500, 75.000], ["M9", 31.500, 83.000], ["M9", 67.900, 17.000], ["M9", 67.900, 25.000], ["M9", 67.900, 33.000], ["M9", 73.100, 17.000], ["M9", 73.100, 25.000], ["M9", 73.100, 33.000], ["M9", 78.300, 17.000], ["M9", 78.300, 25.000], ["M9", 78.300, 33.000], ["M9", 83.500, 17.000], ["M9", 83.500, 25.000], ["M9", 83.500, 33.000], ["M9", 67.900, 117.000], ["M9", 67.900, 125.000], ["M9", 67.900, 133.000], ["M9", 73.100, 117.000], ["M9", 73.100, 125.000], ["M9", 73.100, 133.000], ["M9", 78.300, 117.000], ["M9", 78.300, 125.000], ["M9", 78.300, 133.000], ["M9", 83.500, 117.000], ["M9", 83.500, 125.000], ["M9", 83.500, 133.000], ["M9", 119.900, 67.000], ["M9", 119.900, 75.000], ["M9", 119.900, 83.000], ["M9", 125.100, 67.000], ["M9", 125.100, 75.000], ["M9", 125.100, 83.000], ["M9", 130.300, 67.000], ["M9", 130.300, 75.000], ["M9", 130.300, 83.000], ["M9", 166.700, 17.000], ["M9", 166.700, 25.000], ["M9", 166.700, 33.000], ["M9", 171.900, 17.000], ["M9", 171.900, 25.000], ["M9", 171.900, 33.000], ["M9", 177.100, 17.000], ["M9", 177.100, 25.000], ["M9", 177.100, 33.000], ["M9", 182.300, 17.000], ["M9", 182.300, 25.000], ["M9", 182.300, 33.000], ["M9", 166.700, 117.000], ["M9", 166.700, 125.000], ["M9", 166.700, 133.000], ["M9", 171.900, 117.000], ["M9", 171.900, 125.000], ["M9", 171.900, 133.000], ["M9", 177.100, 117.000], ["M9", 177.100, 125.000], ["M9", 177.100, 133.000], ["M9", 182.300, 117.000], ["M9", 182.300, 125.000], ["M9", 182.300, 133.000]]
 # bump sources end
 
 # Structure
