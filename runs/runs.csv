@@ -4,3 +4,5 @@ full_signoff_2,2026-12-23,1f6007b (flow not yet committed),signoff (timing layou
 full_signoff_3,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.049,0.000,0.008,0,6 router markers,9832,test controls free in the layout; only routing (stacked SRAMs) and power/ir (no virus activity) fail
 full_signoff_4,2026-12-23,6c02be4,signoff,0.070,0.000,0.010,0,0,9883,SIGNOFF FAIL only on IR drop (VDD 2.61% and VSS 2.44% against 2.4%) once the stale open-item rows are removed; 28 of 30 mutants; virus 61.0 mW
 power_ir_5,2026-12-23,5ee29ab,signoff (power ir),,,,,,,final virus on the full_signoff_4 layout: 61.7 mW; IR drop VDD 2.62% and VSS 2.45% against 2.4%
+pdn_ir_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (power ir),,,,,,,M8 and M9 mesh over the whole core at a 2.6 um step: 61.75 mW; IR drop VDD 1.95% and VSS 2.02% against 2.4%; worst points still at the list-head memories
+pdn_layout_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (slack clocks electrical grid routing drc lvs macros placement),0.069,0.000,0.010,0,0,9883,all nine checks pass on the denser mesh; clk skew 19.4 ps; 61929 stock DRC markers (new V7.M8.AUX.2 at the M7 and M8 crossings) not judged
