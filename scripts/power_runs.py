@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--signoff-power", help="instances.tsv of a sign-off run, shown beside the own figures")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
+    parser.add_argument("--margin", type=float, default=5.0, help="percent by which the virus must lead every other run")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a step")
     args = parser.parse_args()
@@ -204,8 +205,14 @@ def main():
         small = [virus_macros[name] for name in masters if masters[name] == "fakeram7_64x28"]
         sram = (f"SRAMs in the virus {min(large):.2f} to {max(large):.2f} mW (256x64, specified 3) and "
                 f"{min(small):.2f} to {max(small):.2f} mW (64x28, specified 0.6), {below} below")
-        if highest == "virus":
-            line = f"PASS power: {figures}; the virus is the highest; {sram} ({args.db})"
+        runner_up = max((name for name in power if name != "virus"), key=lambda name: power[name][0])
+        lead = (power["virus"][0] / power[runner_up][0] - 1) * 100
+        if highest == "virus" and lead >= args.margin:
+            line = (f"PASS power: {figures}; the virus leads {runner_up} by {lead:.1f}% "
+                    f"(at least {args.margin:g}%); {sram} ({args.db})")
+        elif highest == "virus":
+            line = (f"FAIL power: {figures}; the virus leads {runner_up} by only {lead:.1f}% "
+                    f"(at least {args.margin:g}%); {sram} ({args.db})")
         else:
             line = f"FAIL power: {figures}; {highest} is above the virus; {sram} ({args.db})"
     except CheckError as error:
