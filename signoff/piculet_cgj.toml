@@ -104,3 +104,10 @@ reason = "the interface specification defines error flags 7 to 5 as always zero"
 what = "unread_input"
 names = ["cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
 reason = "reserved bits of the command and completion words, which the interface specification says are ignored"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "issue_control"
+text = ["wait_need_q <= s4_op_q.first_op ? s4_op_q.regions : 6'd0;"]
+reason = "a later region of a write never finds the store short. The first region reserves slots for the whole write, and each later region is decided after the region before it was recorded, on a cycle on which the free-slot search adds one of those slots to the prefetch."

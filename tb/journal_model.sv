@@ -115,6 +115,7 @@ package journal_model;
     int      value;
     int      seq;
     int      era;
+    longint  first_cycle;
     Record   records[$];
     bit      closed;
     bit      taken;
@@ -192,6 +193,7 @@ package journal_model;
     int          epoch;
     int          next_op;
     bit          closed_early;
+    int          first_epoch;
   endclass
 
   class Eviction;
@@ -272,6 +274,7 @@ package journal_model;
     int          occupied;
     longint      freed_cycle[$];
     int          freed_count[$];
+    longint      last_full_cycle;
     logic [7:0]  err_expected;
     logic [7:0]  err_recent_clear;
     bit          need_marker;
@@ -343,6 +346,7 @@ package journal_model;
       pending_total    = 0;
       groups_over      = 0;
       occupied         = 0;
+      last_full_cycle  = -1;
       freed_cycle.delete();
       freed_count.delete();
       err_expected     = '0;
@@ -532,7 +536,9 @@ package journal_model;
         close_group(g, "evict");
         return 1;
       end
-      if (store_may_be_full(cycle)) begin
+      // The close may have been made well before it is seen, so a store that
+      // may have been full at any time since the epoch's first record counts
+      if (store_may_be_full(cycle) || last_full_cycle >= groups[g].open.first_cycle) begin
         forced_group.push_back(g);
         forced_reason.push_back("store");
         close_group(g, "store");
@@ -570,7 +576,9 @@ package journal_model;
       end
     endfunction
 
-    function bit region_closes(int g, logic [41:0] lba, int count);
+    // A region also finds its set full of its own group when the write's
+    // earlier new regions in that set take the ways that were free
+    function bit region_closes(int g, logic [41:0] lba, int count, int earlier);
       logic [37:0] region;
       logic [15:0] m;
       int s;
@@ -582,7 +590,8 @@ package journal_model;
         return (mask & m) != 0 && (m & mask) != mask;
       end
       s = int'(set_of(region));
-      return set_count[s] >= WAYS && set_group_count[s][g] == set_count[s];
+      return (set_count[s] >= WAYS && set_group_count[s][g] == set_count[s]) ||
+             (earlier > 0 && set_group_count[s][g] + earlier >= WAYS);
     endfunction
 
     // Why a write closes its group's epoch before it is recorded, if it does
@@ -594,7 +603,12 @@ package journal_model;
         return "limit";
       end
       foreach (c.op_lba[i]) begin
-        if (region_closes(c.group, c.op_lba[i], c.op_count[i])) return "overlap or own set full";
+        int earlier;
+        earlier = 0;
+        for (int j = 0; j < i; j++) begin
+          if (set_of(c.op_lba[j][41:4]) == set_of(c.op_lba[i][41:4]) && !gs.entries.exists(c.op_lba[j][41:4])) earlier++;
+        end
+        if (region_closes(c.group, c.op_lba[i], c.op_count[i], earlier)) return "overlap or own set full";
       end
       return "";
     endfunction
@@ -726,11 +740,22 @@ package journal_model;
       r.live     = 1'b1;
       r.outstanding = 1'b1;
       r.completed   = 1'b0;
+      // The regions of one write share one epoch. This is checked on the
+      // words themselves before the epoch is compared with the model's, so
+      // that a torn write is reported as such.
+      if (i == 0) begin
+        c.first_epoch = int'(w[85:84]);
+      end else if (int'(w[85:84]) != c.first_epoch) begin
+        fail($sformatf("write %0d split across epochs: region %0d (lba %h) in epoch %0d, region 0 (lba %h) in epoch %0d",
+                       c.id, i, w[41:0], w[85:84], c.op_lba[0], c.first_epoch));
+      end
       decision   = record_region(c, r);
+      if (groups[c.group].open.records.size() == 0) groups[c.group].open.first_cycle = cycle;
       groups[c.group].open.records.push_back(r);
       if (w[41:0] != r.lba || w[45:42] != 4'(r.count - 1) || w[77:46] != r.dram ||
-          w[83:78] != 6'(r.group) || w[85:84] != 2'(r.epoch) || w[98:95] != 4'(generation) ||
-          w[100:99] != 2'(decision) || w[127:101] != '0) begin
+          w[83:78] != 6'(r.group) || w[98:95] != 4'(generation) ||
+          w[100:99] != 2'(decision) || w[127:101] != '0 ||
+          ((c.op_lba.size() == 1 || i > 0) && w[85:84] != 2'(r.epoch))) begin
         fail($sformatf("journal word %h, write %0d region %0d: expected lba %h count %0d dram %h group %0d epoch %0d generation %0d decision %0d",
                        w, c.id, i, r.lba, r.count, r.dram, r.group, r.epoch, generation, decision));
       end
@@ -739,7 +764,9 @@ package journal_model;
       end
       slot_owner[slot] = r;
       occupied++;
-      outcome[c.id] = {outcome[c.id], $sformatf("%0d%s", r.epoch, decision == DEC_NEW ? "N" : decision == DEC_ADD ? "A" : "C")};
+      if (store_may_be_full(cycle)) last_full_cycle = cycle;
+      // outcome as the word gives it
+      outcome[c.id] = {outcome[c.id], $sformatf("%0d%s", w[85:84], w[100:99] == 2'd0 ? "N" : w[100:99] == 2'd1 ? "A" : w[100:99] == 2'd2 ? "C" : "?")};
       c.next_op++;
       if (c.next_op == c.op_lba.size()) void'(commands.pop_front());
       if (groups_over > 0) fail($sformatf("journal word %h taken while a group held four epochs", w));

@@ -654,6 +654,14 @@ module tb_piculet_cgj;
     expect_outcome(id[2], "0C0C");
     expect_commits(5, "0/5 ");
 
+    // a write over three regions whose DRAM address carries through bit 31
+    source.dram_next = 32'hFFFF_FFE9;
+    id[0] = source.write(10, {mix.tag_of[10], 8'd100, 4'd7}, 40);
+    void'(source.close(10));
+    wait_journaled();
+    wait_released();
+    expect_outcome(id[0], "0N0N0N");
+
     // second region of a write overlaps partially: the whole write moves on
     tag   = mix.tag_of[6];
     id[0] = source.write(6, {tag, 8'd81, 4'd0}, 4);
@@ -789,6 +797,21 @@ module tb_piculet_cgj;
       expect_outcome(id[0], $sformatf("%0dN", epoch));
       expect_outcome(id[1], $sformatf("%0dN", (epoch + 1) % 4));
     end
+    drain();
+
+    // regions 0x7FFF and 0x8000 share set 0x80, which holds seven open
+    // entries of group 12: the second region would find the set full of its
+    // own group, so the epoch closes before the first region is recorded
+    tag   = mix.tag_of[12];
+    epoch = model.open_epoch(12);
+    for (int k = 0; k < 7; k++) void'(source.write(12, sector_at(tag + 30'(k * 4099), 8'h80, 0), 1));
+    multi = source.write(12, {38'h7FFF, 4'd8}, 16);
+    void'(source.close(12));
+    wait_journaled();
+    wait_released();
+    expect_same_epoch(multi);
+    expect_outcome(multi, $sformatf("%0dN%0dN", (epoch + 1) % 4, (epoch + 1) % 4));
+    expect_commits(12, "0/7 1/2 ");
     drain();
   endtask
 
@@ -1178,6 +1201,51 @@ module tb_piculet_cgj;
       for (int i = 0; i < 20; i++) void'(source.write(3, busy_region, 16));
       wait_journaled();
       for (int s = 0; s < 7; s++) expect_outcome(id[s], $sformatf("%0dN", first_epoch));
+    end
+    drain();
+
+    // the store held by every group but 6, eleven slots or fewer each, with
+    // two slots free, and a write of group 6 over three regions: one group
+    // closes, and the write goes on once that group's few slots are back.
+    // The eight groups after it in the rotation must keep their epochs.
+    cycles(600);
+    begin
+      int epochs_before[NUM_GROUPS];
+      int others[$];
+      int place;
+      media.hold = 1'b1;
+      forced     = model.forced_group.size();
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        epochs_before[g] = model.open_epoch(g);
+        if (g != 6) others.push_back(g);
+      end
+      for (int k = 0; k < SLOTS - 2; k++) begin
+        int g;
+        g = others[k % others.size()];
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(k % 256), 0), 1));
+      end
+      wait_journaled();
+      epoch = model.open_epoch(6);
+      id[0] = source.write(6, {mix.tag_of[6], 8'd10, 4'd0}, 40);
+      cycles(400);
+      expect_unjournaled(id[0]);
+      media.hold = 1'b0;
+      media.release_held(-1, cycle);
+      wait_journaled();
+      expect_outcome(id[0], $sformatf("%0dN%0dN%0dN", epoch, epoch, epoch));
+      if (model.forced_group.size() != forced + 1 || model.forced_group[forced] == 6) fail("full store: expected exactly one group other than 6 to close");
+      victim = model.forced_group[forced];
+      place  = 0;
+      foreach (others[i]) if (others[i] == victim) place = i;
+      for (int n = 1; n <= 8; n++) begin
+        int i;
+        int g;
+        i     = (place + n) % others.size();
+        g     = others[i];
+        id[n] = source.write(g, sector_at(mix.tag_of[g], 8'(i), 1), 1);
+      end
+      wait_journaled();
+      for (int n = 1; n <= 8; n++) expect_outcome(id[n], $sformatf("%0dA", epochs_before[others[(place + n) % others.size()]]));
     end
     drain();
   endtask
