@@ -207,6 +207,17 @@ first of its regions is recorded, and every region of the write is then new
 in the next epoch. Such a write is looked up twice, so it takes two issue
 slots per region. Its journal words come in ascending region order.
 
+Two regions of one write can fall in one set where the write crosses from one
+tag to the next. The later region is then tested against the set as it will be
+once the earlier one is recorded, so an earlier region that has no entry
+counts as one more open entry of the group in that set. For example, regions
+0x7FFF and 0x8000 both fall in set 0x80. If that set holds seven open entries
+of the write's group and neither region has an entry, region 0x7FFF would take
+the last way and leave region 0x8000 a set full of its own group, so the epoch
+closes before region 0x7FFF and both regions are new in the next epoch. If
+region 0x7FFF already has one of the seven entries, it takes no way, and both
+regions are recorded in the open epoch.
+
 An open epoch also closes:
 
 - on a close packet, if it holds a record;
@@ -420,6 +431,18 @@ with ``mbist_fail`` until ``mbist_en`` falls. A run takes less than 3,000
 cycles. The engine must be reset (``rst_n`` and ``rrst_n``) before
 functional use afterwards.
 
+The group contexts of the epoch tagger sit behind six clock gates, which
+are closed from the fourth ``clk`` edge after the edge that samples
+``mbist_en`` high through the edge that samples it low. The three edges before
+reach the group contexts, so that they take their reset, and they keep those
+values while the gates are closed. The count of those edges restarts while
+``rst_n`` is held or ``test_mode`` is high, so the contexts are also reset
+when ``mbist_en`` is already high at the end of a reset or of scan test. The
+stage registers behind the other clock gates load only on a valid operation
+and are not clocked in any reset. The remaining flops, about three quarters of
+the functional logic, stay clocked during MBIST. ``test_mode`` keeps every
+gate open.
+
 .. list-table::
    :header-rows: 1
 
@@ -487,6 +510,9 @@ Requests that meet
        rules
    * - full set
      - eviction, as in the journal rules
+   * - two regions of one write in one set
+     - the later region is decided as if the earlier had been recorded, and
+       the whole write lands in one epoch, as in the journal rules
    * - link reset during an epoch's release
      - the epoch is sent again from its first record
    * - ``mbist_en`` during traffic

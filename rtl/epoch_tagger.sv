@@ -12,6 +12,7 @@ module epoch_tagger
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    mbist_quiet,
   input  logic                    lookup_phase_q,
   input  logic [5:0]              s1_group,
   input  logic                    s2_valid,
@@ -34,6 +35,7 @@ module epoch_tagger
   input  logic                    s3_reuse_any,
   input  logic [2:0]              s3_reuse_way,
   input  logic                    s3_own_full,
+  input  logic                    s3_own_seven,
   input  logic [5:0]              s3_victim_group,
   input  list_t                   s3_list,
   input  logic [9:0]              s3_count_up,
@@ -279,11 +281,42 @@ module epoch_tagger
   assign record = commit && is_write;
   assign closes = commit && close_own;
 
+  // Earlier regions of the write in the probed set
+  // Two regions of one write share a set only where the write crosses into the next tag. The
+  // earlier one is then the region of the first tag whose low byte is the set XOR that tag's
+  // fold, and it counts as one more own entry if its probe found no entry. A write spans at
+  // most 33 regions, so the first tag's regions that it covers differ in their low five bits,
+  // which index the flags.
+  logic [7:0]  probe_first_low_q;
+  logic [7:0]  probe_first_fold_q;
+  logic [31:0] probe_new_q;
+  logic        probe_next_tag;
+  logic [7:0]  probe_partner;
+  logic        probe_partner_new;
+  logic        probe_set_full;
+
+  assign probe_next_tag = !s3_op.first_probe && s3_op.region[7:0] < probe_first_low_q;
+  assign probe_partner = record_set ^ probe_first_fold_q;
+  assign probe_partner_new = probe_next_tag && probe_partner >= probe_first_low_q && probe_new_q[probe_partner[4:0]];
+  assign probe_set_full = !s3_hit && (s3_own_full || (s3_own_seven && probe_partner_new));
+
+  always_ff @(posedge clk) begin
+    if (commit && is_probe) begin
+      if (s3_op.first_probe) begin
+        probe_first_low_q <= s3_op.region[7:0];
+        probe_first_fold_q <= record_set ^ s3_op.region[7:0];
+      end
+      if (!probe_next_tag) begin
+        probe_new_q[s3_op.region[4:0]] <= !s3_hit;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       probe_close_q <= 1'b0;
     end else if (commit && is_probe) begin
-      probe_close_q <= (probe_close_q && !s3_op.first_probe) || partial || own_full_miss;
+      probe_close_q <= (probe_close_q && !s3_op.first_probe) || partial || probe_set_full;
     end
   end
 
@@ -503,6 +536,7 @@ module epoch_tagger
       for (int g = b * GROUPS_PER_BANK; g < (b + 1) * GROUPS_PER_BANK && g < NUM_GROUPS; g++) begin
         bank_enable[b] = bank_enable[b] || touch[g];
       end
+      bank_enable[b] = bank_enable[b] && !mbist_quiet;
     end
   end
 

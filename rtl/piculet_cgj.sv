@@ -40,6 +40,7 @@ module piculet_cgj
   logic rclk_reset;
   logic rclk_ready_gate;
   logic mbist_reset;
+  logic mbist_quiet;
 
   reset_control u_reset_control (
     .clk             (clk),
@@ -53,7 +54,8 @@ module piculet_cgj
     .clk_both_reset  (clk_both_reset),
     .rclk_reset      (rclk_reset),
     .rclk_ready_gate (rclk_ready_gate),
-    .mbist_reset     (mbist_reset)
+    .mbist_reset     (mbist_reset),
+    .mbist_quiet     (mbist_quiet)
   );
 
   // Memory BIST
@@ -179,6 +181,7 @@ module piculet_cgj
   logic                    s3_reuse_any;
   logic [2:0]              s3_reuse_way;
   logic                    s3_own_full;
+  logic                    s3_own_seven;
   logic [5:0]              s3_victim_group;
   logic                    record;
   logic [2:0]              record_way;
@@ -228,6 +231,7 @@ module piculet_cgj
     .s3_reuse_owned  (s3_reuse_owned),
     .s3_reuse_pointer(s3_reuse_pointer),
     .s3_own_full     (s3_own_full),
+    .s3_own_seven    (s3_own_seven),
     .s3_victim_group (s3_victim_group),
     .write_enable    (record),
     .decided_hit     (decided_hit),
@@ -322,6 +326,7 @@ module piculet_cgj
     .clk                 (clk),
     .reset               (clk_reset),
     .test_mode           (test_mode),
+    .mbist_quiet         (mbist_quiet),
     .lookup_phase_q      (lookup_phase),
     .s1_group            (s1_op.group),
     .s2_valid            (s2_valid),
@@ -344,6 +349,7 @@ module piculet_cgj
     .s3_reuse_any        (s3_reuse_any),
     .s3_reuse_way        (s3_reuse_way),
     .s3_own_full         (s3_own_full),
+    .s3_own_seven        (s3_own_seven),
     .s3_victim_group     (s3_victim_group),
     .s3_list             (s3_list),
     .s3_count_up         (s3_count_up),

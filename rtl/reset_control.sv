@@ -11,7 +11,8 @@ module reset_control (
   output logic clk_both_reset,
   output logic rclk_reset,
   output logic rclk_ready_gate,
-  output logic mbist_reset
+  output logic mbist_reset,
+  output logic mbist_quiet
 );
 
   logic [1:0] clk_sync_q;
@@ -50,6 +51,24 @@ module reset_control (
     .d   (mbist_q),
     .q   (mbist_rclk)
   );
+
+  // Clock gates closed in MBIST
+  // The functional gates stay open for the first cycles of the hold, so that every flop behind
+  // them takes its reset, and are then closed until mbist_en falls. The flops keep their reset
+  // values meanwhile, and the gates open in the cycle in which the hold ends. The count restarts
+  // in a clk reset and in test mode, because mbist_en may already be high when either ends and
+  // the count would otherwise start from its power-up or scan value.
+  logic [1:0] mbist_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!mbist_q || !clk_sync_q[1] || test_mode) begin
+      mbist_hold_q <= 2'd0;
+    end else if (mbist_hold_q != 2'd3) begin
+      mbist_hold_q <= mbist_hold_q + 2'd1;
+    end
+  end
+
+  assign mbist_quiet = ~test_mode & mbist_q & (mbist_hold_q == 2'd3);
 
   // Scan bypass
   // Written as an AND-OR rather than a mux: synthesis merged the mux into a

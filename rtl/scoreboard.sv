@@ -35,6 +35,7 @@ module scoreboard
   output logic                    s3_reuse_owned,
   output logic [8:0]              s3_reuse_pointer,
   output logic                    s3_own_full,
+  output logic                    s3_own_seven,
   output logic [5:0]              s3_victim_group,
   input  logic                    write_enable,
   input  logic                    decided_hit,
@@ -65,6 +66,18 @@ module scoreboard
       end
     end
     return index;
+  endfunction
+
+  function automatic logic at_most_one(input logic [WAYS-1:0] bits);
+    logic one;
+    logic more;
+    one = 1'b0;
+    more = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      more = more || (one && bits[w]);
+      one = one || bits[w];
+    end
+    return !more;
   endfunction
 
   function automatic logic [2:0] first_from(input logic [WAYS-1:0] bits, input logic [2:0] start);
@@ -222,6 +235,7 @@ module scoreboard
     s3_free_any <= |(~(way_own | way_other));
     s3_reuse_any <= |(~way_other);
     s3_own_full <= &way_own;
+    s3_own_seven <= at_most_one(~way_own);
     s3_hits_q <= way_hit;
     s3_owns_q <= way_own;
     s3_others_q <= way_other;
