@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 8
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route eco eco-cases finish gds views signoff-full picture
+.PHONY: cts route eco eco-cases finish gds views signoff-full picture drc-sample
 
 # Clock tree
 # LAYOUT_CTS_OPTIONS holds the tree builder's own options, from the tool settings.
@@ -114,4 +114,16 @@ signoff-full: $(BUILD)/final.def $(BUILD)/final.gds
 
 # Layout picture for the documents
 picture: $(BUILD)/final.def
-	DEF=$(BUILD)/final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py --def $(BUILD)/final.def --out doc/layout.png
+
+# Further draws of the sampled DRC deck on the final GDS, each in a folder of its own, and the
+# number of the die's windows that the whole run and these draws have checked
+DRC_SEEDS ?= 1 2 3 4 5 6
+drc-sample: $(BUILD)/final.def $(BUILD)/final.gds
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+	    > build/signoff/drc_seed$$seed.log 2>&1 || { tail -5 build/signoff/drc_seed$$seed.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL) +drc' build/signoff/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	done
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(BUILD)/final.def $(wildcard build/signoff/full/drc) \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)

@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die area")
 parser.add_argument("--grid", nargs=2, type=int, default=(22, 15), metavar=("COLUMNS", "ROWS"))
 parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
 args = parser.parse_args()
@@ -15,9 +15,20 @@ args = parser.parse_args()
 # Shapes are clipped to the window, but a few layers (the die boundary, long straps) are not,
 # and a window over a macro has no cell layers. The smallest extent of any layer that covers
 # at least half a window is taken as the window.
+die = None
+with open(args.def_file) as lines:
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("DIEAREA"):
+            numbers = [float(word) for word in line.replace("(", " ").replace(")", " ").split()[1:-1]]
+            die = (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+            break
+if die is None:
+    sys.exit(f"no DIEAREA in {args.def_file}")
 columns, rows = args.grid
-step_x = args.die[0] / columns
-step_y = args.die[1] / rows
+step_x = die[0] / columns
+step_y = die[1] / rows
 seen = set()
 for run in args.runs:
     files = sorted(glob.glob(f"{run}/window*.gds"))
