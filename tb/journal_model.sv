@@ -509,7 +509,21 @@ package journal_model;
       end
       held = occupied;
       foreach (freed_count[i]) held += freed_count[i];
-      return held + 16 >= SLOTS;
+      return held + waiting_regions() >= SLOTS;
+    endfunction
+
+    // A write reserves a slot for each of its regions before its first is
+    // recorded, so the store is short for the largest write still waiting.
+    // Sixteen slots stay the least margin.
+    function int waiting_regions();
+      int most;
+      most = 16;
+      foreach (commands[i]) begin
+        if (commands[i].kind == CMD_WRITE && commands[i].next_op == 0 && commands[i].op_lba.size() > most) begin
+          most = commands[i].op_lba.size();
+        end
+      end
+      return most;
     endfunction
 
     function int eviction_of(int g);

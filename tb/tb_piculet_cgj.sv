@@ -120,6 +120,8 @@ module tb_piculet_cgj;
   int           probe_latency;
   int           worst_latency;
   longint       commits_seen;
+  longint       commits_base;
+  longint       words_base;
   int           first_accesses;
   logic [127:0] journal_log[$];
   bit           link_watch;
@@ -813,6 +815,33 @@ module tb_piculet_cgj;
     expect_outcome(multi, $sformatf("%0dN%0dN", (epoch + 1) % 4, (epoch + 1) % 4));
     expect_commits(12, "0/7 1/2 ");
     drain();
+
+    // the partners may lie three regions apart: 0x7FFE and 0x8001 share set
+    // 0x81, which holds seven open entries of group 13
+    tag = mix.tag_of[13];
+    for (int k = 0; k < 7; k++) void'(source.write(13, sector_at(tag + 30'(k * 4099), 8'h81, 0), 1));
+    multi = source.write(13, {38'h7FFE, 4'd8}, 41);
+    void'(source.close(13));
+    wait_journaled();
+    wait_released();
+    expect_same_epoch(multi);
+    expect_outcome(multi, "1N1N1N1N");
+    expect_commits(13, "0/7 1/4 ");
+
+    // a write over 33 regions that ends at 0x8000, so that every flag of the
+    // first tag's regions is in use and 0x7FFF meets 0x8000 in set 0x80
+    tag = mix.tag_of[14];
+    for (int k = 0; k < 7; k++) void'(source.write(14, sector_at(tag + 30'(k * 4099), 8'h80, 0), 1));
+    multi = source.write(14, {38'h7FE0, 4'd8}, 512);
+    void'(source.close(14));
+    wait_journaled();
+    wait_released();
+    expect_same_epoch(multi);
+    if (model.outcome[multi].len() != 66 || model.outcome[multi][0] != "1") begin
+      fail($sformatf("write %0d journaled as \"%s\", expected 33 regions in epoch 1", multi, model.outcome[multi]));
+    end
+    expect_commits(14, "0/7 1/33 ");
+    drain();
   endtask
 
   // Run 2: resource limits
@@ -825,6 +854,78 @@ module tb_piculet_cgj;
     int second;
     logic [29:0] tag;
     set_rates(100, 100, 3, 12, 1'b0);
+
+    // Slot reuse straight after reset. Slots are taken lowest first, so the
+    // k-th record after reset takes slot k, and group 16 + k % 16 holds it.
+    // Releasing those groups one at a time frees the same place in every
+    // chunk of sixteen slots while a lower chunk is picked, and group 5 takes
+    // the freed slots each time, until its open epoch holds the whole store.
+    media.hold = 1'b1;
+    forced     = model.forced_group.size();
+    for (int k = 0; k < SLOTS; k++) begin
+      int g;
+      g = 16 + k % 16;
+      void'(source.write(g, sector_at(mix.tag_of[g] + 30'(k / 256), 8'(k), 0), 1));
+    end
+    wait_journaled();
+    epoch = model.open_epoch(5);
+    for (int place = 15; place >= 0; place--) begin
+      longint start;
+      void'(source.close(16 + place));
+      wait_journaled();
+      media.release_held(16 + place, cycle);
+      start = cycle;
+      while (!model.group_released(16 + place)) begin
+        @(posedge clk);
+        if (cycle - start > 3000) fail($sformatf("group %0d not released", 16 + place));
+      end
+      cycles(100);
+      for (int c = 0; c < SLOTS / 16; c++) begin
+        void'(source.write(5, sector_at(mix.tag_of[5] + 30'(c / 16), 8'(16 * c + place), 0), 1));
+      end
+      wait_journaled();
+    end
+    if (model.forced_group.size() != forced) fail("an epoch closed before the store was full");
+    if (model.open_records(5) != SLOTS) fail($sformatf("group 5 holds %0d records, expected the whole store", model.open_records(5)));
+
+    // all 512 completions come back while the epoch is open, then a write of
+    // group 6 finds the store full and closes group 5
+    media.hold = 1'b0;
+    media.release_held(5, cycle);
+    cycles(200);
+    id[0] = source.write(6, sector_at(mix.tag_of[6], 0, 0), 1);
+    wait_journaled();
+    expect_outcome(id[0], "0N");
+    if (model.forced_group.size() != forced + 1 || model.forced_group[forced] != 5) fail("full store: group 5 did not close");
+    wait_released();
+
+    // three more epochs of group 5 bring its epoch value round again, and
+    // every region of the full epoch is then new: the release must have
+    // scrubbed each of their entries
+    for (int i = 0; i < 3; i++) begin
+      void'(source.write(5, sector_at(mix.tag_of[5] + 30'd2, 8'(i), 0), 1));
+      void'(source.close(5));
+    end
+    wait_journaled();
+    wait_released();
+    if (model.open_epoch(5) != epoch) fail("group 5 not back at its epoch value");
+    cycles(600);
+    for (int k = 0; k < SLOTS; k++) begin
+      int writes;
+      writes = source.write(5, sector_at(mix.tag_of[5] + 30'(k / 256), 8'(k), 1), 1);
+      if (k == 0) id[0] = writes;
+      if (k == SLOTS - 1) id[1] = writes;
+    end
+    wait_journaled();
+    for (int i = id[0]; i <= id[1]; i++) expect_outcome(i, $sformatf("%0dN", epoch));
+    drain();
+    cycles(600);
+
+    // the cases below expect every group at epoch 0
+    pulse_reset(1'b1, 1'b1);
+    cycles(100);
+    commits_base = commits_seen;
+    words_base   = model.journal_words;
 
     // eight groups in set 40, then a ninth: exactly one of the eight closes
     for (int g = 10; g < 18; g++) id[g - 10] = source.write(g, sector_at(mix.tag_of[g], 40, 0), 1);
@@ -1140,69 +1241,87 @@ module tb_piculet_cgj;
     // release scrubs held up in one way while group 0 closes four epochs in a
     // row. An epoch freed before its scrubs are done would leave entries that
     // the partial writes at the end meet once the epoch value comes round.
-    cycles(600);
-    begin
-      int          first_epoch;
-      logic [41:0] busy_region;
-      first_epoch = model.open_epoch(0);
-      busy_region = sector_at(mix.tag_of[3] + 30'(7 * 4099), 170, 0);
-      media.hold  = 1'b1;
-      for (int i = 0; i < 16; i++) void'(source.write(0, sector_at(mix.tag_of[0], 160, i), 1));
-
-      // group 2 fills seven ways of sets 150 to 155, eight records a set, so
-      // that the way left free is the same in every set. Six scrubs in that
-      // way leave the walk running, so the commit goes out with them queued.
-      for (int s = 0; s < 6; s++) begin
-        for (int k = 0; k < 7; k++) void'(source.write(2, sector_at(mix.tag_of[2] + 30'(k * 4099), 8'(150 + s), 0), 1));
-        void'(source.write(2, sector_at(mix.tag_of[2], 8'(150 + s), 1), 1));
+    // The epoch that waits for its scrubs is the first released in the case,
+    // so its place in the release table is the count of releases since the
+    // reset, modulo three, and the way left free in sets 150 to 155 follows
+    // the count of records since the reset, modulo eight. Padding before each
+    // turn sets both, so that the 24 turns meet every way with every place.
+    for (int turn = 0; turn < 24; turn++) begin
+      int pad;
+      pad = ((turn / 8) - int'((commits_seen - commits_base) % 3) + 3) % 3;
+      for (int i = 0; i < pad; i++) begin
+        void'(source.write(9, sector_at(mix.tag_of[9], 8'(221 + i), 0), 1));
+        void'(source.close(9));
       end
-      for (int s = 0; s < 6; s++) void'(source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 0), 4));
-
-      // group 3 puts its busy region in that way of set 170 and leaves one
-      // other way of the set free for group 0
-      for (int k = 0; k < 3; k++) void'(source.write(3, sector_at(mix.tag_of[3], 8'(171 + k), 0), 1));
-      for (int k = 1; k < 7; k++) void'(source.write(3, sector_at(mix.tag_of[3] + 30'(k * 4099), 170, 0), 1));
-      void'(source.write(3, busy_region, 16));
-
-      // epochs A (closing) and B (pending) of group 0, and C open; the
-      // one-record epochs of groups 4 and 5 are released right behind A, so
-      // that their commits are taken while A waits for its scrubs
-      void'(source.close(0));
-      for (int g = 4; g < 6; g++) begin
-        void'(source.write(g, sector_at(mix.tag_of[g], 180, 0), 1));
-        void'(source.close(g));
-      end
-      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd9, 170, 0), 1));
-      void'(source.close(0));
-      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd10, 170, 0), 1));
       wait_journaled();
-      media.hold = 1'b0;
-      media.release_held(2, cycle);
-      media.release_held(3, cycle);
-
-      // covering writes to the busy region keep its way written back while
-      // A is released and closes C and D go in between
-      for (int i = 0; i < 10; i++) void'(source.write(3, busy_region, 16));
-      cycles(4);
-      media.release_held(0, cycle);
-      media.release_held(4, cycle);
-      media.release_held(5, cycle);
-      for (int i = 0; i < 100; i++) void'(source.write(3, busy_region, 16));
-      void'(source.close(0));
-      for (int i = 0; i < 40; i++) void'(source.write(3, busy_region, 16));
-      void'(source.write(0, sector_at(mix.tag_of[0] + 30'd11, 170, 0), 1));
-      void'(source.close(0));
-      for (int s = 0; s < 6; s++) begin
-        id[s] = source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 2), 4);
-        void'(source.write(3, busy_region, 16));
-        void'(source.write(3, busy_region, 16));
-      end
-      id[6] = source.write(0, sector_at(mix.tag_of[0], 160, 2), 4);
-      for (int i = 0; i < 20; i++) void'(source.write(3, busy_region, 16));
+      wait_released();
+      pad = ((turn % 8) - int'((model.journal_words - words_base) % 8) + 8) % 8;
+      for (int i = 0; i < pad; i++) void'(source.write(10, sector_at(mix.tag_of[10], 220, 0), 16));
       wait_journaled();
-      for (int s = 0; s < 7; s++) expect_outcome(id[s], $sformatf("%0dN", first_epoch));
+      cycles(turn == 0 ? 600 : 20);
+      begin
+        int          first_epoch;
+        logic [41:0] busy_region;
+        first_epoch = model.open_epoch(0);
+        busy_region = sector_at(mix.tag_of[3] + 30'(7 * 4099), 170, 0);
+        media.hold  = 1'b1;
+        for (int i = 0; i < 16; i++) void'(source.write(0, sector_at(mix.tag_of[0], 160, i), 1));
+
+        // group 2 fills seven ways of sets 150 to 155, eight records a set, so
+        // that the way left free is the same in every set. Six scrubs in that
+        // way leave the walk running, so the commit goes out with them queued.
+        for (int s = 0; s < 6; s++) begin
+          for (int k = 0; k < 7; k++) void'(source.write(2, sector_at(mix.tag_of[2] + 30'(k * 4099), 8'(150 + s), 0), 1));
+          void'(source.write(2, sector_at(mix.tag_of[2], 8'(150 + s), 1), 1));
+        end
+        for (int s = 0; s < 6; s++) void'(source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 0), 4));
+
+        // group 3 puts its busy region in that way of set 170 and leaves one
+        // other way of the set free for group 0
+        for (int k = 0; k < 3; k++) void'(source.write(3, sector_at(mix.tag_of[3], 8'(171 + k), 0), 1));
+        for (int k = 1; k < 7; k++) void'(source.write(3, sector_at(mix.tag_of[3] + 30'(k * 4099), 170, 0), 1));
+        void'(source.write(3, busy_region, 16));
+
+        // epochs A (closing) and B (pending) of group 0, and C open; the
+        // one-record epochs of groups 4 and 5 are released right behind A, so
+        // that their commits are taken while A waits for its scrubs
+        void'(source.close(0));
+        for (int g = 4; g < 6; g++) begin
+          void'(source.write(g, sector_at(mix.tag_of[g], 180, 0), 1));
+          void'(source.close(g));
+        end
+        void'(source.write(0, sector_at(mix.tag_of[0] + 30'd9, 170, 0), 1));
+        void'(source.close(0));
+        void'(source.write(0, sector_at(mix.tag_of[0] + 30'd10, 170, 0), 1));
+        wait_journaled();
+        media.hold = 1'b0;
+        media.release_held(2, cycle);
+        media.release_held(3, cycle);
+
+        // covering writes to the busy region keep its way written back while
+        // A is released and closes C and D go in between
+        for (int i = 0; i < 10; i++) void'(source.write(3, busy_region, 16));
+        cycles(4);
+        media.release_held(0, cycle);
+        media.release_held(4, cycle);
+        media.release_held(5, cycle);
+        for (int i = 0; i < 100; i++) void'(source.write(3, busy_region, 16));
+        void'(source.close(0));
+        for (int i = 0; i < 40; i++) void'(source.write(3, busy_region, 16));
+        void'(source.write(0, sector_at(mix.tag_of[0] + 30'd11, 170, 0), 1));
+        void'(source.close(0));
+        for (int s = 0; s < 6; s++) begin
+          id[s] = source.write(0, sector_at(mix.tag_of[0] + 30'd5, 8'(150 + s), 2), 4);
+          void'(source.write(3, busy_region, 16));
+          void'(source.write(3, busy_region, 16));
+        end
+        id[6] = source.write(0, sector_at(mix.tag_of[0], 160, 2), 4);
+        for (int i = 0; i < 20; i++) void'(source.write(3, busy_region, 16));
+        wait_journaled();
+        for (int s = 0; s < 7; s++) expect_outcome(id[s], $sformatf("%0dN", first_epoch));
+      end
+      drain();
     end
-    drain();
 
     // the store held by every group but 6, eleven slots or fewer each, with
     // two slots free, and a write of group 6 over three regions: one group
@@ -1248,6 +1367,40 @@ module tb_piculet_cgj;
       for (int n = 1; n <= 8; n++) expect_outcome(id[n], $sformatf("%0dA", epochs_before[others[(place + n) % others.size()]]));
     end
     drain();
+    cycles(600);
+
+    // every group closes an epoch of 33 records with none of their
+    // completions back, fifteen groups at a time
+    for (int first = 0; first < NUM_GROUPS; first += 15) begin
+      media.hold = 1'b1;
+      for (int i = 0; i < 15 && first + i < NUM_GROUPS; i++) begin
+        for (int k = 0; k < 33; k++) void'(source.write(first + i, sector_at(mix.tag_of[first + i], 8'(k * 15 + i), 2), 1));
+        void'(source.close(first + i));
+      end
+      wait_journaled();
+      media.hold = 1'b0;
+      media.release_held(-1, cycle);
+      wait_released();
+    end
+    drain();
+    cycles(600);
+
+    // a write over 33 regions meets a store with 22 free slots: the only
+    // open epoch with records closes, and the write waits for its slots
+    media.hold = 1'b1;
+    forced     = model.forced_group.size();
+    for (int k = 0; k < SLOTS - 22; k++) void'(source.write(3, sector_at(mix.tag_of[3] + 30'(k / 256), 8'(k), 3), 1));
+    wait_journaled();
+    id[0] = source.write(6, {mix.tag_of[6] + 30'd1, 8'd10, 4'd8}, 512);
+    cycles(300);
+    expect_unjournaled(id[0]);
+    media.release_held(-1, cycle);
+    wait_journaled();
+    expect_same_epoch(id[0]);
+    if (model.outcome[id[0]].len() != 66) fail($sformatf("write %0d journaled as \"%s\", expected 33 regions", id[0], model.outcome[id[0]]));
+    if (model.forced_group.size() != forced + 1 || model.forced_group[forced] != 3) fail("full store: group 3 did not close for the 33-region write");
+    drain();
+    cycles(600);
   endtask
 
   // Run 3: sustained single-region writes, sixteen groups with a limit of 16.
@@ -1620,6 +1773,39 @@ module tb_piculet_cgj;
     logic [127:0] word;
     if (fault && !$test$plusargs("sram_fault")) fail("this run needs +sram_fault=u_ram");
     set_rates(100, 100, 2, 8, 1'b0);
+
+    // mbist_en has been high since power-up, through the first reset. The
+    // engine is reset again while it is still high, and it falls afterwards.
+    // The group contexts sit behind clock gates that MBIST closes, so each
+    // bank of them is checked for epoch 0 and sequence 0.
+    if (!fault) begin
+      int id[6];
+      start = cycle;
+      while (mbist_done !== 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > 3000) fail("mbist_done not high within 3000 cycles of power-up");
+      end
+      if (mbist_fail !== 14'h0) fail($sformatf("mbist_fail %b after the run from power-up", mbist_fail));
+      pulse_reset(1'b1, 1'b1);
+      cycles(20);
+      off_edge();
+      mbist_en = 1'b0;
+      cycles(10);
+      if (mbist_done !== 1'b0) fail("mbist_done still high after mbist_en fell");
+      for (int bank = 0; bank < 6; bank++) begin
+        int g;
+        g        = bank * 8 + bank;
+        id[bank] = source.write(g, sector_at(mix.tag_of[g], 8'(g), 0), 1);
+        void'(source.close(g));
+      end
+      wait_journaled();
+      wait_released();
+      for (int bank = 0; bank < 6; bank++) begin
+        expect_outcome(id[bank], "0N");
+        expect_commits(bank * 8 + bank, "0/1 ");
+      end
+    end
+
     if (!fault) begin
       mix.profile(4, 16, 10, 0, 0, 2);
       traffic_on = 1'b1;
@@ -2066,6 +2252,8 @@ module tb_piculet_cgj;
     probe_latency    = 0;
     worst_latency    = 0;
     commits_seen     = 0;
+    commits_base     = 0;
+    words_base       = 0;
     first_accesses   = 0;
     journal_log.delete();
     link_watch       = 1'b0;
@@ -2083,6 +2271,7 @@ module tb_piculet_cgj;
     model  = new(NUM_GROUPS);
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
 
+    mbist_en = test == "mbist";
     power_up();
     case (test)
       "rules":       test_rules();
