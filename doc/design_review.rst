@@ -242,11 +242,17 @@ that covers each case.
        0x8000 both fall in set 0x80). If that set holds seven open entries
        of the write's own group, the probe pass does not count the write's
        own first region, so the second region finds the set full of its own
-       group and closes the epoch between the two regions.
-     - minor
-     - None yet. The probe pass should count the write's earlier regions in
-       each set that it tests.
-     - not tested; listed as an open weakness
+       group and closes the epoch between the two regions. The remote site
+       can then hold half of the write, as in R2-1.
+     - serious
+     - The probe pass records which regions of the write's first tag found
+       no entry. A probe in the next tag looks up its partner region in the
+       same set and counts it as one more open entry of the group, so the
+       epoch closes before the first region and the whole write is new in
+       the next epoch.
+     - rules (regions 0x7FFF and 0x8000 over seven entries of group 12,
+       regions 0x7FFE and 0x8001, a 33-region write ending at region
+       0x8000), pipeline model (pipeline_probe)
 
 The first review also worked through several cases and found them sound:
 eviction of a group's own entry, long backpressure on either output (a stall
@@ -254,3 +260,68 @@ without deadlock), scrubs against entries that a later epoch has overwritten,
 the area and 3:2 outline, the pin counts per edge, the port budgets, the
 cycle-2 SRAM read path and the hold buffers' area in the channels. It showed
 no fault in the 80 ps skew target or the 35% SLVT share.
+
+Changes after RTL freeze
+------------------------
+
+Two RTL changes were made after RTL freeze: the fix of M-3 above, and six
+clock gates of the epoch tagger's group contexts that close during the MBIST
+hold, so that the MBIST run no longer draws as much power as the virus. Both
+got the same review as the plan, by a reviewer who had no part in them. It
+worked directed and random cases through the changed RTL and found the faults
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - ``mbist_en`` is high at power-up, or when ``test_mode`` falls after
+       scan test. The count of reset edges before the gates close starts from
+       its power-up or scan value, so the gates can close before the group
+       contexts take any reset. A random start state left group 0 with a
+       closing epoch that waited for completions that never came.
+     - serious
+     - The count restarts while the ``clk`` reset synchronizer is asserted
+       and while ``test_mode`` is high.
+     - mbist (``mbist_en`` high from power-up, reset with it still high). The
+       fault shows only from a random start state, which the sign-off gate
+       simulation gives and the RTL bench does not
+   * - RF-2
+     - The specification said that every functional clock gate closes in
+       MBIST, but only the 2,544 flops of the group contexts are behind the
+       gates that close. About three quarters of the functional flops stay
+       clocked.
+     - minor
+     - The interface specification states which flops stop.
+     - none needed
+   * - RF-3
+     - The count of the ways that hold own entries (seven or more) is a
+       chain of six AND gates after synthesis, which costs about 100 ps of
+       slack on a cycle-2 path.
+     - minor
+     - None. The path is not in the decision cone and keeps a positive slack
+       after routing.
+     - sign-off timing
+   * - RF-4
+     - The reference model allows 16 slots of margin before it accepts a
+       store-full close, but a write can take 33 regions, so a correct close
+       for a write of 17 to 33 regions is reported as a close without cause.
+     - minor (testbench)
+     - The model allows as margin the region count of the largest write
+       still waiting, at least 16.
+     - resources (a 33-region write against a nearly full store)
+
+The cases that the reviewer found sound: partners one, three and 32 regions
+apart, writes of 33 regions ending at a tag boundary, a partner that already
+holds one of the seven entries, six own entries and one of another group,
+a partner that hits, a first probe replayed behind another group's eviction,
+twelve random seeds of multi-region writes over four groups (the RTL before
+the fix splits writes in three of them), the wrap of the region number, MBIST
+pulses of one to five cycles, ``rst_n`` during MBIST, and ``test_mode`` held
+high.
