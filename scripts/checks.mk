@@ -23,7 +23,7 @@ IR_RUN ?= build/signoff/$(TOP)
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
+.PHONY: clock-slack checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
 	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad
 
@@ -161,6 +161,16 @@ check-power-bad: $(SIM_CELLS)
 	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) \
 	  --virus-window tests/cases/power_idle_virus.txt --work $(CHECK_BUILD)/power_bad \
 	  --result $(CHECK_BUILD)/power_bad.result > $(CHECK_BUILD)/power_bad.log 2>&1 || true
-	@grep -q 'is above the virus' $(CHECK_BUILD)/power_bad.result \
+	@grep -Eq 'is above the virus|the virus leads .* by only' $(CHECK_BUILD)/power_bad.result \
 	  && echo "power check rejected the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)" \
 	  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)"; exit 1; }
+
+# Worst setup and hold slack of each clock at SS and FF, for the README's table (a figure, not a check)
+clock-slack:
+	@mkdir -p $(CHECK_BUILD)
+	@for corner in SS FF; do \
+	  THREADS=$(CHECK_THREADS) SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/final.odb SLACK_SDC=$(SDC_FUNC) \
+	    SLACK_SPEF=$(IR_RUN)/parasitics/$$corner.spef $(LAYOUT) scripts/clock_slack.tcl > $(CHECK_BUILD)/clock_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_BUILD)/clock_slack_$$corner.log; exit 1; }; \
+	  grep '^slack: ' $(CHECK_BUILD)/clock_slack_$$corner.log; \
+	done
