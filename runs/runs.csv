@@ -7,3 +7,6 @@ power_ir_5,2026-12-23,5ee29ab,signoff (power ir),,,,,,,final virus on the full_s
 pdn_ir_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (power ir),,,,,,,M8 and M9 mesh over the whole core at a 2.6 um step: 61.75 mW; IR drop VDD 1.95% and VSS 2.02% against 2.4%; worst points still at the list-head memories
 pdn_layout_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (slack clocks electrical grid routing drc lvs macros placement),0.069,0.000,0.010,0,0,9883,all nine checks pass on the denser mesh; clk skew 19.4 ps; 61929 stock DRC markers (new V7.M8.AUX.2 at the M7 and M8 crossings) not judged
 full_signoff_7,2026-12-23,8aa3df7 with the RTL of 902ed73 before review finding RF-1 (bench of 8aa3df7),signoff,0.156,0.000,0.009,0,0,9917,SIGNOFF OPEN: every check passes and only record is open; IR drop VDD 1.95% and VSS 2.02%; 61.9 mW; 59091 cells; own checks: virus 56.9 mW leads MBIST 52.7 mW by 8.1%; skew 21.3/16.5/17.0 ps; MBIST and scan shift pass on the final netlist
+full_signoff_8,2026-12-23,1b39cc3 (fresh clone; make signoff with --record),signoff,0.073,0.000,0.010,0,0,9934,SIGNOFF PASS: 28 passed; IR drop VDD 1.95% and VSS 2.01%; 61.78 mW; 59280 cells; own checks pass (virus 56.8 mW leads MBIST 51.8 mW by 9.7%); check-power-bad matched only the old message (fixed in c9cfae0 and rerun in the same clone); see full_signoff_8.rst
+mutants_seed7,2026-12-23,2d25cbd (bench; RTL of 902ed73),signoff (bench coverage mutants --seed 7),,,,,,,mutants all 26 of 30 (bar 26) and control 19 of 20; coverage 100% lines and branches; the default draw gave 28 of 30 and 20 of 20
+handoff_2,2026-12-23,c9cfae0 (full_signoff_8 layout),handoff,,,,,,,make handoff in 52 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins
