@@ -10,11 +10,11 @@ the chip team what they must do for the block to work as specified, and how
 to use the hand-off views. Port names, word formats and error flags are
 defined in the interface specification, and the block's design in the plan.
 
-Figures below name the run that made them. Most come from the layout of run
-``full_signoff_4``, from the sign-off power and IR run ``power_ir_5`` on that
-layout, or from the hand-off run ``handoff_1``, which wrote and checked the
-views of that layout. Figures marked "(final run)" are filled in from the
-last whole sign-off run before release.
+Figures below name the run that made them. They come from the whole
+sign-off run ``full_signoff_8``, which built the block from a fresh clone of
+commit 1b39cc3 with an empty build folder and gave SIGNOFF PASS, from the
+project's own checks on that build, or from the hand-off run ``handoff_2``,
+which wrote and checked the views of the same layout.
 
 Outline and pins
 ----------------
@@ -59,10 +59,10 @@ the chip must not route over the block on any layer.
      - ``scan_in[15]`` and ``scan_out[15]`` are timed to ``rclk``
 
 There are 486 signal pins, 164 west, 130 south, 132 east and 60 north. Each
-pin is a 0.084 x 0.024 um shape at the die edge, on the track that the
-layout placed it on. The west pins lie between y = 2.0 and 56.9 um and the
-east pins between y = 34.9 and 56.9 um, below the memory quads. The south pins
-lie between x = 50.7 and 110.6 um.
+pin is a shape 0.024 um wide that reaches 0.084 um in from the die edge, on
+the track that the layout placed it on. The west pins lie between y = 2.0 and
+56.9 um and the east pins between y = 31.3 and 56.9 um, below the memory
+quads. The south pins lie between x = 41.7 and 115.1 um.
 
 The block was timed with a BUFx2 driving each input and a load of 4 fF on
 each output (10 fF on ``jrn_valid`` and ``jrn_data``). The chip's drivers and
@@ -99,11 +99,18 @@ bumps a rail, and no bump is clipped at this outline.
 
 Each bump lands on a 20 um square patch of its own net on M9, centred on the
 bump. The block's M9 straps run north to south and its M8 straps east to
-west, and both are pins of VDD or VSS in the abstract. The layout of run
-``full_signoff_4`` has 27 straps a rail, 11 on M8 and 16 on M9, and the final
-layout (final run). The bump and its via to M9 are the chip's. Sign-off
-analyses the block's drop with an ideal supply at the points of M9 straps
-within each patch (48 points a rail in run ``power_ir_5``).
+west, and both are pins of VDD or VSS in the abstract. The mesh covers the
+whole core with straps 1.6 um wide that alternate VDD and VSS every 2.6 um,
+placed so that every patch holds at least three straps of its own net. The
+layout of ``full_signoff_8`` has 137 straps, VDD 28 on M8 and 41 on M9, VSS 27
+on M8 and 41 on M9. The bump and its via to M9 are the chip's.
+
+Sign-off analyses the block's drop with an ideal supply at the feed points
+of each patch. Every M9 strap of the bump's net that crosses the patch is fed
+level with the bump centre and 8 um above and below it, for example at y = 17, 25 and
+33 um for the bottom row. A patch holds four straps of its net, except the VSS
+patch at (125, 75) um, which holds three. That gives 72 VDD and 69 VSS points
+in ``full_signoff_8``, and the sign-off configuration lists them.
 
 The static drop limit of the specification is 3% of the supply per rail at
 1.25 times the power of the virus. Static drop is linear in current, so we
@@ -114,38 +121,32 @@ budget for it on top of the block's 3%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 24 24
 
-   * - figure (typical corner, 0.7 V)
+   * - figure (typical corner, 0.7 V, run ``full_signoff_8``)
      - VDD
      - VSS
-     - final run
-   * - power at the virus (``power_ir_5``)
-     - 61.7 mW
-     - 61.7 mW
-     - (final run)
+   * - power at the virus
+     - 61.78 mW
+     - 61.78 mW
    * - current per rail at the virus, and per bump on average
-     - 88.2 and 14.7 mA
-     - 88.2 and 14.7 mA
-     - (final run)
-   * - worst static drop at the virus power (``power_ir_5``)
-     - 18.3 mV, 2.62%
-     - 17.1 mV, 2.45%
-     - (final run)
+     - 88.3 and 14.7 mA
+     - 88.3 and 14.7 mA
+   * - worst static drop at the virus power
+     - 13.7 mV, 1.95%
+     - 14.1 mV, 2.01%
    * - worst static drop at 1.25 times that power, scaled
-     - 22.9 mV, 3.27%
-     - 21.4 mV, 3.06%
-     - (final run)
+     - 17.1 mV, 2.44%
+     - 17.6 mV, 2.52%
    * - limit at 1.25 times the virus power
      - 21.0 mV, 3%
      - 21.0 mV, 3%
-     -
 
-The block is not signed off on this figure. Both worst points lie on the two
-64x28 list-head memories below the centre quad, at (127.6, 56.1) um for VDD
-and (88.7, 55.7) um for VSS, between the bump columns. The open item is
-listed with the sign-off configuration. At 1.25 times the virus power each
-rail carries 110 mA, 18.4 mA a bump on average.
+Both worst points lie on the two 64x28 list-head memories below the centre
+quad, between the bump columns. The VDD point is on the open list heads at
+(127.6, 56.1) um and the VSS point on the closing list heads at (88.7, 55.7)
+um. At 1.25 times the virus power each rail carries 110 mA, 18.4 mA a bump on
+average.
 
 The hand-off holds an IR map of each rail, drawn from the same run. It shows
 the drop in 2 um bins on the die, the bump patches and their feed points, and
@@ -157,7 +158,7 @@ Clocks
 ``clk`` runs at 900 MHz and ``rclk`` at 781.25 MHz from the link,
 asynchronous to each other. Both must run while either reset is asserted. In
 scan shift both run at 100 MHz. No clock is generated or divided inside the
-block. ``clk`` enters at the north edge (x = 121.1 um) and has one tree, and
+block. ``clk`` enters at the north edge (x = 122.3 um) and has one tree, and
 ``rclk`` enters at the east edge and has a small tree there.
 
 The table gives the arrival of the rising edge at the block's registers,
@@ -179,70 +180,78 @@ clock pins hang on the register tree and are listed apart.
      - SRAM pins, late
      - skew
    * - ``clk``, SS
-     - 12,548
-     - 196.2
-     - 222.0
-     - 249.0
-     - 235.2 to 254.0
-     - 20.6
+     - 12,599
+     - 189.40
+     - 217.37
+     - 247.31
+     - 231.42 to 251.24
+     - 25.38
    * - ``clk``, TT
-     - 12,548
-     - 148.7
-     - 169.6
-     - 191.7
-     - 179.0 to 192.7
-     - 18.3
+     - 12,599
+     - 144.59
+     - 165.36
+     - 187.46
+     - 176.38 to 188.18
+     - 18.29
    * - ``clk``, FF
-     - 12,548
-     - 120.2
-     - 140.3
-     - 160.1
-     - 147.7 to 157.9
-     - 20.2
+     - 12,599
+     - 119.29
+     - 136.02
+     - 156.68
+     - 145.07 to 154.27
+     - 18.16
    * - ``rclk``, SS
      - 160
-     - 52.4
-     - 58.2
-     - 64.3
+     - 52.05
+     - 57.93
+     - 64.27
      -
-     - 2.7
+     - 3.86
    * - ``rclk``, TT
      - 160
-     - 40.0
-     - 44.7
-     - 49.7
+     - 40.16
+     - 44.81
+     - 50.00
      -
-     - 3.1
+     - 3.07
    * - ``rclk``, FF
      - 160
-     - 33.1
-     - 37.3
-     - 41.8
+     - 33.51
+     - 37.60
+     - 42.20
      -
-     - 3.3
-   * - final run, all rows
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
+     - 3.19
 
-These come from run ``handoff_1``, with the 5% timing derates of the
+These come from run ``handoff_2``, with the 5% timing derates of the
 constraints and the extracted wires of each corner. The project's own skew
-check on the same layout gave the same skew (20.6, 18.3 and 20.2 ps for
+check on the same layout gave the same skew (25.4, 18.3 and 18.2 ps for
 ``clk``). That check drives the pin with a BUFx2, as the sign-off constraints
 do, which moves every arrival later by the buffer's delay (latest late
-arrival 266.1 ps at SS against 249.0 ps here). The Liberty views give the
-insertion delay as a minimum and maximum clock-tree path on each clock pin
-(``clk`` 206.6 and 241.9 ps at SS, 156.5 and 183.5 ps at TT, 126.6 and 152.4
-ps at FF, in run ``handoff_1``).
+arrival 264.9 ps at SS against 247.3 ps here). The Liberty views give the
+insertion delay as a minimum and maximum clock-tree path on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - view insertion delay (ps), min and max
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 199.37, 239.28
+     - 152.20, 179.22
+     - 125.57, 149.22
+   * - ``rclk``
+     - 54.79, 61.21
+     - 42.28, 47.62
+     - 35.27, 40.19
 
 The port budgets of the interface specification count from the mean arrival
 at the block's registers, not from the clock pin. The chip must therefore
 balance the block's clock pins so that the mean arrival above lines up with
 its own registers on the other side of each interface. For example, at SS
-the chip's ``clk`` tree must reach the block's ``clk`` pin about 222 ps before
+the chip's ``clk`` tree must reach the block's ``clk`` pin about 217 ps before
 it reaches the registers that drive ``cmd_data``. A chip timed with the
 Liberty views sees this directly, because their arcs hold the insertion
 delay.
@@ -261,8 +270,9 @@ delays counted from the clock pin. The table gives the flat slack in ps and
 the difference of the view from it. Counted from the clock pin rather than
 from the mean arrival, every input gains the mean insertion delay on setup
 and loses it on hold, and every output the reverse. That is why the inputs
-show negative hold slack here, while sign-off, which counts from the mean
-arrival, finds every port path meeting setup and hold.
+show negative hold slack here, and ``jrn_data[0]`` negative setup slack at SS,
+while sign-off, which counts from the mean arrival, finds every port path
+meeting setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -278,170 +288,170 @@ arrival, finds every port path meeting setup and hold.
      - FF view
    * - ``cmd_data[0]`` in
      - setup
-     - 567.13
+     - 560.35
      - 0.00
-     - 587.86
+     - 583.98
      - 0.00
-     - 598.93
+     - 593.85
      - 0.00
    * -
      - hold
-     - -146.14
+     - -119.65
      - 0.00
-     - -122.67
+     - -106.14
      - 0.00
-     - -109.72
+     - -99.24
      - 0.00
    * - ``cmd_ready`` out
      - setup
-     - 51.46
+     - 46.07
      - -0.12
-     - 200.06
-     - -0.04
-     - 283.42
-     - -0.08
+     - 200.28
+     - -0.06
+     - 284.06
+     - -0.09
    * -
      - hold
-     - 375.62
-     - -0.14
-     - 267.25
-     - -0.15
-     - 206.16
-     - -0.15
+     - 403.80
+     - -0.34
+     - 292.90
+     - -0.29
+     - 228.41
+     - -0.10
    * - ``cpl_data[0]`` in
      - setup
-     - 682.11
+     - 700.09
      - 0.00
-     - 689.37
-     - 0.00
-     - 685.25
+     - 698.91
+     - 0.01
+     - 692.01
      - 0.00
    * -
      - hold
-     - -134.73
+     - -150.16
      - 0.00
-     - -118.88
+     - -127.41
      - 0.00
-     - -109.01
+     - -115.15
      - 0.00
    * - ``cpl_ready`` out
      - setup
-     - 60.12
-     - -0.12
-     - 224.37
-     - -0.04
-     - 316.38
+     - 90.15
      - -0.07
+     - 247.79
+     - 0.02
+     - 335.72
+     - -0.05
    * -
      - hold
-     - 364.10
-     - -0.31
-     - 258.63
-     - -0.28
-     - 199.25
-     - -0.14
+     - 384.25
+     - -0.05
+     - 276.29
+     - -0.05
+     - 215.01
+     - -0.05
    * - ``jrn_data[0]`` out
      - setup
-     - -67.87
-     - -0.41
-     - 103.67
-     - -0.24
-     - 200.58
-     - -0.25
+     - -79.94
+     - -0.46
+     - 100.17
+     - -0.29
+     - 201.32
+     - -0.27
    * -
      - hold
-     - 444.59
-     - -0.31
-     - 312.94
-     - -0.07
-     - 239.00
-     - -0.05
+     - 394.45
+     - -0.21
+     - 278.17
+     - -0.06
+     - 212.35
+     - -0.16
    * - ``jrn_ready`` in
      - setup
-     - 416.71
+     - 375.72
      - 0.00
-     - 471.02
+     - 446.00
      - 0.00
-     - 500.19
+     - 480.52
      - 0.00
    * -
      - hold
-     - -128.59
+     - -117.18
      - 0.00
-     - -112.03
+     - -100.41
      - 0.00
-     - -102.82
+     - -94.11
      - 0.00
    * - ``rep_data[0]`` out (``rclk``)
      - setup
-     - 430.50
-     - -0.32
-     - 505.02
+     - 425.92
+     - -0.35
+     - 500.63
+     - -0.19
+     - 542.90
      - -0.15
-     - 545.92
-     - -0.17
    * -
      - hold
-     - 185.75
+     - 191.85
+     - -0.02
+     - 130.81
      - -0.01
-     - 127.07
-     - -0.01
-     - 93.98
+     - 96.28
      - -0.01
    * - ``rep_ready`` in (``rclk``)
      - setup
-     - 348.91
+     - 380.11
      - 0.00
-     - 442.81
+     - 476.89
      - 0.00
-     - 494.56
+     - 526.78
      - 0.00
    * -
      - hold
-     - 26.34
+     - -16.15
      - 0.00
-     - 8.37
+     - -20.46
      - 0.00
-     - -0.42
+     - -22.94
      - 0.00
    * - ``err_status[0]`` out
      - setup
-     - 31.02
-     - -0.19
-     - 175.65
-     - -0.13
-     - 256.83
-     - -0.16
-   * -
-     - hold
-     - 396.02
+     - 42.13
+     - -0.12
+     - 183.04
      - -0.02
-     - 284.11
-     - -0.01
-     - 219.36
-     - -0.01
-   * - ``mbist_done`` out
-     - setup
-     - 44.11
-     - -0.13
-     - 184.34
-     - -0.05
-     - 262.12
+     - 262.39
      - -0.12
    * -
      - hold
-     - 383.60
-     - -0.33
-     - 275.17
-     - -0.27
-     - 212.96
-     - -0.14
+     - 386.89
+     - -0.21
+     - 276.87
+     - -0.21
+     - 213.93
+     - -0.16
+   * - ``mbist_done`` out
+     - setup
+     - 69.65
+     - -0.10
+     - 201.06
+     - -0.05
+     - 275.44
+     - -0.09
+   * -
+     - hold
+     - 366.13
+     - 0.00
+     - 262.57
+     - -0.01
+     - 202.89
+     - -0.01
 
-These figures come from run ``handoff_1``. Every view is within 0.41 ps of
-flat timing, and ``make handoff`` fails if one differs by more than 5 ps.
-The largest difference in the final run is (final run). The check also
-rejects a view that is timed against another corner (the SS view against FF
-flat timing differs by up to 269 ps).
+These figures come from run ``handoff_2``. Every view is within 0.46 ps of
+flat timing (``jrn_data[0]`` setup at SS), and ``make handoff`` fails if one
+differs by more than 5 ps. The check also rejects a view that is timed
+against another corner (the SS view against FF flat timing differs by up to
+282 ps).
 
 Start-up and resets
 -------------------
@@ -581,6 +591,15 @@ reset marker, so the controller treats an MBIST run like a power-up. The
 chip times the BIST with the ``mbist`` constraints and the netlist, because
 the Liberty views are of the functional mode.
 
+During the hold, the six clock gates in front of the epoch tagger's group
+contexts are closed from the fourth ``clk`` edge (interface specification,
+Memory BIST). The contexts take their reset on the three edges before, and
+the steps above do not change. With the gates closed, the project's power
+check on the ``full_signoff_8`` layout gives 51.8 mW in MBIST, against 56.8
+mW in the virus and 10.9 mW in scan shift. That check takes each macro at
+its Liberty power, while sign-off raises the 256x64 macros to the specified
+3 mW.
+
 Scan
 ----
 
@@ -598,22 +617,21 @@ low.
      - clock
      - flops each
      - flops in all
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 5, 10
      - ``clk``
-     - 836
-     - 7,524
-   * - 2, 4, 7, 9, 12, 14
+     - 839
+     - 2,517
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
-     - 837
-     - 5,022
+     - 840
+     - 10,080
    * - 15
      - ``rclk``
      - 158
      - 158
 
-The chains hold 12,704 flops, as stitched in the layout of run
-``full_signoff_4``. The final lengths are (final run).
-A load takes 837 shift cycles, 8.4 us at 100 MHz. The two flops of each
+The chains hold 12,755 flops, as stitched at placement in ``full_signoff_8``.
+A load takes 840 shift cycles, 8.4 us at 100 MHz. The two flops of each
 reset synchronizer are on no chain. The kit's scan flops have an inverted
 output only, and each flop takes its scan input from the inverted output of
 the one before, so the pattern generator must take each flop's polarity from
@@ -635,11 +653,10 @@ each check. The power and IR figures come from the whole sign-off run of
 and IR checks alone, and the hand-off stops if that run read another layout.
 Which tool runs each step is listed in the tools' notes.
 
-Run ``handoff_1`` built and checked the views of the ``full_signoff_4``
-layout in 46 seconds with three jobs, given the routed database and a power
-run. Its own run of the sign-off power and IR checks on that layout, with two
-jobs, took 21 minutes and gave the same figures and the same activity file as
-``power_ir_5``. The time of the final run is (final run).
+Run ``handoff_2`` built and checked the views of the ``full_signoff_8``
+layout in 52 seconds with three jobs. It ran at commit c9cfae0, whose changes
+since 1b39cc3 touch only the run table and the project's own checks, and took
+the routed database and the power and IR results from that whole run.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +711,7 @@ jobs, took 21 minutes and gave the same figures and the same activity file as
      - The switching activity of every pin and port of the final netlist in
        the power virus (``test=virus``), as the sign-off power check counted
        it, over the window that the manifest gives (42 to 31,574 ns of the
-       run in ``power_ir_5``). Each entry is a rate
+       run in ``full_signoff_8``). Each entry is a rate
        of transitions per second and the share of time high, keyed by the
        block's own names. Sourced into a timing session that has the block
        as its top, it sets the activity for a power report.
