@@ -698,8 +698,10 @@ the routed database and the power and IR results from that whole run.
        as instances of ``fakeram_256x64`` and ``fakeram7_64x28``.
    * - ``piculet_cgj_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - The extraction that each corner's Liberty view was timed with. ASAP7
-       has one set of extraction rules, so the three hold the same extraction.
-       With the netlist they give flat timing of the block inside the chip.
+       has one set of extraction rules, so the three come from the same rules,
+       but the files are not identical: the SS and FF files differ in 134
+       lines, by up to 0.8% in some small values (``handoff_2``). With the
+       netlist they give flat timing of the block inside the chip.
    * - ``piculet_cgj_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - The constraints of each mode as signed off, resolved on the routed
        clock tree at SS. Each port delay names the register at the mean clock
