@@ -23,6 +23,8 @@ all: flow-ci
 # Content stamps
 # A stage's stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns on a real change and not on a touched or rebuilt file with the same content.
+# A stage's own STAMP_EXTRA is private, because make would otherwise hand it on to the
+# stamps of the stages before, whose content then depended on the target asked for.
 define update_stamp
 @mkdir -p $(@D)
 @{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } | sha256sum > $@.new
@@ -30,7 +32,7 @@ define update_stamp
 endef
 
 # Synthesis
-$(BUILD)/synth.sha: STAMP_EXTRA = $(PARAMETERS)
+$(BUILD)/synth.sha: private STAMP_EXTRA = $(PARAMETERS)
 $(BUILD)/synth.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(update_stamp)
 

@@ -11,7 +11,7 @@ VIEWS_DIR := $(BUILD)/views
 
 # Clock tree
 # LAYOUT_CTS_OPTIONS holds the tree builder's own options, from the tool settings.
-$(BUILD)/cts.sha: STAMP_EXTRA = $(LAYOUT_CTS_OPTIONS)
+$(BUILD)/cts.sha: private STAMP_EXTRA = $(LAYOUT_CTS_OPTIONS)
 $(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
@@ -37,7 +37,7 @@ ECO_MODE_SDCS := $(SDC_FUNC) constraints/shift.sdc constraints/mbist.sdc
 ECO_ENV = $(LAYOUT_ENV) MODE_SDCS="$(ECO_MODE_SDCS)" ECO_STRAPS="$(ECO_STRAPS)" \
   ECO_OPTIONS="$(LAYOUT_ECO_OPTIONS)" ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
 
-$(BUILD)/eco.sha: STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS)
+$(BUILD)/eco.sha: private STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS)
 $(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(ECO_MODE_SDCS) $(ECO_STRAPS) FORCE
 	$(update_stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
