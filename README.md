@@ -15,49 +15,81 @@ memories of 64x28).
 
 <img src="doc/layout.png" alt="routed layout" width="420">
 
-The routed layout: the two scoreboard quads and the descriptor-store quad stand along
-the north edge, the list-head memories below the centre quad, and the logic fills the
-south half.
+The routed layout of release 1.0: the scoreboard ways (W) and the descriptor-store
+banks (S) stand along the north edge, the list-head memories below the centre, and
+the logic fills the channels and the south half. The grey levels are cell density,
+the thin lines the M8 and M9 supply straps, and the dots the bumps.
 
 ## Status
 
-**Not signed off.** RTL freeze was declared at commit 99d2446, with the outline in
-the table below. The last whole sign-off run (run `full_signoff_4`, see
-[its run record](runs/full_signoff_4.rst)) passes every check except the
-static IR drop, which misses the specification's 2.4% on both rails at the two
-list-head memories. That item stands in the [open items](signoff/pending) with its
-figure and cause. The virus now draws 0.1 mW more than the MBIST run, which holds
-every clock gate open, so that margin is thin.
-
-Known weaknesses, also in the design review table: a multi-region
-write whose two regions share a set that holds seven of its group's open entries can
-still split across two epochs (case M-3, not tested); the rclk scan chain holds only
-the 160 rclk flops, against about 830 in each clk chain; one branch of the issue
-control (a later region of a write finding the store short) is not reached by the
-bench, and two mutants survive (a scoreboard read for packets that never use it, and
-an inverted clock on a stage register that loads every other cycle).
+**Release 1.0, signed off** (version 1.0, commit 1b39cc3, tag `v1.0`, runs of
+2026-12-23). The RTL and flow of commit 1b39cc3, built from a fresh clone with an
+empty build folder, gave SIGNOFF PASS in the whole sign-off run `full_signoff_8`
+(see [its run record](runs/full_signoff_8.rst)), and every own check passed on that
+build. One bad-input case of the power check looked for an older message and failed
+the make target; commit c9cfae0 mended the match and the case then passed in the same
+clone. The run's figures are recorded in [runs/signoff.csv](runs/signoff.csv)
+(commit aa4b198), and the sign-off command's release run `release_1_0` on the same
+build gave SIGNOFF PASS with the release bars (29 checks, the recorded figures within
+2%, see [its record](runs/release_1_0.rst)). There are no open items. RTL freeze was
+declared at commit 99d2446, and the two RTL changes after it (the fix of review
+finding M-3 and the clock gates that close in MBIST) are in the
+[design review table](doc/design_review.rst).
 
 | target (the specification's) | limit | measured | run |
 | --- | --- | --- | --- |
-| clk period, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +0.070 ns worst slack | full_signoff_4 |
-| hold at FF, every mode | 0 ns | +0.010 ns worst slack | full_signoff_4 |
-| rclk period | 1.28 ns | met (slack items all pass) | full_signoff_4 |
-| clk skew at flops | 80 ps | 19.6 ps (sign-off); 20.6, 18.3, 20.2 ps at SS, TT, FF (own check) | full_signoff_4 |
-| SLVT share of cells | 35% | 0.1% | own check, full_signoff_4 layout |
-| region operations per 1,000 cycles | 500 or more | 500 | bench, `test=throughput` |
-| journal latency of a single-region write | 7 cycles | 6 cycles | bench, `test=latency` |
-| power virus length | under 50,000 cycles | 28,820 cycles | bench, `test=virus` |
-| static IR drop at the virus power, per rail | 2.4% | VDD 2.62%, VSS 2.45% (open) | power_ir_5 (the final virus on the full_signoff_4 layout) |
-| virus power above MBIST and scan shift | highest | virus 56.7 mW, MBIST 56.6 mW, shift 10.9 mW | own check, full_signoff_4 layout |
-| power at the virus, 256x64 macros at 3 mW | | 61.7 mW | power_ir_5 |
-| cells | 100,000 (about 50,000 planned) | 58,981 synthesized | synthesis at RTL freeze |
-| core utilization at the floorplan | 56% | 55.4% | floorplan stage |
-| core outline (3:2) | | 214.164 x 142.830 um, die 216.324 x 144.990 um | RTL freeze |
-| coverage, lines and branches | 90% | 100% and 99.8% | bench coverage run |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | bench coverage run |
+| clk period, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +0.073 ns worst slack | full_signoff_8 |
+| hold at FF, every mode | 0 ns | +0.010 ns worst slack | full_signoff_8 |
+| clk setup at SS and hold at FF, own flat timing | | +64.0 ps and +8.3 ps | clock-slack, full_signoff_8 layout |
+| rclk period 1.28 ns: setup at SS and hold at FF, own flat timing | 0 ns | +308.6 ps and +13.1 ps | clock-slack, full_signoff_8 layout |
+| clk skew at flops | 80 ps | 25.4, 18.3, 18.2 ps at SS, TT, FF (own check) | full_signoff_8 |
+| SLVT share of cells | 35% | 0.1% | own check, full_signoff_8 |
+| region operations per 1,000 cycles | 500 or more | 500 | full_signoff_8, `test=throughput` |
+| journal latency of a single-region write | 7 cycles | 6 cycles | full_signoff_8, `test=latency` |
+| power virus length | under 50,000 cycles | 28,805 cycles | full_signoff_8, `test=virus` |
+| static IR drop at the virus power, per rail (3% at 1.25 times) | 2.4% | VDD 1.95% (13.7 mV), VSS 2.01% (14.1 mV) | full_signoff_8 |
+| power at the virus, 256x64 macros at 3 mW | | 61.78 mW | full_signoff_8 |
+| virus power above MBIST and scan shift | highest, by 5% | virus 56.8 mW, MBIST 51.8 mW (+9.7%), shift 10.9 mW | own check, full_signoff_8 |
+| cells | 100,000 (about 50,000 planned) | 59,280 synthesized | full_signoff_8 |
+| core utilization | 56% at the floorplan | 55.4% at the floorplan, 61.0% routed | RTL freeze; own check, full_signoff_8 |
+| die area | 31,365 um2 | 31,365 um2 (216.324 x 144.990 um, core 214.164 x 142.830 um) | full_signoff_8 |
+| coverage, lines and branches | 90% | 100% and 100% (one unreachable branch excluded) | full_signoff_8 |
+| mutants caught, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | full_signoff_8 |
+| mutants caught, `--seed 7` | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | mutants_seed7 |
+| MBIST on the final netlist, a planted fault in each macro | every macro | 14 of 14 pass, 14 of 14 faults flagged | own check, full_signoff_8 |
+| scan shift on the final netlist | every chain | 16 chains, 12,755 flops | own check, full_signoff_8 |
+| DRC windows checked | 330 | @DRC@ | full_signoff_8 and drc_seed draws |
 
-The open items are listed in [signoff/pending](signoff/pending). The IR drop needs a
-denser grid around the list-head memories, which sit between the bump columns.
+The run table [runs/runs.csv](runs/runs.csv) lists every run that decided something,
+and `runs/` holds the records and report excerpts of the whole runs. The hand-off
+views of the release build were written and checked by `make handoff` (run
+`handoff_2`), and the [integration notes](doc/integration.rst) give their use.
+
+### Known misses and weaknesses
+
+- Two mutants of the default draw survive, and no run at the ports can tell them
+  apart from the design. A lookup issued for a packet (mutant 12) reads the ways in a
+  cycle with no other access, and its data and the registers it loads are used only
+  by writes and probes, which load them again. An inverted clock on the scoreboard's
+  stage-3 registers (mutant 18) makes them load at the falling edge before, from
+  registered inputs that are stable then, and nothing reads them in that half cycle.
+- The `--seed 7` draw leaves four survivors besides those: two (21, a scrub-pending
+  tag on way 2, and 26, a slot's owns flag) are killable only by long directed fills
+  that were not written, and two (a bank clock gate's test pin, and the open list read
+  every idle cycle) change only power.
+- The branch of the issue control for a later region of a write that finds the store
+  short cannot be reached: the first region reserves slots for the whole write, and
+  each later region is decided after a cycle on which one of those slots enters the
+  free-slot prefetch. It is excluded from coverage with that reason.
+- Review finding RF-1 (the bank gates closing before the group contexts are reset
+  when `mbist_en` is high at power-up) shows only from a random start state, which the
+  gate simulation of sign-off gives and the RTL bench does not.
+- The `rclk` scan chain holds only the 160 `rclk` flops, against about 840 in each
+  `clk` chain.
+- The DRC deck samples 66 of the die's 330 windows per run; further draws covered the
+  number given above, not every window.
+- SRAM timing and power rest on the kit's typical-only views, and the 64x28 memories
+  are analysed at Liberty's 2.56 mW, four times the specification's 0.6 mW.
 
 ## Using the repository
 
@@ -72,8 +104,20 @@ floorplan and scan target check, and the own checks' bad-input cases. It takes a
 15 minutes on 8 threads.
 
     make signoff     # every stage to GDS, then the whole sign-off and the own checks
-    make views       # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+    make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
+                     # corner, netlist, SDC per mode, virus activity, IR maps, manifest
+    make drc-sample  # further draws of the sampled DRC deck on the final GDS
+    make clock-slack # worst setup and hold slack of each clock at SS and FF
     make model       # the two protocol models (outside CI; needs the rumur package)
+
+The release build was made with `make signoff THREADS=8 SYNTH_THREADS=8
+LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`. The stages repeat exactly at
+a fixed thread count. Between routing and fill, the ECO stage times every mode on the
+routed database and repairs what misses; on the release build it found nothing to
+repair. The sign-off command's own checks are not repeated by the project; where the
+project checks something itself (scan shift, MBIST and the four-state run on the final
+netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift),
+the target is in `scripts/checks.mk` and each check has a bad input in `tests/cases/`.
 
 The project needs the `signoff` command (the sign-off), and the synthesis, layout,
 simulation and equivalence tools named in the [tools' notes](tools/README.rst), with
