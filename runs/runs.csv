@@ -12,3 +12,4 @@ mutants_seed7,2026-12-23,2d25cbd (bench; RTL of 902ed73),signoff (bench coverage
 handoff_2,2026-12-23,c9cfae0 (full_signoff_8 layout),handoff,,,,,,,make handoff in 52 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins
 release_1_0,2026-12-23,aa4b198 (build of 1b39cc3 from full_signoff_8),signoff --release,0.073,0.000,0.010,0,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 20 of 20 figures within 2% of runs/signoff.csv; see release_1_0.rst
 ci_clone_9,2026-12-23,1329089 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; 11 min 18 s on 8 threads
+drc_sample_10,2026-12-23,1b39cc3 (GDS of full_signoff_8),signoff (drc --seed 1 to 12),,,,,,,twelve further draws of the sampled DRC deck each pass; with the whole run 227 of 330 windows checked at least once; see drc_sample_10.txt

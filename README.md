@@ -58,7 +58,7 @@ finding M-3 and the clock gates that close in MBIST) are in the
 | mutants caught, `--seed 7` | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | mutants_seed7 |
 | MBIST on the final netlist, a planted fault in each macro | every macro | 14 of 14 pass, 14 of 14 faults flagged | own check, full_signoff_8 |
 | scan shift on the final netlist | every chain | 16 chains, 12,755 flops | own check, full_signoff_8 |
-| DRC windows checked | 330 | @DRC@ | full_signoff_8 and drc_seed draws |
+| DRC windows checked, each draw passing | 330 | 227 of 330 in 13 draws (66 each) | full_signoff_8 and drc_sample_10 |
 
 The run table [runs/runs.csv](runs/runs.csv) lists every run that decided something,
 and `runs/` holds the records and report excerpts of the whole runs. The hand-off
@@ -86,8 +86,10 @@ views of the release build were written and checked by `make handoff` (run
   gate simulation of sign-off gives and the RTL bench does not.
 - The `rclk` scan chain holds only the 160 `rclk` flops, against about 840 in each
   `clk` chain.
-- The DRC deck samples 66 of the die's 330 windows per run; further draws covered the
-  number given above, not every window.
+- The DRC deck samples 66 of the die's 330 windows per run. The whole run and twelve
+  further draws on the release GDS checked 227 windows, every draw passing, and later
+  draws added few new ones. Of the 103 windows never drawn, 27 lie almost wholly over
+  macros, 54 partly and 22 over logic only ([the count](runs/drc_sample_10.txt)).
 - SRAM timing and power rest on the kit's typical-only views, and the 64x28 memories
   are analysed at Liberty's 2.56 mW, four times the specification's 0.6 mW.
 
