@@ -25,7 +25,7 @@ POWER_DB ?= $(BUILD)/final.odb
 
 .PHONY: clock-slack checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
-	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad
+	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad
 
 # Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects a bad input for the expected reason.
@@ -164,6 +164,24 @@ check-power-bad: $(SIM_CELLS)
 	@grep -Eq 'is above the virus|the virus leads .* by only' $(CHECK_BUILD)/power_bad.result \
 	  && echo "power check rejected the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)" \
 	  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)"; exit 1; }
+
+# Power of the virus, MBIST, idle and reset windows by part (a figure, not a check)
+POWER_SPLIT_ARGS = --db $(POWER_DB) --rtl $(RTL_FILES) --bench $(BENCH_FILES) --models $(SIM_MODELS) \
+  --signoff-config $(SIGNOFF_CONFIG) --threads $(CHECK_THREADS)
+
+power-split: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) \
+	  --reset-window tests/cases/power_idle_virus.txt \
+	  --work $(CHECK_BUILD)/power_split --result $(CHECK_BUILD)/power_split.result
+
+# An idle window placed over the reset and the scoreboard's initialization must be refused.
+power-split-bad: $(SIM_CELLS)
+	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) --idle-from-ns 40 \
+	  --work $(CHECK_BUILD)/power_split_bad --result $(CHECK_BUILD)/power_split_bad.result \
+	  > $(CHECK_BUILD)/power_split_bad.log 2>&1 || true
+	@grep -q '^FAIL power split: the idle window .* is not idle' $(CHECK_BUILD)/power_split_bad.result \
+	  && echo "power split rejected the idle window over the initialization: $$(cat $(CHECK_BUILD)/power_split_bad.result)" \
+	  || { echo "power split did not reject the idle window over the initialization: $$(cat $(CHECK_BUILD)/power_split_bad.result)"; exit 1; }
 
 # Worst setup and hold slack of each clock at SS and FF, for the README's table (a figure, not a check)
 clock-slack:

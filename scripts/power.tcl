@@ -20,6 +20,85 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Parts for the power split
+# The clock tree is every cell on a path from a clock port to a flop or macro clock pin,
+# clock gates included. A flop behind a clock gate on that path is on a gated clock.
+if {$::env(POWER_TASK) eq "parts"} {
+  set queue {}
+  foreach port {clk rclk} {
+    lappend queue [list [[$block findBTerm $port] getNet] 0]
+  }
+  array set part {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net gated
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$inst getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[info exists part($name)]} {
+        puts "power: fault clock reaches $name twice (pin $pin)"
+        exit 1
+      }
+      if {[$master isBlock]} {
+        set part($name) macro
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        if {$pin ne "CLK"} {
+          puts "power: fault clock reaches clock gate $name on pin $pin"
+          exit 1
+        }
+        set part($name) clock_tree
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+        continue
+      }
+      if {[$master isSequential]} {
+        if {$pin ne "CLK"} {
+          puts "power: fault clock reaches flop $name on data pin $pin"
+          exit 1
+        }
+        set part($name) [expr {$gated ? "flop_gated" : "flop_ungated"}]
+        continue
+      }
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend outputs $other
+        }
+      }
+      if {[llength $outputs] != 1 || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        puts "power: fault clock net [$net getName] feeds logic cell $name ([$master getName])"
+        exit 1
+      }
+      set part($name) clock_tree
+      lappend queue [list [[lindex $outputs 0] getNet] $gated]
+    }
+  }
+
+  set parts [open $::env(POWER_PARTS) w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![info exists part($name)]} {
+      if {[$master isBlock]} {
+        puts "power: fault macro $name has no clock from a port"
+        exit 1
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        puts "power: fault flop $name has no clock from a port"
+        exit 1
+      }
+      set part($name) logic
+    }
+    puts $parts "$name\t[$master getName]\t$part($name)"
+  }
+  close $parts
+  exit
+}
+
 # Netlist for the simulations, with the physical-only cells left out
 if {$::env(POWER_TASK) eq "netlist"} {
   set physical {}
@@ -78,4 +157,7 @@ foreach inst [$block getInsts] {
 }
 report_power -digits 4 -format json > $::env(POWER_JSON)
 report_power -instances $macros -digits 4 -format json > $::env(POWER_JSON).macros
+if {[info exists ::env(POWER_INSTANCES)]} {
+  report_power -instances [get_cells *] -digits 6 -format json > $::env(POWER_INSTANCES)
+}
 report_power
