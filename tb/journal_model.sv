@@ -96,6 +96,8 @@ package journal_model;
     return c;
   endfunction
 
+  typedef int group_list_t[$];
+
   typedef class Epoch;
 
   class Record;
@@ -287,6 +289,7 @@ package journal_model;
     string       outcome[int];
     int          forced_group[$];
     string       forced_reason[$];
+    int          rotation_last;
     longint      journal_words;
     longint      link_words;
     longint      markers;
@@ -352,6 +355,7 @@ package journal_model;
       err_expected     = '0;
       err_recent_clear = '0;
       need_marker      = 1'b1;
+      rotation_last    = -1;
     endfunction
 
     function void link_reset();
@@ -555,11 +559,50 @@ package journal_model;
       if (store_may_be_full(cycle) || last_full_cycle >= groups[g].open.first_cycle) begin
         forced_group.push_back(g);
         forced_reason.push_back("store");
+        rotation_last = g;
         close_group(g, "store");
         return 1;
       end
       fail($sformatf("group %0d closed epoch %0d with no cause (%s)", g, groups[g].epoch, seen));
       return 0;
+    endfunction
+
+    // Groups that a write of this many regions closes on a full store, in order.
+    // The first is the next non-empty open epoch after the group last closed
+    // this way. Each is released in full before the next, and the engine goes
+    // on closing while fewer slots are free than the write needs. After a reset
+    // no group has been closed this way, so the first must be the only candidate.
+    function group_list_t store_closes(int regions);
+      group_list_t order;
+      int          free;
+      int          after;
+      free  = SLOTS - occupied;
+      after = rotation_last;
+      while (free < regions) begin
+        int next;
+        int candidates;
+        next       = -1;
+        candidates = 0;
+        for (int step = 1; step <= num_groups; step++) begin
+          int h;
+          bit taken;
+          h     = (after + step + num_groups) % num_groups;
+          taken = 1'b0;
+          foreach (order[i]) if (order[i] == h) taken = 1'b1;
+          if (!taken && groups[h].open.records.size() > 0) begin
+            if (next < 0) next = h;
+            candidates++;
+          end
+        end
+        if (next < 0 || (after < 0 && candidates > 1)) begin
+          order.delete();
+          return order;
+        end
+        order.push_back(next);
+        free += groups[next].open.records.size();
+        after = next;
+      end
+      return order;
     endfunction
 
     // A candidate seen still open was not the victim

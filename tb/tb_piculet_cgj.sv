@@ -114,6 +114,10 @@ module tb_piculet_cgj;
   longint       window_start;
   longint       window_end;
   longint       window_ops;
+  longint       window_words;
+  longint       window_stalls;
+  longint       window_rclk;
+  longint       window_link_idle;
   bit           probe_pending;
   bit           probe_waiting;
   longint       probe_accept;
@@ -236,6 +240,7 @@ module tb_piculet_cgj;
       end
 
       // command port
+      if (cmd_valid && !cmd_ready && rst_n && cycle >= window_start && cycle < window_end) window_stalls++;
       if (cmd_valid && cmd_ready && rst_n) begin
         model.command_accepted(cmd_data);
         if (!ready_seen) first_accesses++;
@@ -333,8 +338,13 @@ module tb_piculet_cgj;
         if (link_watch) link_first = rep_data;
         link_watch = 1'b0;
         if (rep_data[127:126] == 2'd1 || rep_data[127:126] == 2'd2) commits_seen++;
+        if (cycle >= window_start && cycle < window_end) window_words++;
       end else if (armed && rep_stalled && rrst_n && rst_n && !mbist_en && (!rep_valid || rep_data != rep_stalled_data)) begin
         fail($sformatf("link word %h withdrawn or changed before it moved", rep_stalled_data));
+      end
+      if (cycle >= window_start && cycle < window_end) begin
+        window_rclk++;
+        if (rep_valid !== 1'b1) window_link_idle++;
       end
       rep_stalled      = rep_valid && !rep_ready && rrst_n && rst_n && !mbist_en;
       rep_stalled_data = rep_data;
@@ -844,6 +854,145 @@ module tb_piculet_cgj;
     drain();
   endtask
 
+  // Every slot is written once with no other slot written between the walk of
+  // its last record and the walk of its new one, so the new record must own
+  // its entry by its own write. After a reset the k-th record takes slot k.
+  // Group 36 takes the slots of even bit parity and group 37 the odd ones, so
+  // two slots of one group differ in at least two bits. Group 36 is released
+  // and group 38 takes its slots while group 37 holds the rest, then group 39
+  // takes group 37's slots in the same way. Once groups 38 and 39 come round
+  // to their epoch value again, each of their regions must be new.
+  task automatic owner_per_slot();
+    int first;
+    int last;
+    drain();
+    pulse_reset(1'b1, 1'b1);
+    for (int k = 0; k < SLOTS; k++) begin
+      int g;
+      g = 36 + $countones(k) % 2;
+      void'(source.write(g, sector_at(mix.tag_of[g] + 30'(k / 250), 8'(k % 250), 0), 1));
+    end
+    wait_journaled();
+    for (int k = 0; k < SLOTS; k++) begin
+      if (model.slot_owner[k] == null || model.slot_owner[k].group != 36 + $countones(k) % 2) begin
+        fail($sformatf("slot %0d not taken by the %0d-th record after reset", k, k));
+      end
+    end
+
+    for (int g = 36; g < 38; g++) begin
+      void'(source.close(g));
+      wait_journaled();
+      wait_released();
+      cycles(600);
+      for (int j = 0; j < SLOTS / 2; j++) begin
+        void'(source.write(g + 2, sector_at(mix.tag_of[g + 2] + 30'(j / 250), 8'(j % 250), 0), 1));
+      end
+      wait_journaled();
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      if (model.slot_owner[k] == null || model.slot_owner[k].group != 38 + $countones(k) % 2) begin
+        fail($sformatf("slot %0d not retaken by group %0d", k, 38 + $countones(k) % 2));
+      end
+    end
+
+    // three more one-record epochs each, in sets that the batches leave alone
+    void'(source.close(38));
+    void'(source.close(39));
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 38; g < 40; g++) begin
+        void'(source.write(g, sector_at(mix.tag_of[g], 8'(250 + i), 0), 1));
+        void'(source.close(g));
+      end
+    end
+    wait_journaled();
+    wait_released();
+    if (model.open_epoch(38) != 0 || model.open_epoch(39) != 0) fail("groups 38 and 39 not back at epoch 0");
+    cycles(600);
+    for (int g = 38; g < 40; g++) begin
+      for (int j = 0; j < SLOTS / 2; j++) begin
+        int id;
+        id = source.write(g, sector_at(mix.tag_of[g] + 30'(j / 250), 8'(j % 250), 1), 1);
+        if (g == 38 && j == 0) first = id;
+        last = id;
+      end
+    end
+    wait_journaled();
+    for (int id = first; id <= last; id++) expect_outcome(id, "0N");
+    drain();
+    cycles(600);
+  endtask
+
+  // One scrub of epoch A waits alone in a way that covering writes keep busy,
+  // at a chosen place of the release table and index of the way's queue. Both
+  // follow from counts since a reset: each epoch takes the next of three
+  // places, each released entry queues one scrub in its own way, and a new
+  // entry in an empty set takes the way after that of the last write-back.
+  // Until the scrub is done, A must hold its group, so the writes that close
+  // the next epochs wait. If A were freed, the group would come round to A's
+  // epoch value with A's entry still in place, and the last write would meet it.
+  task automatic lone_scrub(int way, int index, int place);
+    int          pads;
+    int          rounds;
+    int          set;
+    int          id[3];
+    logic [29:0] tag;
+    logic [41:0] busy_region;
+    drain();
+    pulse_reset(1'b1, 1'b1);
+
+    // released epochs of group 9 set the place, and their 8 * rounds records
+    // in fresh sets queue the same number of scrubs in every way
+    pads   = place > 0 ? place : (index > 0 ? 3 : 0);
+    rounds = index >= pads ? index : index + 8;
+    set    = 0;
+    for (int e = 0; e < pads; e++) begin
+      int records;
+      records = (e < pads - 1) ? 8 : 8 * (rounds - pads + 1);
+      for (int k = 0; k < records; k++) begin
+        void'(source.write(9, sector_at(mix.tag_of[9], 8'(set), 0), 1));
+        set++;
+      end
+      void'(source.close(9));
+      wait_journaled();
+      wait_released();
+      cycles(100);
+    end
+
+    // the busy region and A in the chosen way; group 2 fills the other seven
+    // ways of set 150, so that C and the writes that close C and D take that way
+    // too and no command after A's release leaves the way free
+    tag         = mix.tag_of[0];
+    busy_region = sector_at(mix.tag_of[3], 170, 0);
+    media.hold  = 1'b1;
+    for (int k = 0; k < way; k++) void'(source.write(10, sector_at(mix.tag_of[10], 8'(200 + k), 0), 1));
+    void'(source.write(3, busy_region, 16));
+    for (int k = 1; k < 8; k++) void'(source.write(2, sector_at(mix.tag_of[2] + 30'(k * 4099), 150, 0), 1));
+    void'(source.write(0, sector_at(tag, 160, 0), 1));
+    void'(source.close(0));
+    void'(source.write(0, sector_at(tag + 30'd9, 170, 0), 1));
+    void'(source.close(0));
+    void'(source.write(0, sector_at(tag + 30'd10, 150, 0), 2));
+    wait_journaled();
+
+    // A and B are released under a stream of covering writes
+    for (int i = 0; i < 8; i++) void'(source.write(3, busy_region, 16));
+    cycles(8);
+    media.hold = 1'b0;
+    media.release_held(-1, cycle);
+    for (int i = 0; i < 40; i++) void'(source.write(3, busy_region, 16));
+    id[0] = source.write(0, sector_at(tag + 30'd10, 150, 1), 2);
+    for (int i = 0; i < 40; i++) void'(source.write(3, busy_region, 16));
+    id[1] = source.write(0, sector_at(tag + 30'd10, 150, 2), 2);
+    for (int i = 0; i < 4; i++) void'(source.write(3, busy_region, 16));
+    id[2] = source.write(0, sector_at(tag, 160, 1), 1);
+    for (int i = 0; i < 20; i++) void'(source.write(3, busy_region, 16));
+    wait_journaled();
+    expect_outcome(id[0], "3N");
+    expect_outcome(id[1], "0N");
+    expect_outcome(id[2], "0N");
+    drain();
+  endtask
+
   // Run 2: resource limits
 
   task automatic test_resources();
@@ -920,6 +1069,9 @@ module tb_piculet_cgj;
     for (int i = id[0]; i <= id[1]; i++) expect_outcome(i, $sformatf("%0dN", epoch));
     drain();
     cycles(600);
+
+    owner_per_slot();
+    lone_scrub(2, 3, 2);
 
     // the cases below expect every group at epoch 0
     pulse_reset(1'b1, 1'b1);
@@ -1403,6 +1555,144 @@ module tb_piculet_cgj;
     cycles(600);
   endtask
 
+  // Full-store cases run at the end of the random run
+
+  // Full-store closes seen since the first 'forced' ones, against the
+  // model's prediction for the waiting write
+  task automatic expect_store_closes(int forced, group_list_t order, string what);
+    string want;
+    string got;
+    want = "";
+    got  = "";
+    foreach (order[i]) want = {want, $sformatf(" %0d", order[i])};
+    for (int i = forced; i < model.forced_group.size(); i++) begin
+      got = {got, $sformatf(" %0d", model.forced_group[i])};
+      if (model.forced_reason[i] != "store") got = {got, $sformatf(" (%s)", model.forced_reason[i])};
+    end
+    if (order.size() == 0) fail($sformatf("%s: the model cannot tell which groups the full store closes", what));
+    if (got != want) fail($sformatf("%s: the full store closed groups%s, expected%s", what, got, want));
+  endtask
+
+  // Round-robin closes for a write that waits on a full store
+  task automatic test_store_rotation();
+    group_list_t order;
+    int          id[2];
+    int          forced;
+    int          epoch;
+    int          after;
+    int          holder;
+    int          writer;
+    int          bulk;
+    int          lone[3];
+    pulse_reset(1'b1, 1'b0);
+    set_rates(100, 100, 3, 12, 1'b0);
+    media.duplicate_pct = 0;
+
+    // Group 20 holds a closing, a pending and an open epoch, which fill the
+    // store. Its close for the waiting write must wait for room, and the
+    // write must not go ahead on the slots of the closing epoch alone. The
+    // later write of group 20 is sent once every release is done, because on
+    // a full store it would close the writer's group next.
+    holder     = 20;
+    writer     = 30;
+    forced     = model.forced_group.size();
+    media.hold = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      void'(source.write(holder, sector_at(mix.tag_of[holder], 8'(i), 0), 1));
+      void'(source.close(holder));
+    end
+    for (int k = 2; k < SLOTS; k++) void'(source.write(holder, sector_at(mix.tag_of[holder] + 30'(k / 256 + 1), 8'(k), 0), 1));
+    wait_journaled();
+    epoch = model.open_epoch(holder);
+    order = model.store_closes(1);
+    id[0] = source.write(writer, sector_at(mix.tag_of[writer], 0, 0), 1);
+    cycles(300);
+    expect_unjournaled(id[0]);
+    media.hold = 1'b0;
+    media.release_held(-1, cycle);
+    wait_journaled();
+    wait_released();
+    cycles(300);
+    id[1] = source.write(holder, sector_at(mix.tag_of[holder] + 30'd1, 8'd2, 1), 1);
+    wait_journaled();
+    expect_outcome(id[0], "0N");
+    expect_outcome(id[1], $sformatf("%0dN", (epoch + 1) % 4));
+    expect_store_closes(forced, order, "closing slot busy");
+    drain();
+
+    // A write over four regions with one slot free. The three groups next in
+    // rotation hold one record each, so the store is still short after each
+    // release and the engine must close the next group by itself. In the
+    // second pass the writer's own group is one of them, and the write is
+    // then new in its next epoch.
+    for (int pass = 0; pass < 2; pass++) begin
+      string want;
+      cycles(600);
+      if (model.occupied != 0) fail($sformatf("%0d slots still held before the store test", model.occupied));
+      after = model.rotation_last;
+      if (after < 0) fail("no group closed on a full store before the rotation case");
+      for (int i = 0; i < 3; i++) lone[i] = (after + 1 + 2 * i) % NUM_GROUPS;
+      writer = pass == 0 ? (after + 9) % NUM_GROUPS : lone[1];
+      bulk   = (after + 20) % NUM_GROUPS;
+      forced = model.forced_group.size();
+      foreach (lone[i]) void'(source.write(lone[i], sector_at(mix.tag_of[lone[i]] + 30'd1, 8'(i), 0), 1));
+      for (int k = 0; k < SLOTS - 4; k++) void'(source.write(bulk, sector_at(mix.tag_of[bulk] + 30'(k / 256), 8'(k), 0), 1));
+      wait_journaled();
+      epoch = (model.open_epoch(writer) + pass) % 4;
+      order = model.store_closes(4);
+      if (order.size() != 3) fail($sformatf("pass %0d: the model expects %0d closes, the case needs three", pass, order.size()));
+      id[0] = source.write(writer, {mix.tag_of[writer], 8'd10, 4'd0}, 64);
+      wait_journaled();
+      wait_released();
+      want = "";
+      repeat (4) want = {want, $sformatf("%0dN", epoch)};
+      expect_outcome(id[0], want);
+      expect_store_closes(forced, order, $sformatf("store still short, pass %0d", pass));
+      drain();
+    end
+  endtask
+
+  // Two groups hold the store in alternate blocks of 128 slots, and each
+  // group's epoch is released while the other is still open. Exactly its
+  // own slots must come free: a slot freed with the other group would be
+  // taken again while its record is open, and one left behind would stop
+  // the last write before the store is full.
+  task automatic test_store_blocks();
+    int blocks[2];
+    int fills[2];
+    int forced;
+    pulse_reset(1'b1, 1'b0);
+    set_rates(100, 100, 3, 12, 1'b0);
+    media.duplicate_pct = 0;
+    blocks = '{12, 13};
+    fills  = '{14, 15};
+    forced = model.forced_group.size();
+
+    // slots are taken lowest first after a reset, so record k takes slot k
+    for (int k = 0; k < SLOTS; k++) begin
+      int g;
+      g = blocks[(k / 128) % 2];
+      void'(source.write(g, sector_at(mix.tag_of[g] + 30'(k / 256), 8'(k), 0), 1));
+    end
+    wait_journaled();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (model.slot_owner[slot] == null || model.slot_owner[slot].group != blocks[(slot / 128) % 2]) begin
+        fail($sformatf("slot %0d not taken in order after the reset", slot));
+      end
+    end
+
+    for (int turn = 0; turn < 2; turn++) begin
+      void'(source.close(blocks[1 - turn]));
+      wait_journaled();
+      wait_released();
+      cycles(300);
+      for (int k = 0; k < SLOTS / 2; k++) void'(source.write(fills[turn], sector_at(mix.tag_of[fills[turn]], 8'(k), 0), 1));
+      wait_journaled();
+      if (model.forced_group.size() != forced) fail("an epoch closed before the store was full");
+    end
+    drain();
+  endtask
+
   // Run 3: sustained single-region writes, sixteen groups with a limit of 16.
   // Half of the groups use the even sets and half the odd ones, so that no
   // set holds more than eight open entries.
@@ -1425,6 +1715,50 @@ module tb_piculet_cgj;
     drain();
     $display("FIGURE region_ops_per_kcycle %0d", (window_ops * 1000 + 2000) / 4000);
     if (window_ops < 2000) fail($sformatf("%0d region operations in 4000 cycles, one every two cycles required", window_ops));
+
+    // One-record epochs: each write overlaps the group's previous write in part
+    // (sectors 0-1, then 1-2, and so on), so every write closes its group's
+    // epoch. The source is kept full until the window ends.
+    begin
+      longint commits;
+      int     writes;
+      int     rate;
+      real    words_per_op;
+      cycles(600);
+      commits          = commits_seen;
+      writes           = 0;
+      window_start     = cycle + 500;
+      window_end       = window_start + 3000;
+      window_ops       = 0;
+      window_words     = 0;
+      window_stalls    = 0;
+      window_rclk      = 0;
+      window_link_idle = 0;
+      while (cycle < window_end) begin
+        while (source.items.size() < 4) begin
+          int i;
+          i = writes % 16;
+          void'(source.write(mix.pool[i], sector_at(mix.tag_of[mix.pool[i]], 8'(2 * i), (writes / 16) % 2), 2));
+          writes++;
+        end
+        @(posedge clk);
+      end
+      wait_journaled();
+      drain();
+      rate         = int'((window_ops * 1000 + 1500) / 3000);
+      words_per_op = real'(window_words) / real'(window_ops);
+      $display("FIGURE one_record_ops_per_kcycle %0d", rate);
+      $display("one-record epochs: %0d region operations and %0d link words in 3000 cycles, %0.3f words per operation",
+               window_ops, window_words, words_per_op);
+      $display("one-record epochs: cmd_ready low in %0d of 3000 cycles with a command offered, rep_valid low in %0d of %0d rclk cycles",
+               window_stalls, window_link_idle, window_rclk);
+      if (commits_seen - commits != writes) fail($sformatf("%0d writes of one-record epochs gave %0d commits", writes, commits_seen - commits));
+
+      // The run measured 178 operations per 1,000 cycles and one word per
+      // operation; the bounds leave about 5% of margin.
+      if (rate < 170) fail($sformatf("one-record epochs: %0d region operations per 1,000 cycles, at least 170 expected", rate));
+      if (words_per_op > 1.05) fail($sformatf("one-record epochs: %0.3f link words per operation, the commit should ride in the record word", words_per_op));
+    end
   endtask
 
   // Run 4: journal latency of single-region writes on an idle engine
@@ -2199,6 +2533,8 @@ module tb_piculet_cgj;
       cycles(600);
     end
     drain();
+    test_store_rotation();
+    test_store_blocks();
   endtask
   // Watchdog
 
@@ -2247,6 +2583,10 @@ module tb_piculet_cgj;
     window_start     = -1;
     window_end       = -1;
     window_ops       = 0;
+    window_words     = 0;
+    window_stalls    = 0;
+    window_rclk      = 0;
+    window_link_idle = 0;
     probe_pending    = 1'b0;
     probe_waiting    = 1'b0;
     probe_latency    = 0;
