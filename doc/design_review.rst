@@ -146,7 +146,9 @@ that covers each case.
        commit), 900 M words/s against 781 M on ``rclk``.
      - minor
      - The commit rides in the last record's word where the walk allows.
-     - rules (commit words), link rate with one-record epochs not measured
+     - rules (commit words); throughput, one-record epochs over 16 groups:
+       178 region operations per 1,000 cycles, one link word each, the
+       command port held back by the release's three epochs in flight
    * - DR-14
      - A ready output registered behind a synchronous reset stays high for
        one edge after the reset is asserted, so one transfer is taken and

@@ -294,6 +294,19 @@ A single-region write that is accepted while the engine is idle, with
 which it was accepted. The engine issues one region operation every two
 cycles, so its sustained rate is one single-region write every two cycles.
 
+That rate holds while the release keeps up with the epochs that close. The
+release has at most three epochs on the link whose commits have not yet been
+counted back, and a commit's way through the link and back through the
+count's synchronizers takes about 17 cycles. When every epoch holds one
+record, for example when each write partly overlaps its group's write before
+it, spread over 16 groups, the engine sustains about 178 region operations
+per 1,000 cycles with one link word each, since the commit rides in the
+record's word. The link is then busy in about one ``rclk`` cycle in five.
+The backpressure shows at the command port. The queue of eight pending
+epochs fills, a write whose group already has an epoch pending waits, and
+``cmd_ready`` is low in most cycles. Every epoch still goes out whole and in
+order.
+
 Completion word
 ---------------
 
