@@ -1,15 +1,15 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
-full_signoff_1,2026-12-23,1f6007b (flow not yet committed),signoff,0.031,0.000,0.006,0,8 router markers; 12 M4.S.2,10599,SIGNOFF FAIL; stacked SRAMs; SRAM shapes in GDS; clock slew at SRAM leaves; mbist_en slew; function fails on both netlists; see full_signoff_1.rst
-full_signoff_2,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.044,0.000,-0.024,0,6 router markers,9834,new netlist; SRAM clock buffers and clean GDS; shift hold from mbist_en after its slew repair
-full_signoff_3,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.049,0.000,0.008,0,6 router markers,9832,test controls free in the layout; only routing (stacked SRAMs) and power/ir (no virus activity) fail
-full_signoff_4,2026-12-23,6c02be4,signoff,0.070,0.000,0.010,0,0,9883,SIGNOFF FAIL only on IR drop (VDD 2.61% and VSS 2.44% against 2.4%) once the stale open-item rows are removed; 28 of 30 mutants; virus 61.0 mW
+full_signoff_1,2026-12-23,1f6007b (flow not yet committed),signoff,0.031,0.000,0.006,not logged,8 router markers; 12 M4.S.2,10599,SIGNOFF FAIL; stacked SRAMs; SRAM shapes in GDS; clock slew at SRAM leaves; mbist_en slew; function fails on both netlists; see full_signoff_1.rst
+full_signoff_2,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.044,0.000,-0.024,not logged,6 router markers,9834,new netlist; SRAM clock buffers and clean GDS; shift hold from mbist_en after its slew repair
+full_signoff_3,2026-12-23,1f6007b (flow not yet committed),signoff (timing layout decks equiv),0.049,0.000,0.008,not logged,6 router markers,9832,test controls free in the layout; only routing (stacked SRAMs) and power/ir (no virus activity) fail
+full_signoff_4,2026-12-23,6c02be4,signoff,0.070,0.000,0.010,not logged,0,9883,SIGNOFF FAIL only on IR drop (VDD 2.61% and VSS 2.44% against 2.4%) once the stale open-item rows are removed; 28 of 30 mutants; virus 61.0 mW
 power_ir_5,2026-12-23,5ee29ab,signoff (power ir),,,,,,,final virus on the full_signoff_4 layout: 61.7 mW; IR drop VDD 2.62% and VSS 2.45% against 2.4%
 pdn_ir_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (power ir),,,,,,,M8 and M9 mesh over the whole core at a 2.6 um step: 61.75 mW; IR drop VDD 1.95% and VSS 2.02% against 2.4%; worst points still at the list-head memories
-pdn_layout_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (slack clocks electrical grid routing drc lvs macros placement),0.069,0.000,0.010,0,0,9883,all nine checks pass on the denser mesh; clk skew 19.4 ps; 61929 stock DRC markers (new V7.M8.AUX.2 at the M7 and M8 crossings) not judged
-full_signoff_7,2026-12-23,8aa3df7 with the RTL of 902ed73 before review finding RF-1 (bench of 8aa3df7),signoff,0.156,0.000,0.009,0,0,9917,SIGNOFF OPEN: every check passes and only record is open; IR drop VDD 1.95% and VSS 2.02%; 61.9 mW; 59091 cells; own checks: virus 56.9 mW leads MBIST 52.7 mW by 8.1%; skew 21.3/16.5/17.0 ps; MBIST and scan shift pass on the final netlist
-full_signoff_8,2026-12-23,1b39cc3 (fresh clone; make signoff with --record),signoff,0.073,0.000,0.010,0,0,9934,SIGNOFF PASS: 28 passed; IR drop VDD 1.95% and VSS 2.01%; 61.78 mW; 59280 cells; own checks pass (virus 56.8 mW leads MBIST 51.8 mW by 9.7%); check-power-bad matched only the old message (fixed in c9cfae0 and rerun in the same clone); see full_signoff_8.rst
+pdn_layout_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement),signoff (slack clocks electrical grid routing drc lvs macros placement),0.069,0.000,0.010,not logged,0,9883,all nine checks pass on the denser mesh; clk skew 19.4 ps; 61929 stock DRC markers (new V7.M8.AUX.2 at the M7 and M8 crossings) not judged
+full_signoff_7,2026-12-23,8aa3df7 with the RTL of 902ed73 before review finding RF-1 (bench of 8aa3df7),signoff,0.156,0.000,0.009,not logged,0,9917,SIGNOFF OPEN: every check passes and only record is open; IR drop VDD 1.95% and VSS 2.02%; 61.9 mW; 59091 cells; own checks: virus 56.9 mW leads MBIST 52.7 mW by 8.1%; skew 21.3/16.5/17.0 ps; MBIST and scan shift pass on the final netlist
+full_signoff_8,2026-12-23,1b39cc3 (fresh clone; make signoff with --record),signoff,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS: 28 passed; IR drop VDD 1.95% and VSS 2.01%; 61.78 mW; 59280 cells; own checks pass (virus 56.8 mW leads MBIST 51.8 mW by 9.7%); check-power-bad matched only the old message (fixed in c9cfae0 and rerun in the same clone); see full_signoff_8.rst
 mutants_seed7,2026-12-23,2d25cbd (bench; RTL of 902ed73),signoff (bench coverage mutants --seed 7),,,,,,,mutants all 26 of 30 (bar 26) and control 19 of 20; coverage 100% lines and branches; the default draw gave 28 of 30 and 20 of 20
 handoff_2,2026-12-23,c9cfae0 (full_signoff_8 layout),handoff,,,,,,,make handoff in 52 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins
-release_1_0,2026-12-23,aa4b198 (build of 1b39cc3 from full_signoff_8),signoff --release,0.073,0.000,0.010,0,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 20 of 20 figures within 2% of runs/signoff.csv; see release_1_0.rst
+release_1_0,2026-12-23,aa4b198 (build of 1b39cc3 from full_signoff_8),signoff --release,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 20 of 20 figures within 2% of runs/signoff.csv; see release_1_0.rst
 ci_clone_9,2026-12-23,1329089 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; 11 min 18 s on 8 threads
 drc_sample_10,2026-12-23,1b39cc3 (GDS of full_signoff_8),signoff (drc --seed 1 to 12),,,,,,,twelve further draws of the sampled DRC deck each pass; with the whole run 227 of 330 windows checked at least once; see drc_sample_10.txt
