@@ -1,5 +1,6 @@
 name,figure,value
 piculet_cgj,bench_journal_latency_cycles,6
+piculet_cgj,bench_one_record_ops_per_kcycle,178
 piculet_cgj,bench_region_ops_per_kcycle,500
 piculet_cgj,bench_virus_cycles,28805
 piculet_cgj,bench_virus_end_ns,31574
