@@ -19,7 +19,7 @@ XCHECK_FINAL_NETLIST ?= $(BUILD)/final.v
 SKEW_DB ?= $(BUILD)/final.odb
 SKEW_CASE_DB ?= $(BUILD)/cts.odb
 CELL_MIX_DEF ?= $(BUILD)/final.def
-IR_RUN ?= build/signoff/$(TOP)
+IR_RUN ?= build/signoff/full
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
 
