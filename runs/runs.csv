@@ -9,7 +9,7 @@ pdn_layout_6,2026-12-23,8aa3df7 (grid only; full_signoff_4 netlist and placement
 full_signoff_7,2026-12-23,8aa3df7 with the RTL of 902ed73 before review finding RF-1 (bench of 8aa3df7),signoff,0.156,0.000,0.009,not logged,0,9917,SIGNOFF OPEN: every check passes and only record is open; IR drop VDD 1.95% and VSS 2.02%; 61.9 mW; 59091 cells; own checks: virus 56.9 mW leads MBIST 52.7 mW by 8.1%; skew 21.3/16.5/17.0 ps; MBIST and scan shift pass on the final netlist
 full_signoff_8,2026-12-23,1b39cc3 (fresh clone; make signoff with --record),signoff,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS: 28 passed; IR drop VDD 1.95% and VSS 2.01%; 61.78 mW; 59280 cells; own checks pass (virus 56.8 mW leads MBIST 51.8 mW by 9.7%); check-power-bad matched only the old message (fixed in c9cfae0 and rerun in the same clone); see full_signoff_8.rst
 mutants_seed7,2026-12-23,2d25cbd (bench; RTL of 902ed73),signoff (bench coverage mutants --seed 7),,,,,,,mutants all 26 of 30 (bar 26) and control 19 of 20; coverage 100% lines and branches; the default draw gave 28 of 30 and 20 of 20
-handoff_2,2026-12-23,c9cfae0 (full_signoff_8 layout),handoff,,,,,,,make handoff in 52 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins
+handoff_2,2026-12-23,c9cfae0 (full_signoff_8 layout),handoff,,,,not logged,,,make handoff in 52 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins; the route stage ran again on the same clock-tree database with the same figures and replaced the route log of full_signoff_8
 release_1_0,2026-12-23,aa4b198 (build of 1b39cc3 from full_signoff_8),signoff --release,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 20 of 20 figures within 2% of runs/signoff.csv; see release_1_0.rst
 ci_clone_9,2026-12-23,1329089 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; 11 min 18 s on 8 threads
 drc_sample_10,2026-12-23,1b39cc3 (GDS of full_signoff_8),signoff (drc --seed 1 to 12),,,,,,,twelve further draws of the sampled DRC deck each pass; with the whole run 227 of 330 windows checked at least once; see drc_sample_10.txt
