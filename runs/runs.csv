@@ -17,3 +17,5 @@ idle_power_1,2026-12-23,8fbddc3 (full_signoff_8 layout),power split (make power-
 mutant_draws_11,2026-12-23,67699bc (bench; RTL of release 1.0),signoff (bench coverage mutants: default and --seed 7 and 11),,,,,,,default 28 of 30 and 20 of 20; seed 7 28 of 30 and 19 of 20 (21 and 26 caught); seed 11 29 of 30 and 20 of 20; coverage 100% lines and branches; see mutant_draws_11.rst
 full_signoff_13,2026-12-23,9d51895 (fresh clone; make signoff with --record),signoff,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS: 28 passed; every own check and bad case passed; DEF and netlist identical to full_signoff_8; all recorded figures as release 1.0 plus one_record_ops_per_kcycle 178; 24.7 min
 release_1_0_1,2026-12-23,ee0f9ef (build of 9d51895 from full_signoff_13),signoff --release,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 21 of 21; 23.6 min; see release_1_0_1.rst
+ci_clone_14,2026-12-23,e125126 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check (56.0% at the floorplan) and every bad case rejected; 10 min 21 s on 8 threads
+drc_sample_12,2026-12-23,1b39cc3 (GDS of full_signoff_8; the layout of release 1.0.1),signoff (drc --seed 13 to 51),,,,,,,39 further draws of the sampled DRC deck each pass; with the whole run and seeds 1 to 12 276 of 330 windows checked; three draws in a row without a new window not reached (stopped after seed 51); see drc_sample_12.txt
