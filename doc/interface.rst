@@ -305,7 +305,8 @@ record's word. The link is then busy in about one ``rclk`` cycle in five.
 The backpressure shows at the command port. The queue of eight pending
 epochs fills, a write whose group already has an epoch pending waits, and
 ``cmd_ready`` is low in most cycles. Every epoch still goes out whole and in
-order.
+order. That rate, 160 M/s, is below the front end's peak, so a stream in which
+every write closes its epoch holds the front end back.
 
 Completion word
 ---------------

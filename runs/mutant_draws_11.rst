@@ -58,13 +58,14 @@ The survivors that stay:
 - Default 12 and 18 are argued in the README, as before.
 - Seed 7, 18 and 105 change only power: a bank clock gate's test pin, which
   sign-off holds low, and the open list read in every idle cycle.
-- Seed 7, 28 (one slot's live flag set whenever the store's registered
-  next-slot value names it) shows only where a record is killed while that
-  register holds its slot. The register holds the slot being written or the
-  next free slot, and neither can be killed, except when the store runs dry.
-  The register then reads slot 0, so if the drawn slot is 0, a walk kill of
-  slot 0's record while the store is full would be lost. Which slot the draw
-  took could not be read from its report, and no case was written for slot 0.
+- Seed 7, 28 (slot 36's live flag set whenever the store's registered write
+  slot names it) changes the flag only in a cycle with no store write in which
+  slot 36's record is also killed. A coalesce kill always comes with a record
+  write. A walk kill names a region predecessor, which was written before the
+  record that points back to it, while in a cycle with no write the register
+  holds either a prefetched free slot or the newest record, which no record
+  points back to. A probe over all twelve runs, not committed, saw 4,650 kills
+  and none in such a cycle. This is an argument, not a proof.
 - Seed 11, 19 (one slot's live flag set by the reset) cannot be seen at the
   ports. The flag is read only by the release walk, for slots on a closing
   list, and every such slot was written after the reset, which sets the flag.

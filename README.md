@@ -104,11 +104,13 @@ hold for release 1.0.1, whose layout is the same, and the
   registered inputs that are stable then, and nothing reads them in that half cycle.
 - The `--seed 7` draw leaves three survivors besides those. Two change only power (a
   bank clock gate's test pin, which sign-off holds low, and the open list read in
-  every idle cycle). The third (mutant 28, one slot's live flag set whenever the
-  store's next-slot register names it) shows only where a record is killed while that
-  register holds its slot. By our reading of the store that can happen only for
-  slot 0, while the store is full. Which slot the draw took could not be read from its
-  report, no case for slot 0 was written, and the reading is not proved.
+  every idle cycle). The third (mutant 28, slot 36's live flag set whenever the
+  store's registered write slot names it) changes that flag only in a cycle with no
+  store write in which slot 36's record is also killed. A coalesce kill always comes
+  with a record write, and a walk kill names a region predecessor, which is never the
+  newest record or a free prefetched slot, the only slots that the register holds in
+  a cycle with no write. A probe over all twelve runs saw 4,650 kills and none in
+  such a cycle. The argument is not a proof.
 - The `--seed 11` draw leaves mutant 19 (one slot's live flag set by the reset), which
   no port sequence can show: the flag is read only for slots on a closing list, and
   every such slot was written after the reset.
@@ -128,6 +130,11 @@ hold for release 1.0.1, whose layout is the same, and the
   0, 1, 2, 1, 0, 0, 1, 1 and 0 windows, so the sampler still finds a few. Of the 54
   windows never drawn, 16 lie almost wholly over macros, 30 partly and 8 over logic
   only.
+- When every write closes its group's epoch, the engine sustains 178 region
+  operations per 1,000 cycles (160 M/s), below the front end's peak of under 225 M/s
+  that the requirements imply, so such a stream backs up into the front end. The
+  bound is the release's three epochs awaiting their commit count, not the link. It
+  stands as measured, since this release changes no RTL.
 - The idle engine draws 89.5% of the virus power, because every macro and three
   quarters of the flops are clocked every cycle (review finding RF-2). This is the
   baseline for the power work after this release.
