@@ -19,3 +19,4 @@ full_signoff_13,2026-12-23,9d51895 (fresh clone; make signoff with --record),sig
 release_1_0_1,2026-12-23,ee0f9ef (build of 9d51895 from full_signoff_13),signoff --release,0.073,0.000,0.010,not logged,0,9934,SIGNOFF PASS with the release bars: 29 passed; record 21 of 21; 23.6 min; see release_1_0_1.rst
 ci_clone_14,2026-12-23,e125126 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check (56.0% at the floorplan) and every bad case rejected; 10 min 21 s on 8 threads
 drc_sample_12,2026-12-23,1b39cc3 (GDS of full_signoff_8; the layout of release 1.0.1),signoff (drc --seed 13 to 51),,,,,,,39 further draws of the sampled DRC deck each pass; with the whole run and seeds 1 to 12 276 of 330 windows checked; three draws in a row without a new window not reached (stopped after seed 51); see drc_sample_12.txt
+ci_clone_15,2026-12-23,0083203 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; floorplan check and every bad case rejected; 11 min 35 s on 8 threads

@@ -153,8 +153,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 the layout through global placement, equivalence of the synthesized and placed
 netlists with the RTL, the sign-off command's early check on the placed DEF, the
 floorplan and scan target check, and the own checks' bad-input cases. It took 10
-minutes 21 seconds on 8 threads from a clean clone with an empty HOME (run
-`ci_clone_14`).
+to 12 minutes on 8 threads from a clean clone with an empty HOME (runs
+`ci_clone_14` and `ci_clone_15`).
 
     make signoff     # every stage to GDS, then the whole sign-off and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
