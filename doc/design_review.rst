@@ -327,3 +327,77 @@ twelve random seeds of multi-region writes over four groups (the RTL before
 the fix splits writes in three of them), the wrap of the region number, MBIST
 pulses of one to five cycles, ``rst_n`` during MBIST, and ``test_mode`` held
 high.
+
+Release 1.1: clock gates for power at rest
+------------------------------------------
+
+The plan of release 1.1 (the clock gates of the Clocks, Power and IR drop and
+Resets sections of the plan) was reviewed before its RTL was written, by the
+same method as the plan. The findings and their fixes are below. Each fix is
+in the plan, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The list-head gate's enable named lookups, list updates, walks and
+       MBIST, but not the closing-list read that the release makes when it
+       picks an epoch. After a quiet spell the pick's read gets no clock
+       edge, so the release loads the head, tail and count of an earlier
+       pick, walks a freed chain under the new group's commit and frees
+       slots of live records.
+     - serious
+     - Each macro gate's enable is the OR of every chip-enable source of its
+       macros, each formed from ``clk`` flops.
+     - pending: a close whose last completion arrives after the engine has
+       gone quiet, and a monitor on every macro that no chip enable is high
+       at an edge that its gate blocks
+   * - PR-2
+     - Opening every gate for the first reset edges also clocks banks
+       without a reset. With the load mux gone, every link FIFO word loads
+       the release's next word (the commit) while the ``rclk`` side still
+       reads for two more edges, so the remote site applies an epoch with
+       records missing. The MBIST hold opens the same window.
+     - serious
+     - Only banks with a synchronous reset open in reset. FIFO words, queue
+       entries and write data keep exactly their load condition.
+     - pending: ``rst_n`` and, separately, the MBIST hold asserted with the
+       link FIFO full and the link stalled
+   * - PR-3
+     - A count of the first four reset edges cannot be kept from power-up,
+       because only the reset synchronizers clear asynchronously. The
+       counter powers up saturated or unknown, no gate opens, and the group
+       contexts, slot flags and pending-queue bits keep their power-up
+       values, so ``rep_valid`` is unknown after reset and a random start
+       leaks slots.
+     - serious
+     - Gates of banks with a reset stay open for the whole ``rst_n`` reset.
+       The four-edge count is used only in the MBIST hold, cleared by the
+       reset and restarted while ``mbist_en`` is low.
+     - pending: the four-state reset check and the gate simulation from a
+       random start, also with ``mbist_en`` high at power-up
+   * - PR-4
+     - With every gate closed, 7.1 mW of idle power stays in the macros, so
+       the 15 mW target needs about 85% of the flops gated even with no
+       saving in the clock tree.
+     - minor
+     - The plan states the budget and the 85% share as a target.
+     - pending: the power split by part, before and after
+   * - PR-5
+     - The slot-flag arrays alone need 96 gates in banks of 16, so there are
+       about 150 gates, not 60. At 0.277 um2 each, utilization still holds.
+     - minor
+     - The plan's count.
+     - pending: the gate count and utilization of the first gated layout
+   * - PR-6
+     - The ceiling on the virus power mixed the whole-run sign-off figure
+       (61.78 mW) with the power split's window figure (62.07 mW).
+     - minor
+     - Before and after come from the same measurement, and both are given.
+     - pending: the power split and the sign-off power run
