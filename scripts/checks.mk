@@ -166,7 +166,7 @@ check-power-bad: $(SIM_CELLS)
 	  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)"; exit 1; }
 
 # Power of the virus, MBIST, idle and reset windows by part (a figure, not a check)
-POWER_SPLIT_ARGS = --db $(POWER_DB) --rtl $(RTL_FILES) --bench $(BENCH_FILES) --models $(SIM_MODELS) \
+POWER_SPLIT_ARGS = --db $(POWER_DB) --chains $(SCAN_CHAINS) --rtl $(RTL_FILES) --bench $(BENCH_FILES) --models $(SIM_MODELS) \
   --signoff-config $(SIGNOFF_CONFIG) --threads $(CHECK_THREADS)
 
 power-split: $(SIM_CELLS)

@@ -26,11 +26,11 @@ foreach inst [$block getInsts] {
 if {$::env(POWER_TASK) eq "parts"} {
   set queue {}
   foreach port {clk rclk} {
-    lappend queue [list [[$block findBTerm $port] getNet] 0]
+    lappend queue [list [[$block findBTerm $port] getNet] 0 $port]
   }
   array set part {}
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net gated
+    lassign [lindex $queue 0] net gated root
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -44,6 +44,7 @@ if {$::env(POWER_TASK) eq "parts"} {
       }
       if {[$master isBlock]} {
         set part($name) macro
+        set clock($name) $root
         continue
       }
       if {[string match ICG* [$master getName]]} {
@@ -52,7 +53,8 @@ if {$::env(POWER_TASK) eq "parts"} {
           exit 1
         }
         set part($name) clock_tree
-        lappend queue [list [[$inst findITerm GCLK] getNet] 1]
+        set clock($name) $root
+        lappend queue [list [[$inst findITerm GCLK] getNet] 1 $root]
         continue
       }
       if {[$master isSequential]} {
@@ -61,6 +63,7 @@ if {$::env(POWER_TASK) eq "parts"} {
           exit 1
         }
         set part($name) [expr {$gated ? "flop_gated" : "flop_ungated"}]
+        set clock($name) $root
         continue
       }
       set outputs {}
@@ -74,7 +77,8 @@ if {$::env(POWER_TASK) eq "parts"} {
         exit 1
       }
       set part($name) clock_tree
-      lappend queue [list [[lindex $outputs 0] getNet] $gated]
+      set clock($name) $root
+      lappend queue [list [[lindex $outputs 0] getNet] $gated $root]
     }
   }
 
@@ -92,8 +96,9 @@ if {$::env(POWER_TASK) eq "parts"} {
         exit 1
       }
       set part($name) logic
+      set clock($name) -
     }
-    puts $parts "$name\t[$master getName]\t$part($name)"
+    puts $parts "$name\t[$master getName]\t$part($name)\t$clock($name)"
   }
   close $parts
   exit

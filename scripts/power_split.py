@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of the virus, MBIST, idle and reset windows by part of the design, on one layout."""
+"""Power of the virus, MBIST, scan shift, idle and reset windows by part of the design, on one layout."""
 
 import argparse
 import json
@@ -25,10 +25,15 @@ def plain(name):
 
 def read_parts(path):
     parts = {}
+    clocks = {}
     for line in Path(path).read_text().splitlines():
-        name, master, part = line.split("\t")
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise CheckError(f"{path}: unparsed line {line!r}")
+        name, master, part, clock = fields
         parts[plain(name)] = (master, part)
-    return parts
+        clocks[plain(name)] = clock
+    return parts, clocks
 
 
 def instance_pins(netlist, names, pins):
@@ -93,6 +98,7 @@ def main():
                         help="clk cycles from the traffic hold to the idle window")
     parser.add_argument("--idle-from-ns", type=int, help="fixed start of the idle window, in place of the settle time")
     parser.add_argument("--reset-window", help="case file whose virus_from_ns and virus_to_ns give a window in reset")
+    parser.add_argument("--chains", help="chain report of the scan stitching, for a scan shift window")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
     parser.add_argument("--threads", type=int, default=4)
@@ -115,8 +121,14 @@ def main():
             raise CheckError(f"the netlist holds {len(masters)} SRAM macros, not 14")
         parts_file = work / "parts.tsv"
         layout(args, work, "parts", {"POWER_TASK": "parts", "POWER_PARTS": str(parts_file)})
-        parts = read_parts(parts_file)
+        parts, clocks = read_parts(parts_file)
         counts = {key: sum(1 for _, part in parts.values() if part == key) for key, _ in PARTS}
+        clk_flops = [name for name, (_, part) in parts.items() if part.startswith("flop") and clocks[name] == "clk"]
+        clk_gated = sum(1 for name in clk_flops if parts[name][1] == "flop_gated")
+        if not clk_flops:
+            raise CheckError("no flop is clocked from clk")
+        gated_share = f"{clk_gated} of {len(clk_flops)} clk flops behind a clock gate ({100 * clk_gated / len(clk_flops):.1f}%)"
+        print(f"flops: {gated_share}")
         if counts["macro"] != 14:
             raise CheckError(f"{counts['macro']} macros found on the clock trees, not 14")
         gates = sorted(name for name, (master, _) in parts.items() if master.startswith("ICG"))
@@ -152,30 +164,48 @@ def main():
             idle_args.append(f"+from_ns={args.idle_from_ns}")
         gate_bench = args.models + [netlist] + args.bench + ["tb/power_window.sv"]
         runs = {
-            "virus": (["+test=virus", "+window=time", f"+from_ns={from_ns}", f"+to_ns={from_ns + span}"],
-                      "constraints/func.sdc"),
-            "MBIST": (["+test=mbist", "+window=mbist"], "constraints/mbist.sdc"),
-            "idle": (idle_args, "constraints/func.sdc"),
+            "virus": ("power_window", gate_bench, ["+test=virus", "+window=time", f"+from_ns={from_ns}",
+                                                  f"+to_ns={from_ns + span}"], "constraints/func.sdc",
+                      "power_window/bench/dut"),
+            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], "constraints/mbist.sdc",
+                      "power_window/bench/dut"),
+            "idle": ("power_window", gate_bench, idle_args, "constraints/func.sdc", "power_window/bench/dut"),
         }
+        if args.chains:
+            lengths = re.findall(r"^chain (\d+) (\d+)$", Path(args.chains).read_text(), re.M)
+            if len(lengths) != 16:
+                raise CheckError(f"{args.chains} lists {len(lengths)} chains, not 16")
+            runs["shift"] = ("scan_shift_tb", args.models + [netlist, "tb/scan_shift_tb.sv"],
+                             [f"+chain{index}={length}" for index, length in lengths], "constraints/shift.sdc",
+                             "scan_shift_tb/dut")
         if args.reset_window:
             case = dict(re.findall(r"^(virus_from_ns|virus_to_ns)\s+(\d+)\s*$", Path(args.reset_window).read_text(), re.M))
             if len(case) != 2:
                 raise CheckError(f"{args.reset_window} gives no virus_from_ns and virus_to_ns")
-            runs["reset"] = (["+test=virus", "+window=time", f"+from_ns={case['virus_from_ns']}",
-                              f"+to_ns={case['virus_to_ns']}"], "constraints/func.sdc")
+            runs["reset"] = ("power_window", gate_bench, ["+test=virus", "+window=time",
+                                                          f"+from_ns={case['virus_from_ns']}",
+                                                          f"+to_ns={case['virus_to_ns']}"],
+                             "constraints/func.sdc", "power_window/bench/dut")
         results = {}
-        for name, (plusargs, sdc) in runs.items():
+        for name, (top, files, plusargs, sdc, scope) in runs.items():
             tag = name.lower()
             vcd = work / f"{tag}.vcd"
             vcd.unlink(missing_ok=True)
-            status, log = simulate(args, work, tag, "power_window", gate_bench, plusargs + [f"+vcd={vcd}"])
+            status, log = simulate(args, work, tag, top, files, plusargs + [f"+vcd={vcd}"])
             begin, finish = window(log, name)
-            counts = re.search(r"^POWER TRANSFERS commands (\d+) completions (\d+) journal (\d+) link (\d+) "
-                               r"in (\d+) clk cycles", log, re.M)
-            if not vcd.is_file() or not counts:
-                raise CheckError(f"the {name} run wrote no activity dump or transfer count, see {tag}.log")
-            transfers = [int(value) for value in counts.groups()[:4]]
-            cycles = int(counts.group(5))
+            if not vcd.is_file():
+                raise CheckError(f"the {name} run wrote no activity dump, see {tag}.log")
+            if top == "power_window":
+                counts = re.search(r"^POWER TRANSFERS commands (\d+) completions (\d+) journal (\d+) link (\d+) "
+                                   r"in (\d+) clk cycles", log, re.M)
+                if not counts:
+                    raise CheckError(f"the {name} run printed no transfer count, see {tag}.log")
+                transfers = [int(value) for value in counts.groups()[:4]]
+                cycles = int(counts.group(5))
+            else:
+                # Scan shift moves no word on any port; its cycles are counted at the shift period.
+                transfers = [0, 0, 0, 0]
+                cycles = max(1, round((finish - begin) / 10.0))
             activity = vcd_activity(vcd, enables | set(gated_clocks.values()) | set(flop_outputs.values()))
             open_share = {gate: activity[net][3] / cycles for gate, net in gated_clocks.items()}
             moving_flops = sorted(flop for flop, net in flop_outputs.items() if activity[net][2] > 0)
@@ -191,7 +221,7 @@ def main():
             report = work / f"{tag}.json"
             instances = work / f"{tag}.instances.json"
             layout(args, work, f"{tag}_power", {"POWER_TASK": "report", "POWER_SDC": sdc, "POWER_VCD": str(vcd),
-                                                 "POWER_SCOPE": "power_window/bench/dut", "POWER_JSON": str(report),
+                                                 "POWER_SCOPE": scope, "POWER_JSON": str(report),
                                                  "POWER_INSTANCES": str(instances)})
             vcd.unlink()
             total, _ = read_power(report)
@@ -253,8 +283,12 @@ def main():
         virus = sum(results["virus"][:2])
         idle = sum(results["idle"][:2])
         added = results["virus"][1]
+        lines_out = [f"{gated_share}"]
+        (work / "split.txt").write_text(table + lines_out[0] + "\n")
+        print(lines_out[0])
         line = (f"PASS power split: virus {virus:.1f} mW, MBIST {sum(results['MBIST'][:2]):.1f} mW, idle {idle:.1f} mW "
-                f"({100 * idle / virus:.0f}% of the virus), each with {added:.2f} mW added to the macros ({args.db})")
+                f"({100 * idle / virus:.0f}% of the virus, {idle - added:.1f} mW without the addition), each with "
+                f"{added:.2f} mW added to the macros; {gated_share} ({args.db})")
     except CheckError as error:
         line = f"FAIL power split: {error}"
 
