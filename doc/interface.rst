@@ -445,17 +445,19 @@ with ``mbist_fail`` until ``mbist_en`` falls. A run takes less than 3,000
 cycles. The engine must be reset (``rst_n`` and ``rrst_n``) before
 functional use afterwards.
 
-The group contexts of the epoch tagger sit behind six clock gates, which
-are closed from the fourth ``clk`` edge after the edge that samples
-``mbist_en`` high through the edge that samples it low. The three edges before
-reach the group contexts, so that they take their reset, and they keep those
-values while the gates are closed. The count of those edges restarts while
-``rst_n`` is held or ``test_mode`` is high, so the contexts are also reset
-when ``mbist_en`` is already high at the end of a reset or of scan test. The
-stage registers behind the other clock gates load only on a valid operation
-and are not clocked in any reset. The remaining flops, about three quarters of
-the functional logic, stay clocked during MBIST. ``test_mode`` keeps every
-gate open.
+The functional registers sit behind clock gates. The gates of registers with
+a reset are open for the first three ``clk`` edges after the edge that samples
+``mbist_en`` high, so that those registers take their reset, and are closed
+from the fourth edge through the edge that samples ``mbist_en`` low. The
+registers keep their reset values meanwhile. The count of those edges
+restarts while ``rst_n`` is held or ``test_mode`` is high, so the registers
+are also reset when ``mbist_en`` is already high at the end of a reset or of
+scan test. Registers without a reset (FIFO words, queue entries and write
+data) load only on their own condition, which is low in the hold. The four
+macro gates stay open for the whole hold, and the MBIST controller is clocked
+only in the hold and in the ``rst_n`` reset. Only the synchronizers, the
+reset logic and a few single flops stay clocked during MBIST. ``test_mode``
+keeps every gate open.
 
 .. list-table::
    :header-rows: 1

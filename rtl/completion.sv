@@ -7,6 +7,8 @@ module completion #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_mode,
+  input  logic                  gate_reset_open,
   input  logic                  both_reset,
   input  logic                  cpl_valid,
   output logic                  cpl_ready_q,
@@ -53,7 +55,17 @@ module completion #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input register loads only on a taken completion, and each later stage on its valid
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (cpl_valid && cpl_ready_q),
+    .test_en (test_mode),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     data_q <= cpl_data;
   end
 
@@ -81,7 +93,16 @@ module completion #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic check_clock;
+
+  clock_gate u_check_gate (
+    .clk     (clk),
+    .en      (taken_q),
+    .test_en (test_mode),
+    .gclk    (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
     current_q <= data_q[20:17] == generation_q;
     chunks_q <= outstanding_chunks;
     status_ok_q <= data_q[23:21] == 3'd0;
@@ -108,26 +129,60 @@ module completion #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Results of a check. The slot, group and epoch are clocked behind every check rather than
+  // only a good one, to keep the slot compares of the check off the gate's enable.
+  logic result_clock;
+  logic before_clock;
+  logic done_clock;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (checked_q),
+    .test_en (test_mode),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     clear_slot_q <= slot_q;
+    done_group_q <= group_q;
+    done_epoch_q <= epoch_q;
+  end
+
+  clock_gate u_before_gate (
+    .clk     (clk),
+    .en      (clear_q),
+    .test_en (test_mode),
+    .gclk    (before_clock)
+  );
+
+  always_ff @(posedge before_clock) begin
     clear_before_slot_q <= clear_slot_q;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       done_valid_q <= 1'b0;
-      done_groups_q <= '0;
     end else begin
       done_valid_q <= good;
+    end
+  end
+
+  // The group flags clear on the edge after a good completion, so they are clocked then too
+  clock_gate u_done_gate (
+    .clk     (clk),
+    .en      (gate_reset_open || good || done_valid_q),
+    .test_en (test_mode),
+    .gclk    (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    if (reset) begin
+      done_groups_q <= '0;
+    end else begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
         done_groups_q[g] <= good && group_q == 6'(g);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    done_group_q <= group_q;
-    done_epoch_q <= epoch_q;
   end
 
 endmodule

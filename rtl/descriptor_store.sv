@@ -8,6 +8,11 @@ module descriptor_store
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_mode,
+  input  logic              gate_reset_open,
+  input  logic              mbist_hold,
+  input  logic              s3_valid,
+  input  logic              walk_active,
   output logic [8:0]        slot,
   output logic              slot_ready,
   output logic [9:0]        free_count,
@@ -83,15 +88,32 @@ module descriptor_store
     end
   end
 
+  // The scan registers reload on the scan phase only after a free flag may have changed, so
+  // they rest with the engine idle. A change on a scan edge itself is taken on the next one.
+  logic       free_open;
+  logic       scan_stale_q;
+  logic [1:0] scan_clock;
+
   always_ff @(posedge clk) begin
-    if (!search_phase_q) begin
-      for (int c = 0; c < CHUNKS; c++) begin
-        chunk_any_q[c] <= |free_q[CHUNK*c +: CHUNK];
-        chunk_first_q[c] <= 4'd0;
-        for (int i = CHUNK - 1; i >= 0; i--) begin
-          if (free_q[CHUNK*c + i]) begin
-            chunk_first_q[c] <= 4'(i);
-          end
+    scan_stale_q <= free_open || (scan_stale_q && search_phase_q);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_scan_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (!search_phase_q && scan_stale_q),
+      .test_en (test_mode),
+      .gclk    (scan_clock[h])
+    );
+  end
+
+  for (genvar c = 0; c < CHUNKS; c++) begin : g_scan
+    always_ff @(posedge scan_clock[c / (CHUNKS / 2)]) begin
+      chunk_any_q[c] <= |free_q[CHUNK*c +: CHUNK];
+      chunk_first_q[c] <= 4'd0;
+      for (int i = CHUNK - 1; i >= 0; i--) begin
+        if (free_q[CHUNK*c + i]) begin
+          chunk_first_q[c] <= 4'(i);
         end
       end
     end
@@ -137,7 +159,27 @@ module descriptor_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Prefetch and free count
+  // A record is decided late in cycle 3, too late for a gate enable, so both gates open on
+  // any operation in stage 3 and the registers keep their own load terms.
+  logic prefetch_clock;
+  logic count_clock;
+
+  clock_gate u_prefetch_gate (
+    .clk     (clk),
+    .en      (s3_valid || push),
+    .test_en (test_mode),
+    .gclk    (prefetch_clock)
+  );
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (s3_valid || free_request || gate_reset_open),
+    .test_en (test_mode),
+    .gclk    (count_clock)
+  );
+
+  always_ff @(posedge prefetch_clock) begin
     if (record) begin
       prefetch_q[0] <= (prefetch_count_q == 2'd1) ? found_slot : prefetch_q[1];
       prefetch_q[1] <= found_slot;
@@ -148,7 +190,7 @@ module descriptor_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       free_count <= 10'(SLOTS);
     end else begin
@@ -183,10 +225,18 @@ module descriptor_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_slot_q <= slot;
-    write_low_q <= record_low;
-    write_high_q <= record_high;
+  // The write and its pointers are taken from stage 3 and read in cycle 4 only under
+  // write_valid_q or kill_valid_q, so they load on any operation in stage 3
+  logic pointer_clock;
+
+  clock_gate u_pointer_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (test_mode),
+    .gclk    (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     kill_slot_q <= kill_slot;
     decided_hit_q <= decided_hit;
     decided_close_q <= decided_close;
@@ -195,6 +245,26 @@ module descriptor_store
     free_pointer_q <= free_pointer;
     reuse_owned_q <= reuse_owned;
     reuse_pointer_q <= reuse_pointer;
+  end
+
+  // Bank clock
+  // The four macros and their write registers share one gate. It opens for every chip enable
+  // source of the macros (a record write, the release walk and the MBIST hold) and for the
+  // write registers' load in stage 3. The walk's read enable comes late in the cycle from the
+  // banks' own read data, so the gate opens for the whole walk instead.
+  logic store_clock;
+
+  clock_gate u_store_gate (
+    .clk     (clk),
+    .en      (write_valid_q || walk_active || s3_valid || mbist_hold),
+    .test_en (test_mode),
+    .gclk    (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    write_slot_q <= slot;
+    write_low_q <= record_low;
+    write_high_q <= record_high;
   end
 
   // The record whose entry the write-back replaces no longer owns it
@@ -215,42 +285,141 @@ module descriptor_store
   assign bank_busy[1] = write_valid_q && write_slot_q[0];
 
   // Slot flags
-  always_ff @(posedge clk) begin
+  // Each array is clocked in banks of 16 slots. A bank's gate opens when any of its slots
+  // loads, and for the whole reset.
+  localparam int BANK = 16;
+  localparam int BANKS = SLOTS / BANK;
+
+  logic [SLOTS-1:0] freed;
+  logic [SLOTS-1:0] taken;
+  logic [SLOTS-1:0] tag_written;
+  logic [SLOTS-1:0] written;
+  logic [SLOTS-1:0] killed;
+  logic [SLOTS-1:0] displaced;
+  logic [SLOTS-1:0] moved;
+  logic [SLOTS-1:0] completed;
+  logic [SLOTS-1:0] free_load;
+  logic [SLOTS-1:0] tag_load;
+  logic [SLOTS-1:0] live_load;
+  logic [SLOTS-1:0] owns_load;
+  logic [SLOTS-1:0] outstanding_load;
+
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      freed[s] = free_request && tag_q[s] == free_tag;
+      taken[s] = push && chunk_pick[s / CHUNK] && chunk_first_q[s / CHUNK] == 4'(s % CHUNK);
+      tag_written[s] = tag_set && tag_slot == 9'(s);
+      written[s] = write_valid_q && write_slot_q == 9'(s);
+      killed[s] = (kill_valid_q && kill_slot_q == 9'(s)) || (walk_kill && walk_kill_slot == 9'(s));
+      // A record owns its scoreboard entry until a write-back replaces it or its scrub is queued
+      displaced[s] = (displace_valid && displace_slot == 9'(s)) || tag_written[s];
+      moved[s] = outstanding_set && outstanding_set_slot == 9'(s);
+      completed[s] = outstanding_clear && outstanding_clear_slot == 9'(s);
+
+      free_load[s] = freed[s] || taken[s];
+      tag_load[s] = freed[s] || (!taken[s] && tag_written[s]);
+      live_load[s] = written[s] || killed[s];
+      owns_load[s] = written[s] || displaced[s];
+      outstanding_load[s] = moved[s] || completed[s];
+    end
+  end
+
+  logic [BANKS-1:0] free_enable;
+  logic [BANKS-1:0] free_clock;
+  logic [BANKS-1:0] tag_clock;
+  logic [BANKS-1:0] live_clock;
+  logic [BANKS-1:0] owns_clock;
+  logic [BANKS-1:0] outstanding_clock;
+
+  assign free_open = |free_enable;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_flag_gate
+    assign free_enable[b] = |free_load[BANK*b +: BANK] || gate_reset_open;
+
+    clock_gate u_free_gate (
+      .clk     (clk),
+      .en      (free_enable[b]),
+      .test_en (test_mode),
+      .gclk    (free_clock[b])
+    );
+
+    clock_gate u_tag_gate (
+      .clk     (clk),
+      .en      (|tag_load[BANK*b +: BANK] || gate_reset_open),
+      .test_en (test_mode),
+      .gclk    (tag_clock[b])
+    );
+
+    clock_gate u_live_gate (
+      .clk     (clk),
+      .en      (|live_load[BANK*b +: BANK] || gate_reset_open),
+      .test_en (test_mode),
+      .gclk    (live_clock[b])
+    );
+
+    clock_gate u_owns_gate (
+      .clk     (clk),
+      .en      (|owns_load[BANK*b +: BANK] || gate_reset_open),
+      .test_en (test_mode),
+      .gclk    (owns_clock[b])
+    );
+
+    clock_gate u_outstanding_gate (
+      .clk     (clk),
+      .en      (|outstanding_load[BANK*b +: BANK] || gate_reset_open),
+      .test_en (test_mode),
+      .gclk    (outstanding_clock[b])
+    );
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_flag
+    always_ff @(posedge free_clock[s / BANK]) begin
       if (reset) begin
         free_q[s] <= 1'b1;
-        live_q[s] <= 1'b0;
-        outstanding_q[s] <= 1'b0;
-        owns_q[s] <= 1'b0;
+      end else if (freed[s]) begin
+        free_q[s] <= 1'b1;
+      end else if (taken[s]) begin
+        free_q[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge tag_clock[s / BANK]) begin
+      if (reset) begin
         tag_q[s] <= 2'd0;
-      end else begin
-        if (free_request && tag_q[s] == free_tag) begin
-          free_q[s] <= 1'b1;
-          tag_q[s] <= 2'd0;
-        end else if (push && chunk_pick[s / CHUNK] && chunk_first_q[s / CHUNK] == 4'(s % CHUNK)) begin
-          free_q[s] <= 1'b0;
-        end else if (tag_set && tag_slot == 9'(s)) begin
-          tag_q[s] <= tag_value;
-        end
+      end else if (freed[s]) begin
+        tag_q[s] <= 2'd0;
+      end else if (!taken[s] && tag_written[s]) begin
+        tag_q[s] <= tag_value;
+      end
+    end
 
-        if (write_valid_q && write_slot_q == 9'(s)) begin
-          live_q[s] <= 1'b1;
-        end else if ((kill_valid_q && kill_slot_q == 9'(s)) || (walk_kill && walk_kill_slot == 9'(s))) begin
-          live_q[s] <= 1'b0;
-        end
+    always_ff @(posedge live_clock[s / BANK]) begin
+      if (reset) begin
+        live_q[s] <= 1'b0;
+      end else if (written[s]) begin
+        live_q[s] <= 1'b1;
+      end else if (killed[s]) begin
+        live_q[s] <= 1'b0;
+      end
+    end
 
-        // A record owns its scoreboard entry until a write-back replaces it or its scrub is queued
-        if (write_valid_q && write_slot_q == 9'(s)) begin
-          owns_q[s] <= 1'b1;
-        end else if ((displace_valid && displace_slot == 9'(s)) || (tag_set && tag_slot == 9'(s))) begin
-          owns_q[s] <= 1'b0;
-        end
+    always_ff @(posedge owns_clock[s / BANK]) begin
+      if (reset) begin
+        owns_q[s] <= 1'b0;
+      end else if (written[s]) begin
+        owns_q[s] <= 1'b1;
+      end else if (displaced[s]) begin
+        owns_q[s] <= 1'b0;
+      end
+    end
 
-        if (outstanding_set && outstanding_set_slot == 9'(s)) begin
-          outstanding_q[s] <= 1'b1;
-        end else if (outstanding_clear && outstanding_clear_slot == 9'(s)) begin
-          outstanding_q[s] <= 1'b0;
-        end
+    always_ff @(posedge outstanding_clock[s / BANK]) begin
+      if (reset) begin
+        outstanding_q[s] <= 1'b0;
+      end else if (moved[s]) begin
+        outstanding_q[s] <= 1'b1;
+      end else if (completed[s]) begin
+        outstanding_q[s] <= 1'b0;
       end
     end
   end
@@ -297,7 +466,7 @@ module descriptor_store
     assign bank_addr = bank_write ? write_slot_q[8:1] : walk_slot[8:1];
 
     sram_256x64 u_low (
-      .clk       (clk),
+      .clk       (store_clock),
       .ce        (bank_write || bank_read),
       .we        (bank_write),
       .addr      (bank_addr),
@@ -311,7 +480,7 @@ module descriptor_store
     );
 
     sram_256x64 u_high (
-      .clk       (clk),
+      .clk       (store_clock),
       .ce        (bank_write || bank_read),
       .we        (bank_write),
       .addr      (bank_addr),

@@ -10,6 +10,8 @@ module epoch_release
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  test_mode,
+  input  logic                  gate_reset_open,
   input  logic                  lookup_phase_q,
   input  logic                  candidate_valid,
   input  logic [5:0]            candidate_group,
@@ -19,6 +21,7 @@ module epoch_release
   output logic                  closing_read,
   output logic [5:0]            closing_read_group,
   input  list_t                 closing_list,
+  output logic                  walk_active,
   output logic                  walk_read,
   output logic [8:0]            walk_slot,
   input  logic [1:0]            bank_busy,
@@ -162,12 +165,19 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      pick_group_q <= candidate_group;
-      pick_epoch_q <= candidate_epoch;
-      pick_sequence_q <= candidate_sequence;
-    end
+  logic pick_clock;
+
+  clock_gate u_pick_gate (
+    .clk     (clk),
+    .en      (pick),
+    .test_en (test_mode),
+    .gclk    (pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    pick_group_q <= candidate_group;
+    pick_epoch_q <= candidate_epoch;
+    pick_sequence_q <= candidate_sequence;
   end
 
   // Walk, cycle 0: read the next record
@@ -224,6 +234,7 @@ module epoch_release
   assign walk_slot = r0_chain_q ? walk_low.link : r0_next_q;
   assign last = walk_slot == list_at(entry_list_q, r0_place_q).head;
   assign walk_read = r0_active_q && link_up && !rewind && marker_q != MARKER_SEND && out_credit && scrub_credit && !bank_busy[walk_slot[0]];
+  assign walk_active = r0_active_q;
 
   // The next epoch to walk is chosen a cycle ahead. After a walk ends or rewinds, one cycle
   // passes before the next starts, so that the choice sees the read flags that changed.
@@ -241,23 +252,56 @@ module epoch_release
     start_place_q <= start_place;
   end
 
+  logic r0_start;
+
+  assign r0_start = start_any_q && !r0_hold_q && marker_q != MARKER_SEND;
+
   always_ff @(posedge clk) begin
     if (reset || rewind) begin
       r0_active_q <= 1'b0;
       r0_chain_q <= 1'b0;
     end else if (!r0_active_q) begin
-      if (start_any_q && !r0_hold_q && marker_q != MARKER_SEND) begin
+      if (r0_start) begin
         r0_active_q <= 1'b1;
-        r0_place_q <= start_place_q;
-        r0_next_q <= list_at(entry_list_q, start_place_q).tail;
         r0_chain_q <= 1'b0;
       end
     end else if (walk_read) begin
       r0_active_q <= !last;
       r0_chain_q <= !last;
     end else begin
-      r0_next_q <= walk_slot;
       r0_chain_q <= 1'b0;
+    end
+  end
+
+  // The walk registers keep their own load terms, because walk_read comes late from the
+  // store's read data. Their gates open for the whole walk.
+  logic r0_clock;
+  logic r1_clock;
+
+  clock_gate u_r0_gate (
+    .clk     (clk),
+    .en      (r0_active_q || r0_start),
+    .test_en (test_mode),
+    .gclk    (r0_clock)
+  );
+
+  clock_gate u_r1_gate (
+    .clk     (clk),
+    .en      (r0_active_q),
+    .test_en (test_mode),
+    .gclk    (r1_clock)
+  );
+
+  always_ff @(posedge r0_clock) begin
+    if (!reset && !rewind) begin
+      if (!r0_active_q) begin
+        if (r0_start) begin
+          r0_place_q <= start_place_q;
+          r0_next_q <= list_at(entry_list_q, start_place_q).tail;
+        end
+      end else if (!walk_read) begin
+        r0_next_q <= walk_slot;
+      end
     end
   end
 
@@ -272,12 +316,25 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge r1_clock) begin
     if (walk_read) begin
       r1_slot_q <= walk_slot;
       r1_last_q <= last;
       r1_place_q <= r0_place_q;
     end
+  end
+
+  // Cycle 2 registers are read only under r2_valid_q
+  logic r2_clock;
+
+  clock_gate u_r2_gate (
+    .clk     (clk),
+    .en      (r1_valid_q),
+    .test_en (test_mode),
+    .gclk    (r2_clock)
+  );
+
+  always_ff @(posedge r2_clock) begin
     r2_slot_q <= r1_slot_q;
     r2_last_q <= r1_last_q;
     r2_place_q <= r1_place_q;
@@ -329,7 +386,16 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic live_count_clock;
+
+  clock_gate u_live_count_gate (
+    .clk     (clk),
+    .en      (r2_act || rewind || gate_reset_open),
+    .test_en (test_mode),
+    .gclk    (live_count_clock)
+  );
+
+  always_ff @(posedge live_count_clock) begin
     if (reset || rewind) begin
       live_count_q <= 10'd0;
     end else if (r2_act) begin
@@ -371,9 +437,18 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      out_q[out_write_q] <= push_word;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_out
+    logic out_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (push && out_write_q == 2'(i)),
+      .test_en (test_mode),
+      .gclk    (out_clock)
+    );
+
+    always_ff @(posedge out_clock) begin
+      out_q[i] <= push_word;
     end
   end
 
@@ -426,7 +501,17 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The free's tag, amount and group are read only under freeing_q
+  logic free_clock;
+
+  clock_gate u_free_gate (
+    .clk     (clk),
+    .en      (release_ready),
+    .test_en (test_mode),
+    .gclk    (free_clock)
+  );
+
+  always_ff @(posedge free_clock) begin
     free_tag_q <= oldest_q + 2'd1;
     free_amount_q <= list_at(entry_list_q, oldest_q).count;
     free_group_q <= group_at(entry_group_q, oldest_q);
@@ -466,14 +551,22 @@ module epoch_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INFLIGHT; i++) begin
-      if (picking_q && insert_place == 2'(i)) begin
-        entry_group_q[i] <= pick_group_q;
-        entry_epoch_q[i] <= pick_epoch_q;
-        entry_sequence_q[i] <= pick_sequence_q;
-        entry_list_q[i] <= closing_list;
-      end
+  // Each entry takes the pick and the closing list read for it
+  for (genvar i = 0; i < INFLIGHT; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (picking_q && insert_place == 2'(i)),
+      .test_en (test_mode),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_group_q[i] <= pick_group_q;
+      entry_epoch_q[i] <= pick_epoch_q;
+      entry_sequence_q[i] <= pick_sequence_q;
+      entry_list_q[i] <= closing_list;
     end
   end
 

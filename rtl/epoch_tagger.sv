@@ -13,7 +13,9 @@ module epoch_tagger
   input  logic                    reset,
   input  logic                    test_mode,
   input  logic                    mbist_quiet,
+  input  logic                    gate_reset_open,
   input  logic                    lookup_phase_q,
+  input  logic                    s1_issue,
   input  logic [5:0]              s1_group,
   input  logic                    s2_valid,
   input  op_t                     s2_op,
@@ -187,12 +189,22 @@ module epoch_tagger
   logic        s3_store_q;
   logic [10:0] s2_headroom;
 
+  // Cycle 2 reads, clocked on an issue like the stage register beside them
+  logic s2_clock;
+
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s1_issue),
+    .test_en (test_mode),
+    .gclk    (s2_clock)
+  );
+
   // The operation's open epoch is read in cycle 1, and a close by the operation ahead of it,
   // decided in the same cycle, is added in cycle 2
   logic [1:0] s2_epoch_read_q;
   logic       s2_epoch_bump_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clock) begin
     s2_epoch_read_q <= open_epoch[s1_group];
     s2_epoch_bump_q <= closes && s3_op.group == s1_group;
   end
@@ -204,7 +216,7 @@ module epoch_tagger
   logic [8:0] s2_limit_new_q;
   logic [8:0] s2_limit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clock) begin
     s2_limit_read_q <= limit[s1_group];
     s2_limit_set_q <= s3_valid && s3_op.kind == OP_SETUP && s3_op.group == s1_group;
     s2_limit_new_q <= s3_op.limit;
@@ -289,7 +301,7 @@ module epoch_tagger
   // which index the flags.
   logic [7:0]  probe_first_low_q;
   logic [7:0]  probe_first_fold_q;
-  logic [31:0] probe_new_q;
+  logic [15:0] probe_new_q [2];
   logic        probe_next_tag;
   logic [7:0]  probe_partner;
   logic        probe_partner_new;
@@ -297,19 +309,49 @@ module epoch_tagger
 
   assign probe_next_tag = !s3_op.first_probe && s3_op.region[7:0] < probe_first_low_q;
   assign probe_partner = record_set ^ probe_first_fold_q;
-  assign probe_partner_new = probe_next_tag && probe_partner >= probe_first_low_q && probe_new_q[probe_partner[4:0]];
+  assign probe_partner_new = probe_next_tag && probe_partner >= probe_first_low_q && probe_new_q[probe_partner[4]][probe_partner[3:0]];
   assign probe_set_full = !s3_hit && (s3_own_full || (s3_own_seven && probe_partner_new));
 
-  always_ff @(posedge clk) begin
-    if (commit && is_probe) begin
-      if (s3_op.first_probe) begin
-        probe_first_low_q <= s3_op.region[7:0];
-        probe_first_fold_q <= record_set ^ s3_op.region[7:0];
-      end
-      if (!probe_next_tag) begin
-        probe_new_q[s3_op.region[4:0]] <= !s3_hit;
+  // Probe registers
+  // The commit comes late in cycle 3, so the gates open on any probe in the stage and the
+  // registers keep their own loads.
+  logic       probe_valid;
+  logic       probe_first_clock;
+  logic [1:0] probe_new_clock;
+
+  assign probe_valid = s3_valid && is_probe;
+
+  clock_gate u_probe_first_gate (
+    .clk     (clk),
+    .en      (probe_valid && s3_op.first_probe),
+    .test_en (test_mode),
+    .gclk    (probe_first_clock)
+  );
+
+  always_ff @(posedge probe_first_clock) begin
+    if (commit && is_probe && s3_op.first_probe) begin
+      probe_first_low_q <= s3_op.region[7:0];
+      probe_first_fold_q <= record_set ^ s3_op.region[7:0];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_probe_bank
+    logic [15:0] new_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (probe_valid && s3_op.region[4] == 1'(k)),
+      .test_en (test_mode),
+      .gclk    (probe_new_clock[k])
+    );
+
+    always_ff @(posedge probe_new_clock[k]) begin
+      if (commit && is_probe && !probe_next_tag && s3_op.region[4] == 1'(k)) begin
+        new_q[s3_op.region[3:0]] <= !s3_hit;
       end
     end
+
+    assign probe_new_q[k] = new_q;
   end
 
   always_ff @(posedge clk) begin
@@ -443,7 +485,18 @@ module epoch_tagger
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read only behind close_write_q, whose close needs a valid operation at the same edge,
+  // so these load on a valid operation alone.
+  logic close_clock;
+
+  clock_gate u_close_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (test_mode),
+    .gclk    (close_clock)
+  );
+
+  always_ff @(posedge close_clock) begin
     close_group_q <= s3_op.group;
     close_list_q <= s3_list;
   end
@@ -497,7 +550,20 @@ module epoch_tagger
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Pending queue clocks
+  // A close is known only late in cycle 3, so the gates open on any valid operation (for the
+  // entry that a close would take) and every flop keeps its own load.
+  logic            pool_valid_clock;
+  logic [POOL-1:0] pool_entry_clock;
+
+  clock_gate u_pool_valid_gate (
+    .clk     (clk),
+    .en      (s3_valid || promote || gate_reset_open),
+    .test_en (test_mode),
+    .gclk    (pool_valid_clock)
+  );
+
+  always_ff @(posedge pool_valid_clock) begin
     for (int p = 0; p < POOL; p++) begin
       if (reset) begin
         pool_valid_q[p] <= 1'b0;
@@ -509,17 +575,34 @@ module epoch_tagger
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < POOL; p++) begin
+  for (genvar p = 0; p < POOL; p++) begin : g_pool_entry
+    logic [5:0] group_q;
+    logic [1:0] epoch_q;
+    list_t      list_q;
+    logic [9:0] count_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      ((s3_valid && pool_slot == 3'(p)) || pool_done[p]),
+      .test_en (test_mode),
+      .gclk    (pool_entry_clock[p])
+    );
+
+    always_ff @(posedge pool_entry_clock[p]) begin
       if (closes && !s3_to_closing && pool_slot == 3'(p)) begin
-        pool_group_q[p] <= s3_op.group;
-        pool_epoch_q[p] <= s3_open_epoch_q;
-        pool_list_q[p] <= s3_list;
-        pool_count_q[p] <= s3_open_count_less;
+        group_q <= s3_op.group;
+        epoch_q <= s3_open_epoch_q;
+        list_q <= s3_list;
+        count_q <= s3_open_count_less;
       end else begin
-        pool_count_q[p] <= pool_count_less[p];
+        count_q <= pool_count_less[p];
       end
     end
+
+    assign pool_group_q[p] = group_q;
+    assign pool_epoch_q[p] = epoch_q;
+    assign pool_list_q[p] = list_q;
+    assign pool_count_q[p] = count_q;
   end
 
   // Group context updates, clocked per bank of eight groups
@@ -684,6 +767,17 @@ module epoch_tagger
     assign done_open_any[g] = 1'b0;
   end
 
+  // Search registers of the round-robin choices
+  // A bank's first-level result depends only on that bank's contexts and on a pointer, and the
+  // contexts change only at an edge that their gate passes. Each bank therefore reloads at the
+  // edge after its contexts were clocked, or when its pointer moves, and otherwise holds.
+  // test_mode clocks the contexts as well, so it counts as a touch.
+  logic [BANKS-1:0] bank_touched_q;
+
+  always_ff @(posedge clk) begin
+    bank_touched_q <= bank_enable | {BANKS{test_mode}};
+  end
+
   // Next group for an engine close on a full store. A take moves the pointer, which the first
   // level sees a cycle later, so the choice is held invalid for that cycle.
   logic [5:0]            rotation_pointer_q;
@@ -699,18 +793,38 @@ module epoch_tagger
     if (reset) begin
       rotation_pointer_q <= 6'(NUM_GROUPS - 1);
       rotation_taken_q <= 1'b0;
-      rotation_after_q <= '0;
-      rotation_any_q <= '0;
     end else begin
       if (rotation_take) begin
         rotation_pointer_q <= rotation_group;
       end
       rotation_taken_q <= rotation_take;
-      for (int b = 0; b < BANKS; b++) begin
-        rotation_after_q[b] <= first_of_bank(rotation_after[8*b +: 8]);
-        rotation_any_q[b] <= first_of_bank(nonempty_padded[8*b +: 8]);
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_rotation_bank
+    logic       rotation_clock;
+    logic [3:0] after_q;
+    logic [3:0] any_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (gate_reset_open || bank_touched_q[b] || rotation_taken_q),
+      .test_en (test_mode),
+      .gclk    (rotation_clock)
+    );
+
+    always_ff @(posedge rotation_clock) begin
+      if (reset) begin
+        after_q <= 4'd0;
+        any_q <= 4'd0;
+      end else begin
+        after_q <= first_of_bank(rotation_after[8*b +: 8]);
+        any_q <= first_of_bank(nonempty_padded[8*b +: 8]);
       end
     end
+
+    assign rotation_after_q[b] = after_q;
+    assign rotation_any_q[b] = any_q;
   end
 
   assign rotation_next = first_of_banks(rotation_after_q, rotation_any_q);
@@ -731,16 +845,32 @@ module epoch_tagger
   assign ready = closing_padded & ~(pick ? 64'd1 << candidate_group_q : 64'd0);
   assign ready_after = ready & groups_after(candidate_pointer);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready_after_q <= '0;
-      ready_any_q <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        ready_after_q[b] <= first_of_bank(ready_after[8*b +: 8]);
-        ready_any_q[b] <= first_of_bank(ready[8*b +: 8]);
+  // A pick already moves this cycle's pointer and hides the picked group, so the edge after it
+  // sees no change outside the picked group's bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_ready_bank
+    logic       ready_clock;
+    logic [3:0] after_q;
+    logic [3:0] any_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (gate_reset_open || bank_touched_q[b] || pick),
+      .test_en (test_mode),
+      .gclk    (ready_clock)
+    );
+
+    always_ff @(posedge ready_clock) begin
+      if (reset) begin
+        after_q <= 4'd0;
+        any_q <= 4'd0;
+      end else begin
+        after_q <= first_of_bank(ready_after[8*b +: 8]);
+        any_q <= first_of_bank(ready[8*b +: 8]);
       end
     end
+
+    assign ready_after_q[b] = after_q;
+    assign ready_any_q[b] = any_q;
   end
 
   assign candidate_next = first_of_banks(ready_after_q, ready_any_q);

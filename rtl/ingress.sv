@@ -8,6 +8,8 @@ module ingress
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_mode,
+  input  logic         gate_reset_open,
   input  logic         accept_enable,
   input  logic         cmd_valid,
   output logic         cmd_ready_q,
@@ -180,9 +182,9 @@ module ingress
     end
   end
 
-  // Cursor over the regions of a write. The register samples the port whenever it is empty, so
-  // cmd_valid only sets the valid flag. The cursor steps in the cycle after the take, which
-  // keeps the issue decision off its many enables: nothing else moves the cursor in that
+  // Cursor over the regions of a write. The command and the cursor load on an accepted command,
+  // and the gates of both open on the port's valid and ready. The cursor steps in the cycle after
+  // the take, which keeps the issue decision off its gate: nothing else moves the cursor in that
   // cycle, and the next issue comes a cycle later.
   logic take_write_q;
   logic take_setup_q;
@@ -200,17 +202,55 @@ module ingress
   // The next region and DRAM address are formed a cycle ahead, from a cursor that holds still.
   // They are used only when the write goes on past this region, which it then covers to its
   // last sector, so the DRAM step is 16 less the first sector and needs no part of the split.
+  // They are clocked on the edge after the cursor moves.
   logic [37:0] region_next_q;
   logic [31:0] dram_next_q;
+  logic        cursor_load;
+  logic        cursor_moved_q;
+  logic        command_clock;
+  logic        cursor_clock;
+  logic        next_clock;
+
+  assign cursor_load = accept || take_write_q;
 
   always_ff @(posedge clk) begin
+    cursor_moved_q <= cursor_load;
+  end
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (test_mode),
+    .gclk    (command_clock)
+  );
+
+  clock_gate u_cursor_gate (
+    .clk     (clk),
+    .en      (cursor_load),
+    .test_en (test_mode),
+    .gclk    (cursor_clock)
+  );
+
+  clock_gate u_next_gate (
+    .clk     (clk),
+    .en      (cursor_moved_q),
+    .test_en (test_mode),
+    .gclk    (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
     region_next_q <= next_region(region_q);
     dram_next_q <= next_dram(dram_q, 5'd16 - 5'(first_q));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clock) begin
+    command_q <= cmd_data;
+  end
+
+  // The port's valid reaches only the gate. Behind it, ready alone selects the port, as it did
+  // before the gate, because the late valid would not meet the cursor's data inputs.
+  always_ff @(posedge cursor_clock) begin
     if (cmd_ready_q) begin
-      command_q <= cmd_data;
       region_q <= cmd_data[41:4];
       first_q <= cmd_data[3:0];
       remaining_q <= cmd_data[50:42];
@@ -238,12 +278,41 @@ module ingress
     end
   end
 
-  // Group enables, applied in command order
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      enable_q <= '1;
-    end else if (take_setup_q) begin
-      enable_q[config_group] <= command_q[8];
+  // Group enables, applied in command order, clocked in banks of 16 groups
+  localparam int ENABLE_BANKS = (NUM_GROUPS + 15) / 16;
+
+  logic [NUM_GROUPS-1:0]   enable_load;
+  logic [ENABLE_BANKS-1:0] enable_bank;
+  logic [ENABLE_BANKS-1:0] enable_clock;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      enable_load[g] = take_setup_q && config_group == 6'(g);
+    end
+    for (int b = 0; b < ENABLE_BANKS; b++) begin
+      enable_bank[b] = gate_reset_open;
+      for (int g = 16 * b; g < 16 * (b + 1) && g < NUM_GROUPS; g++) begin
+        enable_bank[b] = enable_bank[b] || enable_load[g];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < ENABLE_BANKS; b++) begin : g_enable_bank
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (enable_bank[b]),
+      .test_en (test_mode),
+      .gclk    (enable_clock[b])
+    );
+  end
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_enable
+    always_ff @(posedge enable_clock[g / 16]) begin
+      if (reset) begin
+        enable_q[g] <= 1'b1;
+      end else if (enable_load[g]) begin
+        enable_q[g] <= command_q[8];
+      end
     end
   end
 

@@ -66,9 +66,21 @@ module issue_control
   logic [63:0] room_padded;
   op_t         inject_op;
 
+  // The room copy is clocked only when a group's room changes
   logic [NUM_GROUPS-1:0] room_q;
+  logic                  room_change;
+  logic                  room_clock;
 
-  always_ff @(posedge clk) begin
+  assign room_change = room != room_q;
+
+  clock_gate u_room_gate (
+    .clk     (clk),
+    .en      (room_change),
+    .test_en (test_mode),
+    .gclk    (room_clock)
+  );
+
+  always_ff @(posedge room_clock) begin
     room_q <= room;
   end
 
@@ -118,7 +130,18 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The cancel's reason and victim are read only behind cancel_q, which follows a valid stage 3.
+  // Their gate opens on that valid, because the cancel itself is the late cycle-3 decision.
+  logic cancel_clock;
+
+  clock_gate u_cancel_gate (
+    .clk     (clk),
+    .en      (s3_valid_q),
+    .test_en (test_mode),
+    .gclk    (cancel_clock)
+  );
+
+  always_ff @(posedge cancel_clock) begin
     reason_q <= s3_reason;
     victim_q <= s3_victim;
   end
@@ -162,13 +185,29 @@ module issue_control
   end
 
   // Replay buffer. The cancelled operation sits in stage 4, the one behind it in stage 2.
-  logic replay_cancelled;
-  logic replay_behind;
-  logic replay_pop;
+  logic       replay_cancelled;
+  logic       replay_behind;
+  logic       replay_pop;
+  logic       replay_push;
+  logic       replay_shift;
+  logic [1:0] replay_load;
+  logic [1:0] replay_clock;
 
   assign replay_cancelled = !s4_op_q.injected;
   assign replay_behind = s2_valid_q;
   assign replay_pop = s1_issue && !next_inject && replay_valid_q[0];
+  assign replay_push = cancel_q && (replay_cancelled || replay_behind);
+  assign replay_shift = !cancel_q && replay_pop;
+  assign replay_load = {replay_push, replay_push || replay_shift};
+
+  for (genvar i = 0; i < 2; i++) begin : g_replay_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (replay_load[i]),
+      .test_en (test_mode),
+      .gclk    (replay_clock[i])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,21 +223,14 @@ module issue_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cancel_q) begin
-      if (replay_cancelled && replay_behind) begin
-        replay_op_q[0] <= s4_op_q;
-        replay_op_q[1] <= s2_op_q;
-      end else if (replay_cancelled) begin
-        replay_op_q[0] <= s4_op_q;
-        replay_op_q[1] <= replay_op_q[0];
-      end else if (replay_behind) begin
-        replay_op_q[0] <= s2_op_q;
-        replay_op_q[1] <= replay_op_q[0];
-      end
-    end else if (replay_pop) begin
-      replay_op_q[0] <= replay_op_q[1];
-    end
+  // Behind their gates a cancel alone selects the pushed operation, so the wide data select
+  // comes straight from cancel_q
+  always_ff @(posedge replay_clock[0]) begin
+    replay_op_q[0] <= cancel_q ? (replay_cancelled ? s4_op_q : s2_op_q) : replay_op_q[1];
+  end
+
+  always_ff @(posedge replay_clock[1]) begin
+    replay_op_q[1] <= replay_cancelled && replay_behind ? s2_op_q : replay_op_q[0];
   end
 
   // Engine closes. A full store closes the next non-empty group in rotation once per wait. A

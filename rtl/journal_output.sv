@@ -3,6 +3,8 @@
 module journal_output (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_mode,
+  input  logic         s3_valid,
   input  logic         push,
   input  logic [127:0] push_word,
   output logic         jrn_valid_q,
@@ -27,7 +29,18 @@ module journal_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The push is the record decided late in cycle 3, too late for a gate enable, so the word
+  // loads on any operation in stage 3. It is read only under stage_valid_q.
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (test_mode),
+    .gclk    (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     stage_word_q <= push_word;
   end
 
@@ -53,7 +66,18 @@ module journal_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot is read only under moved, and a pop needs jrn_valid_q. The gate leaves the
+  // late jrn_ready out of its enable.
+  logic moved_clock;
+
+  clock_gate u_moved_gate (
+    .clk     (clk),
+    .en      (jrn_valid_q),
+    .test_en (test_mode),
+    .gclk    (moved_clock)
+  );
+
+  always_ff @(posedge moved_clock) begin
     moved_slot <= queue_q[read_q][94:86];
   end
 
@@ -75,9 +99,18 @@ module journal_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      queue_q[write_q] <= stage_word_q;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic queue_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid_q && write_q == 2'(i)),
+      .test_en (test_mode),
+      .gclk    (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      queue_q[i] <= stage_word_q;
     end
   end
 

@@ -9,6 +9,7 @@
 module link (
   input  logic         clk,
   input  logic         clk_reset,
+  input  logic         test_mode,
   input  logic         rclk,
   input  logic         rclk_reset,
   input  logic         rclk_ready_gate,
@@ -165,9 +166,20 @@ module link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      fifo_q[wr_bin_q[2:0]] <= wr_data;
+  // Each word is clocked only when it is written. Its gate stays closed in reset and in the
+  // MBIST hold, where write is low, so that a word the rclk side may still read is kept.
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (write && wr_bin_q[2:0] == 3'(i)),
+      .test_en (test_mode),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      fifo_q[i] <= wr_data;
     end
   end
 

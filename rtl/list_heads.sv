@@ -7,6 +7,9 @@ module list_heads
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
+  input  logic             mbist_hold,
+  input  logic             s3_valid,
   input  logic             s1_read,
   input  logic [5:0]       s1_group,
   input  logic             s2_valid,
@@ -45,7 +48,22 @@ module list_heads
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Memory clock
+  // Both memories share one gate with their registers. It opens for every chip enable source
+  // (the cycle-1 read, the open list write, the closing list write and the release's read of
+  // the closing list when it picks an epoch), for the MBIST hold, and for the loads of the
+  // registers behind it. The open list update is taken from stage 3, where the record is
+  // decided too late for a gate enable, so it loads on any operation in stage 3.
+  logic list_clock;
+
+  clock_gate u_list_gate (
+    .clk     (clk),
+    .en      (s1_read || write_valid_q || closing_write || closing_read || s2_valid || s3_valid || mbist_hold),
+    .test_en (test_mode),
+    .gclk    (list_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
     write_group_q <= open_write_group;
     write_list_q <= open_write_list;
   end
@@ -65,7 +83,7 @@ module list_heads
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clock) begin
     if (s2_valid) begin
       s3_list_q <= s2_list;
       s3_count_up_q <= count_up(s2_list.count);
@@ -74,7 +92,7 @@ module list_heads
 
   // Open list SRAM
   sram_64x28 u_open (
-    .clk       (clk),
+    .clk       (list_clock),
     .ce        (s1_read || write_valid_q),
     .we        (write_valid_q),
     .addr      (write_valid_q ? write_group_q : s1_group),
@@ -91,7 +109,7 @@ module list_heads
   assign closing_list = list_t'(rdata[1]);
 
   sram_64x28 u_closing (
-    .clk       (clk),
+    .clk       (list_clock),
     .ce        (closing_write || closing_read),
     .we        (closing_write),
     .addr      (closing_write ? closing_write_group : closing_read_group),

@@ -4,10 +4,14 @@
 // them beside the macro, and the compare works from the registered data. The
 // 64-word macros take part only in the addresses below 64 of each element, so
 // their march order stays exact while the 256-word macros run the full range.
+// The controller and the bundles are clocked only around a run and in reset, and
+// each read data register only behind a read of its macro.
 module mbist (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_mode,
   input  logic              mbist_en,
+  input  logic              mbist_hold,
   output logic [13:0]       bist_sel,
   output logic [13:0]       bist_ce,
   output logic [13:0]       bist_we,
@@ -32,11 +36,27 @@ module mbist (
   logic [7:0] op_addr;
   logic       op_small;
 
+  // Run clock
+  // mbist_en opens the gates directly, because the controller takes its first step at the
+  // edge that samples it high. The pin is held constant in functional and MBIST timing.
+  // mbist_hold keeps them open for the edge that clears the results after mbist_en falls.
+  logic run_open;
+  logic control_clock;
+
+  assign run_open = mbist_en | mbist_hold | reset;
+
+  clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (run_open),
+    .test_en (test_mode),
+    .gclk    (control_clock)
+  );
+
   // Controller
   assign active = mbist_en & ~reset & ~(element_q[2] & element_q[1]);
   assign single = (element_q == 3'd0) | (element_q == 3'd5);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (reset || !mbist_en) begin
       element_q <= 3'd0;
       count_q <= 8'd0;
@@ -80,8 +100,27 @@ module mbist (
     logic        check_bit_q;
     logic [63:0] data_q;
     logic        fail_q;
+    logic        bundle_clock;
+    logic        data_clock;
 
-    always_ff @(posedge clk) begin
+    // A run cut short leaves reads in the compare pipeline, so the bundle stays clocked
+    // until they drain. The next run would otherwise start on a stale check.
+    clock_gate u_bundle_gate (
+      .clk     (clk),
+      .en      (run_open | read_q | check_q),
+      .test_en (test_mode),
+      .gclk    (bundle_clock)
+    );
+
+    // The compare reads the data only in the cycle after a read
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (read_q),
+      .test_en (test_mode),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge bundle_clock) begin
       sel_q <= mbist_en;
       ce_q <= active;
       we_q <= op_write;
@@ -89,18 +128,18 @@ module mbist (
       wbit_q <= op_bit;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bundle_clock) begin
       read_q <= ce_q & ~we_q;
       read_bit_q <= wbit_q;
       check_q <= read_q;
       check_bit_q <= read_bit_q;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clock) begin
       data_q <= rdata_256[i];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bundle_clock) begin
       if (reset || !mbist_en) begin
         fail_q <= 1'b0;
       end else if (check_q && data_q != {64{check_bit_q}}) begin
@@ -129,8 +168,27 @@ module mbist (
     logic        check_bit_q;
     logic [27:0] data_q;
     logic        fail_q;
+    logic        bundle_clock;
+    logic        data_clock;
 
-    always_ff @(posedge clk) begin
+    // A run cut short leaves reads in the compare pipeline, so the bundle stays clocked
+    // until they drain. The next run would otherwise start on a stale check.
+    clock_gate u_bundle_gate (
+      .clk     (clk),
+      .en      (run_open | read_q | check_q),
+      .test_en (test_mode),
+      .gclk    (bundle_clock)
+    );
+
+    // The compare reads the data only in the cycle after a read
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (read_q),
+      .test_en (test_mode),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge bundle_clock) begin
       sel_q <= mbist_en;
       ce_q <= active & op_small;
       we_q <= op_write;
@@ -138,18 +196,18 @@ module mbist (
       wbit_q <= op_bit;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bundle_clock) begin
       read_q <= ce_q & ~we_q;
       read_bit_q <= wbit_q;
       check_q <= read_q;
       check_bit_q <= read_bit_q;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clock) begin
       data_q <= rdata_64[i];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bundle_clock) begin
       if (reset || !mbist_en) begin
         fail_q <= 1'b0;
       end else if (check_q && data_q != {28{check_bit_q}}) begin

@@ -41,6 +41,8 @@ module piculet_cgj
   logic rclk_ready_gate;
   logic mbist_reset;
   logic mbist_quiet;
+  logic mbist_hold;
+  logic gate_reset_open;
 
   reset_control u_reset_control (
     .clk             (clk),
@@ -55,7 +57,9 @@ module piculet_cgj
     .rclk_reset      (rclk_reset),
     .rclk_ready_gate (rclk_ready_gate),
     .mbist_reset     (mbist_reset),
-    .mbist_quiet     (mbist_quiet)
+    .mbist_quiet     (mbist_quiet),
+    .mbist_hold      (mbist_hold),
+    .gate_reset_open (gate_reset_open)
   );
 
   // Memory BIST
@@ -71,7 +75,9 @@ module piculet_cgj
   mbist u_mbist (
     .clk        (clk),
     .reset      (mbist_reset),
+    .test_mode  (test_mode),
     .mbist_en   (mbist_en),
+    .mbist_hold (mbist_hold),
     .bist_sel   (bist_sel),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
@@ -99,7 +105,9 @@ module piculet_cgj
   ) u_ingress (
     .clk           (clk),
     .reset         (clk_reset),
-    .accept_enable (init_done),
+    .test_mode     (test_mode),
+    .gate_reset_open (gate_reset_open),
+    .accept_enable   (init_done),
     .cmd_valid     (cmd_valid),
     .cmd_ready_q   (cmd_ready_q),
     .cmd_data      (cmd_data),
@@ -206,6 +214,8 @@ module piculet_cgj
     .clk             (clk),
     .reset           (clk_reset),
     .test_mode       (test_mode),
+    .gate_reset_open (gate_reset_open),
+    .mbist_hold      (mbist_hold),
     .init_done       (init_done),
     .lookup_phase    (lookup_phase),
     .s1_read         (s1_lookup),
@@ -214,6 +224,7 @@ module piculet_cgj
     .s1_last         (s1_op.last),
     .s2_valid        (s2_valid),
     .s2_op           (s2_op),
+    .s3_valid        (s3_valid),
     .s2_open_epoch   (s2_open_epoch),
     .open_epochs     (open_epochs),
     .s3_hit          (s3_hit),
@@ -273,6 +284,9 @@ module piculet_cgj
   list_heads u_list_heads (
     .clk                 (clk),
     .reset               (clk_reset),
+    .test_mode           (test_mode),
+    .mbist_hold          (mbist_hold),
+    .s3_valid            (s3_valid),
     .s1_read             (s1_list_read),
     .s1_group            (s1_op.group),
     .s2_valid            (s2_valid),
@@ -327,7 +341,9 @@ module piculet_cgj
     .reset               (clk_reset),
     .test_mode           (test_mode),
     .mbist_quiet         (mbist_quiet),
+    .gate_reset_open     (gate_reset_open),
     .lookup_phase_q      (lookup_phase),
+    .s1_issue            (s1_issue),
     .s1_group            (s1_op.group),
     .s2_valid            (s2_valid),
     .s2_op               (s2_op),
@@ -396,6 +412,7 @@ module piculet_cgj
   );
 
   // Descriptor store
+  logic         walk_active;
   logic         walk_read;
   logic [8:0]   walk_slot;
   logic [1:0]   bank_busy;
@@ -422,6 +439,11 @@ module piculet_cgj
   descriptor_store u_store (
     .clk                    (clk),
     .reset                  (clk_reset),
+    .test_mode              (test_mode),
+    .gate_reset_open        (gate_reset_open),
+    .mbist_hold             (mbist_hold),
+    .s3_valid               (s3_valid),
+    .walk_active            (walk_active),
     .slot                   (slot),
     .slot_ready             (slot_ready),
     .free_count             (free_count),
@@ -475,6 +497,8 @@ module piculet_cgj
   journal_output u_journal (
     .clk         (clk),
     .reset       (clk_reset),
+    .test_mode   (test_mode),
+    .s3_valid    (s3_valid),
     .push        (record),
     .push_word   (journal_word),
     .jrn_valid_q (jrn_valid_q),
@@ -498,6 +522,8 @@ module piculet_cgj
   ) u_completion (
     .clk          (clk),
     .reset        (clk_reset),
+    .test_mode    (test_mode),
+    .gate_reset_open (gate_reset_open),
     .both_reset   (clk_both_reset),
     .cpl_valid    (cpl_valid),
     .cpl_ready_q  (cpl_ready_q),
@@ -528,6 +554,8 @@ module piculet_cgj
   epoch_release u_release (
     .clk                (clk),
     .reset              (clk_reset),
+    .test_mode          (test_mode),
+    .gate_reset_open    (gate_reset_open),
     .lookup_phase_q     (lookup_phase),
     .candidate_valid    (candidate_valid),
     .candidate_group    (candidate_group),
@@ -537,6 +565,7 @@ module piculet_cgj
     .closing_read       (closing_read),
     .closing_read_group (closing_read_group),
     .closing_list       (closing_list),
+    .walk_active        (walk_active),
     .walk_read          (walk_read),
     .walk_slot          (walk_slot),
     .bank_busy          (bank_busy),
@@ -571,6 +600,7 @@ module piculet_cgj
   link u_link (
     .clk             (clk),
     .clk_reset       (clk_reset),
+    .test_mode       (test_mode),
     .rclk            (rclk),
     .rclk_reset      (rclk_reset),
     .rclk_ready_gate (rclk_ready_gate),

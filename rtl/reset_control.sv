@@ -12,7 +12,9 @@ module reset_control (
   output logic rclk_reset,
   output logic rclk_ready_gate,
   output logic mbist_reset,
-  output logic mbist_quiet
+  output logic mbist_quiet,
+  output logic mbist_hold,
+  output logic gate_reset_open
 );
 
   logic [1:0] clk_sync_q;
@@ -68,7 +70,13 @@ module reset_control (
     end
   end
 
-  assign mbist_quiet = ~test_mode & mbist_q & (mbist_hold_q == 2'd3);
+  // The count has no asynchronous clear and can power up at 3 with mbist_q high, so the
+  // cleared synchronizer holds the flag low for the whole rst_n reset.
+  assign mbist_quiet = ~test_mode & clk_sync_q[1] & mbist_q & (mbist_hold_q == 2'd3);
+  assign mbist_hold = mbist_q;
+
+  // Clock gates of banks with a synchronous reset
+  assign gate_reset_open = clk_reset & ~mbist_quiet;
 
   // Scan bypass
   // Written as an AND-OR rather than a mux: synthesis merged the mux into a

@@ -10,6 +10,8 @@ module scoreboard
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    test_mode,
+  input  logic                    gate_reset_open,
+  input  logic                    mbist_hold,
   output logic                    init_done,
   input  logic                    lookup_phase,
   input  logic                    s1_read,
@@ -18,6 +20,7 @@ module scoreboard
   input  logic [3:0]              s1_last,
   input  logic                    s2_valid,
   input  op_t                     s2_op,
+  input  logic                    s3_valid,
   input  logic [1:0]              s2_open_epoch,
   input  logic [2*NUM_GROUPS-1:0] open_epochs,
   output logic                    s3_hit,
@@ -92,15 +95,28 @@ module scoreboard
   logic       init_active_q;
   logic [7:0] init_set_q;
 
+  logic init_clock;
+
+  clock_gate u_init_gate (
+    .clk     (clk),
+    .en      (gate_reset_open || init_active_q),
+    .test_en (test_mode),
+    .gclk    (init_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       init_active_q <= 1'b1;
+    end else if (init_active_q && init_set_q == 8'd255) begin
+      init_active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge init_clock) begin
+    if (reset) begin
       init_set_q <= 8'd0;
     end else if (init_active_q) begin
       init_set_q <= init_set_q + 8'd1;
-      if (init_set_q == 8'd255) begin
-        init_active_q <= 1'b0;
-      end
     end
   end
 
@@ -115,16 +131,23 @@ module scoreboard
   logic [WAYS-1:0] record_ways;
   logic [15:0]     s2_mask_q;
 
+  logic s2_clock;
+
   assign s1_set = set_of(s1_region);
 
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s1_read),
+    .test_en (test_mode),
+    .gclk    (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock) begin
+    s2_set_q <= s1_set;
+    s2_mask_q <= sector_mask(s1_first, s1_last);
+  end
+
   always_ff @(posedge clk) begin
-    if (s1_read) begin
-      s2_set_q <= s1_set;
-      s2_mask_q <= sector_mask(s1_first, s1_last);
-    end
-    if (s2_valid) begin
-      s3_set_q <= s2_set_q;
-    end
     for (int w = 0; w < WAYS; w++) begin
       forward_q[w] <= write_enable && record_ways[w] && s1_set == s3_set_q;
     end
@@ -144,7 +167,19 @@ module scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write-back register is read only in the cycle after a record, which comes from a valid
+  // stage 3. Its gate opens on that stage's valid rather than on the record itself, which is the
+  // late end of the cycle-3 decision.
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (test_mode),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_way_q <= write_way;
     write_set_q <= write_set;
     write_entry_q <= write_entry;
@@ -154,6 +189,27 @@ module scoreboard
   match_t forward_match;
 
   assign forward_match = match_entry(write_entry_q, 128'(open_epochs), 7'(NUM_GROUPS), s2_op.region[37:8], s2_op.group, s2_open_epoch, s2_mask_q);
+
+  // Macro clocks, one gate per quad of ways
+  // A quad is clocked whenever one of its chip enables can be high, whenever one of its ways'
+  // scrub queues loads, and for the whole MBIST hold. The queues hold the macros' scrub
+  // addresses, so they share the macros' branch.
+  localparam int QUADS = WAYS / 4;
+
+  logic [WAYS-1:0]  way_access;
+  logic [QUADS-1:0] quad_enable;
+  logic [QUADS-1:0] quad_clock;
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_quad
+    assign quad_enable[q] = mbist_hold || |way_access[4*q +: 4];
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (quad_enable[q]),
+      .test_en (test_mode),
+      .gclk    (quad_clock[q])
+    );
+  end
 
   // Ways
   entry_t              way_entry [WAYS];
@@ -168,41 +224,43 @@ module scoreboard
     scoreboard_way #(
       .NUM_GROUPS (NUM_GROUPS)
     ) u_way (
-      .clk           (clk),
-      .reset         (reset),
-      .lookup_phase  (lookup_phase),
-      .lookup_read   (s1_read),
-      .lookup_set    (s1_set),
-      .compare_tag   (s2_op.region[37:8]),
-      .compare_group (s2_op.group),
-      .compare_mask  (s2_mask_q),
-      .compare_epoch (s2_open_epoch),
-      .open_epochs   (open_epochs),
-      .forward       (forward_q[w]),
-      .forward_entry (write_entry_q),
-      .forward_match (forward_match),
-      .entry         (way_entry[w]),
-      .own           (way_own[w]),
-      .other         (way_other[w]),
-      .hit           (way_hit[w]),
-      .covered       (way_covered[w]),
-      .disjoint      (way_disjoint[w]),
-      .write_enable  (write_valid_q && write_way_q == 3'(w)),
-      .write_set     (write_set_q),
-      .write_entry   (write_entry_q),
-      .init_active   (init_active_q),
-      .init_set      (init_set_q),
-      .scrub_push    (scrub_push && scrub_way == 3'(w)),
-      .scrub_set     (scrub_set),
-      .scrub_tag     (scrub_tag),
-      .scrub_fill    (scrub_fill[w]),
-      .scrub_pending (way_scrub_pending[w]),
-      .bist_sel      (bist_sel[w]),
-      .bist_ce       (bist_ce[w]),
-      .bist_we       (bist_we[w]),
-      .bist_addr     (bist_addr[w]),
-      .bist_wbit     (bist_wbit[w]),
-      .rdata         (rdata[w])
+      .ram_clk         (quad_clock[w / 4]),
+      .reset           (reset),
+      .gate_reset_open (gate_reset_open),
+      .lookup_phase    (lookup_phase),
+      .lookup_read     (s1_read),
+      .lookup_set      (s1_set),
+      .compare_tag     (s2_op.region[37:8]),
+      .compare_group   (s2_op.group),
+      .compare_mask    (s2_mask_q),
+      .compare_epoch   (s2_open_epoch),
+      .open_epochs     (open_epochs),
+      .forward         (forward_q[w]),
+      .forward_entry   (write_entry_q),
+      .forward_match   (forward_match),
+      .entry           (way_entry[w]),
+      .own             (way_own[w]),
+      .other           (way_other[w]),
+      .hit             (way_hit[w]),
+      .covered         (way_covered[w]),
+      .disjoint        (way_disjoint[w]),
+      .write_enable    (write_valid_q && write_way_q == 3'(w)),
+      .write_set       (write_set_q),
+      .write_entry     (write_entry_q),
+      .init_active     (init_active_q),
+      .init_set        (init_set_q),
+      .scrub_push      (scrub_push && scrub_way == 3'(w)),
+      .scrub_set       (scrub_set),
+      .scrub_tag       (scrub_tag),
+      .scrub_fill      (scrub_fill[w]),
+      .scrub_pending   (way_scrub_pending[w]),
+      .bist_sel        (bist_sel[w]),
+      .bist_ce         (bist_ce[w]),
+      .bist_we         (bist_we[w]),
+      .bist_addr       (bist_addr[w]),
+      .bist_wbit       (bist_wbit[w]),
+      .ram_access      (way_access[w]),
+      .rdata           (rdata[w])
     );
   end
 
@@ -239,6 +297,7 @@ module scoreboard
     s3_hits_q <= way_hit;
     s3_owns_q <= way_own;
     s3_others_q <= way_other;
+    s3_set_q <= s2_set_q;
     for (int w = 0; w < WAYS; w++) begin
       s3_entry_q[w] <= way_entry[w];
     end

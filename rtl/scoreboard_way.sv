@@ -8,8 +8,9 @@ module scoreboard_way
 #(
   parameter int NUM_GROUPS = 48
 ) (
-  input  logic                    clk,
+  input  logic                    ram_clk,
   input  logic                    reset,
+  input  logic                    gate_reset_open,
   input  logic                    lookup_phase,
   input  logic                    lookup_read,
   input  logic [7:0]              lookup_set,
@@ -42,6 +43,7 @@ module scoreboard_way
   input  logic                    bist_we,
   input  logic [7:0]              bist_addr,
   input  logic                    bist_wbit,
+  output logic                    ram_access,
   output logic [63:0]             rdata
 );
 
@@ -78,7 +80,24 @@ module scoreboard_way
   assign scrub_write = count_q != '0 && queue_live_q[head_q] && !busy;
   assign pop = count_q != '0 && (!queue_live_q[head_q] || !busy);
 
-  always_ff @(posedge clk) begin
+  // Queue state on the quad clock
+  // The queue holds this way's scrub addresses, so it shares the macro's branch. The quad gate
+  // opens on every load of the queue as well as on the macro's accesses, and each register
+  // keeps its own condition.
+  logic [SCRUB_DEPTH-1:0] entry_push;
+  logic [SCRUB_DEPTH-1:0] entry_cancel;
+  logic                   queue_load;
+
+  always_comb begin
+    for (int i = 0; i < SCRUB_DEPTH; i++) begin
+      entry_push[i] = scrub_push && tail_q == INDEX'(i);
+      entry_cancel[i] = (pop && head_q == INDEX'(i)) || (write_enable && write_set == queue_set[i]);
+    end
+  end
+
+  assign queue_load = gate_reset_open || scrub_push || pop || |entry_cancel;
+
+  always_ff @(posedge ram_clk) begin
     if (reset) begin
       head_q <= '0;
       tail_q <= '0;
@@ -98,22 +117,24 @@ module scoreboard_way
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ram_clk) begin
     for (int i = 0; i < SCRUB_DEPTH; i++) begin
       if (reset) begin
         queue_live_q[i] <= 1'b0;
-      end else if (scrub_push && tail_q == INDEX'(i)) begin
+      end else if (entry_push[i]) begin
         queue_live_q[i] <= !(write_enable && write_set == scrub_set);
-      end else if ((pop && head_q == INDEX'(i)) || (write_enable && write_set == queue_set[i])) begin
+      end else if (entry_cancel[i]) begin
         queue_live_q[i] <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scrub_push) begin
-      queue_set[tail_q] <= scrub_set;
-      queue_tag[tail_q] <= scrub_tag;
+  always_ff @(posedge ram_clk) begin
+    for (int i = 0; i < SCRUB_DEPTH; i++) begin
+      if (entry_push[i]) begin
+        queue_set[i] <= scrub_set;
+        queue_tag[i] <= scrub_tag;
+      end
     end
   end
 
@@ -137,6 +158,7 @@ module scoreboard_way
   logic [63:0] ram_wdata;
 
   assign ram_ce = init_active || write_enable || lookup_read || scrub_write;
+  assign ram_access = ram_ce || queue_load;
   assign ram_we = init_active || write_enable || scrub_write;
   assign ram_wdata = write_enable ? 64'(write_entry) : 64'd0;
 
@@ -153,7 +175,7 @@ module scoreboard_way
   end
 
   sram_256x64 u_ram (
-    .clk       (clk),
+    .clk       (ram_clk),
     .ce        (ram_ce),
     .we        (ram_we),
     .addr      (ram_addr),
