@@ -31,6 +31,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Port-level runs of the clock gating testbench: a close after a quiet spell, resets and the
+# MBIST hold against a full link FIFO, MBIST entry and exit, and a record that gives up its
+# scoreboard entry while its bank of slot flags is quiet
+
+[[extra_bench]]
+top = "gating_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
+plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace"]
+
 # Scan
 
 [[inserted]]
