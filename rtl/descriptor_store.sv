@@ -64,7 +64,7 @@ module descriptor_store
   logic [SLOTS-1:0] live_q;
   logic [SLOTS-1:0] outstanding_q;
   logic [SLOTS-1:0] owns_q;
-  logic [1:0]       tag_q [SLOTS];
+  logic [SLOTS-1:0][1:0] tag_q;
 
   // Free slot search, over chunks of 16 slots. The scan registers each chunk's first free slot,
   // and the pick takes the lowest chunk that has one.
@@ -73,7 +73,7 @@ module descriptor_store
 
   logic              search_phase_q;
   logic [CHUNKS-1:0] chunk_any_q;
-  logic [3:0]        chunk_first_q [CHUNKS];
+  logic [CHUNKS-1:0][3:0] chunk_first_q;
   logic [8:0]        found_slot;
   logic              found;
   logic [8:0]        prefetch_q [2];

@@ -404,7 +404,7 @@ module epoch_release
   end
 
   // Output queue to the link
-  logic [127:0] out_q [DEPTH];
+  logic [DEPTH-1:0][127:0] out_q;
   logic [1:0]   out_read_q;
   logic [1:0]   out_write_q;
   logic         push;

@@ -47,7 +47,7 @@ module issue_control
   logic [5:0]     inject_group_q;
 
   logic [1:0]     replay_valid_q;
-  op_t            replay_op_q [2];
+  op_t [1:0]      replay_op_q;
 
   logic           wait_store_q;
   logic [5:0]     wait_need_q;

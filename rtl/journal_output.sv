@@ -45,7 +45,7 @@ module journal_output (
   end
 
   // Queue, in which jrn_ready only moves the read pointer to keep its late arrival off the data
-  logic [127:0] queue_q [DEPTH];
+  logic [DEPTH-1:0][127:0] queue_q;
   logic [1:0]   read_q;
   logic [1:0]   write_q;
   logic [2:0]   count_q;
