@@ -10,7 +10,7 @@ GATING_EXCEPTIONS := tests/gating/gate_exceptions.txt
 GATING_MACRO_IDLE ?= macro_clocks_gated
 GATING_RUN = $(CHECK_SIM_ENV) python3 tests/gating/gating_run.py --sources $(GATING_RTL) --models $(SIM_MODELS)
 GATING_SHOW := '^(gating error|gate census|  |idle window|latest gate|excused|bad case)'
-GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|clk cycles|BENCH FAIL)'
+GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|scrub cancel|clk cycles|BENCH FAIL)'
 
 # Bad cases planted in a copy of the RTL. The release_*.patch files plant the same faults in
 # release 1.0.1, with GATING_MACRO_IDLE empty and GATING_PR3_SEED 15.
@@ -21,14 +21,15 @@ GATING_PR3_SEED ?= 9
 
 .PHONY: gating-checks gating-checks-bad gating-intent gating-intent-bad gating-wakeup gating-wakeup-bad \
 	gating-close gating-close-bad gating-reset-hold gating-reset-hold-bad gating-mbist gating-mbist-bad \
-	gating-displace gating-displace-bad gating-start gating-start-bad gating-lockstep gating-lockstep-bad
+	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-start gating-start-bad \
+	gating-lockstep gating-lockstep-bad
 
 # Each check writes one PASS or FAIL line to $(GATING_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects the bad case for the expected reason.
-gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace gating-start \
-	gating-lockstep
+gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace \
+	gating-scrub-cancel gating-start gating-lockstep
 gating-checks-bad: gating-intent-bad gating-wakeup-bad gating-close-bad gating-reset-hold-bad gating-mbist-bad \
-	gating-displace-bad gating-start-bad gating-lockstep-bad
+	gating-displace-bad gating-scrub-cancel-bad gating-start-bad gating-lockstep-bad
 
 # Bad case NAME, the run's arguments, and a pattern of the result line that it must give
 define gating_bad_case
@@ -104,6 +105,16 @@ gating-displace: $(SIM_CELLS)
 
 gating-displace-bad: $(SIM_CELLS)
 	$(call gating_bad_case,displace_owns,$(GATING_PORT) --name "displaced owner" --plusargs test=displace --patch tests/gating/cases/owns_gate_displaced.patch,write .* decision 1)
+
+# A write-back to the set of a scrub still queued at each place of way 4's queue, which must drop
+# that scrub; the bad case is the sign-off mutant that removes the write-back from the cancel at
+# place 3 of way 4
+gating-scrub-cancel: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "scrub cancel" --plusargs test=scrub_cancel --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/scrub_cancel --result $(GATING_BUILD)/scrub_cancel.result
+
+gating-scrub-cancel-bad: $(SIM_CELLS)
+	$(call gating_bad_case,scrub_cancel_way4,$(GATING_PORT) --name "scrub cancel" --plusargs test=scrub_cancel --patch tests/gating/cases/scrub_cancel_way4.patch,write .* decision 2)
 
 # Start states: four-state from power-up with mbist_en high (also while test_mode falls), and
 # random register start states. A random start shows a missed reset only where the drawn state

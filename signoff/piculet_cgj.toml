@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 [[extra_bench]]
 top = "gating_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
-plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace"]
+plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace", "+test=scrub_cancel"]
 
 # Scan
 

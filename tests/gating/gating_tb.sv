@@ -874,6 +874,82 @@ module gating_tb;
     drain();
   endtask
 
+  // Run: a write-back to the set of a scrub still queued in way 4 must cancel that scrub, at
+  // every place of the queue. Ways are taken from a start that steps with every write-back, so
+  // the fifth record of every eight lands in way 4. Records A of group 9 are placed in way 4 of
+  // eight sets whose other ways hold open epochs of other groups. Their epoch is released while
+  // coalescing writes to a region whose entry also lies in way 4 keep that way written in every
+  // cycle that a scrub could use, so the eight scrubs fill the queue and wait. Writes B of the
+  // group's next epoch then take the same eight entries, the only free way of each set. A scrub
+  // that still went ahead would clear B's entry, and the full write C that follows would be
+  // journaled as new instead of coalescing B.
+  task automatic test_scrub_cancel(int first_set, int stream_set, int length);
+    int g;
+    int h;
+    int first_b;
+    int c_ids[8];
+    int applied;
+    longint start;
+    longint applied_at;
+    longint journaled_at;
+    g = 9;
+    h = 11;
+    set_rates(100, 100, 2, 8, 1'b0);
+
+    // per set: ways 0 to 3 and 5 to 7 for groups 30 to 36, A in way 4, every completion held
+    media.hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 4));
+      for (int i = 4; i < 7; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
+    end
+
+    // the stream's region in way 4 of another set
+    for (int i = 0; i < 4; i++) void'(source.write(37 + i, sector_at(mix.tag_of[37 + i], 8'(stream_set), 0), 1));
+    void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
+    void'(source.close(g));
+    wait_journaled();
+    media.hold = 1'b0;
+    for (int f = 30; f < 41; f++) media.release_held(f, cycle);
+    media.release_held(h, cycle);
+    wait_completed();
+
+    // A's completions go back once the stream has started. The eight B come in the middle of
+    // the stream, and A's epoch must reach the link before the first B is journaled.
+    applied = model.remote.applied;
+    for (int i = 0; i < length; i++) void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
+    first_b = source.count;
+    for (int k = 0; k < 8; k++) void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 4));
+    for (int i = 0; i < length / 2; i++) void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
+    while (cmd_valid !== 1'b1) @(posedge clk);
+    media.release_held(g, cycle);
+    start        = cycle;
+    applied_at   = -1;
+    journaled_at = -1;
+    while (source.items.size() > 0 || !model.journaled()) begin
+      @(posedge clk);
+      if (applied_at < 0 && model.remote.applied > applied) applied_at = cycle;
+      if (journaled_at < 0 && model.outcome.exists(first_b) && model.outcome[first_b] != "") journaled_at = cycle;
+      if (cycle - start > 2000) fail("stream not journaled within 2000 cycles");
+    end
+    if (applied_at < 0 || applied_at >= journaled_at) begin
+      fail($sformatf("A's epoch applied at clk cycle %0d, the first B journaled at %0d", applied_at, journaled_at));
+    end
+    cycles(40);
+
+    // each C covers its B and must coalesce it
+    for (int k = 0; k < 8; k++) c_ids[k] = source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 16);
+    wait_journaled();
+    foreach (c_ids[k]) begin
+      if (model.outcome[c_ids[k]] != "1C") begin
+        fail($sformatf("C of set %0d was recorded as \"%s\", expected \"1C\"", first_set + k, model.outcome[c_ids[k]]));
+      end
+    end
+    $display("scrub cancel: 8 scrubs of way 4 held by a stream of %0d writes, A's epoch applied %0d cycles before the first B, every C coalesced",
+             length * 3 / 2, journaled_at - applied_at);
+    drain();
+  endtask
+
   // Run: busy and idle phases for the gate census of the own checks
 
   task automatic test_intent();
@@ -1042,6 +1118,7 @@ module gating_tb;
       "wakeup":       test_wakeup();
       "start":        test_start(start_kind);
       "displace":     test_displace(displace_slot);
+      "scrub_cancel": test_scrub_cancel(17, 40, 24);
       default:        fail($sformatf("unknown test %s", test));
     endcase
     pass();
