@@ -355,9 +355,11 @@ in the plan, and the last column names the test or run that covers it.
      - serious
      - Each macro gate's enable is the OR of every chip-enable source of its
        macros, each formed from ``clk`` flops.
-     - pending: a close whose last completion arrives after the engine has
-       gone quiet, and a monitor on every macro that no chip enable is high
-       at an edge that its gate blocks
+     - gating testbench ``test=close_quiet`` (16 closes whose last
+       completion comes after 60 to 260 quiet cycles), and the gating intent
+       check, whose monitor on every SRAM wrapper fails if a chip enable is
+       high at an edge that its clock does not see. Both reject the RTL with
+       the pick's read left out of the list-head gate
    * - PR-2
      - Opening every gate for the first reset edges also clocks banks
        without a reset. With the load mux gone, every link FIFO word loads
@@ -367,8 +369,10 @@ in the plan, and the last column names the test or run that covers it.
      - serious
      - Only banks with a synchronous reset open in reset. FIFO words, queue
        entries and write data keep exactly their load condition.
-     - pending: ``rst_n`` and, separately, the MBIST hold asserted with the
-       link FIFO full and the link stalled
+     - gating testbench ``test=reset_stall`` and ``test=mbist_stall``
+       (``rst_n``, and separately the MBIST hold at swept phases of ``rclk``,
+       with the link FIFO full and ``rep_ready`` low). Both reject the RTL whose
+       FIFO word gates open in reset
    * - PR-3
      - A count of the first four reset edges cannot be kept from power-up,
        because only the reset synchronizers clear asynchronously. The
@@ -380,24 +384,30 @@ in the plan, and the last column names the test or run that covers it.
      - Gates of banks with a reset stay open for the whole ``rst_n`` reset.
        The four-edge count is used only in the MBIST hold, cleared by the
        reset and restarted while ``mbist_en`` is low.
-     - pending: the four-state reset check and the gate simulation from a
-       random start, also with ``mbist_en`` high at power-up
+     - the gating start check (four-state runs with ``mbist_en`` high at
+       power-up and from scan mode, and 48 random register starts), the
+       project's four-state reset check, and sign-off's gate simulation from
+       random starts. The start check rejects the RTL whose hold count is not
+       cleared in reset
    * - PR-4
      - With every gate closed, 7.1 mW of idle power stays in the macros, so
        the 15 mW target needs about 85% of the flops gated even with no
        saving in the clock tree.
      - minor
      - The plan states the budget and the 85% share as a target.
-     - pending: the power split by part, before and after
+     - power split by part before and after (``power_split_16`` and
+       ``power_split_18``): 98.5% of the ``clk`` flops gated, idle 9.3 mW
    * - PR-5
      - The slot-flag arrays alone need 96 gates in banks of 16, so there are
        about 150 gates, not 60. At 0.277 um2 each, utilization still holds.
      - minor
      - The plan's count.
-     - pending: the gate count and utilization of the first gated layout
+     - ``gated_layout_17``: 279 gates (160 of them on the store's five flag
+       arrays), 62% utilization routed. The plan gives the count
    * - PR-6
      - The ceiling on the virus power mixed the whole-run sign-off figure
        (61.78 mW) with the power split's window figure (62.07 mW).
      - minor
      - Before and after come from the same measurement, and both are given.
-     - pending: the power split and the sign-off power run
+     - the power split's windows and the sign-off power run, both given in
+       the README for each release

@@ -20,3 +20,7 @@ release_1_0_1,2026-12-23,ee0f9ef (build of 9d51895 from full_signoff_13),signoff
 ci_clone_14,2026-12-23,e125126 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check (56.0% at the floorplan) and every bad case rejected; 10 min 21 s on 8 threads
 drc_sample_12,2026-12-23,1b39cc3 (GDS of full_signoff_8; the layout of release 1.0.1),signoff (drc --seed 13 to 51),,,,,,,39 further draws of the sampled DRC deck each pass; with the whole run and seeds 1 to 12 276 of 330 windows checked; three draws in a row without a new window not reached (stopped after seed 51); see drc_sample_12.txt
 ci_clone_15,2026-12-23,0083203 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; floorplan check and every bad case rejected; 11 min 35 s on 8 threads
+power_split_16,2026-12-23,427bb85 (release 1.0.1 layout of full_signoff_13),power split (make power-split),,,,,,,before the clock gates: virus 62.07 mW; MBIST 57.05 mW; idle 55.55 mW; scan shift 16.19 mW; reset 59.23 mW (each with 5.28 mW added to the macros); 3143 of 12599 clk flops behind a gate (24.9%); see power_split_16.txt
+gated_layout_17,2026-12-23,83e052b (first gated RTL; own build),flow to GDS and gate timing at the clock tree,0.112,0.000,0.008,not logged,0,,279 clock gates; 61439 cells; 98.5% of clk flops gated; placed +3.6 ps; clock tree skew 38.3 ps setup +33.7 ps hold +9.1 ps; routed setup +112.0 ps hold +8.4 ps; worst enable setup +33.7 ps (tagger bank gate) and hold +20.5 ps at FF; no ECO repair; see gated_layout_17.rst
+power_split_18,2026-12-23,83e052b (layout of gated_layout_17),power split (make power-split),,,,,,,after the clock gates: virus 50.12 mW; MBIST 47.73 mW (virus +5.0% and +5.6% without the addition); idle 9.33 mW (4.05 mW without the addition); scan shift 16.44 mW; reset 39.54 mW; 12417 of 12607 clk flops gated (98.5%); see power_split_18.txt
+full_signoff_19,2026-12-23,3906b8c (fresh clone; make signoff with --record),signoff,0.124,0.000,0.008,not logged,0,10191,SIGNOFF FAIL: 27 passed; rtl could not read the RTL: five arrays whose words load on clocks of their own stayed memories with a write port per gated clock ($mem_v2); power 49.60 mW; fixed by packed arrays in 43e73b9; the own checks did not run
