@@ -10,7 +10,7 @@ GATING_EXCEPTIONS := tests/gating/gate_exceptions.txt
 GATING_MACRO_IDLE ?= macro_clocks_gated
 GATING_RUN = $(CHECK_SIM_ENV) python3 tests/gating/gating_run.py --sources $(GATING_RTL) --models $(SIM_MODELS)
 GATING_SHOW := '^(gating error|gate census|  |idle window|latest gate|excused|bad case)'
-GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|scrub cancel|clk cycles|BENCH FAIL)'
+GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|scrub cancel|store written|group enable|clk cycles|BENCH FAIL)'
 
 # Bad cases planted in a copy of the RTL. The release_*.patch files plant the same faults in
 # release 1.0.1, with GATING_MACRO_IDLE empty and GATING_PR3_SEED 15.
@@ -21,15 +21,18 @@ GATING_PR3_SEED ?= 9
 
 .PHONY: gating-checks gating-checks-bad gating-intent gating-intent-bad gating-wakeup gating-wakeup-bad \
 	gating-close gating-close-bad gating-reset-hold gating-reset-hold-bad gating-mbist gating-mbist-bad \
-	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-start gating-start-bad \
+	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-store-written \
+	gating-store-written-bad gating-store-written-456 gating-store-written-456-bad gating-group-enable \
+	gating-group-enable-bad gating-start gating-start-bad \
 	gating-lockstep gating-lockstep-bad
 
 # Each check writes one PASS or FAIL line to $(GATING_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects the bad case for the expected reason.
 gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace \
-	gating-scrub-cancel gating-start gating-lockstep
+	gating-scrub-cancel gating-store-written gating-store-written-456 gating-group-enable gating-start gating-lockstep
 gating-checks-bad: gating-intent-bad gating-wakeup-bad gating-close-bad gating-reset-hold-bad gating-mbist-bad \
-	gating-displace-bad gating-scrub-cancel-bad gating-start-bad gating-lockstep-bad
+	gating-displace-bad gating-scrub-cancel-bad gating-store-written-bad gating-store-written-456-bad gating-group-enable-bad gating-start-bad \
+	gating-lockstep-bad
 
 # Bad case NAME, the run's arguments, and a pattern of the result line that it must give
 define gating_bad_case
@@ -115,6 +118,36 @@ gating-scrub-cancel: $(SIM_CELLS)
 
 gating-scrub-cancel-bad: $(SIM_CELLS)
 	$(call gating_bad_case,scrub_cancel_way4,$(GATING_PORT) --name "scrub cancel" --plusargs test=scrub_cancel --patch tests/gating/cases/scrub_cancel_way4.patch,write .* decision 2)
+
+# A dead record whose slot differs from a written one in bit 4 only, with its epoch released
+# afterwards; the bad case is the sign-off mutant that reads that bit as 0 in slot 451's
+# written term, so that writing slot 467 brings slot 451 back to life
+gating-store-written: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "store written" --plusargs test=store_written --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/store_written --result $(GATING_BUILD)/store_written.result
+
+gating-store-written-bad: $(SIM_CELLS)
+	$(call gating_bad_case,store_written_451,$(GATING_PORT) --name "store written" --plusargs test=store_written --patch tests/gating/cases/store_written_451.patch,slot 451 is not a live record)
+
+# The same run with the dead record in slot 456 and the store filled to slot 472; the bad case
+# is the sign-off mutant that ties slot 456's written term high, so that the dead record comes
+# back to life at the next edge of its bank's clock
+gating-store-written-456: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "store written 456" --plusargs test=store_written slot=456 --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/store_written_456 --result $(GATING_BUILD)/store_written_456.result
+
+gating-store-written-456-bad: $(SIM_CELLS)
+	$(call gating_bad_case,store_written_456,$(GATING_PORT) --name "store written 456" --plusargs test=store_written slot=456 --patch tests/gating/cases/store_written_456.patch,slot 456 is not a live record)
+
+# Every group disabled and enabled again by set-up packets, with writes to it and to the next
+# group; the bad case is the sign-off mutant by which a set-up for any other group loads group
+# 19's enable and one for group 19 does not
+gating-group-enable: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "group enable" --plusargs test=group_enable --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/group_enable --result $(GATING_BUILD)/group_enable.result
+
+gating-group-enable-bad: $(SIM_CELLS)
+	$(call gating_bad_case,group_enable_19,$(GATING_PORT) --name "group enable" --plusargs test=group_enable --patch tests/gating/cases/group_enable_19.patch,expected lba .* group 19 )
 
 # Start states: four-state from power-up with mbist_en high (also while test_mode falls), and
 # random register start states. A random start shows a missed reset only where the drawn state

@@ -950,6 +950,71 @@ module gating_tb;
     drain();
   endtask
 
+  // Run: a dead record's live flag must stay clear while the slot 16 above it is written, as
+  // the two slots differ only in bit 4 of the slot number. Record A (slot target) is killed by
+  // C, a full write to its region in the same epoch, and records of other groups then fill the
+  // store up to slot target + 16. If A's flag came back, the release would send A on the link.
+  task automatic test_store_written(int target);
+    int g;
+    int id;
+    g = 9;
+    set_rates(100, 100, 2, 8, 1'b0);
+    if (target > 495) fail($sformatf("slot %0d leaves no slot 16 above it", target));
+
+    // A, then C over the whole region
+    if (target > 0) fill_slots(-1, target - 1, 16);
+    void'(source.write(g, sector_at(mix.tag_of[g], 8'd0, 0), 4));
+    wait_journaled();
+    if (int'(last_journal[94:86]) != target) fail($sformatf("record A went to slot %0d, not %0d", last_journal[94:86], target));
+    id = source.write(g, sector_at(mix.tag_of[g], 8'd0, 0), 16);
+    wait_journaled();
+    if (model.outcome[id] != "0C") fail($sformatf("C was recorded as \"%s\", expected \"0C\"", model.outcome[id]));
+    cycles(10);
+
+    // the slots above, then the release of A's epoch
+    fill_slots(target + 1, target + 16, 24);
+    void'(source.close(g));
+    wait_journaled();
+    wait_released();
+    $display("store written: record A in slot %0d stayed dead while slot %0d was written, and its epoch went out with C alone",
+             target, target + 16);
+    drain();
+  endtask
+
+  // Run: a set-up packet loads the enable of its own group only. Each group in turn is
+  // disabled, with a write to it that must be dropped and a write to the next group that must
+  // be journaled, and is then enabled again and written. Every write opens its own set.
+  task automatic test_group_enable();
+    int dropped;
+    int journaled;
+    dropped   = 0;
+    journaled = 0;
+    set_rates(100, 100, 2, 8, 1'b0);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int next;
+      next = (g + 1) % NUM_GROUPS;
+      void'(source.setup(g, 1'b0, 0));
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(3 * g), 0), 1));
+      void'(source.write(next, sector_at(mix.tag_of[next], 8'(3 * g + 1), 0), 1));
+      void'(source.setup(g, 1'b1, 0));
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(3 * g + 2), 0), 1));
+    end
+    wait_journaled();
+    foreach (model.outcome[id]) begin
+      if (model.outcome[id] == "dropped") dropped++;
+      else if (model.outcome[id] != "") journaled++;
+    end
+    if (dropped != NUM_GROUPS || journaled != 2 * NUM_GROUPS) begin
+      fail($sformatf("%0d writes dropped and %0d journaled, expected %0d and %0d", dropped, journaled, NUM_GROUPS,
+                     2 * NUM_GROUPS));
+    end
+    if (err_status !== 8'h02) fail($sformatf("err_status %b after the writes to disabled groups, expected 00000010", err_status));
+    void'(source.clear(8'h02));
+    $display("group enable: %0d groups disabled and enabled again, %0d writes dropped and %0d journaled", NUM_GROUPS,
+             dropped, journaled);
+    drain();
+  endtask
+
   // Run: busy and idle phases for the gate census of the own checks
 
   task automatic test_intent();
@@ -1041,6 +1106,7 @@ module gating_tb;
   initial begin
     string start_kind;
     int    displace_slot;
+    int    written_slot;
     rst_n            = 1'b1;
     rrst_n           = 1'b1;
     mbist_en         = 1'b0;
@@ -1091,6 +1157,8 @@ module gating_tb;
     void'($value$plusargs("idle_after=%d", idle_after));
     displace_slot = 452;
     void'($value$plusargs("slot=%d", displace_slot));
+    written_slot = 451;
+    void'($value$plusargs("slot=%d", written_slot));
     rng    = new(seed);
     source = new();
     media  = new(rng);
@@ -1119,6 +1187,8 @@ module gating_tb;
       "start":        test_start(start_kind);
       "displace":     test_displace(displace_slot);
       "scrub_cancel": test_scrub_cancel(17, 40, 24);
+      "store_written": test_store_written(written_slot);
+      "group_enable": test_group_enable();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     pass();
