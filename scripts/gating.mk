@@ -10,7 +10,7 @@ GATING_EXCEPTIONS := tests/gating/gate_exceptions.txt
 GATING_MACRO_IDLE ?= macro_clocks_gated
 GATING_RUN = $(CHECK_SIM_ENV) python3 tests/gating/gating_run.py --sources $(GATING_RTL) --models $(SIM_MODELS)
 GATING_SHOW := '^(gating error|gate census|  |idle window|latest gate|excused|bad case)'
-GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|scrub cancel|store written|group enable|clk cycles|BENCH FAIL)'
+GATING_PORT_SHOW := '^(model:|MBIST|reset with|quiet close|after MBIST|displace|scrub cancel|scrub push|store written|epoch wrap|group enable|clk cycles|BENCH FAIL)'
 
 # Bad cases planted in a copy of the RTL. The release_*.patch files plant the same faults in
 # release 1.0.1, with GATING_MACRO_IDLE empty and GATING_PR3_SEED 15.
@@ -21,17 +21,20 @@ GATING_PR3_SEED ?= 9
 
 .PHONY: gating-checks gating-checks-bad gating-intent gating-intent-bad gating-wakeup gating-wakeup-bad \
 	gating-close gating-close-bad gating-reset-hold gating-reset-hold-bad gating-mbist gating-mbist-bad \
-	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-store-written \
-	gating-store-written-bad gating-store-written-456 gating-store-written-456-bad gating-group-enable \
+	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-scrub-push \
+	gating-scrub-push-bad gating-store-written gating-store-written-bad gating-store-written-456 \
+	gating-store-written-456-bad gating-epoch-wrap gating-epoch-wrap-bad gating-group-enable \
 	gating-group-enable-bad gating-start gating-start-bad \
 	gating-lockstep gating-lockstep-bad
 
 # Each check writes one PASS or FAIL line to $(GATING_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects the bad case for the expected reason.
 gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace \
-	gating-scrub-cancel gating-store-written gating-store-written-456 gating-group-enable gating-start gating-lockstep
+	gating-scrub-cancel gating-scrub-push gating-store-written gating-store-written-456 gating-epoch-wrap \
+	gating-group-enable gating-start gating-lockstep
 gating-checks-bad: gating-intent-bad gating-wakeup-bad gating-close-bad gating-reset-hold-bad gating-mbist-bad \
-	gating-displace-bad gating-scrub-cancel-bad gating-store-written-bad gating-store-written-456-bad gating-group-enable-bad gating-start-bad \
+	gating-displace-bad gating-scrub-cancel-bad gating-scrub-push-bad gating-store-written-bad \
+	gating-store-written-456-bad gating-epoch-wrap-bad gating-group-enable-bad gating-start-bad \
 	gating-lockstep-bad
 
 # Bad case NAME, the run's arguments, and a pattern of the result line that it must give
@@ -119,6 +122,16 @@ gating-scrub-cancel: $(SIM_CELLS)
 gating-scrub-cancel-bad: $(SIM_CELLS)
 	$(call gating_bad_case,scrub_cancel_way4,$(GATING_PORT) --name "scrub cancel" --plusargs test=scrub_cancel --patch tests/gating/cases/scrub_cancel_way4.patch,write .* decision 2)
 
+# A scrub pushed while way 4 writes back the set 64 above its own, which must stay live; the bad
+# case is the sign-off mutant that reads bit 6 of the scrub's set as 1 in way 4's cancel at the
+# push, so that A's entry outlives its epoch and a later write of the same epoch value hits it
+gating-scrub-push: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/scrub_push --result $(GATING_BUILD)/scrub_push.result
+
+gating-scrub-push-bad: $(SIM_CELLS)
+	$(call gating_bad_case,scrub_push_way4,$(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --patch tests/gating/cases/scrub_push_way4.patch,write .* decision 0)
+
 # A dead record whose slot differs from a written one in bit 4 only, with its epoch released
 # afterwards; the bad case is the sign-off mutant that reads that bit as 0 in slot 451's
 # written term, so that writing slot 467 brings slot 451 back to life
@@ -138,6 +151,17 @@ gating-store-written-456: $(SIM_CELLS)
 
 gating-store-written-456-bad: $(SIM_CELLS)
 	$(call gating_bad_case,store_written_456,$(GATING_PORT) --name "store written 456" --plusargs test=store_written slot=456 --patch tests/gating/cases/store_written_456.patch,slot 456 is not a live record)
+
+# A record released without any write-back displacing it must still own its entry, so that the
+# entry is scrubbed before its group's epoch takes the same value four closes later. The bad
+# case is the sign-off mutant that takes every pointer of the store's last decision as a
+# displacement, which clears slot 0's owns flag through the pointer of an empty entry.
+gating-epoch-wrap: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "epoch wrap" --plusargs test=epoch_wrap --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/epoch_wrap --result $(GATING_BUILD)/epoch_wrap.result
+
+gating-epoch-wrap-bad: $(SIM_CELLS)
+	$(call gating_bad_case,epoch_wrap_owns,$(GATING_PORT) --name "epoch wrap" --plusargs test=epoch_wrap --patch tests/gating/cases/epoch_wrap_owns.patch,write .* decision 0)
 
 # Every group disabled and enabled again by set-up packets, with writes to it and to the next
 # group; the bad case is the sign-off mutant by which a set-up for any other group loads group

@@ -950,6 +950,75 @@ module gating_tb;
     drain();
   endtask
 
+  // Run: a scrub pushed in the cycle of a write-back to another set of its way must stay
+  // live. As in the scrub cancel run, records A of group 9 sit in way 4 of eight sets and a
+  // stream of coalescing writes keeps way 4 written while A's epoch is released, but here the
+  // stream's region lies in way 4 of the set 64 above one of A's sets, so the two sets differ
+  // in bit 6 only. The walk pushes A's scrubs from the last set down, three cycles in four, and
+  // with offset 5 the scrub of set 22 is pushed in a cycle in which the stream writes back set
+  // 86. A scrub taken as cancelled at its push leaves A's entry with A's group and epoch. Three
+  // more closes bring the group's open epoch back to A's value, and a full write D to A's
+  // region would then coalesce the released record instead of being journaled as new.
+  task automatic test_scrub_push(int first_set, int offset, int length);
+    int g;
+    int h;
+    int stream_set;
+    int epoch;
+    int d_ids[8];
+    g          = 9;
+    h          = 11;
+    stream_set = first_set + 64 + offset;
+    set_rates(100, 100, 2, 8, 1'b0);
+    if (offset < 0 || offset > 7) fail($sformatf("stream offset %0d is not one of A's eight sets", offset));
+
+    // per set: ways 0 to 3 and 5 to 7 for groups 30 to 36, A in way 4, every completion held
+    media.hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 4));
+      for (int i = 4; i < 7; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
+    end
+
+    // the stream's region in way 4 of the set 64 above
+    for (int i = 0; i < 4; i++) void'(source.write(37 + i, sector_at(mix.tag_of[37 + i], 8'(stream_set), 0), 1));
+    void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
+    epoch = model.open_epoch(g);
+    void'(source.close(g));
+    wait_journaled();
+    media.hold = 1'b0;
+    for (int f = 30; f < 41; f++) media.release_held(f, cycle);
+    media.release_held(h, cycle);
+    wait_completed();
+
+    // A's completions go back once the stream has started
+    for (int i = 0; i < length; i++) void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
+    while (cmd_valid !== 1'b1) @(posedge clk);
+    media.release_held(g, cycle);
+    wait_journaled();
+    wait_released();
+
+    // three more epochs, each in a set of its own, bring back A's epoch value
+    for (int round = 0; round < 3; round++) begin
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + 128 + round), 0), 4));
+      void'(source.close(g));
+    end
+    wait_journaled();
+    wait_released();
+    if (model.open_epoch(g) != epoch) fail($sformatf("group %0d has open epoch %0d, not A's %0d", g, model.open_epoch(g), epoch));
+
+    // each D covers A's region and must open a new entry
+    for (int k = 0; k < 8; k++) d_ids[k] = source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 16);
+    wait_journaled();
+    foreach (d_ids[k]) begin
+      if (model.outcome[d_ids[k]] != $sformatf("%0dN", epoch)) begin
+        fail($sformatf("D of set %0d was recorded as \"%s\", expected \"%0dN\"", first_set + k, model.outcome[d_ids[k]], epoch));
+      end
+    end
+    $display("scrub push: A's scrubs pushed beside a stream of %0d write-backs to set %0d, every D of epoch %0d new",
+             length, stream_set, epoch);
+    drain();
+  endtask
+
   // Run: a dead record's live flag must stay clear while the slot 16 above it is written, as
   // the two slots differ only in bit 4 of the slot number. Record A (slot target) is killed by
   // C, a full write to its region in the same epoch, and records of other groups then fill the
@@ -978,6 +1047,44 @@ module gating_tb;
     wait_released();
     $display("store written: record A in slot %0d stayed dead while slot %0d was written, and its epoch went out with C alone",
              target, target + 16);
+    drain();
+  endtask
+
+  // Run: a record that no write-back displaced still owns its entry at release, so the entry is
+  // scrubbed before the group's epoch comes round to the same value. Record A, the first of the
+  // run, lands in slot 0, which is also the pointer of every empty entry. Its epoch is released
+  // and the group closes three more epochs, each with one record in another set. C then writes
+  // A's region in the reopened epoch 0 with sectors that A left free. If A's owns flag had
+  // cleared early, its entry would still be there and C would be journaled as added to A.
+  task automatic test_epoch_wrap();
+    int g;
+    int id;
+    g = 9;
+    set_rates(100, 100, 2, 8, 1'b0);
+
+    // A alone in epoch 0
+    void'(source.write(g, sector_at(mix.tag_of[g], 8'd0, 0), 4));
+    wait_journaled();
+    if (int'(last_journal[94:86]) != 0 || int'(last_journal[85:84]) != 0) begin
+      fail($sformatf("record A went to slot %0d in epoch %0d, not slot 0 in epoch 0", last_journal[94:86], last_journal[85:84]));
+    end
+    void'(source.close(g));
+    wait_journaled();
+    wait_released();
+
+    // epochs 1 to 3, one record each
+    for (int epoch = 1; epoch < 4; epoch++) begin
+      void'(source.write(g, sector_at(mix.tag_of[g], 8'(epoch), 0), 4));
+      void'(source.close(g));
+      wait_journaled();
+      wait_released();
+    end
+    cycles(20);
+
+    id = source.write(g, sector_at(mix.tag_of[g], 8'd0, 4), 4);
+    wait_journaled();
+    if (model.outcome[id] != "0N") fail($sformatf("C was recorded as \"%s\", expected \"0N\"", model.outcome[id]));
+    $display("epoch wrap: record A in slot 0 was scrubbed at its release, and C in the same region four epochs on was journaled as new");
     drain();
   endtask
 
@@ -1187,7 +1294,9 @@ module gating_tb;
       "start":        test_start(start_kind);
       "displace":     test_displace(displace_slot);
       "scrub_cancel": test_scrub_cancel(17, 40, 24);
+      "scrub_push":   test_scrub_push(17, 5, 32);
       "store_written": test_store_written(written_slot);
+      "epoch_wrap":   test_epoch_wrap();
       "group_enable": test_group_enable();
       default:        fail($sformatf("unknown test %s", test));
     endcase
