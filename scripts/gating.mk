@@ -23,19 +23,19 @@ GATING_PR3_SEED ?= 9
 	gating-close gating-close-bad gating-reset-hold gating-reset-hold-bad gating-mbist gating-mbist-bad \
 	gating-displace gating-displace-bad gating-scrub-cancel gating-scrub-cancel-bad gating-scrub-push \
 	gating-scrub-push-bad gating-store-written gating-store-written-bad gating-store-written-456 \
-	gating-store-written-456-bad gating-epoch-wrap gating-epoch-wrap-bad gating-group-enable \
-	gating-group-enable-bad gating-start gating-start-bad \
+	gating-store-written-456-bad gating-epoch-wrap gating-epoch-wrap-bad gating-epoch-wrap-101 \
+	gating-epoch-wrap-101-bad gating-group-enable gating-group-enable-bad gating-start gating-start-bad \
 	gating-lockstep gating-lockstep-bad
 
 # Each check writes one PASS or FAIL line to $(GATING_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects the bad case for the expected reason.
 gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace \
 	gating-scrub-cancel gating-scrub-push gating-store-written gating-store-written-456 gating-epoch-wrap \
-	gating-group-enable gating-start gating-lockstep
+	gating-epoch-wrap-101 gating-group-enable gating-start gating-lockstep
 gating-checks-bad: gating-intent-bad gating-wakeup-bad gating-close-bad gating-reset-hold-bad gating-mbist-bad \
 	gating-displace-bad gating-scrub-cancel-bad gating-scrub-push-bad gating-store-written-bad \
-	gating-store-written-456-bad gating-epoch-wrap-bad gating-group-enable-bad gating-start-bad \
-	gating-lockstep-bad
+	gating-store-written-456-bad gating-epoch-wrap-bad gating-epoch-wrap-101-bad gating-group-enable-bad \
+	gating-start-bad gating-lockstep-bad
 
 # Bad case NAME, the run's arguments, and a pattern of the result line that it must give
 define gating_bad_case
@@ -122,15 +122,19 @@ gating-scrub-cancel: $(SIM_CELLS)
 gating-scrub-cancel-bad: $(SIM_CELLS)
 	$(call gating_bad_case,scrub_cancel_way4,$(GATING_PORT) --name "scrub cancel" --plusargs test=scrub_cancel --patch tests/gating/cases/scrub_cancel_way4.patch,write .* decision 2)
 
-# A scrub pushed while way 4 writes back the set 64 above its own, which must stay live; the bad
-# case is the sign-off mutant that reads bit 6 of the scrub's set as 1 in way 4's cancel at the
-# push, so that A's entry outlives its epoch and a later write of the same epoch value hits it
+# Scrubs pushed at each place of way 4's queue while the way writes back the set 64 above
+# their own, which must stay live. The bad cases are the sign-off mutant that reads bit 6 of
+# the scrub's set as 1 in the cancel at the push at place 0 of way 4, and the same fault at
+# places 3 and 7. A's entry then outlives its epoch, and the next A of the same epoch value
+# coalesces it.
 gating-scrub-push: $(SIM_CELLS)
 	$(GATING_RUN) $(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --show $(GATING_PORT_SHOW) \
 	  --work $(GATING_BUILD)/scrub_push --result $(GATING_BUILD)/scrub_push.result
 
 gating-scrub-push-bad: $(SIM_CELLS)
-	$(call gating_bad_case,scrub_push_way4,$(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --patch tests/gating/cases/scrub_push_way4.patch,write .* decision 0)
+	$(call gating_bad_case,scrub_push_place0,$(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --patch tests/gating/cases/scrub_push_place0.patch,write .* decision 0)
+	$(call gating_bad_case,scrub_push_place3,$(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --patch tests/gating/cases/scrub_push_place3.patch,write .* decision 0)
+	$(call gating_bad_case,scrub_push_place7,$(GATING_PORT) --name "scrub push" --plusargs test=scrub_push --patch tests/gating/cases/scrub_push_place7.patch,write .* decision 0)
 
 # A dead record whose slot differs from a written one in bit 4 only, with its epoch released
 # afterwards; the bad case is the sign-off mutant that reads that bit as 0 in slot 451's
@@ -162,6 +166,16 @@ gating-epoch-wrap: $(SIM_CELLS)
 
 gating-epoch-wrap-bad: $(SIM_CELLS)
 	$(call gating_bad_case,epoch_wrap_owns,$(GATING_PORT) --name "epoch wrap" --plusargs test=epoch_wrap --patch tests/gating/cases/epoch_wrap_owns.patch,write .* decision 0)
+
+# The same run with record A in slot 101, which no empty entry names. The bad case is the same
+# sign-off mutant in slot 101's term alone, which clears A's owns flag when the probe of the
+# write after it hits A's entry and loads the hit pointer without a write-back.
+gating-epoch-wrap-101: $(SIM_CELLS)
+	$(GATING_RUN) $(GATING_PORT) --name "epoch wrap 101" --plusargs test=epoch_wrap slot=101 --show $(GATING_PORT_SHOW) \
+	  --work $(GATING_BUILD)/epoch_wrap_101 --result $(GATING_BUILD)/epoch_wrap_101.result
+
+gating-epoch-wrap-101-bad: $(SIM_CELLS)
+	$(call gating_bad_case,epoch_wrap_owns_101,$(GATING_PORT) --name "epoch wrap 101" --plusargs test=epoch_wrap slot=101 --patch tests/gating/cases/epoch_wrap_owns_101.patch,write .* decision 0)
 
 # Every group disabled and enabled again by set-up packets, with writes to it and to the next
 # group; the bad case is the sign-off mutant by which a set-up for any other group loads group

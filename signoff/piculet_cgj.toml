@@ -34,14 +34,14 @@ model = ["tb/models/fakeram7_64x28.sv"]
 # Port-level runs of the clock gating testbench: a close after a quiet spell, resets and the
 # MBIST hold against a full link FIFO, MBIST entry and exit, a record that gives up its
 # scoreboard entry while its bank of slot flags is quiet, scrubs cancelled at every place of a
-# queue and at the push, a dead record while a slot 16 above it is written (slots 451 and 456),
-# a record scrubbed before its group's epoch value comes round again, and set-up packets for
-# every group
+# queue, while they wait and at the push, a dead record while a slot 16 above it is written
+# (slots 451 and 456), a record scrubbed before its group's epoch value comes round again
+# (slots 0 and 101), and set-up packets for every group
 
 [[extra_bench]]
 top = "gating_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
-plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace", "+test=scrub_cancel", "+test=scrub_push", "+test=store_written", "+test=store_written +slot=456", "+test=epoch_wrap", "+test=group_enable"]
+plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace", "+test=scrub_cancel", "+test=scrub_push", "+test=store_written", "+test=store_written +slot=456", "+test=epoch_wrap", "+test=epoch_wrap +slot=101", "+test=group_enable"]
 
 # Scan
 

@@ -950,72 +950,91 @@ module gating_tb;
     drain();
   endtask
 
-  // Run: a scrub pushed in the cycle of a write-back to another set of its way must stay
-  // live. As in the scrub cancel run, records A of group 9 sit in way 4 of eight sets and a
-  // stream of coalescing writes keeps way 4 written while A's epoch is released, but here the
-  // stream's region lies in way 4 of the set 64 above one of A's sets, so the two sets differ
-  // in bit 6 only. The walk pushes A's scrubs from the last set down, three cycles in four, and
-  // with offset 5 the scrub of set 22 is pushed in a cycle in which the stream writes back set
-  // 86. A scrub taken as cancelled at its push leaves A's entry with A's group and epoch. Three
-  // more closes bring the group's open epoch back to A's value, and a full write D to A's
-  // region would then coalesce the released record instead of being journaled as new.
-  task automatic test_scrub_push(int first_set, int offset, int length);
-    int g;
-    int h;
-    int stream_set;
-    int epoch;
-    int d_ids[8];
-    g          = 9;
-    h          = 11;
-    stream_set = first_set + 64 + offset;
+  // Run: a scrub pushed in the cycle of a write-back to another set of its way must stay live,
+  // at each of the eight places of way 4's queue. Four sets S have every way but way 4 held by
+  // open epochs of other groups, and way 4 of each set S + 64, which differs from S in bit 6
+  // only, holds a region of group 11. Each round writes record A of group 9 to the set S of the
+  // group's open epoch value and record Y to the set 64 above, then releases the epoch while a
+  // stream of full writes to group 11's region keeps that set written. A is the round's only
+  // record in way 4, so round r pushes its scrub at place r mod 8. The walk reads Y first, and
+  // A's scrub meets a write-back only if A is read in the next cycle, when its bank of the store
+  // must not be taking a stream record. The stream's records alternate banks, so every place is
+  // run twice, the second time with A's completions released one stream write later. A scrub
+  // taken as cancelled at its push leaves A's entry behind, and A of the round four epochs
+  // later would coalesce it.
+  task automatic test_scrub_push(int first_set, int length);
+    int     g;
+    int     h;
+    int     epoch;
+    int     record_set;
+    int     id;
+    int     stream_last;
+    int     applied;
+    int     margin;
+    longint start;
+    longint applied_at;
+    longint journaled_at;
+    g      = 9;
+    h      = 11;
+    margin = -1;
     set_rates(100, 100, 2, 8, 1'b0);
-    if (offset < 0 || offset > 7) fail($sformatf("stream offset %0d is not one of A's eight sets", offset));
 
-    // per set: ways 0 to 3 and 5 to 7 for groups 30 to 36, A in way 4, every completion held
-    media.hold = 1'b1;
-    for (int k = 0; k < 8; k++) begin
+    // ways 0 to 3 and 5 to 7 of each set S for groups 30 to 36. Group 33's second write takes
+    // no way but steps the rotating start past way 4.
+    for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 4; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
-      void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 4));
+      void'(source.write(33, sector_at(mix.tag_of[33], 8'(first_set + k), 0), 1));
       for (int i = 4; i < 7; i++) void'(source.write(30 + i, sector_at(mix.tag_of[30 + i], 8'(first_set + k), 0), 1));
     end
 
-    // the stream's region in way 4 of the set 64 above
-    for (int i = 0; i < 4; i++) void'(source.write(37 + i, sector_at(mix.tag_of[37 + i], 8'(stream_set), 0), 1));
-    void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
-    epoch = model.open_epoch(g);
-    void'(source.close(g));
+    // ways 0 to 3 of each set S + 64 for groups 37 to 40 and group 11 in way 4
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) void'(source.write(37 + i, sector_at(mix.tag_of[37 + i], 8'(first_set + 64 + k), 0), 1));
+      void'(source.write(h, sector_at(mix.tag_of[h], 8'(first_set + 64 + k), 0), 16));
+      for (int i = 0; i < 3; i++) void'(source.write(40, sector_at(mix.tag_of[40], 8'(first_set + 64 + k), 0), 1));
+    end
     wait_journaled();
-    media.hold = 1'b0;
-    for (int f = 30; f < 41; f++) media.release_held(f, cycle);
-    media.release_held(h, cycle);
-    wait_completed();
 
-    // A's completions go back once the stream has started
-    for (int i = 0; i < length; i++) void'(source.write(h, sector_at(mix.tag_of[h], 8'(stream_set), 0), 16));
-    while (cmd_valid !== 1'b1) @(posedge clk);
-    media.release_held(g, cycle);
-    wait_journaled();
-    wait_released();
-
-    // three more epochs, each in a set of its own, bring back A's epoch value
-    for (int round = 0; round < 3; round++) begin
-      void'(source.write(g, sector_at(mix.tag_of[g], 8'(first_set + 128 + round), 0), 4));
+    // two rounds at each place, then four that only write A
+    for (int round = 0; round < 20; round++) begin
+      epoch      = model.open_epoch(g);
+      record_set = first_set + epoch;
+      media.hold = 1'b1;
+      id = source.write(g, sector_at(mix.tag_of[g], 8'(record_set), 0), 4);
+      if (round < 16) void'(source.write(g, sector_at(mix.tag_of[g], 8'(record_set + 64), 0), 4));
       void'(source.close(g));
-    end
-    wait_journaled();
-    wait_released();
-    if (model.open_epoch(g) != epoch) fail($sformatf("group %0d has open epoch %0d, not A's %0d", g, model.open_epoch(g), epoch));
-
-    // each D covers A's region and must open a new entry
-    for (int k = 0; k < 8; k++) d_ids[k] = source.write(g, sector_at(mix.tag_of[g], 8'(first_set + k), 0), 16);
-    wait_journaled();
-    foreach (d_ids[k]) begin
-      if (model.outcome[d_ids[k]] != $sformatf("%0dN", epoch)) begin
-        fail($sformatf("D of set %0d was recorded as \"%s\", expected \"%0dN\"", first_set + k, model.outcome[d_ids[k]], epoch));
+      wait_journaled();
+      media.hold = 1'b0;
+      if (model.outcome[id] != $sformatf("%0dN", epoch)) begin
+        fail($sformatf("round %0d: A of set %0d was recorded as \"%s\", expected \"%0dN\"", round, record_set,
+                       model.outcome[id], epoch));
       end
+
+      // the walk must come while the stream still writes
+      if (round < 16) begin
+        applied = model.remote.applied;
+        for (int i = 0; i < length; i++) stream_last = source.write(h, sector_at(mix.tag_of[h], 8'(record_set + 64), 0), 16);
+        while (cmd_valid !== 1'b1) @(posedge clk);
+        if (round >= 8) cycles(2);
+        media.release_held(g, cycle);
+        start        = cycle;
+        applied_at   = -1;
+        journaled_at = -1;
+        while (journaled_at < 0) begin
+          @(posedge clk);
+          if (applied_at < 0 && model.remote.applied > applied) applied_at = cycle;
+          if (model.outcome.exists(stream_last) && model.outcome[stream_last] != "") journaled_at = cycle;
+          if (cycle - start > 400) fail("stream not journaled within 400 cycles");
+        end
+        if (applied_at < 0) fail($sformatf("round %0d: A's epoch not applied before the stream's last write was journaled", round));
+        if (margin < 0 || journaled_at - applied_at < margin) margin = int'(journaled_at - applied_at);
+      end else begin
+        media.release_held(g, cycle);
+      end
+      wait_released();
     end
-    $display("scrub push: A's scrubs pushed beside a stream of %0d write-backs to set %0d, every D of epoch %0d new",
-             length, stream_set, epoch);
+    $display("scrub push: two rounds at each place of way 4's queue, each A's epoch applied %0d or more cycles before its stream ended, every A new",
+             margin);
     drain();
   endtask
 
@@ -1051,29 +1070,42 @@ module gating_tb;
   endtask
 
   // Run: a record that no write-back displaced still owns its entry at release, so the entry is
-  // scrubbed before the group's epoch comes round to the same value. Record A, the first of the
-  // run, lands in slot 0, which is also the pointer of every empty entry. Its epoch is released
-  // and the group closes three more epochs, each with one record in another set. C then writes
-  // A's region in the reopened epoch 0 with sectors that A left free. If A's owns flag had
-  // cleared early, its entry would still be there and C would be journaled as added to A.
-  task automatic test_epoch_wrap();
+  // scrubbed before the group's epoch comes round to the same value. Record A takes sectors 4
+  // to 11 of its region in slot target, which by default is slot 0, the pointer of every empty
+  // entry. B then writes the whole region below and sectors 0 to 7 of A's region. B's probe
+  // pass hits A's entry, so the hit pointer names A with no write-back behind it, and the
+  // partial overlap closes epoch 0 first, so that both of B's regions are new in epoch 1 and A
+  // keeps its entry. Epochs 0 to 3 are released in turn, and C then writes sectors 0 to 3 of
+  // A's region in the reopened epoch 0. If A's owns flag had cleared early, its entry would
+  // still be there and C would be journaled as added to A.
+  task automatic test_epoch_wrap(int target);
     int g;
     int id;
-    g = 9;
+    logic [41:0] a_lba;
+    g     = 9;
+    a_lba = sector_at(mix.tag_of[g], 8'd0, 4);
     set_rates(100, 100, 2, 8, 1'b0);
 
     // A alone in epoch 0
-    void'(source.write(g, sector_at(mix.tag_of[g], 8'd0, 0), 4));
+    if (target > 0) fill_slots(-1, target - 1, 16);
+    void'(source.write(g, a_lba, 8));
     wait_journaled();
-    if (int'(last_journal[94:86]) != 0 || int'(last_journal[85:84]) != 0) begin
-      fail($sformatf("record A went to slot %0d in epoch %0d, not slot 0 in epoch 0", last_journal[94:86], last_journal[85:84]));
+    if (int'(last_journal[94:86]) != target || int'(last_journal[85:84]) != 0) begin
+      fail($sformatf("record A went to slot %0d in epoch %0d, not slot %0d in epoch 0", last_journal[94:86],
+                     last_journal[85:84], target));
     end
+
+    // B starts 16 sectors below A's region, so its probe meets A's entry
+    id = source.write(g, a_lba - 42'd20, 24);
+    wait_journaled();
+    if (model.outcome[id] != "1N1N") fail($sformatf("B was recorded as \"%s\", expected \"1N1N\"", model.outcome[id]));
+    wait_released();
+
+    // epoch 1 holds B, epochs 2 and 3 one record each
     void'(source.close(g));
     wait_journaled();
     wait_released();
-
-    // epochs 1 to 3, one record each
-    for (int epoch = 1; epoch < 4; epoch++) begin
+    for (int epoch = 2; epoch < 4; epoch++) begin
       void'(source.write(g, sector_at(mix.tag_of[g], 8'(epoch), 0), 4));
       void'(source.close(g));
       wait_journaled();
@@ -1081,10 +1113,11 @@ module gating_tb;
     end
     cycles(20);
 
-    id = source.write(g, sector_at(mix.tag_of[g], 8'd0, 4), 4);
+    id = source.write(g, sector_at(mix.tag_of[g], 8'd0, 0), 4);
     wait_journaled();
     if (model.outcome[id] != "0N") fail($sformatf("C was recorded as \"%s\", expected \"0N\"", model.outcome[id]));
-    $display("epoch wrap: record A in slot 0 was scrubbed at its release, and C in the same region four epochs on was journaled as new");
+    $display("epoch wrap: record A in slot %0d kept its entry through the probe that hit it, was scrubbed at its release, and C in the same region four epochs on was journaled as new",
+             target);
     drain();
   endtask
 
@@ -1214,6 +1247,7 @@ module gating_tb;
     string start_kind;
     int    displace_slot;
     int    written_slot;
+    int    wrap_slot;
     rst_n            = 1'b1;
     rrst_n           = 1'b1;
     mbist_en         = 1'b0;
@@ -1266,6 +1300,8 @@ module gating_tb;
     void'($value$plusargs("slot=%d", displace_slot));
     written_slot = 451;
     void'($value$plusargs("slot=%d", written_slot));
+    wrap_slot = 0;
+    void'($value$plusargs("slot=%d", wrap_slot));
     rng    = new(seed);
     source = new();
     media  = new(rng);
@@ -1294,9 +1330,9 @@ module gating_tb;
       "start":        test_start(start_kind);
       "displace":     test_displace(displace_slot);
       "scrub_cancel": test_scrub_cancel(17, 40, 24);
-      "scrub_push":   test_scrub_push(17, 5, 32);
+      "scrub_push":   test_scrub_push(17, 12);
       "store_written": test_store_written(written_slot);
-      "epoch_wrap":   test_epoch_wrap();
+      "epoch_wrap":   test_epoch_wrap(wrap_slot);
       "group_enable": test_group_enable();
       default:        fail($sformatf("unknown test %s", test));
     endcase
