@@ -24,3 +24,11 @@ power_split_16,2026-12-23,427bb85 (release 1.0.1 layout of full_signoff_13),powe
 gated_layout_17,2026-12-23,83e052b (first gated RTL; own build),flow to GDS and gate timing at the clock tree,0.112,0.000,0.008,not logged,0,,279 clock gates; 61439 cells; 98.5% of clk flops gated; placed +3.6 ps; clock tree skew 38.3 ps setup +33.7 ps hold +9.1 ps; routed setup +112.0 ps hold +8.4 ps; worst enable setup +33.7 ps (tagger bank gate) and hold +20.5 ps at FF; no ECO repair; see gated_layout_17.rst
 power_split_18,2026-12-23,83e052b (layout of gated_layout_17),power split (make power-split),,,,,,,after the clock gates: virus 50.12 mW; MBIST 47.73 mW (virus +5.0% and +5.6% without the addition); idle 9.33 mW (4.05 mW without the addition); scan shift 16.44 mW; reset 39.54 mW; 12417 of 12607 clk flops gated (98.5%); see power_split_18.txt
 full_signoff_19,2026-12-23,3906b8c (fresh clone; make signoff with --record),signoff,0.124,0.000,0.008,not logged,0,10191,SIGNOFF FAIL: 27 passed; rtl could not read the RTL: five arrays whose words load on clocks of their own stayed memories with a write port per gated clock ($mem_v2); power 49.60 mW; fixed by packed arrays in 43e73b9; the own checks did not run
+full_signoff_20,2026-12-23,43e73b9 (fresh clone; make signoff with --record),signoff,0.142,0.000,0.007,not logged,0,10235,SIGNOFF PASS: 28 passed; every own check and bad case and the gating checks passed; power 49.85 mW; IR VDD 1.85% VSS 1.94%; skew 42.8/35.8/34.3 ps; 61439 cells; 32 min; its release run and build folder were lost when the machine was replaced; full_signoff_23 recorded the same figures
+power_split_21,2026-12-23,43e73b9 (layout of full_signoff_20),power split (make power-split),,,,,,,virus 50.37 mW; MBIST 48.00 mW; idle 9.56 mW (4.28 mW without the addition); scan shift 16.50 mW; reset 39.74 mW; 12417 of 12607 clk flops gated (98.5%); its table was identical to that of power_split_24 (which replaces it)
+mutant_draws_22,2026-12-23,b4dfc47 (gated RTL; gating testbench with the store-written and group-enable runs),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20; seed 7 29 of 30 and 19 of 20; seed 11 27 of 30 and 20 of 20 (24 and 32 survive); coverage 100% lines and 98.9% branches; see mutant_draws_22.rst
+full_signoff_23,2026-12-23,9dca3fd (fresh clone; make signoff with --record),signoff,0.142,0.000,0.007,not logged,0,10235,SIGNOFF PASS: 28 passed; every own check and bad case and every gating check passed; ECO found no miss; the 21 recorded figures identical to full_signoff_20; 38 min; see release_1_1.rst and full_signoff_23_report.txt
+power_split_24,2026-12-23,9dca3fd (layout of full_signoff_23),power split (make power-split) with clock-slack and gate-timing,,,,,,,virus 50.37 mW; MBIST 48.00 mW; idle 9.56 mW (4.28 mW without the addition); scan shift 16.50 mW; reset 39.74 mW; 12417 of 12607 clk flops gated (98.5%); clk +122.6 ps setup SS and +7.1 ps hold FF; gate enables +165.5 ps and +18.5 ps; see power_split_24.txt
+release_1_1,2026-12-23,9dca3fd (build of full_signoff_23),signoff --release,0.142,0.000,0.007,not logged,0,10235,SIGNOFF PASS with the release bars: 29 passed; record 21 of 21; mutants on the own bench alone 27 of 30 and 20 of 20; 27.7 min; see release_1_1.rst
+handoff_25,2026-12-23,9dca3fd (full_signoff_23 layout),handoff,,,,not logged,,,make handoff in 22 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins; IR maps VDD 1.85% VSS 1.94%
+mutant_draws_26,2026-12-23,9dca3fd (gating testbench with the first scrub-push and epoch-wrap runs),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20; seed 7 29 of 30 and 19 of 20; seed 11 27 of 30 and 20 of 20: 24 and 32 still survive because each sits in one slot's or one queue place's copy of its term; see mutant_draws_22.rst
