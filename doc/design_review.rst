@@ -396,7 +396,8 @@ in the plan, and the last column names the test or run that covers it.
      - minor
      - The plan states the budget and the 85% share as a target.
      - power split by part before and after (``power_split_16`` and
-       ``power_split_18``): 98.5% of the ``clk`` flops gated, idle 9.3 mW
+       ``power_split_18``): 98.5% of the ``clk`` flops gated, idle 9.3 mW,
+       and 9.56 mW on the release build (``power_split_24``)
    * - PR-5
      - The slot-flag arrays alone need 96 gates in banks of 16, so there are
        about 150 gates, not 60. At 0.277 um2 each, utilization still holds.

@@ -11,10 +11,11 @@ to use the hand-off views. Port names, word formats and error flags are
 defined in the interface specification, and the block's design in the plan.
 
 Figures below name the run that made them. They come from the whole
-sign-off run ``full_signoff_8``, which built the block from a fresh clone of
-commit 1b39cc3 with an empty build folder and gave SIGNOFF PASS, from the
-project's own checks on that build, or from the hand-off run ``handoff_2``,
-which wrote and checked the views of the same layout.
+sign-off run ``full_signoff_23`` of release 1.1, which built the block from a
+fresh clone of commit 9dca3fd with an empty build folder and gave SIGNOFF PASS,
+from the project's own checks on that build, or from the hand-off run
+``handoff_25``, which wrote and checked the views of the same layout. Release
+1.0's figures (``full_signoff_8``) are given where they help.
 
 Outline and pins
 ----------------
@@ -102,7 +103,7 @@ bump. The block's M9 straps run north to south and its M8 straps east to
 west, and both are pins of VDD or VSS in the abstract. The mesh covers the
 whole core with straps 1.6 um wide that alternate VDD and VSS every 2.6 um,
 placed so that every patch holds at least three straps of its own net. The
-layout of ``full_signoff_8`` has 137 straps, VDD 28 on M8 and 41 on M9, VSS 27
+layout of ``full_signoff_23`` has 137 straps, VDD 28 on M8 and 41 on M9, VSS 27
 on M8 and 41 on M9. The bump and its via to M9 are the chip's.
 
 Sign-off analyses the block's drop with an ideal supply at the feed points
@@ -110,7 +111,7 @@ of each patch. Every M9 strap of the bump's net that crosses the patch is fed
 level with the bump centre and 8 um above and below it, for example at y = 17, 25 and
 33 um for the bottom row. A patch holds four straps of its net, except the VSS
 patch at (125, 75) um, which holds three. That gives 72 VDD and 69 VSS points
-in ``full_signoff_8``, and the sign-off configuration lists them.
+in ``full_signoff_23``, and the sign-off configuration lists them.
 
 The static drop limit of the specification is 3% of the supply per rail at
 1.25 times the power of the virus. Static drop is linear in current, so we
@@ -123,21 +124,21 @@ budget for it on top of the block's 3%.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure (typical corner, 0.7 V, run ``full_signoff_8``)
+   * - figure (typical corner, 0.7 V, run ``full_signoff_23``)
      - VDD
      - VSS
    * - power at the virus
-     - 61.78 mW
-     - 61.78 mW
+     - 49.85 mW
+     - 49.85 mW
    * - current per rail at the virus, and per bump on average
-     - 88.3 and 14.7 mA
-     - 88.3 and 14.7 mA
+     - 71.2 and 11.9 mA
+     - 71.2 and 11.9 mA
    * - worst static drop at the virus power
-     - 13.7 mV, 1.95%
-     - 14.1 mV, 2.01%
+     - 13.0 mV, 1.85%
+     - 13.6 mV, 1.94%
    * - worst static drop at 1.25 times that power, scaled
-     - 17.1 mV, 2.44%
-     - 17.6 mV, 2.52%
+     - 16.2 mV, 2.31%
+     - 16.9 mV, 2.42%
    * - limit at 1.25 times the virus power
      - 21.0 mV, 3%
      - 21.0 mV, 3%
@@ -145,12 +146,61 @@ budget for it on top of the block's 3%.
 Both worst points lie on the two 64x28 list-head memories below the centre
 quad, between the bump columns. The VDD point is on the open list heads at
 (127.6, 56.1) um and the VSS point on the closing list heads at (88.7, 55.7)
-um. At 1.25 times the virus power each rail carries 110 mA, 18.4 mA a bump on
-average.
+um. At 1.25 times the virus power each rail carries 89 mA, 14.8 mA a bump on
+average. Release 1.0 dropped 13.7 and 14.1 mV at the same points at 61.78 mW.
 
 The hand-off holds an IR map of each rail, drawn from the same run. It shows
 the drop in 2 um bins on the die, the bump patches and their feed points, and
 marks the worst point.
+
+Power and clock gates
+---------------------
+
+The block gates its own clocks, and the chip drives no enable for them. Each
+macro branch (every scoreboard quad, the store quad and the two list-head
+memories) has a clock gate that opens while its unit has work in flight, and
+nearly every register bank of 8 flops or more with one load condition has one
+of its own, 279 gates in all. They hold 12,417 of the 12,607 ``clk`` flops
+(98.5%). The ``rclk`` domain, the synchronizers, the phase toggles and single
+flops run on ungated clocks. ``test_mode`` high opens every gate. The gates are
+timed inside the block, setup and hold of each enable in every mode, and the
+Liberty views already hold their effect. The gates add no cycle of latency: a
+single-region write is journaled 6 cycles after it is accepted by an idle
+engine, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - state (typical corner, 0.7 V, 256x64 macros at 3 mW)
+     - mW
+     - run
+   * - power virus, whole workload, sign-off power run
+     - 49.85
+     - ``full_signoff_23``
+   * - power virus, middle 2,000 cycles
+     - 50.37
+     - ``power_split_24``
+   * - MBIST
+     - 48.00
+     - ``power_split_24``
+   * - idle, both clocks running and no traffic
+     - 9.56
+     - ``power_split_24``
+   * - scan shift at 100 MHz
+     - 16.50
+     - ``power_split_24``
+   * - first 40 ns of ``rst_n``
+     - 39.74
+     - ``power_split_24``
+
+The chip should budget the virus figure as the block's peak and the idle
+figure for an engine at rest. Of the idle figure, 7.1 mW is in the macros:
+1.8 mW of leakage and the 5.28 mW that sign-off adds to bring the twelve
+256x64 macros to their specified 3 mW, which it adds whether or not a macro
+is clocked. By the kit's Liberty alone the idle block draws 4.28 mW. Release
+1.0.1, without most of the gates, drew 61.78 mW at the virus and 55.55 mW at
+rest by the same runs.
 
 Clocks
 ------
@@ -180,54 +230,56 @@ clock pins hang on the register tree and are listed apart.
      - SRAM pins, late
      - skew
    * - ``clk``, SS
-     - 12,599
-     - 189.40
-     - 217.37
-     - 247.31
-     - 231.42 to 251.24
-     - 25.38
+     - 12,607
+     - 198.11
+     - 233.35
+     - 275.10
+     - 253.97 to 288.51
+     - 42.84
    * - ``clk``, TT
-     - 12,599
-     - 144.59
-     - 165.36
-     - 187.46
-     - 176.38 to 188.18
-     - 18.29
+     - 12,607
+     - 151.66
+     - 176.85
+     - 211.01
+     - 191.44 to 224.10
+     - 35.79
    * - ``clk``, FF
-     - 12,599
-     - 119.29
-     - 136.02
-     - 156.68
-     - 145.07 to 154.27
-     - 18.16
+     - 12,607
+     - 123.22
+     - 145.67
+     - 176.32
+     - 157.00 to 189.15
+     - 34.28
    * - ``rclk``, SS
      - 160
-     - 52.05
-     - 57.93
-     - 64.27
+     - 56.38
+     - 63.04
+     - 69.10
      -
-     - 3.86
+     - 2.98
    * - ``rclk``, TT
      - 160
-     - 40.16
-     - 44.81
-     - 50.00
+     - 44.40
+     - 49.36
+     - 54.31
      -
-     - 3.07
+     - 2.47
    * - ``rclk``, FF
      - 160
-     - 33.51
-     - 37.60
-     - 42.20
+     - 37.76
+     - 41.83
+     - 46.22
      -
-     - 3.19
+     - 2.28
 
-These come from run ``handoff_2``, with the 5% timing derates of the
+These come from run ``handoff_25``, with the 5% timing derates of the
 constraints and the extracted wires of each corner. The project's own skew
-check on the same layout gave the same skew (25.4, 18.3 and 18.2 ps for
+check on the same layout gave the same skew (42.8, 35.8 and 34.3 ps for
 ``clk``). That check drives the pin with a BUFx2, as the sign-off constraints
 do, which moves every arrival later by the buffer's delay (latest late
-arrival 264.9 ps at SS against 247.3 ps here). The Liberty views give the
+arrival 296.5 ps at SS against 275.1 ps here). The skew is larger than
+release 1.0's 25.4 ps at SS because the gated branches end one or two buffer
+levels lower than the free ones. The Liberty views give the
 insertion delay as a minimum and maximum clock-tree path on each clock pin.
 
 .. list-table::
@@ -239,19 +291,19 @@ insertion delay as a minimum and maximum clock-tree path on each clock pin.
      - TT
      - FF
    * - ``clk``
-     - 199.37, 239.28
-     - 152.20, 179.22
-     - 125.57, 149.22
+     - 208.54, 274.77
+     - 159.64, 213.43
+     - 129.71, 180.14
    * - ``rclk``
-     - 54.79, 61.21
-     - 42.28, 47.62
-     - 35.27, 40.19
+     - 59.35, 65.81
+     - 46.74, 51.72
+     - 39.75, 44.02
 
 The port budgets of the interface specification count from the mean arrival
 at the block's registers, not from the clock pin. The chip must therefore
 balance the block's clock pins so that the mean arrival above lines up with
 its own registers on the other side of each interface. For example, at SS
-the chip's ``clk`` tree must reach the block's ``clk`` pin about 217 ps before
+the chip's ``clk`` tree must reach the block's ``clk`` pin about 233 ps before
 it reaches the registers that drive ``cmd_data``. A chip timed with the
 Liberty views sees this directly, because their arcs hold the insertion
 delay.
@@ -288,99 +340,99 @@ meeting setup and hold.
      - FF view
    * - ``cmd_data[0]`` in
      - setup
-     - 560.35
+     - 561.82
      - 0.00
-     - 583.98
+     - 586.25
      - 0.00
-     - 593.85
+     - 598.01
      - 0.00
    * -
      - hold
-     - -119.65
+     - -138.91
      - 0.00
-     - -106.14
+     - -119.49
      - 0.00
-     - -99.24
+     - -110.10
      - 0.00
    * - ``cmd_ready`` out
      - setup
-     - 46.07
-     - -0.12
-     - 200.28
-     - -0.06
-     - 284.06
-     - -0.09
+     - 68.33
+     - -0.16
+     - 214.25
+     - -0.23
+     - 295.03
+     - -0.21
    * -
      - hold
-     - 403.80
-     - -0.34
-     - 292.90
-     - -0.29
-     - 228.41
-     - -0.10
+     - 384.06
+     - -0.11
+     - 279.69
+     - -0.13
+     - 220.20
+     - -0.12
    * - ``cpl_data[0]`` in
      - setup
-     - 700.09
-     - 0.00
-     - 698.91
+     - 654.54
      - 0.01
-     - 692.01
+     - 673.27
+     - 0.00
+     - 680.60
      - 0.00
    * -
      - hold
-     - -150.16
+     - -122.76
      - 0.00
-     - -127.41
+     - -108.50
      - 0.00
-     - -115.15
+     - -104.61
      - 0.00
    * - ``cpl_ready`` out
      - setup
-     - 90.15
-     - -0.07
-     - 247.79
-     - 0.02
-     - 335.72
-     - -0.05
+     - 84.80
+     - -0.09
+     - 238.47
+     - -0.20
+     - 325.24
+     - -0.31
    * -
      - hold
-     - 384.25
+     - 388.02
+     - -0.07
+     - 275.98
      - -0.05
-     - 276.29
-     - -0.05
-     - 215.01
-     - -0.05
+     - 213.14
+     - -0.03
    * - ``jrn_data[0]`` out
      - setup
-     - -79.94
+     - -55.73
      - -0.46
-     - 100.17
-     - -0.29
-     - 201.32
-     - -0.27
+     - 103.32
+     - -0.24
+     - 192.62
+     - -0.30
    * -
      - hold
-     - 394.45
+     - 385.41
      - -0.21
-     - 278.17
-     - -0.06
-     - 212.35
-     - -0.16
+     - 280.94
+     - -0.05
+     - 222.46
+     - -0.05
    * - ``jrn_ready`` in
      - setup
-     - 375.72
+     - 429.60
      - 0.00
-     - 446.00
+     - 474.95
      - 0.00
-     - 480.52
+     - 494.04
      - 0.00
    * -
      - hold
-     - -117.18
+     - -147.82
      - 0.00
-     - -100.41
+     - -120.54
      - 0.00
-     - -94.11
+     - -103.79
      - 0.00
    * - ``rep_data[0]`` out (``rclk``)
      - setup
@@ -392,12 +444,12 @@ meeting setup and hold.
      - -0.15
    * -
      - hold
-     - 191.85
-     - -0.02
-     - 130.81
-     - -0.01
-     - 96.28
-     - -0.01
+     - -147.82
+     - 0.00
+     - -120.54
+     - 0.00
+     - -103.79
+     - 0.00
    * - ``rep_ready`` in (``rclk``)
      - setup
      - 380.11
@@ -408,50 +460,50 @@ meeting setup and hold.
      - 0.00
    * -
      - hold
-     - -16.15
+     - -147.82
      - 0.00
-     - -20.46
+     - -120.54
      - 0.00
-     - -22.94
+     - -103.79
      - 0.00
    * - ``err_status[0]`` out
      - setup
-     - 42.13
-     - -0.12
-     - 183.04
-     - -0.02
-     - 262.39
-     - -0.12
+     - 80.46
+     - -0.07
+     - 204.28
+     - -0.05
+     - 273.41
+     - 0.00
    * -
      - hold
-     - 386.89
-     - -0.21
-     - 276.87
-     - -0.21
-     - 213.93
-     - -0.16
+     - 365.81
+     - -0.30
+     - 262.70
+     - -0.18
+     - 205.10
+     - -0.18
    * - ``mbist_done`` out
      - setup
-     - 69.65
-     - -0.10
-     - 201.06
-     - -0.05
-     - 275.44
-     - -0.09
+     - 50.62
+     - -0.42
+     - 187.53
+     - -0.03
+     - 263.91
+     - -0.08
    * -
      - hold
-     - 366.13
-     - 0.00
-     - 262.57
-     - -0.01
-     - 202.89
-     - -0.01
+     - 381.61
+     - -0.03
+     - 274.33
+     - -0.02
+     - 212.43
+     - -0.04
 
-These figures come from run ``handoff_2``. Every view is within 0.46 ps of
+These figures come from run ``handoff_25``. Every view is within 0.46 ps of
 flat timing (``jrn_data[0]`` setup at SS), and ``make handoff`` fails if one
 differs by more than 5 ps. The check also rejects a view that is timed
 against another corner (the SS view against FF flat timing differs by up to
-282 ps).
+249 ps).
 
 Start-up and resets
 -------------------
@@ -591,14 +643,13 @@ reset marker, so the controller treats an MBIST run like a power-up. The
 chip times the BIST with the ``mbist`` constraints and the netlist, because
 the Liberty views are of the functional mode.
 
-During the hold, the six clock gates in front of the epoch tagger's group
-contexts are closed from the fourth ``clk`` edge (interface specification,
-Memory BIST). The contexts take their reset on the three edges before, and
-the steps above do not change. With the gates closed, the project's power
-check on the ``full_signoff_8`` layout gives 51.8 mW in MBIST, against 56.8
-mW in the virus and 10.9 mW in scan shift. That check takes each macro at
-its Liberty power, while sign-off raises the 256x64 macros to the specified
-3 mW.
+During the hold, every register gate of the functional logic closes from the
+fourth ``clk`` edge, once the registers behind it have taken their reset, and
+the four macro gates and the MBIST controller's gates are open (interface
+specification, Memory BIST). The steps above do not change. MBIST then draws
+42.7 mW in the project's power check, against 45.1 mW in the virus and
+11.2 mW in scan shift (run ``full_signoff_23``). That check takes each macro at its
+Liberty power, while sign-off raises the 256x64 macros to the specified 3 mW.
 
 Scan
 ----
@@ -617,21 +668,21 @@ low.
      - clock
      - flops each
      - flops in all
-   * - 0, 5, 10
-     - ``clk``
-     - 839
-     - 2,517
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
      - 840
-     - 10,080
+     - 8,400
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 841
+     - 4,205
    * - 15
      - ``rclk``
      - 158
      - 158
 
-The chains hold 12,755 flops, as stitched at placement in ``full_signoff_8``.
-A load takes 840 shift cycles, 8.4 us at 100 MHz. The two flops of each
+The chains hold 12,763 flops, as stitched at placement in ``full_signoff_23``.
+A load takes 841 shift cycles, 8.41 us at 100 MHz. The two flops of each
 reset synchronizer are on no chain. The kit's scan flops have an inverted
 output only, and each flop takes its scan input from the inverted output of
 the one before, so the pattern generator must take each flop's polarity from
@@ -653,10 +704,11 @@ each check. The power and IR figures come from the whole sign-off run of
 and IR checks alone, and the hand-off stops if that run read another layout.
 Which tool runs each step is listed in the tools' notes.
 
-Run ``handoff_2`` built and checked the views of the ``full_signoff_8``
-layout in 52 seconds with three jobs. It ran at commit c9cfae0, whose changes
-since 1b39cc3 touch only the run table and the project's own checks, and took
-the routed database and the power and IR results from that whole run.
+Run ``handoff_25`` built and checked the views of the ``full_signoff_23``
+layout in 22 seconds with three jobs, in the same clone as that run (commit
+9dca3fd, with the figures that the run recorded as its only uncommitted
+change), and took the routed database and the power and IR results from that
+whole run. Release 1.0's views came from run ``handoff_2``.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +751,8 @@ the routed database and the power and IR results from that whole run.
    * - ``piculet_cgj_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - The extraction that each corner's Liberty view was timed with. ASAP7
        has one set of extraction rules, so the three come from the same rules,
-       but the files are not identical: the SS and FF files differ in 134
-       lines, by up to 0.8% in some small values (``handoff_2``). With the
+       but the files are not identical: the SS and FF files differ in 261 of
+       their 3.2 million lines, in some small values (``handoff_25``). With the
        netlist they give flat timing of the block inside the chip.
    * - ``piculet_cgj_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - The constraints of each mode as signed off, resolved on the routed
@@ -713,7 +765,7 @@ the routed database and the power and IR results from that whole run.
      - The switching activity of every pin and port of the final netlist in
        the power virus (``test=virus``), as the sign-off power check counted
        it, over the window that the manifest gives (42 to 31,574 ns of the
-       run in ``full_signoff_8``). Each entry is a rate
+       run in ``full_signoff_23``). Each entry is a rate
        of transitions per second and the share of time high, keyed by the
        block's own names. Sourced into a timing session that has the block
        as its top, it sets the activity for a power report.
