@@ -9,139 +9,196 @@ completed. The remote site applies an epoch only at its commit, so it always hol
 state that the primary held at an epoch boundary.
 
 The block is one flat level, `piculet_cgj`, in ASAP7 at 900 MHz (`clk`) with the
-link side at 781.25 MHz (`rclk`): 48 group contexts, about 59,000 cells and 14 SRAM
+link side at 781.25 MHz (`rclk`): 48 group contexts, about 61,000 cells and 14 SRAM
 macros (eight scoreboard ways and four descriptor-store banks of 256x64, two list-head
 memories of 64x28).
 
 <img src="doc/layout.png" alt="routed layout" width="420">
 
-The routed layout of releases 1.0 and 1.0.1 (the same layout): the scoreboard ways
-(W) and the descriptor-store banks (S) stand along the north edge, the list-head
+The routed layout of release 1.1: the scoreboard ways (W) and the descriptor-store
+banks (S) stand along the north edge, the list-head
 memories below the centre, and the logic fills the channels and the south half. The
 grey levels are cell density, the thin lines the M8 and M9 supply straps, and the
 dots the bumps.
 
 ## Status
 
-**Release 1.0.1, signed off** (version 1.0.1, commit 9d51895, runs of 2026-12-23).
-The RTL and flow of commit 9d51895, built from a fresh clone with an empty build
-folder, gave SIGNOFF PASS in the whole sign-off run `full_signoff_13` (28 checks, in
-25 minutes with the own checks), every own check passed on that build, and the
-sign-off command's release run `release_1_0_1` on the same build gave
-SIGNOFF PASS with the release bars (29 checks, record 21 of 21, see
-[its record](runs/release_1_0_1.rst)). Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) (commit ee0f9ef), and the later commits change
-only records, documents and the own checks' default sign-off folder. Release 1.0.1 changes
-no RTL, flow or constraint of release 1.0: its routed DEF and netlist are identical to
-release 1.0's, and every recorded figure came out the same. It adds the testbench
-cases below, the one-record-epoch rate, the idle power baseline and corrected
-records. The testbench is frozen at this release.
+**Release 1.1, signed off** (version 1.1, commit 9dca3fd, runs of 2026-12-23).
+Release 1.1 gates the clocks of the macro branches and of almost every register
+bank, so that an engine at rest draws 9.6 mW instead of 55.6 mW. Function, ports,
+latency, throughput, the outline, the power grid and every limit are those of
+release 1.0.1. The testbench of release 1.0.1 is unchanged, and a clock gating
+testbench with its own checks is added in `tests/gating/`. Commit 9dca3fd, built
+from a fresh clone with an empty build folder, gave SIGNOFF PASS in the whole
+sign-off run `full_signoff_23` (28 checks, 38 minutes with the own checks), every
+own check and bad case passed on that build, and the sign-off command's release run
+`release_1_1` on the same build gave SIGNOFF PASS with the release bars
+(29 checks, record 21 of 21, see [its record](runs/release_1_1.rst)).
+Its figures are in [runs/signoff.csv](runs/signoff.csv). An earlier build of the
+same RTL, flow and constraints (commit 43e73b9, run `full_signoff_20`) recorded the
+same figures, and its release run was lost when the machine was replaced.
+The later commits change no RTL, flow or constraint. They add gating testbench
+runs for two `--seed 11` survivors, records and documents.
 
-The earlier release is **release 1.0** (version 1.0, commit 1b39cc3, runs
-`full_signoff_8` and `release_1_0` of 2026-12-23, see [its record](runs/release_1_0.rst)).
-RTL freeze was declared at commit 99d2446, and the two RTL changes after it (the fix
-of review finding M-3 and the clock gates that close in MBIST) are in the
-[design review table](doc/design_review.rst).
+The plan's Clocks, Power and IR drop, Scan and MBIST and Resets sections give the
+gates and their rules, and the [design review table](doc/design_review.rst) covers
+findings PR-1 to PR-6 of the plan's review. The [record of the first gated
+layout](runs/gated_layout_17.rst) reads the enable paths and the power split.
+
+| target of release 1.1 | target | measured | run, commit |
+| --- | --- | --- | --- |
+| idle power, 256x64 macros at 3 mW | at most 15 mW | 9.56 mW (4.28 mW without the 5.28 mW added to the macros), 19% of the virus | power_split_24 on the release build, 9dca3fd |
+| virus power, sign-off power run | at most 61.78 mW | 49.85 mW | full_signoff_23, 9dca3fd |
+| virus over MBIST and scan shift, own power check | at least 5% | virus 45.1 mW, MBIST 42.7 mW (+5.5%), shift 11.2 mW | full_signoff_23, 9dca3fd |
+| clk flops behind a clock gate, traced in the routed database | at least 85% | 12,417 of 12,607 (98.5%) | power_split_24, 9dca3fd |
+| journal latency from an idle engine | 7 cycles or less | 6 cycles (locked latency test); 5 to 6 cycles over 12 probes with every gate closed at the accepting edge | full_signoff_23 `test=latency`; `make gating-wakeup`, [excerpt](runs/wakeup_probe_excerpt.txt) |
+| region operations per 1,000 cycles | 500 or more | 500 | full_signoff_23 `test=throughput` |
+| MBIST on the final netlist | under 3,000 cycles, 14 of 14, faults flagged | 2,563 cycles, 14 of 14 pass, 14 of 14 planted faults flagged | own check, full_signoff_23 |
+
+Power by part, before (release 1.0.1 layout) and after (release 1.1 layout), from the
+same measurement (`make power-split`: the middle 2,000 cycles of the virus, the whole
+MBIST run, 2,000 idle cycles, scan shift and the first 40 ns of reset, on the netlist
+of the routed database at the typical corner, each 256x64 macro with 0.44 mW added):
+
+| mW, before / after | virus | MBIST | idle | scan shift | reset |
+| --- | --- | --- | --- | --- | --- |
+| SRAM macros | 41.19 / 38.86 | 41.11 / 41.08 | 40.98 / 7.08 | 10.87 / 10.87 | 40.98 / 26.45 |
+| flops on gated clocks | 0.95 / 3.59 | 0.04 / 1.85 | 0.00 / 0.03 | 0.73 / 2.69 | 2.72 / 7.48 |
+| flops on ungated clocks | 10.82 / 0.48 | 9.63 / 0.34 | 9.61 / 0.38 | 2.10 / 0.08 | 9.40 / 0.35 |
+| clock tree | 5.16 / 3.73 | 4.69 / 3.02 | 4.68 / 1.84 | 0.73 / 1.06 | 5.97 / 5.31 |
+| other logic | 3.94 / 3.71 | 1.57 / 1.71 | 0.29 / 0.23 | 1.77 / 1.80 | 0.16 / 0.16 |
+| total | 62.07 / 50.37 | 57.05 / 48.00 | 55.55 / 9.56 | 16.19 / 16.50 | 59.23 / 39.74 |
+| total without the addition | 56.79 / 45.09 | 51.77 / 42.72 | 50.27 / 4.28 | 10.91 / 11.22 | 53.95 / 34.46 |
+
+The runs are `power_split_16` ([table](runs/power_split_16.txt)) and `power_split_24`
+([table](runs/power_split_24.txt)). Before, 3,143 of 12,599 `clk` flops sat behind
+10 gates, after 12,417 of 12,607 behind 279. The virus draws less as well, because
+the register gates close in most cycles and the scoreboard quads' gates in the 12%
+of the virus window's cycles with no access to a quad. MBIST keeps its macro power,
+since the macro gates stay open for the whole hold.
 
 | target (the specification's) | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| clk period, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +0.073 ns worst slack | full_signoff_13, 9d51895 |
-| hold at FF, every mode | 0 ns | +0.010 ns worst slack | full_signoff_13, 9d51895 |
-| clk setup at SS and hold at FF, own flat timing | | +64.0 ps and +8.3 ps | clock-slack on the full_signoff_13 layout, 9d51895 |
-| rclk period 1.28 ns: setup at SS and hold at FF, own flat timing | 0 ns | +308.6 ps and +13.1 ps | clock-slack on the full_signoff_13 layout, 9d51895 |
-| clk skew at flops | 80 ps | 25.4, 18.3, 18.2 ps at SS, TT, FF (own check) | full_signoff_13, 9d51895 |
-| SLVT share of cells | 35% | 0.1% | own check, full_signoff_13, 9d51895 |
-| region operations per 1,000 cycles | 500 or more | 500 | full_signoff_13 `test=throughput`, 9d51895 |
-| region operations per 1,000 cycles, one record in every epoch | (none) | 178, one link word each | full_signoff_13 `test=throughput`, 9d51895 |
-| journal latency of a single-region write | 7 cycles | 6 cycles | full_signoff_13 `test=latency`, 9d51895 |
-| power virus length | under 50,000 cycles | 28,805 cycles | full_signoff_13 `test=virus`, 9d51895 |
-| static IR drop at the virus power, per rail (3% at 1.25 times) | 2.4% | VDD 1.95% (13.7 mV), VSS 2.01% (14.1 mV) | full_signoff_13, 9d51895 |
-| power at the virus, 256x64 macros at 3 mW | | 61.78 mW | full_signoff_13, 9d51895 |
-| virus power above MBIST and scan shift | highest, by 5% | virus 56.8 mW, MBIST 51.8 mW (+9.7%), shift 10.9 mW | own check, full_signoff_13, 9d51895 |
-| idle power (clocks running, no traffic), 256x64 macros at 3 mW | (none) | 55.55 mW, 89.5% of the virus's 62.07 mW by the same method | idle_power_1 on the release 1.0 layout, 8fbddc3 |
-| cells | 100,000 (about 50,000 planned) | 59,280 synthesized | full_signoff_13, 9d51895 |
-| core utilization | 56% at the floorplan | 56.0% at the floorplan with taps, 61.0% routed | floorplan check in ci_clone_14, e125126; own check, full_signoff_13, 9d51895 |
-| die area | 31,365 um2 | 31,365 um2 (216.324 x 144.990 um, core 214.164 x 142.830 um) | full_signoff_13, 9d51895 |
-| coverage, lines and branches | 90% | 100% and 100% (one unreachable branch excluded) | full_signoff_13, 9d51895 |
-| mutants caught, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | full_signoff_13, 9d51895 |
-| mutants caught, `--seed 7` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutant_draws_11, 67699bc |
-| mutants caught, `--seed 11` | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutant_draws_11, 67699bc |
-| MBIST on the final netlist, a planted fault in each macro | every macro | 14 of 14 pass, 14 of 14 faults flagged | own check, full_signoff_13, 9d51895 |
-| scan shift on the final netlist | every chain | 16 chains, 12,755 flops | own check, full_signoff_13, 9d51895 |
-| DRC windows checked, each draw passing | 330 | 276 of 330 in 52 draws of 66 windows | full_signoff_8 and drc_sample_12 on the GDS of 1b39cc3 (the same layout) |
+| clk period, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +0.142 ns worst slack | full_signoff_23, 9dca3fd |
+| hold at FF, every mode | 0 ns | +0.0072 ns worst slack | full_signoff_23, 9dca3fd |
+| clk setup at SS and hold at FF, own flat timing | | +122.6 ps and +7.1 ps | clock-slack on the full_signoff_23 layout |
+| rclk period 1.28 ns: setup at SS and hold at FF, own flat timing | 0 ns | +293.2 ps and +10.2 ps | clock-slack on the full_signoff_23 layout |
+| clock-gate enables: setup at SS and hold at FF, own timing | 0 ns | +165.5 ps and +18.5 ps | gate-timing on the full_signoff_23 layout |
+| clk skew at flops, through the gates | 80 ps | 42.8, 35.8, 34.3 ps at SS, TT, FF (own check) | full_signoff_23, 9dca3fd |
+| SLVT share of cells | 35% | 2.5% | own check, full_signoff_23 |
+| region operations per 1,000 cycles, one record in every epoch | (none) | 178, one link word each | full_signoff_23 `test=throughput` |
+| power virus length | under 50,000 cycles | 28,805 cycles | full_signoff_23 `test=virus` |
+| static IR drop at the virus power, per rail (3% at 1.25 times) | 2.4% | VDD 1.85% (13.0 mV), VSS 1.94% (13.6 mV) | full_signoff_23, 9dca3fd |
+| cells | 100,000 (about 50,000 planned) | 61,439 synthesized | full_signoff_23 |
+| core utilization | 56% at the floorplan | 62.0% routed | own check, full_signoff_23 |
+| die area | 31,365 um2 | 31,365 um2 (216.324 x 144.990 um, core 214.164 x 142.830 um) | full_signoff_23 |
+| coverage, lines and branches | 90% | 100% and 98.9% | full_signoff_23 |
+| mutants caught, default draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (27 of 30 on the own bench alone, in the release run) | mutant_draws_28, 71b2989 |
+| mutants caught, `--seed 7` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant_draws_28, 71b2989 |
+| mutants caught, `--seed 11` | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutant_draws_28, 71b2989 |
+| scan shift on the final netlist | every chain | 16 chains, 12,763 flops | own check, full_signoff_23 |
+| DRC windows checked, each draw passing | 330 | 66 in the whole run (passing); the seeded draws of release 1.0 were not repeated on this GDS | full_signoff_23 |
 
-The layout of release 1.0.1 is release 1.0's, so the figures made on the release 1.0
-build (the idle power and the DRC draws) hold for it too. The run table
-[runs/runs.csv](runs/runs.csv) lists every run that decided something, and `runs/`
-holds the records and report excerpts of the whole runs. The hand-off views of the
-release 1.0 build were written and checked by `make handoff` (run `handoff_2`); they
-hold for release 1.0.1, whose layout is the same, and the
-[integration notes](doc/integration.rst) give their use.
+The run table [runs/runs.csv](runs/runs.csv) lists every run that decided something,
+and `runs/` holds the records and report excerpts of the whole runs. The hand-off
+views of the release 1.1 build were written and checked by `make handoff` (run
+`handoff_25`), and the [integration notes](doc/integration.rst) give their use.
 
-### Closed in release 1.0.1
+### Earlier releases
 
-- The `--seed 7` survivors 21 (a scrub-pending tag on way 2) and 26 (a slot's owns
-  flag) are caught by new directed fills, and the `--seed 11` survivors 2, 31, 95, 99
-  and 104 by a full store whose rotation must close several groups and by two groups
-  that refill the store in alternate blocks ([the draws](runs/mutant_draws_11.rst)).
-- The link rate with one-record epochs (review finding DR-13) is measured in the
-  throughput run: 178 region operations per 1,000 cycles, one link word each, with the
-  backpressure at the command port because the release holds at most three epochs
-  awaiting their commit count. The interface specification and the review table say so.
-- The idle power baseline is recorded by part beside the virus and MBIST
-  ([idle_power_1](runs/idle_power_1.rst), and the plan's power section).
-- The plan's scan, clock, floorplan and unit figures now match the release build,
-  the run table gives "not logged" where the router logged no overflow figure, and
-  the release 1.0 record counts the 62,380 stock DRC markers by rule and place.
+Release 1.0.1 (version 1.0.1, commit 9d51895, runs `full_signoff_13` and
+`release_1_0_1`, see [its record](runs/release_1_0_1.rst)) stays buildable from its
+commit: `git worktree add ../piculet-1.0.1 9d51895`, then in that folder, with an
+empty `build/`, `make signoff THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8
+EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`. Its layout is release 1.0's (commit
+1b39cc3, [record](runs/release_1_0.rst)). RTL freeze was declared at commit 99d2446;
+the RTL changes after it are in the [design review table](doc/design_review.rst).
+
+### Closed in release 1.1
+
+- Power at rest: idle 9.56 mW against 55.55 mW, 98.5% of the `clk` flops behind
+  279 clock gates (review finding RF-2 and the idle baseline of release 1.0.1).
+- Review findings PR-1 to PR-3 have port-level runs in the gating testbench (a
+  close after a quiet spell, `rst_n` and the MBIST hold against a full link FIFO and
+  a stalled link) and own checks: a monitor on every SRAM wrapper that its chip
+  enable is never high at an edge that its clock does not see, every gate closed from
+  16 quiet cycles on, starts with `mbist_en` high at power-up and 48 random register
+  starts, and three 40,000-cycle lockstep runs against release 1.0.1's RTL with every
+  output equal. Each check rejects its bad case ([the checks](tests/gating/README.rst)).
+- Every mutant of the three draws on the gated RTL is caught but default 12, which is
+  argued below, and three that change only power. Default 13, `--seed 7` 0 and 4,
+  and `--seed 11` 24, 30 and 32 are caught by runs of the gating testbench, each with
+  the mutant planted as its bad case
+  ([the draws](runs/mutant_draws_22.rst)). At the release, where the bars hold on the
+  design's own bench alone, the default draw catches 27 of 30 and 20 of 20.
+- The RTL check and the mutant prover now read every register bank as flops: banks
+  whose words load on clocks of their own are packed arrays, since an unpacked one
+  stayed a memory with a write port per gated clock, which neither could model
+  (`full_signoff_19` failed on it).
 
 ### Known misses and weaknesses
 
-- Two mutants of the default draw survive, and no run at the ports can tell them
+- One mutant of the default draw survives, and no run at the ports can tell it
   apart from the design. A lookup issued for a packet (mutant 12) reads the ways in a
   cycle with no other access, and its data and the registers it loads are used only
-  by writes and probes, which load them again. An inverted clock on the scoreboard's
-  stage-3 registers (mutant 18) makes them load at the falling edge before, from
-  registered inputs that are stable then, and nothing reads them in that half cycle.
-- The `--seed 7` draw leaves three survivors besides those. Two change only power (a
-  bank clock gate's test pin, which sign-off holds low, and the open list read in
-  every idle cycle). The third (mutant 28, slot 36's live flag set whenever the
-  store's registered write slot names it) changes that flag only in a cycle with no
-  store write in which slot 36's record is also killed. A coalesce kill always comes
-  with a record write, and a walk kill names a region predecessor, which is never the
-  newest record or a free prefetched slot, the only slots that the register holds in
-  a cycle with no write. A probe over all twelve runs saw 4,650 kills and none in
-  such a cycle. The argument is not a proof.
-- The `--seed 11` draw leaves mutant 19 (one slot's live flag set by the reset), which
-  no port sequence can show: the flag is read only for slots on a closing list, and
-  every such slot was written after the reset.
-- The branch of the issue control for a later region of a write that finds the store
-  short cannot be reached: the first region reserves slots for the whole write, and
-  each later region is decided after a cycle on which one of those slots enters the
-  free-slot prefetch. It is excluded from coverage with that reason.
-- Review finding RF-1 (the bank gates closing before the group contexts are reset
-  when `mbist_en` is high at power-up) shows only from a random start state, which the
-  gate simulation of sign-off gives and the RTL bench does not.
-- The `rclk` scan chain holds only the 158 scanned `rclk` flops, against 839 or 840 in
-  each `clk` chain.
-- The DRC deck samples 66 of the die's 330 windows per run. The whole run and 51
-  further seeded draws on the release GDS checked 276 windows, every draw passing
-  ([the count](runs/drc_sample_12.txt)). The draws were to go on until three in a row
-  added no window, and that was not reached: the last fifteen added 1, 0, 1, 1, 0, 3,
-  0, 1, 2, 1, 0, 0, 1, 1 and 0 windows, so the sampler still finds a few. Of the 54
-  windows never drawn, 16 lie almost wholly over macros, 30 partly and 8 over logic
-  only.
+  by writes and probes, which load them again.
+- In the `--seed 7` draw, mutants 15 (the test pin of a scoreboard quad's gate tied
+  high) and 104 (the open list read in every cycle) change only power. In the
+  `--seed 11` draw, mutant 29 holds one owns bank's gate open, and the flops behind
+  it keep their own load conditions, so it too changes only power.
+- The gating run that catches the `--seed 11` push-time cancel mutant
+  (`+test=scrub_push`) rests on the release walk's timing. A scrub push meets a
+  write-back only when the walk's read of the store is not held by a record write, so
+  each queue place is run twice, with the completions one stream write apart, and on
+  this RTL only the later round of each pair catches the fault. A change to the walk's
+  timing could move both rounds off, which the run's bad cases (places 0, 3 and 7)
+  would show.
+- The gating runs for drawn mutants aim at the drawn copy of each fault: slots 451,
+  456 and 101 of the store, group 19's enable, and way 4's scrub queue (all eight
+  places there). The same fault in another slot or group is caught only where
+  another run happens to reach it.
+- Branch coverage is 98.9% (432 of 437). The five arms not reached are hold arms of
+  registers behind clock gates whose enable is the load condition or close to it
+  (rtl/epoch_release.sv lines 298 and 401, rtl/epoch_tagger.sv 332, rtl/ingress.sv
+  261, rtl/scoreboard.sv 118). The bench reaches none of them, and whether some
+  input can reach each one has not been worked out.
+- The virus leads MBIST by only 5.5% in the own power check (4.9% with the 5.28 mW
+  added to the macros, which the 5% rule does not count), because MBIST keeps every
+  macro clocked while the virus leaves the scoreboard quads' gates closed in 12% of
+  its cycles. The MBIST controller's data registers load only after a read.
+- The MBIST controller's gates open on the `mbist_en` pin as well as on its
+  registered copy, so that the controller takes its first step at the edge that
+  samples `mbist_en` high, as in release 1.0.1 (a flop-only enable would move
+  `mbist_done` one cycle later). The pin is held constant by case analysis in every
+  mode, as its data path into the controller always was, so that enable path is
+  not timed.
+- Some gated banks of the scoreboard, store, list heads, journal, release and tagger
+  open on a wider condition than their load (the stage-3 valid in place of the late
+  cycle-3 decision, the walk's active flag in place of its read), to keep the late
+  signals off the gates' enables, and keep their own load mux. Registers that loaded
+  in every cycle now hold their value in cycles in which nothing reads them, so their
+  contents differ from release 1.0.1 in those cycles only. The lockstep runs compare outputs, not those registers.
+- A word held on the replication port when `rst_n` falls moves after the reset,
+  ahead of the reset marker, as the valid and ready rule requires. The interface
+  specification says that the first word after a reset is the marker, and does not
+  mention this case.
 - When every write closes its group's epoch, the engine sustains 178 region
   operations per 1,000 cycles (160 M/s), below the front end's peak of under 225 M/s
-  that the requirements imply, so such a stream backs up into the front end. The
-  bound is the release's three epochs awaiting their commit count, not the link. It
-  stands as measured, since this release changes no RTL.
-- The idle engine draws 89.5% of the virus power, because every macro and three
-  quarters of the flops are clocked every cycle (review finding RF-2). This is the
-  baseline for the power work after this release.
+  that the requirements imply. The bound is the release's three epochs awaiting their
+  commit count, and release 1.1 changes only clocking.
+- The sampled DRC deck checked the 66 windows of the whole run on this GDS. The 51
+  seeded draws that took release 1.0's GDS to 276 of 330 windows were not repeated on
+  the new layout.
+- Review finding RF-1 and PR-3 show only from a random start state, which the gate
+  simulation of sign-off and the gating start check give and the RTL bench does not.
+- The `rclk` scan chain holds only the 158 scanned `rclk` flops, against 840 or 841
+  in each `clk` chain.
 - The global router logs no overflow figure, so the run table cannot give one for
   any layout run; no run's detailed router left a marker.
 - SRAM timing and power rest on the kit's typical-only views, and the 64x28 memories
-  are analysed at Liberty's 2.56 mW, four times the specification's 0.6 mW.
+  are analysed at Liberty's 2.56 mW, four times the specification's 0.6 mW. The kit
+  charges a macro's clock energy at every edge, which is why the macro gates save
+  power; a real SRAM that is not enabled would draw less even without them.
 
 ## Using the repository
 
@@ -152,30 +209,36 @@ The test command, which CI runs from a clean checkout, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
 the layout through global placement, equivalence of the synthesized and placed
 netlists with the RTL, the sign-off command's early check on the placed DEF, the
-floorplan and scan target check, and the own checks' bad-input cases. It took 10
-to 12 minutes on 8 threads from a clean clone with an empty HOME (runs
-`ci_clone_14` and `ci_clone_15`).
+floorplan and scan target check, the own checks' bad-input cases that need no clock
+tree, and the clock gating checks with their bad cases (CI_TIME).
 
     make signoff     # every stage to GDS, then the whole sign-off and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
                      # corner, netlist, SDC per mode, virus activity, IR maps, manifest
     make drc-sample  # further draws of the sampled DRC deck on the final GDS
     make clock-slack # worst setup and hold slack of each clock at SS and FF
-    make power-split # power of the virus, MBIST, idle and reset windows by part
+    make power-split # power of the virus, MBIST, idle, scan shift and reset windows
+                     # by part, with the share of clk flops behind a clock gate
+    make gate-timing # worst clock-gate enable setup and hold, SRAM read and input hold
+    make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
     make model       # the two protocol models (outside CI; needs the rumur package)
 
 Each release build was made with `make signoff THREADS=8 SYNTH_THREADS=8
 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`. The stages repeat exactly at
 a fixed thread count. Between routing and fill, the ECO stage times every mode on the
-routed database and repairs what misses; on the builds of releases 1.0 and 1.0.1 it
-found nothing to repair. The sign-off command's own checks are not repeated by the project; where the
+routed database and repairs what misses; on the builds of releases 1.0, 1.0.1 and 1.1
+it found nothing to repair. The sign-off command's own checks are not repeated by the project; where the
 project checks something itself (scan shift, MBIST and the four-state run on the final
 netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift),
 the target is in `scripts/checks.mk` and each check has a bad input in `tests/cases/`.
+The clock gating checks (a monitor of every gate and SRAM clock, the wake-up probe,
+port-level runs of the gating testbench, four-state and random starts, and lockstep
+runs against release 1.0.1's RTL, which they read from the git history) are in
+`scripts/gating.mk`, with their bad cases in `tests/gating/cases/`.
 
 The project needs the `signoff` command (the sign-off), and the synthesis, layout,
 simulation and equivalence tools named in the [tools' notes](tools/README.rst), with
-OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts. Builds
+OpenROAD, KLayout, Verilator, git and the ASAP7 platform of OpenROAD-flow-scripts. Builds
 go to `build/`.
 
 ## Layout of the repository
@@ -193,3 +256,4 @@ go to `build/`.
 | `doc/` | the plan, the interface specification, integration notes and the review table |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the bad inputs of the own checks |
+| `tests/gating/` | the clock gating testbench, its checks and their bad cases |
