@@ -33,3 +33,4 @@ release_1_1,2026-12-23,9dca3fd (build of full_signoff_23),signoff --release,0.14
 handoff_25,2026-12-23,9dca3fd (full_signoff_23 layout),handoff,,,,not logged,,,make handoff in 22 s: 19 files; views within 0.46 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins; IR maps VDD 1.85% VSS 1.94%
 mutant_draws_26,2026-12-23,9dca3fd (gating testbench with the first scrub-push and epoch-wrap runs),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20; seed 7 29 of 30 and 19 of 20; seed 11 27 of 30 and 20 of 20: 24 and 32 still survive because each sits in one slot's or one queue place's copy of its term; see mutant_draws_22.rst
 mutant_draws_28,2026-12-23,71b2989 (gating runs for seed 11 survivors 24 and 32 at their own slot and queue places),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20 (survivor 12); seed 7 29 of 30 and 19 of 20 (15 and 104 power only); seed 11 29 of 30 and 20 of 20 (29 power only); coverage 100% lines and 98.9% branches; see mutant_draws_22.rst
+ci_clone_27,2026-12-24,c0881ab (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; every gating check passes and each gating bad case is rejected; exit 0 in 15.2 min
