@@ -87,5 +87,9 @@ On the same build
 figures of the earlier build: ``clk`` +122.6 ps setup at SS and +7.1 ps hold at
 FF, clock-gate enables +165.5 ps and +18.5 ps, idle 9.56 mW. ``make handoff``
 (run ``handoff_25``) wrote and checked the hand-off views in 22 seconds. The
+IR maps of the sign-off run are ``pictures/ir_VDD_full_signoff_23.png`` and
+``pictures/ir_VSS_full_signoff_23.png``. Both worst points sit on the
+list-head memories, as in release 1.0, and the rest of the die stays below
+about 8 mV. The
 seeded DRC draws of release 1.0 were not repeated on this GDS, whose whole run
 checked its 66 windows.
