@@ -90,6 +90,6 @@ FF, clock-gate enables +165.5 ps and +18.5 ps, idle 9.56 mW. ``make handoff``
 IR maps of the sign-off run are ``pictures/ir_VDD_full_signoff_23.png`` and
 ``pictures/ir_VSS_full_signoff_23.png``. Both worst points sit on the
 list-head memories, as in release 1.0, and the rest of the die stays below
-about 8 mV. The
-seeded DRC draws of release 1.0 were not repeated on this GDS, whose whole run
-checked its 66 windows.
+about 8 mV. Run
+``drc_sample_29`` drew the sampled DRC deck 22 more times on this GDS, each
+passing, which with the whole run's 66 windows checked 247 of the 330.

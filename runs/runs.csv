@@ -34,3 +34,4 @@ handoff_25,2026-12-23,9dca3fd (full_signoff_23 layout),handoff,,,,not logged,,,m
 mutant_draws_26,2026-12-23,9dca3fd (gating testbench with the first scrub-push and epoch-wrap runs),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20; seed 7 29 of 30 and 19 of 20; seed 11 27 of 30 and 20 of 20: 24 and 32 still survive because each sits in one slot's or one queue place's copy of its term; see mutant_draws_22.rst
 mutant_draws_28,2026-12-23,71b2989 (gating runs for seed 11 survivors 24 and 32 at their own slot and queue places),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20 (survivor 12); seed 7 29 of 30 and 19 of 20 (15 and 104 power only); seed 11 29 of 30 and 20 of 20 (29 power only); coverage 100% lines and 98.9% branches; see mutant_draws_22.rst
 ci_clone_27,2026-12-24,c0881ab (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; every gating check passes and each gating bad case is rejected; exit 0 in 15.2 min
+drc_sample_29,2026-12-24,9dca3fd (GDS of full_signoff_23),signoff (drc --seed 1 to 10 and 13 to 17 and 25 to 31),,,,,,,22 seeded draws of the sampled DRC deck each pass; with the whole run 247 of 330 windows checked; 83 never drawn (72 on or partly on macros and 11 on logic only); the remaining draws were stopped to land; see drc_sample_29.txt

@@ -97,7 +97,7 @@ since the macro gates stay open for the whole hold.
 | mutants caught, `--seed 7` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutant_draws_28, 71b2989 |
 | mutants caught, `--seed 11` | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutant_draws_28, 71b2989 |
 | scan shift on the final netlist | every chain | 16 chains, 12,763 flops | own check, full_signoff_23 |
-| DRC windows checked, each draw passing | 330 | 66 in the whole run (passing); the seeded draws of release 1.0 were not repeated on this GDS | full_signoff_23 |
+| DRC windows checked, each draw passing | 330 | 247 of 330 in the whole run and 22 seeded draws, each passing | full_signoff_23 and drc_sample_29 on the release GDS |
 
 The run table [runs/runs.csv](runs/runs.csv) lists every run that decided something,
 and `runs/` holds the records and report excerpts of the whole runs. The hand-off
@@ -186,9 +186,10 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   operations per 1,000 cycles (160 M/s), below the front end's peak of under 225 M/s
   that the requirements imply. The bound is the release's three epochs awaiting their
   commit count, and release 1.1 changes only clocking.
-- The sampled DRC deck checked the 66 windows of the whole run on this GDS. The 51
-  seeded draws that took release 1.0's GDS to 276 of 330 windows were not repeated on
-  the new layout.
+- The sampled DRC deck checked 247 of the die's 330 windows on the release 1.1 GDS,
+  in the whole run and 22 seeded draws (`drc_sample_29`), each passing. The other 83
+  windows were never drawn, 72 of them on or partly on macros and 11 on logic only
+  ([the windows](runs/drc_sample_29.txt)). Release 1.0's GDS reached 276 with 52 draws.
 - Review finding RF-1 and PR-3 show only from a random start state, which the gate
   simulation of sign-off and the gating start check give and the RTL bench does not.
 - The `rclk` scan chain holds only the 158 scanned `rclk` flops, against 840 or 841
