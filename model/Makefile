@@ -10,9 +10,16 @@ BUILD ?= ../build/model
 # Constant overrides, for example SET="LIST_FORWARD=false"
 SET ?=
 
-# The journal model runs twice: with both resets on a two-slot store, and
-# with a three-slot store and one link reset.
-journal_store_set := SLOTS=3 CLK_RESETS=0 LINK_RESETS=1
+# The journal model runs at two sizes of its own settings and at the table's
+# boundaries. journal has two slots, two places and two clk resets.
+journal_link_set := CLK_RESETS=1 LINK_RESETS=2
+journal_store_set := SLOTS=3 PLACES=3 CLK_RESETS=0 LINK_RESETS=1
+journal_wrap_set := GROUPS=1 REGIONS=1 SLOTS=4 PLACES=3 CLK_RESETS=0 LINK_RESETS=1
+
+# Three one-record groups fill three places while the marker is out, against
+# a count scaled to 2 bits. journal_range has the seven places and 3-bit count.
+journal_marker_set := GROUPS=3 REGIONS=1 WIDE_GROUP0=false LIMIT_GROUP0=1 SLOTS=3 PLACES=3 COUNT_RANGE=4 CLK_RESETS=1 LINK_RESETS=0
+journal_range_set := GROUPS=1 REGIONS=1 WIDE_GROUP0=false LIMIT_GROUP0=1 SLOTS=7 PLACES=7 CLK_RESETS=1 LINK_RESETS=1
 
 # The pipeline model runs without and with the two-region write.
 pipeline_probe_set := MULTI_REGION=true
@@ -46,11 +53,29 @@ endef
 
 journal:
 	$(call run,journal,journal,$(SET))
+	$(call run,journal_link,journal,$(journal_link_set) $(SET))
 	$(call run,journal_store,journal,$(journal_store_set) $(SET))
+	$(call run,journal_wrap,journal,$(journal_wrap_set) $(SET))
+	$(call run,journal_marker,journal,$(journal_marker_set) $(SET))
+	$(call run,journal_range,journal,$(journal_range_set) $(SET))
 
 pipeline:
 	$(call run,pipeline,pipeline,$(SET))
 	$(call run,pipeline_probe,pipeline,$(pipeline_probe_set) $(SET))
+
+# One run alone, for example make run-journal_wrap SET="CLOSING_FREE_ONCE=false"
+.PHONY: run-journal run-pipeline
+run-journal:
+	$(call run,journal,journal,$(SET))
+
+run-pipeline:
+	$(call run,pipeline,pipeline,$(SET))
+
+run-journal%:
+	$(call run,journal$*,journal,$(journal$*_set) $(SET))
+
+run-pipeline%:
+	$(call run,pipeline$*,pipeline,$(pipeline$*_set) $(SET))
 
 clean:
 	rm -rf $(BUILD)

@@ -5,11 +5,24 @@ const
   SLOTS: 2;
   REGIONS: 2;
   QUEUE_DEPTH: 1;
+  PLACES: 2;
   LIMIT_GROUP0: 0;
   LIMIT_GROUP1: 1;
   FIFO_DEPTH: 1;
   CLK_RESETS: 2;
-  LINK_RESETS: 2;
+  LINK_RESETS: 1;
+
+  -- Group 0 sends every shape of write. When false it writes like the others,
+  -- whole regions of region 0 and close packets only.
+  WIDE_GROUP0: true;
+
+  -- The count of taken words is 3 bits wide in the design, so it counts modulo
+  -- 8 against seven places. A run with fewer places may scale it to PLACES + 1.
+  COUNT_RANGE: 8;
+
+  -- Sequence numbers run modulo 16, which holds a window of PLACES repeats and
+  -- still tells a gap from a repeat.
+  SEQ_RANGE: 16;
 
   -- The 4-bit generation and its 15-reset limit are scaled down to 2 bits
   -- and 3 resets. Only the generation difference modulo GENERATIONS matters.
@@ -22,26 +35,30 @@ const
   ROUND_ROBIN_CLOSE: true;
   HOLD_COMMIT_COUNT: true;
   MARKER_HELD: true;
+  MARKER_BEFORE_WALK: true;
+  SCRUBS_BEFORE_CLOSING_FREE: true;
+  CLOSING_FREE_ONCE: true;
 
 type
   group_t: 0..GROUPS-1;
   slot_t: 0..SLOTS-1;
   ptr_t: 0..SLOTS;
+  place_t: 0..PLACES-1;
+  places_t: 0..PLACES;
+  tag_t: 0..PLACES;
   region_t: 0..REGIONS-1;
   sector_t: 0..1;
   mask_t: 0..3;
   epoch_t: 0..3;
-  seq_t: 0..3;
-  count_t: 0..3;
+  seq_t: 0..SEQ_RANGE-1;
+  count_t: 0..COUNT_RANGE-1;
   records_t: 0..SLOTS;
   age_t: 0..MEDIA_SPAN;
-  sent_t: 0..GROUPS;
   incarnation_t: 0..CLK_RESETS + 1;
   slotset_t: array [slot_t] of boolean;
   decision_t: enum { NEW, ADD, COALESCE, PARTIAL };
   kind_t: enum { KIND_RECORD, KIND_RECORD_COMMIT, KIND_COMMIT, KIND_MARKER };
-  phase_t: enum { WAITING, WALKING, SENT };
-  marker_t: enum { IDLE, READY, ON_LINK };
+  marker_t: enum { MARKER_SEND, MARKER_SENT, MARKER_DONE };
 
   record_t: record
     used: boolean;
@@ -53,6 +70,9 @@ type
     pred: ptr_t;
     live: boolean;
     outstanding: boolean;
+    owns: boolean;
+    scrub: boolean;
+    tag: tag_t;
   end;
 
   entry_t: record
@@ -68,10 +88,21 @@ type
     epoch: epoch_t;
     tail: ptr_t;
     outstanding: records_t;
-    seq: seq_t;
-    phase: phase_t;
     expect: slotset_t;
-    taken: boolean;
+    picked: boolean;
+    order: seq_t;
+  end;
+
+  -- epoch in flight, one place of the release's table
+  flight_t: record
+    group: group_t;
+    epoch: epoch_t;
+    seq: seq_t;
+    tail: slot_t;
+    expect: slotset_t;
+    walked: boolean;
+    acked: boolean;
+    closing_freed: boolean;
   end;
 
   group_state_t: record
@@ -80,6 +111,7 @@ type
     records: records_t;
     outstanding: records_t;
     seq: seq_t;
+    closes: seq_t;
     has_pending: boolean;
     writer: array [region_t] of array [sector_t] of ptr_t;
   end;
@@ -103,6 +135,7 @@ type
     mask: mask_t;
     seq: seq_t;
     expect: slotset_t;
+    tail: slot_t;
     incarnation: incarnation_t;
   end;
 
@@ -114,9 +147,9 @@ type
 var
   -- clk domain
   store: array [slot_t] of record_t;
-  -- Only the open epoch's entries are kept. The pipeline model covers the
-  -- scrubs that remove a closed epoch's entries.
-  entry: array [group_t] of array [region_t] of entry_t;
+  -- Scoreboard entries by group, region and epoch value. An entry of a closed
+  -- epoch stays until its scrub is done.
+  board: array [group_t] of array [region_t] of array [epoch_t] of entry_t;
   grp: array [group_t] of group_state_t;
   closing: array [group_t] of closed_t;
   queue: array [0..QUEUE_DEPTH-1] of closed_t;
@@ -125,15 +158,18 @@ var
   forced_armed: boolean;
   waiting: boolean;
   command: command_t;
+
+  -- Release. The table is kept oldest first, so a record's tag is its epoch's
+  -- place counted from the oldest, and tags step down when the oldest leaves.
+  table: array [place_t] of flight_t;
+  table_count: places_t;
   walk_active: boolean;
-  walk_group: group_t;
+  walk_place: place_t;
   walk_slot: ptr_t;
   marker: marker_t;
-  sent: array [0..GROUPS] of sent_t;
-  sent_count: 0..GROUPS+1;
   commits_freed: count_t;
 
-  -- link
+  -- link, with the release's output queue and the FIFO as one queue
   fifo: array [0..FIFO_DEPTH-1] of word_t;
   fifo_count: 0..FIFO_DEPTH;
   link_reset: boolean;
@@ -181,7 +217,7 @@ function decide(g: group_t; r: region_t; m: mask_t): decision_t;
 var
   e: entry_t;
 begin
-  e := entry[g][r];
+  e := board[g][r][grp[g].open];
   if !e.valid then
     return NEW;
   elsif mask_and(e.mask, m) = 0 then
@@ -231,6 +267,36 @@ begin
   return !link_reset & !flush_pending;
 end;
 
+-- Whether slot s lies on the list that ends at tail
+function in_list(tail: ptr_t; s: slot_t): boolean;
+var
+  x: ptr_t;
+begin
+  x := tail;
+  for i: slot_t do
+    if x = SLOTS then
+      return false;
+    end;
+    if x = s then
+      return true;
+    end;
+    x := store[x].prev;
+  end;
+  return false;
+end;
+
+function scrubs_queued(t: tag_t): boolean;
+begin
+  for s: slot_t do
+    if store[s].used then
+      if store[s].scrub & store[s].tag = t then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- A group whose pending epoch still waits in the shared queue must not put a
 -- newer epoch into its free closing slot, or the two would leave out of order.
 function can_close(g: group_t): boolean;
@@ -260,6 +326,17 @@ begin
   r.used := false;
 end;
 
+procedure clear_board();
+begin
+  for g: group_t do
+    for r: region_t do
+      for e: epoch_t do
+        clear_entry(board[g][r][e]);
+      end;
+    end;
+  end;
+end;
+
 procedure open_group(g: group_t);
 begin
   grp[g].tail := SLOTS;
@@ -272,6 +349,7 @@ begin
   end;
 end;
 
+-- The scoreboard entries of the closed epoch stay behind for its scrubs.
 procedure close_epoch(g: group_t);
 var
   c: closed_t;
@@ -281,9 +359,9 @@ begin
   c.epoch := grp[g].open;
   c.tail := grp[g].tail;
   c.outstanding := grp[g].outstanding;
-  c.seq := grp[g].seq;
-  c.phase := WAITING;
-  c.taken := false;
+  c.picked := false;
+  c.order := grp[g].closes;
+  grp[g].closes := (grp[g].closes + 1) % SEQ_RANGE;
   for s: slot_t do
     c.expect[s] := false;
   end;
@@ -303,12 +381,14 @@ begin
     grp[g].has_pending := true;
   end;
 
-  for r: region_t do
-    clear_entry(entry[g][r]);
-  end;
   grp[g].open := (grp[g].open + 1) % 4;
-  grp[g].seq := (grp[g].seq + 1) % 4;
   open_group(g);
+
+  -- The value that opens may still be held by an older epoch in flight. Its
+  -- scrubs must be done, so that no lookup of the new epoch meets its entries.
+  for r: region_t do
+    assert !board[g][r][grp[g].open].valid "scoreboard entry of an older epoch carries the new open epoch";
+  end;
 end;
 
 procedure record_op(g: group_t; r: region_t; m: mask_t);
@@ -330,19 +410,24 @@ begin
   store[s].pred := SLOTS;
   store[s].live := true;
   store[s].outstanding := true;
+  store[s].owns := true;
+  store[s].scrub := false;
+  store[s].tag := 0;
 
   switch d
   case NEW:
-    entry[g][r].valid := true;
-    entry[g][r].mask := m;
+    board[g][r][e].valid := true;
+    board[g][r][e].mask := m;
   case ADD:
-    store[s].pred := entry[g][r].ptr;
-    entry[g][r].mask := mask_or(entry[g][r].mask, m);
+    store[s].pred := board[g][r][e].ptr;
+    store[board[g][r][e].ptr].owns := false;
+    board[g][r][e].mask := mask_or(board[g][r][e].mask, m);
   case COALESCE:
-    store[entry[g][r].ptr].live := false;
-    entry[g][r].mask := m;
+    store[board[g][r][e].ptr].live := false;
+    store[board[g][r][e].ptr].owns := false;
+    board[g][r][e].mask := m;
   end;
-  entry[g][r].ptr := s;
+  board[g][r][e].ptr := s;
 
   grp[g].tail := s;
   grp[g].records := grp[g].records + 1;
@@ -482,17 +567,23 @@ begin
   end;
 end;
 
+procedure stop_walk();
+begin
+  walk_active := false;
+  undefine walk_place;
+  undefine walk_slot;
+end;
+
 procedure reset_clk_domain();
 begin
   for s: slot_t do
     clear_record(store[s]);
   end;
+  clear_board();
   for g: group_t do
-    for r: region_t do
-      clear_entry(entry[g][r]);
-    end;
     grp[g].open := 0;
     grp[g].seq := 0;
+    grp[g].closes := 0;
     grp[g].has_pending := false;
     open_group(g);
     clear_closed(closing[g]);
@@ -505,33 +596,212 @@ begin
   forced_armed := true;
   waiting := false;
   undefine command;
-  walk_active := false;
-  undefine walk_group;
-  undefine walk_slot;
-  marker := READY;
-  undefine sent;
-  sent_count := 0;
+  for p: place_t do
+    undefine table[p];
+  end;
+  table_count := 0;
+  stop_walk();
+  marker := MARKER_SEND;
   commits_freed := 0;
   incarnation := incarnation + 1;
 end;
 
--- State reduction. Only differences between epoch values, between sequence
--- numbers and between the two commit counts matter, so each is shifted to
--- start at 0. Sequence numbers are left alone while a reset marker is due,
--- because the marker and the clk reset both restart them at 0.
+-- Slots are interchangeable, so they are renumbered in a fixed order: the
+-- records of each epoch in flight in table order, then of each closing, pending
+-- and open epoch, each list from its tail. Free slots follow, those with a
+-- completion from before a reset still due first, so that the store hands
+-- out such a slot before any other.
+procedure take_list(tail: ptr_t; var order: array [slot_t] of slot_t; var placed: slotset_t; var n: records_t);
+var
+  x: ptr_t;
+begin
+  x := tail;
+  for i: slot_t do
+    if x != SLOTS then
+      if !placed[x] then
+        placed[x] := true;
+        order[n] := x;
+        n := n + 1;
+        x := store[x].prev;
+      else
+        x := SLOTS;
+      end;
+    end;
+  end;
+end;
+
+procedure map_pointer(var map: array [slot_t] of slot_t; var x: ptr_t);
+begin
+  if x != SLOTS then
+    x := map[x];
+  end;
+end;
+
+procedure map_set(var map: array [slot_t] of slot_t; var set: slotset_t);
+var
+  moved: slotset_t;
+begin
+  for s: slot_t do
+    moved[map[s]] := set[s];
+  end;
+  set := moved;
+end;
+
+procedure renumber_slots();
+var
+  order: array [slot_t] of slot_t;
+  map: array [slot_t] of slot_t;
+  placed: slotset_t;
+  n: records_t;
+  moved_store: array [slot_t] of record_t;
+  moved_media: array [slot_t] of completion_t;
+begin
+  for s: slot_t do
+    placed[s] := false;
+  end;
+  n := 0;
+  for p: place_t do
+    if p < table_count then
+      take_list(table[p].tail, order, placed, n);
+    end;
+  end;
+  for g: group_t do
+    if closing[g].valid then
+      if !closing[g].picked then
+        take_list(closing[g].tail, order, placed, n);
+      end;
+    end;
+  end;
+  for q: 0..QUEUE_DEPTH-1 do
+    if q < queue_count then
+      take_list(queue[q].tail, order, placed, n);
+    end;
+  end;
+  for g: group_t do
+    take_list(grp[g].tail, order, placed, n);
+  end;
+  for s: slot_t do
+    if !placed[s] & store[s].used then
+      error "record on no epoch's list";
+    end;
+  end;
+  for s: slot_t do
+    if !placed[s] & media[s].stale_age > 0 then
+      placed[s] := true;
+      order[n] := s;
+      n := n + 1;
+    end;
+  end;
+  for s: slot_t do
+    if !placed[s] then
+      placed[s] := true;
+      order[n] := s;
+      n := n + 1;
+    end;
+  end;
+
+  for i: slot_t do
+    map[order[i]] := i;
+  end;
+  if forall i: slot_t do order[i] = i end then
+    return;
+  end;
+
+  for s: slot_t do
+    moved_store[map[s]] := store[s];
+    moved_media[map[s]] := media[s];
+  end;
+  store := moved_store;
+  media := moved_media;
+  for s: slot_t do
+    if store[s].used then
+      map_pointer(map, store[s].prev);
+      map_pointer(map, store[s].pred);
+    end;
+  end;
+  for g: group_t do
+    for r: region_t do
+      for e: epoch_t do
+        if board[g][r][e].valid then
+          board[g][r][e].ptr := map[board[g][r][e].ptr];
+        end;
+      end;
+    end;
+    map_pointer(map, grp[g].tail);
+    for r: region_t do
+      for i: sector_t do
+        map_pointer(map, grp[g].writer[r][i]);
+      end;
+    end;
+    if closing[g].valid then
+      map_pointer(map, closing[g].tail);
+      map_set(map, closing[g].expect);
+    end;
+  end;
+  for q: 0..QUEUE_DEPTH-1 do
+    if q < queue_count then
+      map_pointer(map, queue[q].tail);
+      map_set(map, queue[q].expect);
+    end;
+  end;
+  for p: place_t do
+    if p < table_count then
+      table[p].tail := map[table[p].tail];
+      map_set(map, table[p].expect);
+    end;
+  end;
+  if walk_active then
+    map_pointer(map, walk_slot);
+  end;
+  for i: 0..FIFO_DEPTH-1 do
+    if i < fifo_count then
+      if fifo[i].kind = KIND_RECORD | fifo[i].kind = KIND_RECORD_COMMIT then
+        fifo[i].slot := map[fifo[i].slot];
+      end;
+      if fifo[i].kind = KIND_RECORD_COMMIT | fifo[i].kind = KIND_COMMIT then
+        fifo[i].tail := map[fifo[i].tail];
+        map_set(map, fifo[i].expect);
+      end;
+    end;
+  end;
+  map_set(map, partial_slots);
+end;
+
+-- State reduction. Only differences between the epoch values of a group,
+-- between sequence numbers and between the two commit counts matter, so each
+-- is shifted to start at 0. A group's epoch values count from its oldest
+-- epoch, in the table or else in the closing slot, the queue or open.
+-- Sequence numbers are left alone until the reset marker has been counted
+-- back, because the marker and the clk reset both restart them. Without the
+-- held count the rclk count is cleared on its own, so the two counts are then
+-- shifted only when they agree.
 procedure normalize();
 var
   k: epoch_t;
   j: seq_t;
+  found: boolean;
+  shifted: array [epoch_t] of entry_t;
 begin
   for g: group_t do
-    if closing[g].valid then
-      k := closing[g].epoch;
-    elsif grp[g].has_pending then
-      k := (grp[g].open + 3) % 4;
-    else
-      k := grp[g].open;
+    found := false;
+    for p: place_t do
+      if !found & p < table_count then
+        if table[p].group = g then
+          k := table[p].epoch;
+          found := true;
+        end;
+      end;
     end;
+    if !found then
+      if closing[g].valid then
+        k := closing[g].epoch;
+      elsif grp[g].has_pending then
+        k := (grp[g].open + 3) % 4;
+      else
+        k := grp[g].open;
+      end;
+    end;
+
     if k != 0 then
       grp[g].open := (grp[g].open + 4 - k) % 4;
       if closing[g].valid then
@@ -544,12 +814,25 @@ begin
           end;
         end;
       end;
+      for p: place_t do
+        if p < table_count then
+          if table[p].group = g then
+            table[p].epoch := (table[p].epoch + 4 - k) % 4;
+          end;
+        end;
+      end;
       for s: slot_t do
         if store[s].used then
           if store[s].group = g then
             store[s].epoch := (store[s].epoch + 4 - k) % 4;
           end;
         end;
+      end;
+      for r: region_t do
+        for e: epoch_t do
+          shifted[(e + 4 - k) % 4] := board[g][r][e];
+        end;
+        board[g][r] := shifted;
       end;
       for i: 0..FIFO_DEPTH-1 do
         if i < fifo_count then
@@ -573,16 +856,24 @@ begin
     end;
 
     j := expected[g];
-    if marker = IDLE & !flush_pending & j != 0 then
+    if marker = MARKER_DONE & !flush_pending & j != 0 then
       expected[g] := 0;
-      grp[g].seq := (grp[g].seq + 4 - j) % 4;
+      grp[g].seq := (grp[g].seq + SEQ_RANGE - j) % SEQ_RANGE;
+      grp[g].closes := (grp[g].closes + SEQ_RANGE - j) % SEQ_RANGE;
       if closing[g].valid then
-        closing[g].seq := (closing[g].seq + 4 - j) % 4;
+        closing[g].order := (closing[g].order + SEQ_RANGE - j) % SEQ_RANGE;
       end;
       for q: 0..QUEUE_DEPTH-1 do
         if q < queue_count then
           if queue[q].group = g then
-            queue[q].seq := (queue[q].seq + 4 - j) % 4;
+            queue[q].order := (queue[q].order + SEQ_RANGE - j) % SEQ_RANGE;
+          end;
+        end;
+      end;
+      for p: place_t do
+        if p < table_count then
+          if table[p].group = g then
+            table[p].seq := (table[p].seq + SEQ_RANGE - j) % SEQ_RANGE;
           end;
         end;
       end;
@@ -590,7 +881,7 @@ begin
         if i < fifo_count then
           if fifo[i].kind = KIND_RECORD_COMMIT | fifo[i].kind = KIND_COMMIT then
             if fifo[i].group = g then
-              fifo[i].seq := (fifo[i].seq + 4 - j) % 4;
+              fifo[i].seq := (fifo[i].seq + SEQ_RANGE - j) % SEQ_RANGE;
             end;
           end;
         end;
@@ -598,10 +889,14 @@ begin
     end;
   end;
 
-  if HOLD_COMMIT_COUNT & commits_freed = commits_taken then
+  if HOLD_COMMIT_COUNT then
+    commits_taken := (commits_taken + COUNT_RANGE - commits_freed) % COUNT_RANGE;
+    commits_freed := 0;
+  elsif commits_freed = commits_taken then
     commits_freed := 0;
     commits_taken := 0;
   end;
+  renumber_slots();
 end;
 
 startstate "power-up"
@@ -629,10 +924,23 @@ end;
 
 -- Shapes 0 to 5 write one region (region shape / 3, mask shape % 3 + 1),
 -- shape 6 crosses from region 0 into region 1 and shape 7 is a close packet.
--- Group 0 sends every shape. Group 1 only writes region 0 in full and closes.
+-- A wide group 0 sends shapes 0, 1, 2, 5, 6 and 7, the others only 2 and 7.
+function shape_sent(g: group_t; shape: 0..7): boolean;
+begin
+  if shape = 2 | shape = 7 then
+    return true;
+  elsif g != 0 | !WIDE_GROUP0 then
+    return false;
+  elsif shape = 5 | shape = 6 then
+    return REGIONS > 1;
+  else
+    return shape < 2;
+  end;
+end;
+
 ruleset g: group_t; shape: 0..7 do
   rule "command"
-    !waiting & !flush_pending & (g = 0 & shape != 3 & shape != 4 | shape = 2 | shape = 7)
+    !waiting & !flush_pending & shape_sent(g, shape)
   ==>
   var
     done: boolean;
@@ -714,6 +1022,7 @@ ruleset s: slot_t do
     counted := count_completion(store[s].group, store[s].epoch);
     assert counted "completion names no live epoch";
     media[s].current := false;
+    normalize();
   end;
 
   rule "failing completion"
@@ -733,6 +1042,7 @@ ruleset s: slot_t do
       end;
     end;
     media[s].stale_age := 0;
+    normalize();
   end;
 end;
 
@@ -752,41 +1062,105 @@ begin
     end;
   end;
   queue_count := queue_count - 1;
+  normalize();
 end;
 
+-- A pick needs neither the link nor the marker, so picks may fill the table
+-- while the link is down or the marker is outstanding.
 ruleset g: group_t do
-  rule "release starts"
-    closing[g].valid & closing[g].phase = WAITING & closing[g].outstanding = 0
-    & !walk_active & link_up() & marker != READY
+  rule "pick"
+    closing[g].valid & !closing[g].picked & closing[g].outstanding = 0
+    & table_count < PLACES
   ==>
+  var
+    f: flight_t;
   begin
     for s: slot_t do
-      if store[s].used then
-        if store[s].group = g & store[s].epoch = closing[g].epoch then
-          assert !media[s].current "epoch released before all of its completions";
-        end;
+      if in_list(closing[g].tail, s) then
+        assert !store[s].outstanding & !media[s].current "epoch picked before all of its completions";
       end;
     end;
-    walk_active := true;
-    walk_group := g;
-    walk_slot := closing[g].tail;
-    closing[g].phase := WALKING;
+    assert closing[g].order = grp[g].seq "epoch released out of close order";
+    f.group := g;
+    f.epoch := closing[g].epoch;
+    f.seq := grp[g].seq;
+    f.tail := closing[g].tail;
+    f.expect := closing[g].expect;
+    f.walked := false;
+    f.acked := false;
+    f.closing_freed := false;
+    table[table_count] := f;
+    table_count := table_count + 1;
+    closing[g].picked := true;
+    normalize();
   end;
 end;
 
-rule "release walks one record"
+function walk_allowed(): boolean;
+begin
+  if MARKER_BEFORE_WALK then
+    return marker = MARKER_DONE;
+  else
+    return marker != MARKER_SEND;
+  end;
+end;
+
+-- Walks keep table order. Acks do too, and a rewind clears the walked flag of
+-- every entry not yet acked, so the entries still to walk are the youngest.
+function walk_waiting(): boolean;
+begin
+  for p: place_t do
+    if p < table_count then
+      if !table[p].walked then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+rule "walk starts"
+  !walk_active & link_up() & walk_allowed() & walk_waiting()
+==>
+var
+  found: boolean;
+begin
+  found := false;
+  for p: place_t do
+    if !found & p < table_count then
+      if !table[p].walked then
+        walk_active := true;
+        walk_place := p;
+        walk_slot := table[p].tail;
+        found := true;
+      end;
+    end;
+  end;
+  normalize();
+end;
+
+rule "walk reads one record"
   walk_active & link_up() & fifo_count < FIFO_DEPTH
 ==>
 var
   x: slot_t;
   r: record_t;
   w: word_t;
+  p: place_t;
   g: group_t;
 begin
-  g := walk_group;
+  p := walk_place;
+  g := table[p].group;
   x := walk_slot;
   r := store[x];
-  assert r.used & r.group = g & r.epoch = closing[g].epoch "walk left its epoch";
+  assert r.used & r.group = g & r.epoch = table[p].epoch "walk left its epoch";
+  assert r.tag = 0 | r.tag = p + 1 "walk reached a record of another epoch in flight";
+
+  store[x].tag := p + 1;
+  if r.owns then
+    store[x].owns := false;
+    store[x].scrub := true;
+  end;
 
   undefine w;
   w.group := g;
@@ -807,25 +1181,45 @@ begin
     if w.kind = KIND_RECORD then
       w.kind := KIND_RECORD_COMMIT;
     end;
-    w.seq := closing[g].seq;
-    w.expect := closing[g].expect;
+    w.seq := table[p].seq;
+    w.expect := table[p].expect;
+    w.tail := table[p].tail;
     push_word(w);
-    closing[g].phase := SENT;
-    sent[sent_count] := g;
-    sent_count := sent_count + 1;
-    walk_active := false;
-    undefine walk_group;
-    undefine walk_slot;
+    table[p].walked := true;
+    stop_walk();
   else
     if w.kind = KIND_RECORD then
       push_word(w);
     end;
     walk_slot := r.prev;
   end;
+  normalize();
+end;
+
+ruleset s: slot_t do
+  rule "scrub done"
+    store[s].used & store[s].scrub
+  ==>
+  var
+    g: group_t;
+    r: region_t;
+    e: epoch_t;
+  begin
+    g := store[s].group;
+    r := store[s].region;
+    e := store[s].epoch;
+    if board[g][r][e].valid then
+      if board[g][r][e].ptr = s then
+        clear_entry(board[g][r][e]);
+      end;
+    end;
+    store[s].scrub := false;
+    normalize();
+  end;
 end;
 
 rule "reset marker sent"
-  marker = READY & !walk_active & link_up() & fifo_count < FIFO_DEPTH
+  marker = MARKER_SEND & !walk_active & link_up() & fifo_count = 0
 ==>
 var
   w: word_t;
@@ -834,51 +1228,169 @@ begin
   w.kind := KIND_MARKER;
   w.incarnation := incarnation;
   push_word(w);
-  marker := ON_LINK;
-  sent[sent_count] := GROUPS;
-  sent_count := sent_count + 1;
+  marker := MARKER_SENT;
+  normalize();
 end;
 
-rule "commit acknowledged"
-  !flush_pending & commits_freed != commits_taken
-==>
-var
-  g: sent_t;
+-- Early closing free: the group's closing slot, sequence number and promote
+-- are released once the epoch is walked and sent and its scrubs are done. At
+-- most one goes out at a time, for the oldest entry that is ready.
+function closing_free_ready(p: place_t): boolean;
 begin
-  assert sent_count > 0 "commit count runs ahead of the commits sent";
-  g := sent[0];
-  for i: 0..GROUPS-1 do
-    if i + 1 < sent_count then
-      sent[i] := sent[i + 1];
-    else
-      undefine sent[i];
+  if !table[p].walked | table[p].closing_freed then
+    return false;
+  end;
+  return !SCRUBS_BEFORE_CLOSING_FREE | !scrubs_queued(p + 1);
+end;
+
+function closing_free_waiting(): boolean;
+begin
+  for p: place_t do
+    if p < table_count then
+      if closing_free_ready(p) then
+        return true;
+      end;
     end;
   end;
-  undefine sent[GROUPS];
-  sent_count := sent_count - 1;
-  commits_freed := (commits_freed + 1) % 4;
+  return false;
+end;
 
-  if g = GROUPS then
-    marker := IDLE;
-  else
-    assert closing[g].valid & closing[g].phase = SENT "acknowledged epoch is not on the link";
-    assert closing[g].taken "epoch freed before the link took its commit";
-    for s: slot_t do
-      if store[s].used then
-        if store[s].group = g & store[s].epoch = closing[g].epoch then
-          clear_record(store[s]);
+rule "closing slot freed"
+  closing_free_waiting()
+==>
+var
+  found: boolean;
+  p: place_t;
+  g: group_t;
+begin
+  found := false;
+  for i: place_t do
+    if !found & i < table_count then
+      if closing_free_ready(i) then
+        p := i;
+        found := true;
+      end;
+    end;
+  end;
+  g := table[p].group;
+  assert closing[g].valid "closing slot freed twice";
+  assert closing[g].picked & closing[g].tail = table[p].tail "closing slot freed for an epoch that it does not hold";
+  clear_closed(closing[g]);
+  grp[g].seq := (grp[g].seq + 1) % SEQ_RANGE;
+  table[p].closing_freed := true;
+  normalize();
+end;
+
+-- Whether a counted word of this incarnation still waits in the FIFO: the
+-- marker, or the commit of the epoch whose list ends at tail
+function word_queued(kind: kind_t; tail: slot_t): boolean;
+begin
+  for i: 0..FIFO_DEPTH-1 do
+    if i < fifo_count then
+      if fifo[i].incarnation = incarnation then
+        if kind = KIND_MARKER then
+          if fifo[i].kind = KIND_MARKER then
+            return true;
+          end;
+        elsif fifo[i].kind = KIND_RECORD_COMMIT | fifo[i].kind = KIND_COMMIT then
+          if fifo[i].tail = tail then
+            return true;
+          end;
         end;
       end;
     end;
-    clear_closed(closing[g]);
-    forced_armed := true;
   end;
+  return false;
+end;
+
+rule "commit counted back"
+  commits_freed != commits_taken & !flush_pending
+  & (!link_reset | !HOLD_COMMIT_COUNT)
+==>
+var
+  found: boolean;
+begin
+  if marker = MARKER_SENT then
+    assert !word_queued(KIND_MARKER, 0) "marker counted before the link took it";
+    marker := MARKER_DONE;
+  else
+    found := false;
+    for p: place_t do
+      if !found & p < table_count then
+        if !table[p].acked then
+          assert table[p].walked & !word_queued(KIND_COMMIT, table[p].tail) "epoch counted before the link took its commit";
+          table[p].acked := true;
+          found := true;
+        end;
+      end;
+    end;
+    assert found "commit count runs ahead of the commits sent";
+  end;
+  commits_freed := (commits_freed + 1) % COUNT_RANGE;
+  normalize();
+end;
+
+-- Slots and the table place leave in table order, after the commit is counted,
+-- the scrubs are done and the closing free has gone out.
+function oldest_done(): boolean;
+begin
+  if table_count = 0 then
+    return false;
+  end;
+  return table[0].acked & table[0].closing_freed & !scrubs_queued(1);
+end;
+
+rule "epoch leaves the table"
+  oldest_done()
+==>
+var
+  own: slotset_t;
+begin
+  for s: slot_t do
+    own[s] := in_list(table[0].tail, s);
+    if own[s] then
+      assert store[s].tag = 1 "record of a freed epoch was never walked";
+    end;
+  end;
+  for s: slot_t do
+    if store[s].used then
+      if store[s].tag = 1 then
+        assert own[s] "slot of another epoch carries the freed tag";
+        assert !store[s].outstanding "slot freed with its completion due";
+        if board[store[s].group][store[s].region][store[s].epoch].valid then
+          assert board[store[s].group][store[s].region][store[s].epoch].ptr != s "scoreboard entry left behind by a freed epoch";
+        end;
+        clear_record(store[s]);
+      elsif store[s].tag > 1 then
+        store[s].tag := store[s].tag - 1;
+      end;
+    end;
+  end;
+  for p: place_t do
+    if p + 1 < table_count then
+      table[p] := table[p + 1];
+    else
+      undefine table[p];
+    end;
+  end;
+  table_count := table_count - 1;
+  if walk_active then
+    assert walk_place > 0 "epoch under its walk left the table";
+    walk_place := walk_place - 1;
+  end;
+  forced_armed := true;
   normalize();
 end;
 
 -- Link and remote site
 
+-- The remote site applies the epoch that it expects, drops one that it has
+-- already applied (a rewind can resend up to PLACES of one group) and stops
+-- on any other.
 procedure take_epoch_word(w: word_t);
+var
+  behind: seq_t;
+  found: boolean;
 begin
   if partial_valid then
     assert partial_group = w.group & partial_epoch = w.epoch "words of two epochs interleaved on the link";
@@ -895,23 +1407,30 @@ begin
   end;
 
   if w.kind != KIND_RECORD then
-    if w.seq = expected[w.group] then
+    behind := (expected[w.group] + SEQ_RANGE - w.seq) % SEQ_RANGE;
+    if behind = 0 then
       for s: slot_t do
         assert partial_slots[s] = w.expect[s] "applied epoch differs from the primary at its close";
       end;
-      expected[w.group] := (w.seq + 1) % 4;
+      expected[w.group] := (w.seq + 1) % SEQ_RANGE;
       applied_in[w.group] := w.incarnation;
-    elsif (w.seq + 1) % 4 = expected[w.group] then
+    elsif behind <= PLACES then
       assert applied_in[w.group] = w.incarnation "new epoch dropped as a repeat";
     else
       error "epoch sequence gap at the remote site";
     end;
     if w.incarnation = incarnation then
-      assert closing[w.group].valid & closing[w.group].epoch = w.epoch "link took the commit of a freed epoch";
-      closing[w.group].taken := true;
+      found := false;
+      for p: place_t do
+        if !found & p < table_count then
+          if table[p].tail = w.tail then
+            found := true;
+          end;
+        end;
+      end;
+      assert found "link took the commit of a freed epoch";
     end;
     drop_partial();
-    commits_taken := (commits_taken + 1) % 4;
   end;
 end;
 
@@ -937,14 +1456,24 @@ begin
       expected[g] := 0;
       applied_in[g] := w.incarnation;
     end;
-    commits_taken := (commits_taken + 1) % 4;
   else
     take_epoch_word(w);
+  end;
+
+  -- Words of an earlier incarnation are counted on a count that the flush
+  -- clears, so only this incarnation's can lap.
+  if w.kind != KIND_RECORD then
+    if !flush_pending then
+      assert (commits_taken + 1) % COUNT_RANGE != commits_freed "count of taken words lapped";
+    end;
+    commits_taken := (commits_taken + 1) % COUNT_RANGE;
   end;
   normalize();
 end;
 
-
+-- A fall of link_up rewinds the release: every entry not yet acked is walked
+-- again, oldest first, and a marker not yet counted back goes out again.
+-- No count is taken until the link is up again, and both counts restart.
 rule "link reset"
   link_resets_left > 0 & !link_reset
 ==>
@@ -953,44 +1482,42 @@ begin
   link_reset := true;
   empty_fifo();
   drop_partial();
-  if walk_active then
-    closing[walk_group].phase := WAITING;
-    walk_active := false;
-    undefine walk_group;
-    undefine walk_slot;
+  stop_walk();
+  for p: place_t do
+    if p < table_count then
+      if !table[p].acked then
+        table[p].walked := false;
+        if !CLOSING_FREE_ONCE then
+          table[p].closing_freed := false;
+        end;
+      end;
+    end;
+  end;
+  if marker = MARKER_SENT then
+    if MARKER_HELD then
+      marker := MARKER_SEND;
+    else
+      marker := MARKER_DONE;
+    end;
   end;
   if !HOLD_COMMIT_COUNT then
     commits_taken := 0;
   end;
+  normalize();
 end;
 
 rule "link reset ends"
   link_reset & !flush_pending
-  & (!HOLD_COMMIT_COUNT | commits_freed = commits_taken)
 ==>
 begin
   link_reset := false;
-  if HOLD_COMMIT_COUNT then
-    commits_taken := 0;
-    commits_freed := 0;
-  end;
-  for i: 0..GROUPS do
-    if i < sent_count then
-      if sent[i] = GROUPS then
-        if MARKER_HELD then
-          marker := READY;
-        else
-          marker := IDLE;
-        end;
-      else
-        closing[sent[i]].phase := WAITING;
-      end;
-    end;
-  end;
-  undefine sent;
-  sent_count := 0;
+  commits_taken := 0;
+  commits_freed := 0;
+  normalize();
 end;
 
+-- The word at the head of the FIFO stands for the word held on the port. It
+-- may still move after a clk reset, ahead of the flush and the marker.
 rule "link flushed after clk reset"
   flush_pending
 ==>
@@ -998,6 +1525,7 @@ begin
   empty_fifo();
   commits_taken := 0;
   flush_pending := false;
+  normalize();
 end;
 
 -- clk-domain reset
@@ -1020,6 +1548,7 @@ begin
   end;
   reset_clk_domain();
   flush_pending := true;
+  normalize();
 end;
 
 -- Both resets together return the generation to 0, so the media path must
@@ -1039,6 +1568,7 @@ begin
   link_reset := false;
   flush_pending := false;
   commits_taken := 0;
+  normalize();
 end;
 
 -- Invariants
