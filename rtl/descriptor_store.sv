@@ -42,9 +42,9 @@ module descriptor_store
   input  logic [8:0]        walk_kill_slot,
   input  logic              tag_set,
   input  logic [8:0]        tag_slot,
-  input  logic [1:0]        tag_value,
+  input  logic [TAG_BITS-1:0] tag_value,
   input  logic              free_request,
-  input  logic [1:0]        free_tag,
+  input  logic [TAG_BITS-1:0] free_tag,
   input  logic [9:0]        free_amount,
   input  logic              outstanding_set,
   input  logic [8:0]        outstanding_set_slot,
@@ -64,7 +64,7 @@ module descriptor_store
   logic [SLOTS-1:0] live_q;
   logic [SLOTS-1:0] outstanding_q;
   logic [SLOTS-1:0] owns_q;
-  logic [SLOTS-1:0][1:0] tag_q;
+  logic [SLOTS-1:0][TAG_BITS-1:0] tag_q;
 
   // Free slot search, over chunks of 16 slots. The scan registers each chunk's first free slot,
   // and the pick takes the lowest chunk that has one.
@@ -90,12 +90,13 @@ module descriptor_store
 
   // The scan registers reload on the scan phase only after a free flag may have changed, so
   // they rest with the engine idle. A change on a scan edge itself is taken on the next one.
-  logic       free_open;
+  // Every free request frees at least one slot and every push takes one, so the requests mark
+  // the scan stale without waiting for the 512 tag compares.
   logic       scan_stale_q;
   logic [1:0] scan_clock;
 
   always_ff @(posedge clk) begin
-    scan_stale_q <= free_open || (scan_stale_q && search_phase_q);
+    scan_stale_q <= free_request || push || gate_reset_open || (scan_stale_q && search_phase_q);
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_scan_gate
@@ -298,8 +299,6 @@ module descriptor_store
   logic [SLOTS-1:0] displaced;
   logic [SLOTS-1:0] moved;
   logic [SLOTS-1:0] completed;
-  logic [SLOTS-1:0] free_load;
-  logic [SLOTS-1:0] tag_load;
   logic [SLOTS-1:0] live_load;
   logic [SLOTS-1:0] owns_load;
   logic [SLOTS-1:0] outstanding_load;
@@ -316,8 +315,6 @@ module descriptor_store
       moved[s] = outstanding_set && outstanding_set_slot == 9'(s);
       completed[s] = outstanding_clear && outstanding_clear_slot == 9'(s);
 
-      free_load[s] = freed[s] || taken[s];
-      tag_load[s] = freed[s] || (!taken[s] && tag_written[s]);
       live_load[s] = written[s] || killed[s];
       owns_load[s] = written[s] || displaced[s];
       outstanding_load[s] = moved[s] || completed[s];
@@ -331,10 +328,10 @@ module descriptor_store
   logic [BANKS-1:0] owns_clock;
   logic [BANKS-1:0] outstanding_clock;
 
-  assign free_open = |free_enable;
-
   for (genvar b = 0; b < BANKS; b++) begin : g_flag_gate
-    assign free_enable[b] = |free_load[BANK*b +: BANK] || gate_reset_open;
+    // The free and tag banks open on any free request, because the tag compares of all 512
+    // slots come too late for the gates' enables; the flops keep their own load terms
+    assign free_enable[b] = free_request || |taken[BANK*b +: BANK] || gate_reset_open;
 
     clock_gate u_free_gate (
       .clk     (clk),
@@ -345,7 +342,7 @@ module descriptor_store
 
     clock_gate u_tag_gate (
       .clk     (clk),
-      .en      (|tag_load[BANK*b +: BANK] || gate_reset_open),
+      .en      (free_request || |tag_written[BANK*b +: BANK] || gate_reset_open),
       .test_en (test_mode),
       .gclk    (tag_clock[b])
     );
@@ -385,9 +382,9 @@ module descriptor_store
 
     always_ff @(posedge tag_clock[s / BANK]) begin
       if (reset) begin
-        tag_q[s] <= 2'd0;
+        tag_q[s] <= '0;
       end else if (freed[s]) begin
-        tag_q[s] <= 2'd0;
+        tag_q[s] <= '0;
       end else if (!taken[s] && tag_written[s]) begin
         tag_q[s] <= tag_value;
       end

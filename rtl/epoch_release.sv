@@ -1,10 +1,11 @@
 // Release of closed epochs to the replication link.
 // It picks a closing epoch whose completions are all in, walks its list from the tail at one
 // record per cycle, sends the live records with the commit in the last record's word, marks dead
-// chains, queues a scrub per record and tags each slot with the epoch's place in a table of three
-// epochs in flight. Slots and the closing slot are freed only once the link has taken the commit
-// and the scrubs are done. When link_up falls every epoch not yet taken is walked again, and after
-// a clk-domain reset a reset marker goes out first and is held until the link has taken it.
+// chains, queues a scrub per record and tags each slot with the epoch's place in a table of seven
+// epochs in flight. The group's closing slot is freed once the epoch has been sent and its scrubs
+// are done, while its slots and its table place wait until the link has taken the commit. When
+// link_up falls every epoch not yet taken is walked again, and after a clk-domain reset a reset
+// marker goes out first; walks start only once the link has taken it.
 module epoch_release
   import piculet_pkg::*;
 (
@@ -34,18 +35,22 @@ module epoch_release
   output logic [8:0]            walk_kill_slot,
   output logic                  tag_set,
   output logic [8:0]            tag_slot,
-  output logic [1:0]            tag_value,
+  output logic [TAG_BITS-1:0]   tag_value,
   output logic                  free_request,
-  output logic [1:0]            free_tag,
+  output logic [TAG_BITS-1:0]   free_tag,
   output logic [9:0]            free_amount,
   output logic                  scrub_push,
   output logic [2:0]            scrub_way,
   output logic [7:0]            scrub_set,
-  output logic [1:0]            scrub_tag,
+  output logic [TAG_BITS-1:0]   scrub_tag,
   input  logic [WAYS-1:0][3:0]  scrub_fill,
   input  logic [INFLIGHT:1]     scrub_pending,
   output logic                  closing_free,
   output logic [5:0]            closing_free_group,
+  output logic                  closing_free_held,
+  output logic                  held_taken,
+  output logic [5:0]            held_taken_group,
+  output logic                  table_empty,
   output logic                  wr_valid,
   input  logic                  wr_ready,
   output logic [127:0]          wr_data,
@@ -61,10 +66,19 @@ module epoch_release
     MARKER_DONE = 2'd2
   } marker_t;
 
-  function automatic logic [1:0] place(input logic [1:0] base, input logic [1:0] offset);
-    logic [2:0] sum;
-    sum = 3'(base) + 3'(offset);
-    return (sum >= 3'(INFLIGHT)) ? 2'(sum - 3'(INFLIGHT)) : 2'(sum);
+  typedef logic [TAG_BITS-1:0] place_t;
+
+  function automatic place_t place(input place_t base, input place_t offset);
+    logic [TAG_BITS:0] sum;
+    sum = (TAG_BITS+1)'(base) + (TAG_BITS+1)'(offset);
+    return (sum >= (TAG_BITS+1)'(INFLIGHT)) ? TAG_BITS'(sum - (TAG_BITS+1)'(INFLIGHT)) : TAG_BITS'(sum);
+  endfunction
+
+  // Table order of a place, 0 for the oldest epoch
+  function automatic place_t offset_of(input place_t place_code, input place_t base);
+    logic [TAG_BITS:0] wrapped;
+    wrapped = {1'b0, place_code} + TAG_BITS'(INFLIGHT) - {1'b0, base};
+    return (place_code >= base) ? place_code - base : wrapped[TAG_BITS-1:0];
   endfunction
 
   // Epochs in flight, oldest first
@@ -73,57 +87,57 @@ module epoch_release
   logic [15:0] entry_sequence_q [INFLIGHT];
   list_t       entry_list_q [INFLIGHT];
   logic        entry_read_q [INFLIGHT];
+  logic        entry_sent_q [INFLIGHT];
+  logic        entry_closed_q [INFLIGHT];
   logic        entry_acked_q [INFLIGHT];
-  logic [1:0]  oldest_q;
-  logic [1:0]  count_q;
+  place_t      oldest_q;
+  place_t      count_q;
 
-  // Reads of the table by place. Places run 0 to 2, and the unused code 3 reads place 2.
-  function automatic logic flag_at(input logic flags [INFLIGHT], input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return flags[0];
-      2'd1: return flags[1];
-      default: return flags[2];
-    endcase
+  // Reads of the table by place, as selects of constant entries so that the table stays in
+  // flops. The unused code 7 reads place 6.
+  function automatic logic flag_at(input logic flags [INFLIGHT], input place_t place_code);
+    logic flag;
+    flag = flags[INFLIGHT - 1];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (place_code == TAG_BITS'(k)) flag = flags[k];
+    end
+    return flag;
   endfunction
 
-  function automatic list_t list_at(input list_t lists [INFLIGHT], input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return lists[0];
-      2'd1: return lists[1];
-      default: return lists[2];
-    endcase
+  function automatic list_t list_at(input list_t lists [INFLIGHT], input place_t place_code);
+    list_t list;
+    list = lists[INFLIGHT - 1];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (place_code == TAG_BITS'(k)) list = lists[k];
+    end
+    return list;
   endfunction
 
-  function automatic logic [5:0] group_at(input logic [5:0] groups [INFLIGHT], input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return groups[0];
-      2'd1: return groups[1];
-      default: return groups[2];
-    endcase
+  function automatic logic [5:0] group_at(input logic [5:0] groups [INFLIGHT], input place_t place_code);
+    logic [5:0] group;
+    group = groups[INFLIGHT - 1];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (place_code == TAG_BITS'(k)) group = groups[k];
+    end
+    return group;
   endfunction
 
-  function automatic logic [1:0] epoch_at(input logic [1:0] epochs [INFLIGHT], input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return epochs[0];
-      2'd1: return epochs[1];
-      default: return epochs[2];
-    endcase
+  function automatic logic [1:0] epoch_at(input logic [1:0] epochs [INFLIGHT], input place_t place_code);
+    logic [1:0] epoch;
+    epoch = epochs[INFLIGHT - 1];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (place_code == TAG_BITS'(k)) epoch = epochs[k];
+    end
+    return epoch;
   endfunction
 
-  function automatic logic [15:0] sequence_at(input logic [15:0] sequences [INFLIGHT], input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return sequences[0];
-      2'd1: return sequences[1];
-      default: return sequences[2];
-    endcase
-  endfunction
-
-  function automatic logic pending_at(input logic [INFLIGHT:1] pending, input logic [1:0] place_code);
-    case (place_code)
-      2'd0: return pending[1];
-      2'd1: return pending[2];
-      default: return pending[3];
-    endcase
+  function automatic logic [15:0] sequence_at(input logic [15:0] sequences [INFLIGHT], input place_t place_code);
+    logic [15:0] sequence_value;
+    sequence_value = sequences[INFLIGHT - 1];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (place_code == TAG_BITS'(k)) sequence_value = sequences[k];
+    end
+    return sequence_value;
   endfunction
 
   // A fall of link_up is acted on one cycle later. Nothing new is read or sent while link_up is
@@ -150,9 +164,9 @@ module epoch_release
   logic [5:0]  pick_group_q;
   logic [1:0]  pick_epoch_q;
   logic [15:0] pick_sequence_q;
-  logic [1:0]  insert_place;
+  place_t      insert_place;
 
-  assign pick = lookup_phase_q && candidate_valid && !picking_q && count_q != 2'(INFLIGHT);
+  assign pick = lookup_phase_q && candidate_valid && !picking_q && count_q != TAG_BITS'(INFLIGHT);
   assign closing_read = pick;
   assign closing_read_group = candidate_group;
   assign insert_place = place(oldest_q, count_q);
@@ -182,17 +196,17 @@ module epoch_release
 
   // Walk, cycle 0: read the next record
   logic       r0_active_q;
-  logic [1:0] r0_place_q;
+  place_t     r0_place_q;
   logic [8:0] r0_next_q;
   logic       r0_chain_q;
   logic       r1_valid_q;
   logic [8:0] r1_slot_q;
   logic       r1_last_q;
-  logic [1:0] r1_place_q;
+  place_t     r1_place_q;
   logic       r2_valid_q;
   logic [8:0] r2_slot_q;
   logic       r2_last_q;
-  logic [1:0] r2_place_q;
+  place_t     r2_place_q;
   record_low_t  r2_low_q;
   record_high_t r2_high_q;
   logic       r2_live_q;
@@ -201,9 +215,9 @@ module epoch_release
 
   logic [2:0] out_count_q;
   logic       start_any;
-  logic [1:0] start_place;
+  place_t     start_place;
   logic       start_any_q;
-  logic [1:0] start_place_q;
+  place_t     start_place_q;
   logic       r0_hold_q;
   logic       out_credit;
   logic       scrub_credit;
@@ -213,9 +227,9 @@ module epoch_release
     start_any = 1'b0;
     start_place = oldest_q;
     for (int k = INFLIGHT - 1; k >= 0; k--) begin
-      if (k < int'(count_q) && !flag_at(entry_read_q, place(oldest_q, 2'(k)))) begin
+      if (k < int'(count_q) && !flag_at(entry_read_q, place(oldest_q, TAG_BITS'(k)))) begin
         start_any = 1'b1;
-        start_place = place(oldest_q, 2'(k));
+        start_place = place(oldest_q, TAG_BITS'(k));
       end
     end
   end
@@ -233,7 +247,7 @@ module epoch_release
   end
   assign walk_slot = r0_chain_q ? walk_low.link : r0_next_q;
   assign last = walk_slot == list_at(entry_list_q, r0_place_q).head;
-  assign walk_read = r0_active_q && link_up && !rewind && marker_q != MARKER_SEND && out_credit && scrub_credit && !bank_busy[walk_slot[0]];
+  assign walk_read = r0_active_q && link_up && !rewind && out_credit && scrub_credit && !bank_busy[walk_slot[0]];
   assign walk_active = r0_active_q;
 
   // The next epoch to walk is chosen a cycle ahead. After a walk ends or rewinds, one cycle
@@ -254,7 +268,9 @@ module epoch_release
 
   logic r0_start;
 
-  assign r0_start = start_any_q && !r0_hold_q && marker_q != MARKER_SEND;
+  // Walks wait for the marker's count, so that with seven commits outstanding the 3-bit count
+  // of taken words never laps
+  assign r0_start = start_any_q && !r0_hold_q && marker_q == MARKER_DONE;
 
   always_ff @(posedge clk) begin
     if (reset || rewind) begin
@@ -350,14 +366,14 @@ module epoch_release
   logic         send_commit;
   logic [9:0]   records;
   logic [127:0] word;
-  logic [1:0]   r2_tag;
+  place_t       r2_tag;
 
   assign r2_act = r2_valid_q;
   assign live_slot = r1_slot_q;
   assign send_record = r2_act && r2_live_q;
   assign send_commit = r2_act && !r2_live_q && r2_last_q;
   assign records = live_count_q + 10'(r2_live_q);
-  assign r2_tag = r2_place_q + 2'd1;
+  assign r2_tag = r2_place_q + TAG_BITS'(1);
 
   assign walk_kill = r2_act && !r2_live_q && r2_low_q.predecessor_valid;
   assign walk_kill_slot = r2_low_q.predecessor;
@@ -414,7 +430,8 @@ module epoch_release
   logic [127:0] marker_word;
 
   assign marker_word = {2'd3, 126'd0};
-  assign send_marker = marker_q == MARKER_SEND && link_up && !rewind && out_count_q == 3'd0 && !r1_valid_q && !r2_valid_q;
+  // No walk runs before the marker is counted back, so its queue is empty while it waits
+  assign send_marker = marker_q == MARKER_SEND && link_up && !rewind;
   assign push = send_record || send_commit || send_marker;
   assign push_word = send_marker ? marker_word : word;
   assign pop = wr_valid && wr_ready;
@@ -454,20 +471,15 @@ module epoch_release
 
   // Marker and commit acknowledgements
   logic       ack_epoch;
-  logic [1:0] ack_place;
-  logic       release_ready;
-  logic       freeing_q;
-  logic [1:0] free_tag_q;
-  logic [9:0] free_amount_q;
-  logic [5:0] free_group_q;
+  place_t     ack_place;
 
-  assign ack_epoch = commit_taken && marker_q != MARKER_SENT;
+  assign ack_epoch = commit_taken && marker_q == MARKER_DONE;
 
   always_comb begin
     ack_place = oldest_q;
     for (int k = INFLIGHT - 1; k >= 0; k--) begin
-      if (k < int'(count_q) && !flag_at(entry_acked_q, place(oldest_q, 2'(k)))) begin
-        ack_place = place(oldest_q, 2'(k));
+      if (k < int'(count_q) && !flag_at(entry_acked_q, place(oldest_q, TAG_BITS'(k)))) begin
+        ack_place = place(oldest_q, TAG_BITS'(k));
       end
     end
   end
@@ -484,14 +496,126 @@ module epoch_release
     end
   end
 
-  // Free the oldest epoch once taken and scrubbed, from a register because the free fans out
-  // to every slot and group
-  assign release_ready = count_q != 2'd0 && flag_at(entry_acked_q, oldest_q) && !pending_at(scrub_pending, oldest_q) && !freeing_q;
+  // Closing slot free
+  // An epoch that has been sent and scrubbed no longer needs its group's closing slot, its
+  // sequence number or its epoch value, since a rewind reads them from the table. The free goes
+  // out from a register because it fans out to every group. The scrub queues' pending flags
+  // are registered with this cycle's push added, so a scrub counts from the cycle of its push.
+  logic [INFLIGHT:1] pending_q;
+
+  always_ff @(posedge clk) begin
+    for (int t = 1; t <= INFLIGHT; t++) begin
+      pending_q[t] <= scrub_pending[t] || (scrub_push && scrub_tag == TAG_BITS'(t));
+    end
+  end
+
+  // Each group has at most one epoch waiting for this free, so the order among places does
+  // not matter, and the lowest qualifying place goes first.
+  logic [INFLIGHT-1:0] in_table;
+  logic [INFLIGHT-1:0] close_candidate;
+  logic [INFLIGHT-1:0] close_select;
+  logic [INFLIGHT-1:0] ack_target;
+  logic                close_ready;
+  logic       closing_q;
+  logic [5:0] closing_group_q;
+  logic       closing_held_q;
+
+  always_comb begin
+    for (int i = 0; i < INFLIGHT; i++) begin
+      in_table[i] = offset_of(TAG_BITS'(i), oldest_q) < count_q;
+      close_candidate[i] = in_table[i] && entry_sent_q[i] && !entry_closed_q[i] && !pending_q[i + 1];
+      ack_target[i] = ack_place == TAG_BITS'(i);
+    end
+    for (int i = 0; i < INFLIGHT; i++) begin
+      close_select[i] = close_candidate[i];
+      for (int j = 0; j < i; j++) begin
+        close_select[i] = close_select[i] && !close_candidate[j];
+      end
+    end
+  end
+
+  assign close_ready = |close_candidate;
+
+  assign closing_free = closing_q;
+  assign closing_free_group = closing_group_q;
+  assign closing_free_held = closing_held_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closing_q <= 1'b0;
+    end else begin
+      closing_q <= close_ready;
+    end
+  end
+
+  logic closing_clock;
+
+  clock_gate u_closing_gate (
+    .clk     (clk),
+    .en      (close_ready),
+    .test_en (test_mode),
+    .gclk    (closing_clock)
+  );
+
+  // An epoch whose commit is taken in the cycle of its free does not count as held
+  always_ff @(posedge closing_clock) begin
+    closing_group_q <= '0;
+    closing_held_q <= 1'b0;
+    for (int i = 0; i < INFLIGHT; i++) begin
+      if (close_select[i]) begin
+        closing_group_q <= entry_group_q[i];
+        closing_held_q <= !entry_acked_q[i] && !(ack_epoch && ack_target[i]);
+      end
+    end
+  end
+
+  // The commit of an epoch that has left its closing slot, for the group's count of such epochs
+  logic       held_taken_q;
+  logic [5:0] held_taken_group_q;
+  logic       held_taken_clock;
+  logic [INFLIGHT-1:0] closed_flags;
+
+  always_comb begin
+    for (int i = 0; i < INFLIGHT; i++) begin
+      closed_flags[i] = entry_closed_q[i];
+    end
+  end
+
+  assign held_taken = held_taken_q;
+  assign held_taken_group = held_taken_group_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_taken_q <= 1'b0;
+    end else begin
+      held_taken_q <= ack_epoch && |(ack_target & closed_flags);
+    end
+  end
+
+  clock_gate u_held_taken_gate (
+    .clk     (clk),
+    .en      (ack_epoch),
+    .test_en (test_mode),
+    .gclk    (held_taken_clock)
+  );
+
+  always_ff @(posedge held_taken_clock) begin
+    held_taken_group_q <= group_at(entry_group_q, ack_place);
+  end
+
+  // Table free
+  // The oldest epoch leaves once the link has taken its commit and its closing slot has gone.
+  // No scrub can carry its tag by then, because a second walk finds every record's entry gone.
+  logic       release_ready;
+  logic       freeing_q;
+  place_t     free_tag_q;
+  logic [9:0] free_amount_q;
+
+  assign release_ready = count_q != '0 && flag_at(entry_acked_q, oldest_q) && flag_at(entry_closed_q, oldest_q) && !freeing_q;
   assign free_request = freeing_q;
   assign free_tag = free_tag_q;
   assign free_amount = free_amount_q;
-  assign closing_free = freeing_q;
-  assign closing_free_group = free_group_q;
+  assign table_empty = count_q == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,7 +625,7 @@ module epoch_release
     end
   end
 
-  // The free's tag, amount and group are read only under freeing_q
+  // The free's tag and amount are read only under freeing_q
   logic free_clock;
 
   clock_gate u_free_gate (
@@ -512,20 +636,19 @@ module epoch_release
   );
 
   always_ff @(posedge free_clock) begin
-    free_tag_q <= oldest_q + 2'd1;
+    free_tag_q <= oldest_q + TAG_BITS'(1);
     free_amount_q <= list_at(entry_list_q, oldest_q).count;
-    free_group_q <= group_at(entry_group_q, oldest_q);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      oldest_q <= 2'd0;
-      count_q <= 2'd0;
+      oldest_q <= '0;
+      count_q <= '0;
     end else begin
       if (freeing_q) begin
-        oldest_q <= place(oldest_q, 2'd1);
+        oldest_q <= place(oldest_q, TAG_BITS'(1));
       end
-      count_q <= count_q + 2'(picking_q) - 2'(freeing_q);
+      count_q <= count_q + TAG_BITS'(picking_q) - TAG_BITS'(freeing_q);
     end
   end
 
@@ -534,18 +657,33 @@ module epoch_release
     for (int i = 0; i < INFLIGHT; i++) begin
       if (reset) begin
         entry_read_q[i] <= 1'b0;
+        entry_sent_q[i] <= 1'b0;
+        entry_closed_q[i] <= 1'b0;
         entry_acked_q[i] <= 1'b0;
-      end else if (picking_q && insert_place == 2'(i)) begin
+      end else if (picking_q && insert_place == TAG_BITS'(i)) begin
         entry_read_q[i] <= 1'b0;
+        entry_sent_q[i] <= 1'b0;
+        entry_closed_q[i] <= 1'b0;
         entry_acked_q[i] <= 1'b0;
       end else begin
-        if (ack_epoch && ack_place == 2'(i)) begin
+        if (ack_epoch && ack_place == TAG_BITS'(i)) begin
           entry_acked_q[i] <= 1'b1;
         end
-        if (rewind && !(ack_epoch && ack_place == 2'(i)) && !entry_acked_q[i]) begin
+        // An epoch not yet taken is walked and sent again after a rewind, and its closing slot
+        // is freed only after that walk
+        if (rewind && !(ack_epoch && ack_place == TAG_BITS'(i)) && !entry_acked_q[i]) begin
           entry_read_q[i] <= 1'b0;
-        end else if (walk_read && last && r0_place_q == 2'(i)) begin
-          entry_read_q[i] <= 1'b1;
+          entry_sent_q[i] <= 1'b0;
+        end else begin
+          if (walk_read && last && r0_place_q == TAG_BITS'(i)) begin
+            entry_read_q[i] <= 1'b1;
+          end
+          if (r2_act && r2_last_q && r2_place_q == TAG_BITS'(i)) begin
+            entry_sent_q[i] <= 1'b1;
+          end
+        end
+        if (close_select[i]) begin
+          entry_closed_q[i] <= 1'b1;
         end
       end
     end
@@ -557,7 +695,7 @@ module epoch_release
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (picking_q && insert_place == 2'(i)),
+      .en      (picking_q && insert_place == TAG_BITS'(i)),
       .test_en (test_mode),
       .gclk    (entry_clock)
     );

@@ -80,7 +80,10 @@ module epoch_tagger
   output logic [15:0]             candidate_sequence,
   input  logic                    pick,
   input  logic                    closing_free,
-  input  logic [5:0]              closing_free_group
+  input  logic [5:0]              closing_free_group,
+  input  logic                    closing_free_held,
+  input  logic                    held_taken,
+  input  logic [5:0]              held_taken_group
 );
 
   localparam int POOL = 8;
@@ -137,6 +140,7 @@ module epoch_tagger
   logic        pending [64];
   logic [8:0]  limit [64];
   logic [15:0] sequence_number [64];
+  logic [1:0]  held [64];
 
   // Pending queue
   logic        pool_valid_q [POOL];
@@ -153,6 +157,19 @@ module epoch_tagger
     end
   end
 
+  // Groups with two closed epochs whose commits the link has not taken. Each such group held a
+  // place in the pending queue before the closing slot was freed early, and the count of them
+  // is still bounded by the queue's eight places. The count is taken from registered bank
+  // counts, one cycle old, with the closes of this and the last cycle added, because only a
+  // close adds to it and the next operation's room is read in the following cycle.
+  logic [NUM_GROUPS-1:0] doubled;
+  logic [NUM_GROUPS-1:0] needs_double;
+  logic [5:0]            doubled_count;
+  logic                  doubled_full_q;
+  logic                  close_doubles;
+  logic                  close_doubles_q;
+  logic [63:0]           needs_double_padded;
+
   // Views for the other units
   logic [63:0] room_padded;
 
@@ -167,7 +184,9 @@ module epoch_tagger
     closing_padded = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       open_epochs[2*g +: 2] = open_epoch[g];
-      room[g] = !pending[g] && (!closing_valid[g] || !pool_full);
+      // A group holds at most two closed epochs whose commits are not yet taken
+      room[g] = !pending[g] && ((held[g] == 2'd0 && (!closing_valid[g] || !pool_full)) || (held[g] == 2'd1 && !closing_valid[g]))
+                && (!needs_double[g] || !doubled_full_q);
       nonempty_padded[g] = nonempty[g];
       closing_padded[g] = closing_valid[g] && !closing_walk[g] && closing_count[g] == 10'd0;
       release_idle = release_idle && !closing_valid[g];
@@ -292,6 +311,41 @@ module epoch_tagger
   assign commit = s3_valid && !s3_cancel;
   assign record = commit && is_write;
   assign closes = commit && close_own;
+
+  logic [BANKS-1:0][3:0] doubled_bank;
+  logic [BANKS-1:0][3:0] doubled_bank_q;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      doubled[g] = 3'(held[g]) + 3'(closing_valid[g]) + 3'(pending[g]) == 3'd2;
+      needs_double[g] = held[g] != 2'd0 || closing_valid[g];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      doubled_bank[b] = '0;
+      for (int g = b * GROUPS_PER_BANK; g < (b + 1) * GROUPS_PER_BANK && g < NUM_GROUPS; g++) begin
+        doubled_bank[b] = doubled_bank[b] + 4'(doubled[g]);
+      end
+    end
+    doubled_count = 6'(close_doubles_q);
+    for (int b = 0; b < BANKS; b++) begin
+      doubled_count = doubled_count + 6'(doubled_bank_q[b]);
+    end
+  end
+
+  assign needs_double_padded = 64'(needs_double);
+  assign close_doubles = closes && needs_double_padded[s3_op.group];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      doubled_bank_q <= '0;
+      close_doubles_q <= 1'b0;
+      doubled_full_q <= 1'b0;
+    end else begin
+      doubled_bank_q <= doubled_bank;
+      close_doubles_q <= close_doubles;
+      doubled_full_q <= doubled_count >= 6'(POOL) || (doubled_count == 6'(POOL - 1) && close_doubles);
+    end
+  end
 
   // Earlier regions of the write in the probed set
   // Two regions of one write share a set only where the write crosses into the next tag. The
@@ -612,7 +666,8 @@ module epoch_tagger
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      touch[g] = (s3_valid && s3_op.group == 6'(g)) || completion_groups[g] || (promote && promote_group == 6'(g)) || (pick && candidate_group_q == 6'(g)) || (closing_free && closing_free_group == 6'(g));
+      touch[g] = (s3_valid && s3_op.group == 6'(g)) || completion_groups[g] || (promote && promote_group == 6'(g)) || (pick && candidate_group_q == 6'(g))
+                 || (closing_free && closing_free_group == 6'(g)) || (held_taken && held_taken_group == 6'(g));
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_enable[b] = reset;
@@ -643,6 +698,7 @@ module epoch_tagger
     logic pending_q;
     logic [8:0] limit_q;
     logic [15:0] sequence_number_q;
+    logic [1:0] held_q;
 
     logic selected;
     logic recorded;
@@ -653,6 +709,8 @@ module epoch_tagger
     logic promoted;
     logic picked;
     logic freed;
+    logic held_in;
+    logic held_out;
 
     assign selected = s3_valid && s3_op.group == 6'(g);
     assign recorded = selected && record;
@@ -663,6 +721,8 @@ module epoch_tagger
     assign promoted = promote && promote_group == 6'(g);
     assign picked = pick && candidate_group_q == 6'(g);
     assign freed = closing_free && closing_free_group == 6'(g);
+    assign held_in = freed && closing_free_held;
+    assign held_out = held_taken && held_taken_group == 6'(g);
     // Both steps of a count are formed from the register and selected late
     logic [9:0] open_count_up;
     logic [9:0] open_count_down;
@@ -686,6 +746,7 @@ module epoch_tagger
         pending_q <= 1'b0;
         limit_q <= 9'd0;
         sequence_number_q <= 16'd0;
+        held_q <= 2'd0;
       end else begin
         if (closed) begin
           open_epoch_q <= open_epoch[g] + 2'd1;
@@ -737,6 +798,13 @@ module epoch_tagger
         if (freed) begin
           sequence_number_q <= sequence_up(sequence_number_q);
         end
+
+        // Epochs that left the closing slot before their commit was taken
+        if (held_in && !held_out) begin
+          held_q <= held_q + 2'd1;
+        end else if (held_out && !held_in) begin
+          held_q <= held_q - 2'd1;
+        end
       end
     end
 
@@ -750,6 +818,7 @@ module epoch_tagger
     assign pending[g] = pending_q;
     assign limit[g] = limit_q;
     assign sequence_number[g] = sequence_number_q;
+    assign held[g] = held_q;
   end
 
   for (genvar g = NUM_GROUPS; g < 64; g++) begin : g_absent
@@ -763,6 +832,7 @@ module epoch_tagger
     assign pending[g] = 1'b0;
     assign limit[g] = 9'd0;
     assign sequence_number[g] = 16'd0;
+    assign held[g] = 2'd0;
     assign open_count_less[g] = 10'd0;
     assign done_open_any[g] = 1'b0;
   end

@@ -128,6 +128,8 @@ module piculet_cgj
   logic                  slot_ready;
   logic [NUM_GROUPS-1:0] room;
   logic                  release_idle;
+  logic                  tagger_idle;
+  logic                  table_empty;
   logic                  rotation_valid;
   logic [5:0]            rotation_group;
   logic                  rotation_take;
@@ -198,7 +200,7 @@ module piculet_cgj
   logic                    scrub_push;
   logic [2:0]              scrub_way;
   logic [7:0]              scrub_set;
-  logic [1:0]              scrub_tag;
+  logic [TAG_BITS-1:0]     scrub_tag;
   logic [WAYS-1:0][3:0]    scrub_fill;
   logic                    s3_free_owned;
   logic [8:0]              s3_free_pointer;
@@ -333,6 +335,13 @@ module piculet_cgj
   logic           pick;
   logic           closing_free;
   logic [5:0]     closing_free_group;
+  logic           closing_free_held;
+  logic           held_taken;
+  logic [5:0]     held_taken_group;
+
+  // The release has nothing in hand only with its table empty as well, since an epoch in the
+  // table may have given up its closing slot while its records still hold their slots
+  assign release_idle = tagger_idle && table_empty;
 
   epoch_tagger #(
     .NUM_GROUPS (NUM_GROUPS)
@@ -394,7 +403,7 @@ module piculet_cgj
     .closing_write_list  (closing_write_list),
     .open_epochs         (open_epochs),
     .room                (room),
-    .release_idle        (release_idle),
+    .release_idle        (tagger_idle),
     .rotation_valid      (rotation_valid),
     .rotation_group      (rotation_group),
     .rotation_take       (rotation_take),
@@ -408,7 +417,10 @@ module piculet_cgj
     .candidate_sequence  (candidate_sequence),
     .pick                (pick),
     .closing_free        (closing_free),
-    .closing_free_group  (closing_free_group)
+    .closing_free_group  (closing_free_group),
+    .closing_free_held   (closing_free_held),
+    .held_taken          (held_taken),
+    .held_taken_group    (held_taken_group)
   );
 
   // Descriptor store
@@ -425,9 +437,9 @@ module piculet_cgj
   logic [8:0]   walk_kill_slot;
   logic         tag_set;
   logic [8:0]   tag_slot;
-  logic [1:0]   tag_value;
+  logic [TAG_BITS-1:0] tag_value;
   logic         free_request;
-  logic [1:0]   free_tag;
+  logic [TAG_BITS-1:0] free_tag;
   logic [9:0]   free_amount;
   logic         jrn_moved;
   logic [8:0]   jrn_moved_slot;
@@ -590,6 +602,10 @@ module piculet_cgj
     .scrub_pending      (scrub_pending),
     .closing_free       (closing_free),
     .closing_free_group (closing_free_group),
+    .closing_free_held  (closing_free_held),
+    .held_taken         (held_taken),
+    .held_taken_group   (held_taken_group),
+    .table_empty        (table_empty),
     .wr_valid           (wr_valid),
     .wr_ready           (wr_ready),
     .wr_data            (wr_data),

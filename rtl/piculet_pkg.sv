@@ -3,7 +3,8 @@ package piculet_pkg;
 
   localparam int SLOTS = 512;
   localparam int WAYS = 8;
-  localparam int INFLIGHT = 3;
+  localparam int INFLIGHT = 7;
+  localparam int TAG_BITS = 3;
   localparam int SCRUB_DEPTH = 8;
 
   typedef enum logic [1:0] {

@@ -49,7 +49,7 @@ module scoreboard
   input  logic                    scrub_push,
   input  logic [2:0]              scrub_way,
   input  logic [7:0]              scrub_set,
-  input  logic [1:0]              scrub_tag,
+  input  logic [TAG_BITS-1:0]     scrub_tag,
   output logic [WAYS-1:0][3:0]    scrub_fill,
   output logic [INFLIGHT:1]       scrub_pending,
   input  logic [WAYS-1:0]         bist_sel,

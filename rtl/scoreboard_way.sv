@@ -35,7 +35,7 @@ module scoreboard_way
   input  logic [7:0]              init_set,
   input  logic                    scrub_push,
   input  logic [7:0]              scrub_set,
-  input  logic [1:0]              scrub_tag,
+  input  logic [TAG_BITS-1:0]     scrub_tag,
   output logic [3:0]              scrub_fill,
   output logic [INFLIGHT:1]       scrub_pending,
   input  logic                    bist_sel,
@@ -67,7 +67,7 @@ module scoreboard_way
 
   // Scrub queue
   logic [7:0]       queue_set [SCRUB_DEPTH];
-  logic [1:0]       queue_tag [SCRUB_DEPTH];
+  logic [TAG_BITS-1:0] queue_tag [SCRUB_DEPTH];
   logic [SCRUB_DEPTH-1:0] queue_live_q;
   logic [INDEX-1:0] head_q;
   logic [INDEX-1:0] tail_q;
@@ -144,7 +144,7 @@ module scoreboard_way
     scrub_pending = '0;
     for (int i = 0; i < SCRUB_DEPTH; i++) begin
       for (int t = 1; t <= INFLIGHT; t++) begin
-        if (queue_live_q[i] && queue_tag[i] == 2'(t)) begin
+        if (queue_live_q[i] && queue_tag[i] == TAG_BITS'(t)) begin
           scrub_pending[t] = 1'b1;
         end
       end

@@ -105,6 +105,17 @@ sources.VDD = [["M9", 18.500, 17.000], ["M9", 18.500, 25.000], ["M9", 18.500, 33
 sources.VSS = [["M9", 15.900, 67.000], ["M9", 15.900, 75.000], ["M9", 15.900, 83.000], ["M9", 21.100, 67.000], ["M9", 21.100, 75.000], ["M9", 21.100, 83.000], ["M9", 26.300, 67.000], ["M9", 26.300, 75.000], ["M9", 26.300, 83.000], ["M9", 31.500, 67.000], ["M9", 31.500, 75.000], ["M9", 31.500, 83.000], ["M9", 67.900, 17.000], ["M9", 67.900, 25.000], ["M9", 67.900, 33.000], ["M9", 73.100, 17.000], ["M9", 73.100, 25.000], ["M9", 73.100, 33.000], ["M9", 78.300, 17.000], ["M9", 78.300, 25.000], ["M9", 78.300, 33.000], ["M9", 83.500, 17.000], ["M9", 83.500, 25.000], ["M9", 83.500, 33.000], ["M9", 67.900, 117.000], ["M9", 67.900, 125.000], ["M9", 67.900, 133.000], ["M9", 73.100, 117.000], ["M9", 73.100, 125.000], ["M9", 73.100, 133.000], ["M9", 78.300, 117.000], ["M9", 78.300, 125.000], ["M9", 78.300, 133.000], ["M9", 83.500, 117.000], ["M9", 83.500, 125.000], ["M9", 83.500, 133.000], ["M9", 119.900, 67.000], ["M9", 119.900, 75.000], ["M9", 119.900, 83.000], ["M9", 125.100, 67.000], ["M9", 125.100, 75.000], ["M9", 125.100, 83.000], ["M9", 130.300, 67.000], ["M9", 130.300, 75.000], ["M9", 130.300, 83.000], ["M9", 166.700, 17.000], ["M9", 166.700, 25.000], ["M9", 166.700, 33.000], ["M9", 171.900, 17.000], ["M9", 171.900, 25.000], ["M9", 171.900, 33.000], ["M9", 177.100, 17.000], ["M9", 177.100, 25.000], ["M9", 177.100, 33.000], ["M9", 182.300, 17.000], ["M9", 182.300, 25.000], ["M9", 182.300, 33.000], ["M9", 166.700, 117.000], ["M9", 166.700, 125.000], ["M9", 166.700, 133.000], ["M9", 171.900, 117.000], ["M9", 171.900, 125.000], ["M9", 171.900, 133.000], ["M9", 177.100, 117.000], ["M9", 177.100, 125.000], ["M9", 177.100, 133.000], ["M9", 182.300, 117.000], ["M9", 182.300, 125.000], ["M9", 182.300, 133.000]]
 # bump sources end
 
+# The release table's flags
+# Synthesis simplifies the next state of the release table's flags and of the registers that
+# they load by the table's reachable states (an entry's flags are set only inside the ring that
+# the oldest place and the count span), so these registers' next states match the RTL only in
+# reachable states. The equivalence check of the synthesized and the placed netlist proves them
+# equal to the RTL from reset.
+
+[[retimed]]
+registers = ["u_release.closing_q", "u_release.closing_group_q*", "u_release.closing_held_q", "u_release.entry_acked_q*", "u_release.entry_closed_q*", "u_release.entry_read_q*", "u_release.free_amount_q*", "u_release.free_tag_q*", "u_release.freeing_q", "u_release.held_taken_q", "u_release.held_taken_group_q*"]
+reason = "synthesis simplifies the release table's flag logic by its reachable states; the equivalence check proves the netlists equal to the RTL from reset"
+
 # Structure
 
 [[allow]]
