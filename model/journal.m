@@ -39,6 +39,10 @@ const
   SCRUBS_BEFORE_CLOSING_FREE: true;
   CLOSING_FREE_ONCE: true;
 
+  -- A group holds at most two closed epochs whose commits are not counted
+  -- back, and at most QUEUE_DEPTH groups hold two, as the RTL's room rule.
+  CLOSED_BOUND: true;
+
 type
   group_t: 0..GROUPS-1;
   slot_t: 0..SLOTS-1;
@@ -297,15 +301,69 @@ begin
   return false;
 end;
 
+-- Sent epochs held past their closing free
+function held_epochs(g: group_t): 0..PLACES;
+var
+  n: 0..PLACES;
+begin
+  n := 0;
+  for p: place_t do
+    if p < table_count then
+      if table[p].group = g & table[p].closing_freed & !table[p].acked then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function awaiting(g: group_t): 0..PLACES + 2;
+var
+  n: 0..PLACES + 2;
+begin
+  n := held_epochs(g);
+  if closing[g].valid then
+    n := n + 1;
+  end;
+  if grp[g].has_pending then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function doubled_groups(): 0..GROUPS;
+var
+  n: 0..GROUPS;
+begin
+  n := 0;
+  for g: group_t do
+    if awaiting(g) >= 2 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- A group whose pending epoch still waits in the shared queue must not put a
 -- newer epoch into its free closing slot, or the two would leave out of order.
 function can_close(g: group_t): boolean;
+var
+  slot_free: boolean;
 begin
   if PENDING_FIRST then
-    return !grp[g].has_pending & (!closing[g].valid | queue_count < QUEUE_DEPTH);
+    slot_free := !grp[g].has_pending & (!closing[g].valid | queue_count < QUEUE_DEPTH);
   else
-    return !closing[g].valid | (!grp[g].has_pending & queue_count < QUEUE_DEPTH);
+    slot_free := !closing[g].valid | (!grp[g].has_pending & queue_count < QUEUE_DEPTH);
   end;
+  if !CLOSED_BOUND | !slot_free then
+    return slot_free;
+  end;
+
+  -- The 2-bit epoch and the eight-place pending queue set the bound.
+  if awaiting(g) >= 2 then
+    return false;
+  end;
+  return awaiting(g) = 0 | doubled_groups() < QUEUE_DEPTH;
 end;
 
 procedure clear_entry(var e: entry_t);
@@ -1233,52 +1291,34 @@ begin
 end;
 
 -- Early closing free: the group's closing slot, sequence number and promote
--- are released once the epoch is walked and sent and its scrubs are done. At
--- most one goes out at a time, for the oldest entry that is ready.
+-- are released once the epoch is walked and sent and its scrubs are done.
+-- The RTL frees the lowest ready place, and the model any ready place.
 function closing_free_ready(p: place_t): boolean;
 begin
+  if p >= table_count then
+    return false;
+  end;
   if !table[p].walked | table[p].closing_freed then
     return false;
   end;
   return !SCRUBS_BEFORE_CLOSING_FREE | !scrubs_queued(p + 1);
 end;
 
-function closing_free_waiting(): boolean;
-begin
-  for p: place_t do
-    if p < table_count then
-      if closing_free_ready(p) then
-        return true;
-      end;
-    end;
+ruleset p: place_t do
+  rule "closing slot freed"
+    closing_free_ready(p)
+  ==>
+  var
+    g: group_t;
+  begin
+    g := table[p].group;
+    assert closing[g].valid "closing slot freed twice";
+    assert closing[g].picked & closing[g].tail = table[p].tail "closing slot freed for an epoch that it does not hold";
+    clear_closed(closing[g]);
+    grp[g].seq := (grp[g].seq + 1) % SEQ_RANGE;
+    table[p].closing_freed := true;
+    normalize();
   end;
-  return false;
-end;
-
-rule "closing slot freed"
-  closing_free_waiting()
-==>
-var
-  found: boolean;
-  p: place_t;
-  g: group_t;
-begin
-  found := false;
-  for i: place_t do
-    if !found & i < table_count then
-      if closing_free_ready(i) then
-        p := i;
-        found := true;
-      end;
-    end;
-  end;
-  g := table[p].group;
-  assert closing[g].valid "closing slot freed twice";
-  assert closing[g].picked & closing[g].tail = table[p].tail "closing slot freed for an epoch that it does not hold";
-  clear_closed(closing[g]);
-  grp[g].seq := (grp[g].seq + 1) % SEQ_RANGE;
-  table[p].closing_freed := true;
-  normalize();
 end;
 
 -- Whether a counted word of this incarnation still waits in the FIFO: the
@@ -1605,4 +1645,47 @@ invariant "outstanding flag set only while its completion is due"
 invariant "a group holds at most one pending epoch"
   forall q: 0..QUEUE_DEPTH-1 do
     q < queue_count -> grp[queue[q].group].has_pending
+  end;
+
+-- The testbench stops a run on either count, so both are checked also with
+-- the bound switched off.
+invariant "a group holds at most two closed epochs awaiting their commits"
+  forall g: group_t do awaiting(g) <= 2 end;
+
+invariant "no more groups hold two than the pending queue has places"
+  doubled_groups() <= QUEUE_DEPTH;
+
+-- The epoch that a completion is counted against, or that an entry of the
+-- open epoch's value belongs to, must be the record's own.
+function counted_epoch_holds(s: slot_t): boolean;
+var
+  g: group_t;
+  e: epoch_t;
+begin
+  g := store[s].group;
+  e := store[s].epoch;
+  if grp[g].open = e then
+    return in_list(grp[g].tail, s);
+  end;
+  if closing[g].valid & closing[g].epoch = e then
+    return in_list(closing[g].tail, s);
+  end;
+  for q: 0..QUEUE_DEPTH-1 do
+    if q < queue_count then
+      if queue[q].group = g & queue[q].epoch = e then
+        return in_list(queue[q].tail, s);
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "scoreboard entries and completions name their own epoch"
+  forall s: slot_t do
+    (store[s].used & store[s].outstanding) -> counted_epoch_holds(s)
+  end
+  & forall g: group_t do
+    forall r: region_t do
+      board[g][r][grp[g].open].valid -> in_list(grp[g].tail, board[g][r][grp[g].open].ptr)
+    end
   end;
