@@ -124,9 +124,11 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/gating.mk
+include scripts/release12.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails.
-ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-bad gating-checks gating-checks-bad
+ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-bad gating-checks gating-checks-bad \
+	release12-checks release12-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -139,7 +141,8 @@ ci-bench:
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
-	$(MAKE) -k checks checks-bad eco-cases gating-checks gating-checks-bad IR_RUN=build/signoff/full
+	$(MAKE) -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
+	  IR_RUN=build/signoff/full
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full

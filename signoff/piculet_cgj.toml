@@ -43,6 +43,16 @@ top = "gating_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
 plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace", "+test=scrub_cancel", "+test=scrub_push", "+test=store_written", "+test=store_written +slot=456", "+test=epoch_wrap", "+test=epoch_wrap +slot=101", "+test=group_enable"]
 
+# Port-level runs of the release 1.2 testbench: one-record epochs over 16 and 4 groups in turn
+# and 16 in bursts, held scrubs at places 3 and 6, seven epochs in flight, a full table behind a
+# stalled link, a link reset and rst_n with seven in flight, rrst_n across the end of rst_n, the
+# marker ahead of a full table, and one group with two epochs in the table during a link reset
+
+[[extra_bench]]
+top = "release12_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
+plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2", "+test=throughput +groups=4 +pattern=turns +windows=2", "+test=throughput +groups=16 +pattern=bursts +windows=2", "+test=held_scrub +place=3", "+test=held_scrub +place=6", "+test=occupancy +epochs=7", "+test=full_table_stall", "+test=rewind_seven", "+test=reset_seven", "+test=rrst_across_rst", "+test=marker_full_table", "+test=group_two_in_table_rewind"]
+
 # Scan
 
 [[inserted]]
