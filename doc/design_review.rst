@@ -148,7 +148,10 @@ that covers each case.
      - The commit rides in the last record's word where the walk allows.
      - rules (commit words); throughput, one-record epochs over 16 groups:
        178 region operations per 1,000 cycles, one link word each, the
-       command port held back by the release's three epochs in flight
+       command port held back by the release's three epochs in flight.
+       Release 1.2 (R12-1, R12-2) measures 313 over 16 groups and 267 over
+       four, and one to three groups stay below 250 (62 and 125 for one and
+       two) and listed here
    * - DR-14
      - A ready output registered behind a synchronous reset stays high for
        one edge after the reset is asserted, so one transfer is taken and
@@ -412,3 +415,141 @@ in the plan, and the last column names the test or run that covers it.
      - Before and after come from the same measurement, and both are given.
      - the power split's windows and the sign-off power run, both given in
        the README for each release
+
+Release 1.2: one-record epochs at the front end's peak
+------------------------------------------------------
+
+The plan of release 1.2 (seven epochs in flight and the early closing-slot
+free, in the Pipeline, Epoch life cycle and Resets sections of the plan) was
+reviewed before its RTL was written, by the same method as the plan. Its
+journal protocol was then model-checked. The findings and their fixes are
+below, with M-5 from the first RTL. Each fix is in the plan or the interface
+specification, and the last column names the test or run that covers it.
+Figures of release 1.2 are expected values until its build has been
+measured, apart from the one-record rates, which were measured on its RTL
+(release 1.2 testbench, run throughput): 62, 125, 267, 312 and 313 region
+operations per 1,000 cycles over 1, 2, 4, 16 and 48 groups in turn, and 313
+over 16 groups in the top-level testbench's one-record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12-1
+     - With closes from fewer than about six groups, seven places gain
+       nothing. The plan still freed a group's closing slot with its table
+       place, about 15.5 cycles after the pick, so each group picked at most
+       once in about 21 cycles: 48 per 1,000 cycles for one group, about 190
+       for four in turn and about 60 for sixteen in bursts, where a group's
+       third partial write finds its pending place taken and the command port
+       stops while the tagger replays it.
+     - serious
+     - The group's closing slot is freed, its sequence number stepped and its
+       pending epoch allowed to move up once its epoch has been walked and
+       sent and its scrubs are done. Only the slots and the table place wait
+       for the commit count. The group's loop drops to about 14 cycles, and
+       four groups are expected to reach about 270. One to three groups stay
+       below 250 and stay listed under DR-13.
+     - release 1.2 testbench, run throughput (``+groups=1,2,4,16,48``,
+       ``+pattern=turns`` and ``bursts``), runs held_scrub and
+       group_two_in_table_rewind; journal model, run ``journal_wrap`` (one
+       group with two epochs in the table, counted back, and its open epoch
+       at the older one's 2-bit value). With the closing free ahead of the
+       scrubs the run fails on a scoreboard entry that carries the new open
+       epoch, also under the bound of M-5
+   * - R12-2
+     - The walk takes three cycles for a one-record epoch (start, read and
+       hold), which caps the rate at 333 per 1,000 cycles, and store bank
+       conflicts take it lower, so the plan's 350 to 400 was above the
+       ceiling.
+     - minor
+     - The plan expects about 300 over 16 groups. The new tests' bounds come
+       from the measured figures.
+     - release 1.2 testbench, runs throughput and occupancy (one to seven
+       epochs in the table)
+   * - R12-3
+     - The table need not be empty when the reset marker goes out. If
+       ``rrst_n`` is still low when ``rst_n`` ends, seven epochs are picked
+       before the link comes up, and the marker with their seven commits
+       makes eight counted words, the whole range of the 3-bit count. Only
+       the rates kept the count from lapping, since the ``clk`` side takes
+       back one count a cycle.
+     - minor
+     - Walks start only after the marker has been counted back, so at most
+       seven counted words are outstanding. The marker goes out only with the
+       release's output queue empty and again after a fall of ``link_up``
+       until it is counted back.
+     - release 1.2 testbench, runs marker_full_table and rrst_across_rst;
+       journal model, runs ``journal_marker`` (a full table while the marker
+       is out, against a 2-bit count) and ``journal_range`` (seven places
+       and the 3-bit count). With walks after the marker is merely sent,
+       ``journal_marker`` fails on a lapped count. ``journal_range`` passes
+       under the bound of M-5, which keeps its one group to two commits
+       outstanding
+   * - R12-4
+     - The locked testbench holds a scrub at the place given by the release
+       count modulo three. With seven places, places 3 to 6, the ones whose
+       tags need the new third bit, never hold a scrub in any test.
+     - minor
+     - A held-scrub case at each place from 0 to 6, in a new file.
+     - release 1.2 testbench, run held_scrub (``+place=0`` to ``6``);
+       journal model, run ``journal_range`` (tags up to 7)
+   * - M-4
+     - Found by the journal model. A rewind resends every epoch in the table
+       not yet counted back, and with the early closing free one group can
+       have up to seven of them, some of which the remote site has already
+       applied. A remote site that drops only an epoch one behind the
+       sequence number it expects reports a gap.
+     - serious
+     - The interface specification makes the remote site drop an epoch one to
+       seven behind the number it expects.
+     - release 1.2 testbench, runs rewind_seven and
+       group_two_in_table_rewind; journal model, run ``journal_range`` (a
+       link reset with seven epochs in the table). Under the bound of M-5 a
+       group resends at most two, and seven remains the table's size
+   * - M-5
+     - Found by the top-level testbench on the first release 1.2 RTL. With
+       the early closing free a group could keep closing while its sent
+       epochs still waited for their commits, so one group held its open
+       epoch and three or more closed epochs not yet counted back, and the
+       2-bit epoch value could come round to one that a rewind sends again.
+       The testbench's reference model fails a run on a journal word taken
+       while a group has three closed epochs whose commits the link has not
+       taken, or while more than eight groups have two. Runs reset_rclk and
+       random failed with ``journal word ... taken while a group held four
+       epochs``.
+     - serious
+     - Each group counts its sent epochs whose closing slot was freed before
+       their commit was counted back (0 to 2). A close has room only if the
+       group then holds at most two closed epochs awaiting their commits
+       (held, closing and pending), and a close that leaves a group with two
+       also needs fewer than eight such groups, the pending queue's size.
+       The interface specification states both bounds.
+     - top-level testbench, runs reset_rclk and random; journal model, every
+       run (the bound's switch brings back the testbench's failure in
+       ``journal_wrap``)
+
+The review also worked through, and found sound: the in-order free of slot
+tags and the reuse of a place, the insert position when a pick and a free
+fall in one cycle, a rewind with seven entries (acknowledged entries keep
+their read flag, and a second walk queues no second scrub), ``rst_n``,
+``rrst_n``, both together and the MBIST hold clearing the table, the seven-way
+selects on registered places and the walk's head compare, the free from a
+register against the gate enables' slack, the area (about 800 flops, 63.5 to
+63.7% utilization) and the power (the virus closes epochs at its descriptor
+limit, and three places already keep up with it). The journal model added
+three switches, one for each new rule (walks after the marker is counted
+back, the closing free after the scrubs, and the closing free once per
+entry), and each brings back a counterexample that the release 1.2
+testbench repeats: held_scrub, marker_full_table and
+group_two_in_table_rewind respectively. A fourth switch takes out the bound
+of M-5, and the model then fails on the same count as the top-level
+testbench. It also covers the case that release
+1.1 left open, a word held on the replication port when ``rst_n`` falls,
+which moves after the reset and ahead of the marker (release 1.2 testbench,
+run reset_seven; journal model, run ``journal_range``).

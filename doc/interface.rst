@@ -237,17 +237,35 @@ An open epoch also closes:
   the operation is new in the next epoch. A new entry may take any free
   way.
 
-A closed epoch is released to the link once the local completions of all
-of its records, live and dead, have arrived. A group's epochs are released
-in the order in which they closed, so a closed epoch waits in the pending
-queue while an older epoch of its group is pending, even if the group's
-closing slot is free. An epoch's slots are freed once the link has taken its
-commit and every scrub of its scoreboard entries is done, so no stale scrub
-can meet an entry after the 2-bit epoch value has come round again. A group holds at most three
-epoch values at once (open, pending and closing). When a group that already
-has an epoch pending closes again, or the shared queue of eight pending
-epochs is full, the engine stops taking commands until the release frees
-room.
+A closed epoch is released to the link once the local completions of all of
+its records, live and dead, have arrived. A group's epochs are released in the
+order in which they closed, so a closed epoch waits in the pending queue while
+an older epoch of its group is pending, even if the group's closing slot is
+free. The group's closing slot is freed, and its next epoch may be released,
+once the epoch has been sent and every scrub of its scoreboard entries is
+done. The epoch's slots are freed later, once its commit has been counted back
+(see Replication word), because a link reset sends it again. Up to seven sent
+epochs can wait for their commits in this way, from several groups.
+
+A group may hold at most two closed epochs whose commits have not been counted
+back. These are its closing and pending epochs and its sent epochs whose
+closing slot has been freed. At most eight groups may hold two at a time. A
+sent epoch whose commit is counted back in the same cycle as its closing free
+is not held. A close that would break either bound waits, and so does a close
+into the pending queue while the queue is full. The engine stops taking
+commands until the release frees room, and ``cmd_ready`` is low. The bound
+keeps each closed epoch of a group on a 2-bit epoch value of its own, apart
+from the open one, and the second bound matches the queue's eight places. The
+top-level testbench's reference model fails a run on a journal word taken
+while either bound is broken.
+
+For example, group 5 has epoch 0 sent with its closing slot freed, epoch 1
+closing and epoch 2 open. A partial overlap in epoch 2 waits until epoch 0's
+commit has been counted back. Once it has, the close goes ahead, epoch 2
+becomes pending and epoch 3 opens. The open epoch can come round to the value
+of an epoch that is still in the release's table only after that epoch's
+commit has been counted back, and by then all its completions have arrived
+and its scrubs are done, so the two never meet.
 
 Journal word
 ------------
@@ -294,19 +312,54 @@ A single-region write that is accepted while the engine is idle, with
 which it was accepted. The engine issues one region operation every two
 cycles, so its sustained rate is one single-region write every two cycles.
 
-That rate holds while the release keeps up with the epochs that close. The
-release has at most three epochs on the link whose commits have not yet been
-counted back, and a commit's way through the link and back through the
-count's synchronizers takes about 17 cycles. When every epoch holds one
-record, for example when each write partly overlaps its group's write before
-it, spread over 16 groups, the engine sustains about 178 region operations
-per 1,000 cycles with one link word each, since the commit rides in the
-record's word. The link is then busy in about one ``rclk`` cycle in five.
-The backpressure shows at the command port. The queue of eight pending
-epochs fills, a write whose group already has an epoch pending waits, and
-``cmd_ready`` is low in most cycles. Every epoch still goes out whole and in
-order. That rate, 160 M/s, is below the front end's peak, so a stream in which
-every write closes its epoch holds the front end back.
+That rate holds while the release keeps up with the epochs that close. When
+every epoch holds one record, for example when each write partly overlaps its
+group's write before it, the rate is bounded by the release's seven epochs in
+flight, by the walk, and by each group's own loop from one epoch's release to
+the next. The plan derives these bounds (Pipeline). The expected rates are
+below, with the figures measured on the release 1.2 RTL. The figures are from the release
+1.2 testbench, run ``throughput``, and for 16 groups also from the top-level
+testbench's one-record run, which the sign-off record keeps as
+``one_record_ops_per_kcycle``. Each operation takes one link word, since the
+commit rides in the record's word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups, one-record epochs
+     - expected region operations per 1,000 cycles, in turn
+     - measured, in turn
+     - measured, in bursts of four writes
+   * - 1
+     - about 70
+     - 62
+     - 62
+   * - 2
+     - about 140
+     - 125
+     - 98
+   * - 4
+     - about 270
+     - 267
+     - 98
+   * - 16
+     - about 300
+     - 312 (313 in the top-level testbench)
+     - 98
+   * - 48
+     - about 300
+     - 313
+     - 102
+
+From four groups up that is above the front end's peak of 250 per 1,000 cycles
+(225 M/s). One to three groups stay below it, because a group still releases
+one epoch at a time. Writes that come to one group in bursts run slower than
+in turns, because a close of the group waits while it holds two closed epochs
+whose commits have not been counted back. The backpressure shows at the
+command port, where a write whose close has no room waits with ``cmd_ready``
+low. Every epoch still goes out whole and in order. Release 1.1, with three
+epochs in flight and the closing slot held until the commit came back,
+sustained 178 per 1,000 cycles over 16 groups.
 
 Completion word
 ---------------
@@ -396,10 +449,12 @@ Replication word
      - zero
      -
 
-Fields that a word's kind does not use carry no meaning. An epoch goes out
-as its live records followed by its commit. The commit
-rides in the last record's word (kind 1) where the release can, and is a
-word of its own (kind 2) otherwise. The records of one epoch are sent
+Fields that a word's kind does not use carry no meaning. Words of kinds 1 to 3
+are counted: the link counts each one that it takes and returns the count to
+the ``clk`` domain, and a word is counted back once that count has arrived
+there. An epoch goes out as its live records followed by its commit. The
+commit rides in the last record's word (kind 1) where the release can, and is
+a word of its own (kind 2) otherwise. The records of one epoch are sent
 together, in any order, and no word of another epoch comes between them.
 Epochs of one group go out in the order in which they closed. The order
 between groups is free. The sequence number of a group starts at 0 after a
@@ -409,23 +464,50 @@ Resets of one domain
 --------------------
 
 A reset of the ``rclk`` domain alone (``rrst_n``) empties the link in both
-domains and stops the release. Every epoch and reset marker whose commit or
-marker word had not been taken by the link when the reset began is sent
-again from its first record once the link is up again. The remote site must
-drop a partial epoch on a link reset, and drops a repeated epoch by its
-sequence number. Journal words, completions and commands are not affected.
+domains and stops the release. Every epoch whose commit had not been counted
+back when the link went down, up to seven, is sent again from its first record
+once the link is up again, oldest first, and so is a reset marker that had not
+been counted back. A commit that the link took just before the reset may not
+have been counted back, so the remote site can receive again up to two epochs
+of one group that it has already applied (the bound in Journal rules), all
+with sequence numbers below the one it expects. The remote site must drop a
+partial epoch on a link reset, and must drop an epoch whose sequence number is
+one to seven behind the one it expects, seven being the number of epochs that
+the release can hold. Journal words, completions and commands are not
+affected.
 
 A reset of the ``clk`` domain (``rst_n``, alone or with ``rrst_n``, and the
-reset that follows MBIST) clears every epoch, every
-slot and the scoreboard, empties the link through a synchronized copy of the
-reset, and advances the reset generation (modulo 16). The first word on the
-link afterwards is a reset marker, which tells the remote site to drop any
-partial epoch and to expect sequence numbers from 0. The marker is held
-until the link has taken it and is sent again first after every link reset
-until then, and no epoch is sent before it. ``cmd_ready`` rises no later than
+reset that follows MBIST) clears every epoch, the release's epochs in flight,
+every slot and the scoreboard, empties the link through a synchronized copy of
+the reset, and advances the reset generation (modulo 16). The first word that
+the engine sends afterwards is a reset marker, which tells the remote site to
+drop any partial epoch and to expect sequence numbers from 0. The marker goes
+out once nothing else waits for the link, is held until it has been counted
+back and is sent again first after every link reset until then. No epoch is
+sent before the marker has been counted back, so after the marker moves
+``rep_valid`` stays low for several ``rclk`` cycles (ten in the release 1.2
+testbench, which requires at least six), and at most seven
+counted words are ever waiting to be counted back. Epochs that close meanwhile
+are still picked for release, up to seven. ``cmd_ready`` rises no later than
 300 cycles after ``rst_n`` rises, once the scoreboard and list memories are
 cleared. Completions of journal words sent before the reset carry the old
 generation and are dropped.
+
+``rst_n`` alone does not reset the ``rclk`` side's output. Words that the link
+already holds can still move in the first five ``rclk`` cycles after ``rst_n``
+falls. The ``rclk`` side then stops, and a word that is on the port at that
+point (``rep_valid`` high, not yet taken) stays there with its data unchanged,
+through the reset and after it, until ``rep_ready`` takes it or ``rrst_n``
+falls. The link stays down until then, and the words behind it are dropped.
+Such a word therefore moves after the reset, ahead of the reset marker, and it
+belongs to the state before the reset. A record joins the partial epoch that
+the marker then drops. A commit completes its epoch, whose records came
+before it, and the remote site applies that epoch as usual. An earlier marker
+resets the remote site once more. For example, if the commit of group 2's
+epoch 4 waits on a stalled port when ``rst_n`` falls, the remote site applies
+that epoch when ``rep_ready`` rises, then takes the new marker. While the word
+waits, commands and journal words go on as usual and epochs are picked, but
+no epoch is sent.
 
 When both resets are asserted together, the generation returns to 0. The
 media path must hold no completion across such a reset, nor across fifteen
@@ -512,12 +594,16 @@ Requests that meet
    * - completion and close of one group in one cycle
      - the completion counts against the epoch that it names, whether that
        epoch is open, pending or closing
+   * - completion for an open epoch whose 2-bit value a sent epoch of the
+       group also carries
+     - the completion counts against the open epoch, since every completion
+       of the sent epoch has already arrived
    * - release scrub against a lookup write-back on one set and way
      - the write-back wins and the scrub is dropped
    * - release walk against a record write
      - they never meet on one slot, because a slot is not reused before its
-       epoch's commit has been taken; a walk waits a cycle when its bank is
-       being written
+       epoch's commit has been counted back; a walk waits a cycle when its
+       bank is being written
    * - close packet against a partial overlap
      - taken in command order: a packet after a write that closed the epoch
        closes the epoch that the write opened
@@ -526,10 +612,23 @@ Requests that meet
        rules
    * - full set
      - eviction, as in the journal rules
+   * - close of a group that holds two closed epochs awaiting their commits,
+       or that would become the ninth group holding two
+     - the close waits with ``cmd_ready`` low until a commit is counted
+       back, as in the journal rules
    * - two regions of one write in one set
      - the later region is decided as if the earlier had been recorded, and
        the whole write lands in one epoch, as in the journal rules
    * - link reset during an epoch's release
      - the epoch is sent again from its first record
+   * - link reset with seven epochs sent and none counted back
+     - all seven are sent again, oldest first, and the remote site drops the
+       ones that it has already applied
+   * - ``rst_n`` with ``rrst_n`` held low across its end
+     - epochs are picked while the link is down, and when ``rrst_n`` rises
+       the marker goes first and no epoch follows until it is counted back
+   * - ``rst_n`` while a word waits on the replication port
+     - the word moves after the reset, ahead of the reset marker, as in
+       Resets of one domain
    * - ``mbist_en`` during traffic
      - both domains are reset, and all epochs and slots are lost
