@@ -512,6 +512,10 @@ module epoch_release
   // Each group has at most one epoch waiting for this free, so the order among places does
   // not matter, and the lowest qualifying place goes first.
   logic [INFLIGHT-1:0] in_table;
+  logic                oldest_scrubbed;
+  logic                release_ready;
+  logic                release_close;
+  logic                freeing_q;
   logic [INFLIGHT-1:0] close_candidate;
   logic [INFLIGHT-1:0] close_select;
   logic [INFLIGHT-1:0] ack_target;
@@ -536,6 +540,20 @@ module epoch_release
 
   assign close_ready = |close_candidate;
 
+  // Table free
+  // The oldest epoch leaves once the link has taken its commit and its scrubs are done. If its
+  // closing slot has not gone yet, the free takes it along in the same cycle, as the oldest's
+  // scrubs are read here without the register's delay.
+  always_comb begin
+    oldest_scrubbed = !scrub_pending[INFLIGHT];
+    for (int k = 0; k < INFLIGHT - 1; k++) begin
+      if (oldest_q == TAG_BITS'(k)) oldest_scrubbed = !scrub_pending[k + 1];
+    end
+  end
+
+  assign release_ready = count_q != '0 && flag_at(entry_acked_q, oldest_q) && (flag_at(entry_closed_q, oldest_q) || oldest_scrubbed) && !freeing_q;
+  assign release_close = release_ready && !flag_at(entry_closed_q, oldest_q);
+
   assign closing_free = closing_q;
   assign closing_free_group = closing_group_q;
   assign closing_free_held = closing_held_q;
@@ -544,7 +562,7 @@ module epoch_release
     if (reset) begin
       closing_q <= 1'b0;
     end else begin
-      closing_q <= close_ready;
+      closing_q <= close_ready || release_close;
     end
   end
 
@@ -552,7 +570,7 @@ module epoch_release
 
   clock_gate u_closing_gate (
     .clk     (clk),
-    .en      (close_ready),
+    .en      (close_ready || release_close),
     .test_en (test_mode),
     .gclk    (closing_clock)
   );
@@ -561,10 +579,14 @@ module epoch_release
   always_ff @(posedge closing_clock) begin
     closing_group_q <= '0;
     closing_held_q <= 1'b0;
-    for (int i = 0; i < INFLIGHT; i++) begin
-      if (close_select[i]) begin
-        closing_group_q <= entry_group_q[i];
-        closing_held_q <= !entry_acked_q[i] && !(ack_epoch && ack_target[i]);
+    if (release_close) begin
+      closing_group_q <= group_at(entry_group_q, oldest_q);
+    end else begin
+      for (int i = 0; i < INFLIGHT; i++) begin
+        if (close_select[i]) begin
+          closing_group_q <= entry_group_q[i];
+          closing_held_q <= !entry_acked_q[i] && !(ack_epoch && ack_target[i]);
+        end
       end
     end
   end
@@ -603,15 +625,9 @@ module epoch_release
     held_taken_group_q <= group_at(entry_group_q, ack_place);
   end
 
-  // Table free
-  // The oldest epoch leaves once the link has taken its commit and its closing slot has gone.
-  // No scrub can carry its tag by then, because a second walk finds every record's entry gone.
-  logic       release_ready;
-  logic       freeing_q;
   place_t     free_tag_q;
   logic [9:0] free_amount_q;
 
-  assign release_ready = count_q != '0 && flag_at(entry_acked_q, oldest_q) && flag_at(entry_closed_q, oldest_q) && !freeing_q;
   assign free_request = freeing_q;
   assign free_tag = free_tag_q;
   assign free_amount = free_amount_q;
@@ -682,7 +698,7 @@ module epoch_release
             entry_sent_q[i] <= 1'b1;
           end
         end
-        if (close_select[i]) begin
+        if (release_close ? oldest_q == TAG_BITS'(i) : close_select[i]) begin
           entry_closed_q[i] <= 1'b1;
         end
       end
