@@ -24,6 +24,14 @@ unset_case_analysis [get_ports mbist_en]
 buffer_ports -buffer_cell $port_buffer
 set_case_analysis 0 [get_ports mbist_en]
 
+# The repairs inside timing-driven placement may fold a port's buffer into the logic that
+# drives it, which leaves the port on a logic cell, so the port buffers are kept as placed.
+set port_buffers [get_cells -quiet {input* output*}]
+if {[llength $port_buffers] == 0} {
+  error "place: no port buffers to keep"
+}
+set_dont_touch $port_buffers
+
 # Timing-driven global placement
 global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density -random_seed $place_seed
 # Clock gates at the roots of their branches
