@@ -25,17 +25,17 @@ GATING_PR3_SEED ?= 9
 	gating-scrub-push-bad gating-store-written gating-store-written-bad gating-store-written-456 \
 	gating-store-written-456-bad gating-epoch-wrap gating-epoch-wrap-bad gating-epoch-wrap-101 \
 	gating-epoch-wrap-101-bad gating-group-enable gating-group-enable-bad gating-start gating-start-bad \
-	gating-lockstep gating-lockstep-bad
+	gating-lockstep gating-lockstep-bad gating-lockstep-transfers gating-lockstep-transfers-bad
 
 # Each check writes one PASS or FAIL line to $(GATING_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects the bad case for the expected reason.
 gating-checks: gating-intent gating-wakeup gating-close gating-reset-hold gating-mbist gating-displace \
 	gating-scrub-cancel gating-scrub-push gating-store-written gating-store-written-456 gating-epoch-wrap \
-	gating-epoch-wrap-101 gating-group-enable gating-start gating-lockstep
+	gating-epoch-wrap-101 gating-group-enable gating-start gating-lockstep gating-lockstep-transfers
 gating-checks-bad: gating-intent-bad gating-wakeup-bad gating-close-bad gating-reset-hold-bad gating-mbist-bad \
 	gating-displace-bad gating-scrub-cancel-bad gating-scrub-push-bad gating-store-written-bad \
 	gating-store-written-456-bad gating-epoch-wrap-bad gating-epoch-wrap-101-bad gating-group-enable-bad \
-	gating-start-bad gating-lockstep-bad
+	gating-start-bad gating-lockstep-bad gating-lockstep-transfers-bad
 
 # Bad case NAME, the run's arguments, and a pattern of the result line that it must give
 define gating_bad_case
@@ -212,19 +212,37 @@ gating-start: $(SIM_CELLS)
 gating-start-bad: $(SIM_CELLS)
 	$(call gating_bad_case,start_pr3,$(GATING_START) start=mbist --random-start $(GATING_PR3_SEED) --name "random start $(GATING_PR3_SEED)$(comma) mbist" --patch $(GATING_PR3_PATCH),(journal word .* expected|$(GATING_PARTIAL)))
 
-# Lockstep with release 1.0.1: both RTLs on the same random port stimulus, every output
-# compared in every cycle. The release's RTL is read from git at run time.
+# Lockstep with release 1.0.1: both RTLs on the same random port stimulus. The release's RTL is
+# read from git at run time. gating-lockstep keeps to the traffic that release 1.2 cannot move
+# and compares every output in every cycle. gating-lockstep-transfers runs traffic that release
+# 1.2 moves and compares each port's transfers, and every output up to the first cycle that
+# release 1.2 may move.
 GATING_RELEASE_COMMIT ?= 9d51895
-GATING_LOCKSTEP = $(GATING_RUN) --top lockstep_tb --bench tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv \
-  --tag LOCKSTEP --reference $(GATING_RELEASE_COMMIT) --reference-prefix r101_ --timeout 120
-GATING_LOCKSTEP_SEEDS ?= 1 2 3
+GATING_LOCKSTEP_ARGS = --top lockstep_tb --bench tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv \
+  --tag LOCKSTEP --reference-prefix r101_ --timeout 120
+GATING_LOCKSTEP = $(GATING_RUN) $(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT)
+GATING_LOCKSTEP_SHOW := '^(reference RTL|mismatch|[0-9]+ commands|epochs applied|release 1.2 condition|first condition)'
+# Seed 10 differs from release 1.0.1 in traffic of the cycle-exact class, a listed miss
+GATING_LOCKSTEP_SEEDS ?= 1 2 3 10
+GATING_TRANSFER_SEEDS ?= 1 2 3
 
 gating-lockstep: $(SIM_CELLS)
-	@for seed in $(GATING_LOCKSTEP_SEEDS); do \
-	  $(GATING_LOCKSTEP) --name "lockstep with release 1.0.1, seed $$seed" --plusargs seed=$$seed --show '^(reference RTL|mismatch|[0-9]+ commands)' \
-	    --work $(GATING_BUILD)/lockstep_$$seed --result $(GATING_BUILD)/lockstep_$$seed.result || exit 1; \
-	done
+	@status=0; for seed in $(GATING_LOCKSTEP_SEEDS); do \
+	  $(GATING_LOCKSTEP) --name "lockstep with release 1.0.1, seed $$seed" --plusargs seed=$$seed --show $(GATING_LOCKSTEP_SHOW) \
+	    --work $(GATING_BUILD)/lockstep_$$seed --result $(GATING_BUILD)/lockstep_$$seed.result || status=1; \
+	done; exit $$status
 
 gating-lockstep-bad: $(SIM_CELLS)
-	$(call gating_bad_case,lockstep_input,--top lockstep_tb --bench tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv --tag LOCKSTEP --reference $(GATING_RELEASE_COMMIT) --name "lockstep with release 1.0.1" --plusargs seed=1 bad=input_bit,mismatches in)
-	$(call gating_bad_case,lockstep_no_commit,--top lockstep_tb --bench tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv --tag LOCKSTEP --reference 0000000 --name "lockstep with a missing commit" --plusargs seed=1,git .*0000000)
+	$(call gating_bad_case,lockstep_input,$(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT) --name "lockstep with release 1.0.1" --plusargs seed=1 bad=input_bit,mismatches in)
+	$(call gating_bad_case,lockstep_unguarded,$(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT) --name "lockstep with release 1.0.1" --plusargs seed=1 bad=unguarded,left the cycle-exact class)
+	$(call gating_bad_case,lockstep_no_commit,$(GATING_LOCKSTEP_ARGS) --reference 0000000 --name "lockstep with a missing commit" --plusargs seed=1,git .*0000000)
+
+gating-lockstep-transfers: $(SIM_CELLS)
+	@status=0; for seed in $(GATING_TRANSFER_SEEDS); do \
+	  $(GATING_LOCKSTEP) --name "transfers against release 1.0.1, seed $$seed" --plusargs seed=$$seed compare=transfers \
+	    --show $(GATING_LOCKSTEP_SHOW) --work $(GATING_BUILD)/transfers_$$seed --result $(GATING_BUILD)/transfers_$$seed.result || status=1; \
+	done; exit $$status
+
+gating-lockstep-transfers-bad: $(SIM_CELLS)
+	$(call gating_bad_case,transfers_input,$(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT) --name "transfers against release 1.0.1" --plusargs seed=1 compare=transfers bad=input_bit,transfers differ .*journal word)
+	$(call gating_bad_case,transfers_link_word,$(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT) --name "transfers against release 1.0.1" --plusargs seed=1 compare=transfers bad=link_word,transfers differ .*epoch of group)

@@ -144,3 +144,33 @@ reason = "reserved bits of the command and completion words, which the interface
 module = "issue_control"
 text = ["wait_need_q <= s4_op_q.first_op ? s4_op_q.regions : 6'd0;"]
 reason = "a later region of a write never finds the store short. The first region reserves slots for the whole write, and each later region is decided after the region before it was recorded, on a cycle on which the free-slot search adds one of those slots to the prefetch."
+
+# Hold arms of registers behind clock gates, argued in the clock gating checks (section Hold arms
+# behind clock gates). In functional use test_mode is low, so these registers see an edge only while
+# their gate's enable is high, and each enable rules its arm out. The r0_start text also matches
+# the ungated walk-start line, whose arms are both reached.
+
+[[coverage.exclude]]
+module = "epoch_release"
+text = ["if (r0_start) begin"]
+reason = "u_r0_gate opens on r0_active_q || r0_start, and the hold arm needs both low"
+
+[[coverage.exclude]]
+module = "epoch_release"
+text = ["end else if (r2_act) begin"]
+reason = "u_live_count_gate opens on r2_act || rewind || gate_reset_open, and the hold arm needs reset, rewind and r2_act low. gate_reset_open implies clk_reset, which is the release's reset."
+
+[[coverage.exclude]]
+module = "epoch_tagger"
+text = ["if (commit && is_probe && s3_op.first_probe) begin"]
+reason = "u_probe_first_gate opens on a valid first probe in cycle 3, and only writes and closes are ever cancelled, so commit is high whenever the gate is open"
+
+[[coverage.exclude]]
+module = "ingress"
+text = ["end else if (take_write_q) begin"]
+reason = "u_cursor_gate opens on cmd_valid && cmd_ready_q || take_write_q, and the hold arm needs cmd_ready_q and take_write_q low"
+
+[[coverage.exclude]]
+module = "scoreboard"
+text = ["end else if (init_active_q) begin"]
+reason = "u_init_gate opens on gate_reset_open || init_active_q, and the hold arm needs reset and init_active_q low. gate_reset_open implies clk_reset, which is the scoreboard's reset."
