@@ -35,3 +35,8 @@ mutant_draws_26,2026-12-23,9dca3fd (gating testbench with the first scrub-push a
 mutant_draws_28,2026-12-23,71b2989 (gating runs for seed 11 survivors 24 and 32 at their own slot and queue places),signoff (coverage mutants: default and --seed 7 and 11),,,,,,,default 29 of 30 and 20 of 20 (survivor 12); seed 7 29 of 30 and 19 of 20 (15 and 104 power only); seed 11 29 of 30 and 20 of 20 (29 power only); coverage 100% lines and 98.9% branches; see mutant_draws_22.rst
 ci_clone_27,2026-12-24,c0881ab (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; every gating check passes and each gating bad case is rejected; exit 0 in 15.2 min
 drc_sample_29,2026-12-24,9dca3fd (GDS of full_signoff_23),signoff (drc --seed 1 to 10 and 13 to 17 and 25 to 31),,,,,,,22 seeded draws of the sampled DRC deck each pass; with the whole run 247 of 330 windows checked; 83 never drawn (72 on or partly on macros and 11 on logic only); the remaining draws were stopped to land; see drc_sample_29.txt
+seven_places_30,2026-12-24,8ef4588 RTL (attempts a to f in the build folder),signoff (attempt f),0.067,0.000,0.007,not logged,0 router markers,11200,first layouts with the table of seven: global placement -90.3 to -129.5 ps on the free's fan-out and the doubled-group count until both were registered; attempt f SIGNOFF FAIL on the record alone (28 passed; figures still release 1.1's); see seven_places_30.rst
+model_36,2026-12-24,3cd1100,model (make model),,,,,,,journal model at release 1.2: six journal runs pass in 45 to 144 s at four threads; each new fix switched off gives a counterexample; see model_36.rst
+model_39,2026-12-24,d056ad3,model (make model),,,,,,,journal model with the bound of two closed epochs awaiting their commits: every run passes (journal_range 491686 states in 25 s); see model_36.rst
+full_signoff_40,2026-12-24,8ef4588 (fresh clone),signoff (stopped),,,,not logged,0 router markers,,clock tree +8.0 ps and routed +120.1 ps / +7.7 ps; electrical failed on jrn_data[25] and jrn_data[29] driven by logic after timing-driven placement folded their buffers in; stopped when the RTL changed; see seven_places_30.rst
+lockstep_44,2026-12-24,198611c RTL,gating (lockstep cycle comparison seeds 1 to 60),,,,,,,every output equal to release 1.0.1 in every cycle in all 60 seeds; seed 10 had differed on 8ef4588 (table free a cycle late); see tests/gating/README.rst
