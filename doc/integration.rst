@@ -11,10 +11,10 @@ to use the hand-off views. Port names, word formats and error flags are
 defined in the interface specification, and the block's design in the plan.
 
 Figures below name the run that made them. They come from the whole
-sign-off run ``full_signoff_23`` of release 1.1, which built the block from a
-fresh clone of commit 9dca3fd with an empty build folder and gave SIGNOFF PASS,
+sign-off run ``full_signoff_47`` of release 1.2, which built the block from a
+fresh clone of commit 62c0873 with an empty build folder and gave SIGNOFF PASS,
 from the project's own checks on that build, or from the hand-off run
-``handoff_25``, which wrote and checked the views of the same layout. Release
+``handoff_49``, which wrote and checked the views of the same layout. Release
 1.0's figures (``full_signoff_8``) are given where they help.
 
 Outline and pins
@@ -103,7 +103,7 @@ bump. The block's M9 straps run north to south and its M8 straps east to
 west, and both are pins of VDD or VSS in the abstract. The mesh covers the
 whole core with straps 1.6 um wide that alternate VDD and VSS every 2.6 um,
 placed so that every patch holds at least three straps of its own net. The
-layout of ``full_signoff_23`` has 137 straps, VDD 28 on M8 and 41 on M9, VSS 27
+layout of ``full_signoff_47`` has 137 straps, VDD 28 on M8 and 41 on M9, VSS 27
 on M8 and 41 on M9. The bump and its via to M9 are the chip's.
 
 Sign-off analyses the block's drop with an ideal supply at the feed points
@@ -111,7 +111,7 @@ of each patch. Every M9 strap of the bump's net that crosses the patch is fed
 level with the bump centre and 8 um above and below it, for example at y = 17, 25 and
 33 um for the bottom row. A patch holds four straps of its net, except the VSS
 patch at (125, 75) um, which holds three. That gives 72 VDD and 69 VSS points
-in ``full_signoff_23``, and the sign-off configuration lists them.
+in ``full_signoff_47``, and the sign-off configuration lists them.
 
 The static drop limit of the specification is 3% of the supply per rail at
 1.25 times the power of the virus. Static drop is linear in current, so we
@@ -124,17 +124,17 @@ budget for it on top of the block's 3%.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure (typical corner, 0.7 V, run ``full_signoff_23``)
+   * - figure (typical corner, 0.7 V, run ``full_signoff_47``)
      - VDD
      - VSS
    * - power at the virus
-     - 49.85 mW
-     - 49.85 mW
+     - 50.28 mW
+     - 50.28 mW
    * - current per rail at the virus, and per bump on average
-     - 71.2 and 11.9 mA
-     - 71.2 and 11.9 mA
+     - 71.8 and 12.0 mA
+     - 71.8 and 12.0 mA
    * - worst static drop at the virus power
-     - 13.0 mV, 1.85%
+     - 12.9 mV, 1.85%
      - 13.6 mV, 1.94%
    * - worst static drop at 1.25 times that power, scaled
      - 16.2 mV, 2.31%
@@ -146,7 +146,7 @@ budget for it on top of the block's 3%.
 Both worst points lie on the two 64x28 list-head memories below the centre
 quad, between the bump columns. The VDD point is on the open list heads at
 (127.6, 56.1) um and the VSS point on the closing list heads at (88.7, 55.7)
-um. At 1.25 times the virus power each rail carries 89 mA, 14.8 mA a bump on
+um. At 1.25 times the virus power each rail carries 90 mA, 15.0 mA a bump on
 average. Release 1.0 dropped 13.7 and 14.1 mV at the same points at 61.78 mW.
 
 The hand-off holds an IR map of each rail, drawn from the same run. It shows
@@ -160,8 +160,8 @@ The block gates its own clocks, and the chip drives no enable for them. Each
 macro branch (every scoreboard quad, the store quad and the two list-head
 memories) has a clock gate that opens while its unit has work in flight, and
 nearly every register bank of 8 flops or more with one load condition has one
-of its own, 279 gates in all. They hold 12,417 of the 12,607 ``clk`` flops
-(98.5%). The ``rclk`` domain, the synchronizers, the phase toggles and single
+of its own, 285 gates in all. They hold 13,308 of the 13,558 ``clk`` flops
+(98.2%). The ``rclk`` domain, the synchronizers, the phase toggles and single
 flops run on ungated clocks. ``test_mode`` high opens every gate. The gates are
 timed inside the block, setup and hold of each enable in every mode, and the
 Liberty views already hold their effect. The gates add no cycle of latency: a
@@ -176,29 +176,29 @@ engine, as before.
      - mW
      - run
    * - power virus, whole workload, sign-off power run
-     - 49.85
-     - ``full_signoff_23``
+     - 50.28
+     - ``full_signoff_47``
    * - power virus, middle 2,000 cycles
-     - 50.37
-     - ``power_split_24``
+     - 50.82
+     - ``power_split_51``
    * - MBIST
-     - 48.00
-     - ``power_split_24``
+     - 48.17
+     - ``power_split_51``
    * - idle, both clocks running and no traffic
-     - 9.56
-     - ``power_split_24``
+     - 9.57
+     - ``power_split_51``
    * - scan shift at 100 MHz
-     - 16.50
-     - ``power_split_24``
+     - 16.93
+     - ``power_split_51``
    * - first 40 ns of ``rst_n``
-     - 39.74
-     - ``power_split_24``
+     - 41.05
+     - ``power_split_51``
 
 The chip should budget the virus figure as the block's peak and the idle
 figure for an engine at rest. Of the idle figure, 7.1 mW is in the macros:
 1.8 mW of leakage and the 5.28 mW that sign-off adds to bring the twelve
 256x64 macros to their specified 3 mW, which it adds whether or not a macro
-is clocked. By the kit's Liberty alone the idle block draws 4.28 mW. Release
+is clocked. By the kit's Liberty alone the idle block draws 4.29 mW. Release
 1.0.1, without most of the gates, drew 61.78 mW at the virus and 55.55 mW at
 rest by the same runs.
 
@@ -230,54 +230,53 @@ clock pins hang on the register tree and are listed apart.
      - SRAM pins, late
      - skew
    * - ``clk``, SS
-     - 12,607
-     - 198.11
-     - 233.35
-     - 275.10
-     - 253.97 to 288.51
-     - 42.84
+     - 13,558
+     - 207.58
+     - 236.65
+     - 275.46
+     - 263.97 to 290.98
+     - 35.16
    * - ``clk``, TT
-     - 12,607
-     - 151.66
-     - 176.85
-     - 211.01
-     - 191.44 to 224.10
-     - 35.79
+     - 13,558
+     - 156.24
+     - 179.05
+     - 208.83
+     - 197.95 to 215.73
+     - 28.88
    * - ``clk``, FF
-     - 12,607
-     - 123.22
-     - 145.67
-     - 176.32
-     - 157.00 to 189.15
-     - 34.28
+     - 13,558
+     - 127.66
+     - 147.16
+     - 174.40
+     - 159.61 to 175.06
+     - 27.68
    * - ``rclk``, SS
      - 160
-     - 56.38
-     - 63.04
-     - 69.10
+     - 109.83
+     - 121.03
+     - 131.46
      -
-     - 2.98
+     - 6.15
    * - ``rclk``, TT
      - 160
-     - 44.40
-     - 49.36
-     - 54.31
+     - 84.87
+     - 93.24
+     - 101.61
      -
-     - 2.47
+     - 4.97
    * - ``rclk``, FF
      - 160
-     - 37.76
-     - 41.83
-     - 46.22
+     - 70.62
+     - 77.73
+     - 84.94
      -
-     - 2.28
+     - 4.30
 
-These come from run ``handoff_25``, with the 5% timing derates of the
+These come from run ``handoff_49``, with the 5% timing derates of the
 constraints and the extracted wires of each corner. The project's own skew
-check on the same layout gave the same skew (42.8, 35.8 and 34.3 ps for
-``clk``). That check drives the pin with a BUFx2, as the sign-off constraints
-do, which moves every arrival later by the buffer's delay (latest late
-arrival 296.5 ps at SS against 275.1 ps here). The skew is larger than
+check on the same layout gave 35.2, 28.9 and 27.7 ps for ``clk``. That check
+drives the pin with a BUFx2, as the sign-off constraints do, which moves every
+arrival later by the buffer's delay. The skew is larger than
 release 1.0's 25.4 ps at SS because the gated branches end one or two buffer
 levels lower than the free ones. The Liberty views give the
 insertion delay as a minimum and maximum clock-tree path on each clock pin.
@@ -291,19 +290,19 @@ insertion delay as a minimum and maximum clock-tree path on each clock pin.
      - TT
      - FF
    * - ``clk``
-     - 208.54, 274.77
-     - 159.64, 213.43
-     - 129.71, 180.14
+     - 218.50, 277.12
+     - 164.47, 205.46
+     - 134.38, 166.72
    * - ``rclk``
-     - 59.35, 65.81
-     - 46.74, 51.72
-     - 39.75, 44.02
+     - 115.61, 125.20
+     - 89.33, 96.77
+     - 74.34, 80.89
 
 The port budgets of the interface specification count from the mean arrival
 at the block's registers, not from the clock pin. The chip must therefore
 balance the block's clock pins so that the mean arrival above lines up with
 its own registers on the other side of each interface. For example, at SS
-the chip's ``clk`` tree must reach the block's ``clk`` pin about 233 ps before
+the chip's ``clk`` tree must reach the block's ``clk`` pin about 237 ps before
 it reaches the registers that drive ``cmd_data``. A chip timed with the
 Liberty views sees this directly, because their arcs hold the insertion
 delay.
@@ -340,166 +339,166 @@ meeting setup and hold.
      - FF view
    * - ``cmd_data[0]`` in
      - setup
-     - 561.82
+     - 643.80
      - 0.00
-     - 586.25
+     - 641.22
      - 0.00
-     - 598.01
+     - 637.22
      - 0.00
    * -
      - hold
-     - -138.91
+     - -220.49
      - 0.00
-     - -119.49
+     - -168.68
      - 0.00
-     - -110.10
+     - -140.81
      - 0.00
    * - ``cmd_ready`` out
      - setup
-     - 68.33
-     - -0.16
-     - 214.25
-     - -0.23
-     - 295.03
-     - -0.21
+     - 2.07
+     - -0.06
+     - 168.51
+     - -0.04
+     - 260.10
+     - -0.06
    * -
      - hold
-     - 384.06
-     - -0.11
-     - 279.69
-     - -0.13
-     - 220.20
-     - -0.12
+     - 378.35
+     - -0.33
+     - 275.89
+     - -0.10
+     - 216.70
+     - -0.10
    * - ``cpl_data[0]`` in
      - setup
-     - 654.54
-     - 0.01
-     - 673.27
+     - 679.66
      - 0.00
-     - 680.60
+     - 688.84
+     - 0.00
+     - 690.27
      - 0.00
    * -
      - hold
-     - -122.76
+     - -141.79
      - 0.00
-     - -108.50
+     - -122.83
      - 0.00
-     - -104.61
+     - -113.40
      - 0.00
    * - ``cpl_ready`` out
      - setup
-     - 84.80
-     - -0.09
-     - 238.47
-     - -0.20
-     - 325.24
-     - -0.31
+     - 55.85
+     - -0.06
+     - 222.39
+     - -0.03
+     - 313.92
+     - -0.06
    * -
      - hold
-     - 388.02
-     - -0.07
-     - 275.98
-     - -0.05
-     - 213.14
-     - -0.03
+     - 389.39
+     - -0.33
+     - 282.16
+     - -0.11
+     - 220.26
+     - -0.11
    * - ``jrn_data[0]`` out
      - setup
-     - -55.73
-     - -0.46
-     - 103.32
+     - -56.97
+     - -0.34
+     - 103.22
      - -0.24
-     - 192.62
-     - -0.30
+     - 193.83
+     - -0.22
    * -
      - hold
-     - 385.41
-     - -0.21
-     - 280.94
-     - -0.05
-     - 222.46
+     - 379.36
+     - -0.09
+     - 271.14
+     - -0.09
+     - 210.33
      - -0.05
    * - ``jrn_ready`` in
      - setup
-     - 429.60
+     - 432.61
      - 0.00
-     - 474.95
+     - 479.95
      - 0.00
-     - 494.04
+     - 504.49
      - 0.00
    * -
      - hold
-     - -147.82
+     - -159.34
      - 0.00
-     - -120.54
+     - -129.65
      - 0.00
-     - -103.79
+     - -115.20
      - 0.00
-   * - ``rep_data[0]`` out (``rclk``)
+   * - ``rep_data[0]`` out
      - setup
-     - 425.92
-     - -0.35
-     - 500.63
-     - -0.19
-     - 542.90
-     - -0.15
+     - 380.94
+     - -0.17
+     - 463.13
+     - -0.10
+     - 509.11
+     - -0.12
    * -
      - hold
-     - -147.82
+     - 229.90
+     - -0.01
+     - 163.68
+     - -0.01
+     - 126.00
      - 0.00
-     - -120.54
-     - 0.00
-     - -103.79
-     - 0.00
-   * - ``rep_ready`` in (``rclk``)
+   * - ``rep_ready`` in
      - setup
-     - 380.11
+     - 394.94
      - 0.00
-     - 476.89
-     - 0.00
-     - 526.78
+     - 478.54
+     - -0.01
+     - 519.23
      - 0.00
    * -
      - hold
-     - -147.82
+     - -81.02
      - 0.00
-     - -120.54
+     - -68.52
      - 0.00
-     - -103.79
+     - -61.92
      - 0.00
    * - ``err_status[0]`` out
      - setup
-     - 80.46
-     - -0.07
-     - 204.28
-     - -0.05
-     - 273.41
-     - 0.00
+     - 79.74
+     - -0.25
+     - 204.54
+     - -0.08
+     - 274.68
+     - -0.20
    * -
      - hold
-     - 365.81
-     - -0.30
-     - 262.70
-     - -0.18
-     - 205.10
-     - -0.18
+     - 361.01
+     - -0.12
+     - 261.13
+     - -0.10
+     - 203.59
+     - -0.05
    * - ``mbist_done`` out
      - setup
-     - 50.62
-     - -0.42
-     - 187.53
-     - -0.03
-     - 263.91
-     - -0.08
+     - 46.69
+     - -0.17
+     - 183.92
+     - -0.16
+     - 260.07
+     - -0.24
    * -
      - hold
-     - 381.61
-     - -0.03
-     - 274.33
+     - 392.46
+     - -0.01
+     - 281.01
      - -0.02
-     - 212.43
-     - -0.04
+     - 216.69
+     - -0.12
 
-These figures come from run ``handoff_25``. Every view is within 0.46 ps of
+These figures come from run ``handoff_49``. Every view is within 0.34 ps of
 flat timing (``jrn_data[0]`` setup at SS), and ``make handoff`` fails if one
 differs by more than 5 ps. The check also rejects a view that is timed
 against another corner (the SS view against FF flat timing differs by up to
@@ -647,8 +646,8 @@ During the hold, every register gate of the functional logic closes from the
 fourth ``clk`` edge, once the registers behind it have taken their reset, and
 the four macro gates and the MBIST controller's gates are open (interface
 specification, Memory BIST). The steps above do not change. MBIST then draws
-42.7 mW in the project's power check, against 45.1 mW in the virus and
-11.2 mW in scan shift (run ``full_signoff_23``). That check takes each macro at its
+42.9 mW in the project's power check, against 45.5 mW in the virus and
+11.6 mW in scan shift (run ``full_signoff_47``). That check takes each macro at its
 Liberty power, while sign-off raises the 256x64 macros to the specified 3 mW.
 
 Scan
@@ -668,21 +667,21 @@ low.
      - clock
      - flops each
      - flops in all
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 3, 7, 11
      - ``clk``
-     - 840
-     - 8,400
-   * - 2, 5, 8, 11, 14
+     - 903
+     - 3,612
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - ``clk``
-     - 841
-     - 4,205
+     - 904
+     - 9,944
    * - 15
      - ``rclk``
      - 158
      - 158
 
-The chains hold 12,763 flops, as stitched at placement in ``full_signoff_23``.
-A load takes 841 shift cycles, 8.41 us at 100 MHz. The two flops of each
+The chains hold 13,714 flops, as stitched at placement in ``full_signoff_47``.
+A load takes 904 shift cycles, 9.04 us at 100 MHz. The two flops of each
 reset synchronizer are on no chain. The kit's scan flops have an inverted
 output only, and each flop takes its scan input from the inverted output of
 the one before, so the pattern generator must take each flop's polarity from
@@ -704,11 +703,12 @@ each check. The power and IR figures come from the whole sign-off run of
 and IR checks alone, and the hand-off stops if that run read another layout.
 Which tool runs each step is listed in the tools' notes.
 
-Run ``handoff_25`` built and checked the views of the ``full_signoff_23``
-layout in 22 seconds with three jobs, in the same clone as that run (commit
-9dca3fd, with the figures that the run recorded as its only uncommitted
-change), and took the routed database and the power and IR results from that
-whole run. Release 1.0's views came from run ``handoff_2``.
+Run ``handoff_49`` built and checked the views of the ``full_signoff_47``
+layout in 58 seconds, in the same clone as that run (commit 62c0873, with the
+figures that the run recorded and the layout picture as its only uncommitted
+changes), and took the routed database and the power and IR results from that
+whole run. Release 1.1's views came from run ``handoff_25`` and release 1.0's
+from run ``handoff_2``.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +752,7 @@ whole run. Release 1.0's views came from run ``handoff_2``.
      - The extraction that each corner's Liberty view was timed with. ASAP7
        has one set of extraction rules, so the three come from the same rules,
        but the files are not identical: the SS and FF files differ in 261 of
-       their 3.2 million lines, in some small values (``handoff_25``). With the
+       their 3.2 million lines, in some small values (``handoff_25``, release 1.1). With the
        netlist they give flat timing of the block inside the chip.
    * - ``piculet_cgj_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - The constraints of each mode as signed off, resolved on the routed
@@ -765,7 +765,7 @@ whole run. Release 1.0's views came from run ``handoff_2``.
      - The switching activity of every pin and port of the final netlist in
        the power virus (``test=virus``), as the sign-off power check counted
        it, over the window that the manifest gives (42 to 31,574 ns of the
-       run in ``full_signoff_23``). Each entry is a rate
+       run in ``full_signoff_47``). Each entry is a rate
        of transitions per second and the share of time high, keyed by the
        block's own names. Sourced into a timing session that has the block
        as its top, it sets the activity for a power report.

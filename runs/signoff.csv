@@ -1,20 +1,20 @@
 name,figure,value
 piculet_cgj,bench_journal_latency_cycles,6
-piculet_cgj,bench_one_record_ops_per_kcycle,178
+piculet_cgj,bench_one_record_ops_per_kcycle,314
 piculet_cgj,bench_region_ops_per_kcycle,500
-piculet_cgj,bench_virus_cycles,28805
+piculet_cgj,bench_virus_cycles,28741
 piculet_cgj,bench_virus_end_ns,31574
 piculet_cgj,bench_virus_start_ns,42
-piculet_cgj,cell_area_um2,10235
+piculet_cgj,cell_area_um2,11014.5
 piculet_cgj,core_area_um2,30589
 piculet_cgj,die_area_um2,31364.8
-piculet_cgj,excepted_endpoints,13964
+piculet_cgj,excepted_endpoints,15282
 piculet_cgj,exceptions,26
-piculet_cgj,hold_slack_ns,0.007162
+piculet_cgj,hold_slack_ns,0.007261
 piculet_cgj,max_delays_ns,35.893
 piculet_cgj,period_ns,1.111
-piculet_cgj,power_mw,49.8494
-piculet_cgj,setup_slack_ns,0.141905
-piculet_cgj,synth_cells,61439
-piculet_cgj,timed_endpoints,80925
-piculet_cgj,wire_length_um,543132
+piculet_cgj,power_mw,50.2823
+piculet_cgj,setup_slack_ns,0.121613
+piculet_cgj,synth_cells,66343
+piculet_cgj,timed_endpoints,86647
+piculet_cgj,wire_length_um,573924
