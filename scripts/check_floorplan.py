@@ -128,9 +128,14 @@ def main():
         width, height = sizes.get(master, (0.0, 0.0))
         used += width * height
     utilization = 100.0 * used / core_area
-    check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization at the floorplan {utilization:.1f}% (target {TARGET_UTILIZATION}% within {UTILIZATION_TOLERANCE})")
     width, height = core[2] - core[0], core[3] - core[1]
+    # The outline was sized from 56% of the synthesis at RTL freeze and is fixed since, so a
+    # later netlist is held to that outline and may only fill it further.
+    frozen = [float(value) for value in settings.get("core_size", [])]
+    check(len(frozen) == 2 and abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
+          f"core {width:.3f} x {height:.3f} um, the outline fixed at RTL freeze ({' x '.join(f'{v:.3f}' for v in frozen) or 'none in the settings'} um)")
+    check(utilization >= TARGET_UTILIZATION - UTILIZATION_TOLERANCE,
+          f"utilization at the floorplan {utilization:.1f}% (at least the {TARGET_UTILIZATION}% of RTL freeze, within {UTILIZATION_TOLERANCE})")
     check(abs(width / height - 1.5) < 0.01, f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (3:2)")
 
     die, rows, components, pins, nets, special, blockages = read_def(args.def_file)
