@@ -40,3 +40,10 @@ model_36,2026-12-24,3cd1100,model (make model),,,,,,,journal model at release 1.
 model_39,2026-12-24,d056ad3,model (make model),,,,,,,journal model with the bound of two closed epochs awaiting their commits: every run passes (journal_range 491686 states in 25 s); see model_36.rst
 full_signoff_40,2026-12-24,8ef4588 (fresh clone),signoff (stopped),,,,not logged,0 router markers,,clock tree +8.0 ps and routed +120.1 ps / +7.7 ps; electrical failed on jrn_data[25] and jrn_data[29] driven by logic after timing-driven placement folded their buffers in; stopped when the RTL changed; see seven_places_30.rst
 lockstep_44,2026-12-24,198611c RTL,gating (lockstep cycle comparison seeds 1 to 60),,,,,,,every output equal to release 1.0.1 in every cycle in all 60 seeds; seed 10 had differed on 8ef4588 (table free a cycle late); see tests/gating/README.rst
+throughput_41,2026-12-24,8ef4588 RTL and 9dca3fd RTL,release 1.2 testbench (throughput runs),,,,,,,one-record epochs per 1000 cycles in turn 62 125 267 312 313 over 1 2 4 16 48 groups (release 1.1: 47 93 177 178 177); in bursts 62 98 98 98 102 (47 79 79 80 87); see throughput_41.rst
+mutant_draws_46,2026-12-24,62c0873 RTL,signoff (coverage mutants: --seed 7 and 11),,,,,,,seed 7 28 of 30 and 16 of 20 (survivors 15 26 and control 96 98 100 104); seed 11 29 of 30 and 20 of 20 (survivor 28); see the README's known misses
+full_signoff_47,2026-12-24,62c0873 (fresh clone),signoff,0.122,0.000,0.007,not logged,0 router markers,11014,SIGNOFF PASS 28 checks in 43 min with the own checks; every own gating and release 1.2 check and bad case passes; power 50.28 mW; IR VDD 1.85% VSS 1.94%; 66343 cells; utilization 64.6%; see release_1_2.rst
+handoff_49,2026-12-24,62c0873 (full_signoff_47 layout),handoff,,,,not logged,,,make handoff in 58 s: 19 files; views within 0.34 ps of flat timing; LEF with 137 M8 and M9 supply straps as pins; IR maps VDD 1.85% VSS 1.94%
+ci_clone_50,2026-12-24,48947b2 (clean clone of main),ci (make ci via .ci/run),,,,,,,exit 2 in 18 min: every check passed but the floorplan check's utilization item (58.4% at the floorplan against 56% within 1.5) which d43c231 changed to hold the frozen outline
+power_split_51,2026-12-24,62c0873 (full_signoff_47 layout),power split,,,,,,,virus 50.82 mW; MBIST 48.17 mW; idle 9.57 mW (4.29 by Liberty); shift 16.93 mW; reset 41.05 mW; 13308 of 13558 clk flops gated (98.2%); see power_split_51.txt
+release_1_2,2026-12-24,62c0873 (full_signoff_47 build),signoff --release,0.122,0.000,0.007,not logged,0 router markers,11014,SIGNOFF PASS 29 checks with the release bars in 38 min; record 21 of 21; own bench alone 26 of 30 and 19 of 20 mutants; see release_1_2.rst
