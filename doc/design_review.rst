@@ -149,7 +149,7 @@ that covers each case.
      - rules (commit words); throughput, one-record epochs over 16 groups:
        178 region operations per 1,000 cycles, one link word each, the
        command port held back by the release's three epochs in flight.
-       Release 1.2 (R12-1, R12-2) measures 313 over 16 groups and 267 over
+       Release 1.2 (R12-1, R12-2) measures 314 over 16 groups (``full_signoff_47``) and 267 over
        four, and one to three groups stay below 250 (62 and 125 for one and
        two) and listed here
    * - DR-14
@@ -428,8 +428,8 @@ specification, and the last column names the test or run that covers it.
 Figures of release 1.2 are expected values until its build has been
 measured, apart from the one-record rates, which were measured on its RTL
 (release 1.2 testbench, run throughput): 62, 125, 267, 312 and 313 region
-operations per 1,000 cycles over 1, 2, 4, 16 and 48 groups in turn, and 313
-over 16 groups in the top-level testbench's one-record run.
+operations per 1,000 cycles over 1, 2, 4, 16 and 48 groups in turn, and 314
+over 16 groups in the top-level testbench's one-record run (``full_signoff_47``).
 
 .. list-table::
    :header-rows: 1

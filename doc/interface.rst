@@ -344,7 +344,7 @@ commit rides in the record's word.
      - 98
    * - 16
      - about 300
-     - 312 (313 in the top-level testbench)
+     - 312 (314 in the top-level testbench, run ``full_signoff_47``)
      - 98
    * - 48
      - about 300

@@ -26,7 +26,8 @@ groups  in turn, 1.1      in turn, 1.2      bursts, 1.1  bursts, 1.2
 ======  ================  ================  ===========  ===========
 
 The locked testbench's one-record run (16 groups in turn) gave 178 on release
-1.1 and 313 on release 1.2.
+1.1 (``full_signoff_23``), 313 on commit ``8ef4588`` and 314 on the release
+build (``full_signoff_47``).
 
 Where the rate goes
 -------------------
