@@ -47,3 +47,5 @@ handoff_49,2026-12-24,62c0873 (full_signoff_47 layout),handoff,,,,not logged,,,m
 ci_clone_50,2026-12-24,48947b2 (clean clone of main),ci (make ci via .ci/run),,,,,,,exit 2 in 18 min: every check passed but the floorplan check's utilization item (58.4% at the floorplan against 56% within 1.5) which d43c231 changed to hold the frozen outline
 power_split_51,2026-12-24,62c0873 (full_signoff_47 layout),power split,,,,,,,virus 50.82 mW; MBIST 48.17 mW; idle 9.57 mW (4.29 by Liberty); shift 16.93 mW; reset 41.05 mW; 13308 of 13558 clk flops gated (98.2%); see power_split_51.txt
 release_1_2,2026-12-24,62c0873 (full_signoff_47 build),signoff --release,0.122,0.000,0.007,not logged,0 router markers,11014,SIGNOFF PASS 29 checks with the release bars in 38 min; record 21 of 21; own bench alone 26 of 30 and 19 of 20 mutants; see release_1_2.rst
+ci_clone_54,2026-12-24,d43c231 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; every gating and release 1.2 check passes and each bad case is rejected; exit 0 in 15.4 min
+drc_sample_48,2026-12-24,62c0873 (GDS of full_signoff_47),signoff (drc --seed 1 to 7 and 9 and 13),,,,,,,nine seeded draws of the sampled DRC deck each pass; with the whole and release runs 227 of 330 windows checked; 103 never drawn (84 on or partly on macros and 19 on logic only); the draw of seed 8 was stopped to land; see drc_sample_48.txt
