@@ -1,5 +1,5 @@
 # gatesyn synthesis of piculet_cgj at the slow corner
-# Arguments: OUT_DIR TOP SDC THREADS PARAMETERS RTL_FILES..
+# Arguments: OUT_DIR TOP SDC_FILES THREADS PARAMETERS RTL_FILES..
 lassign $argv out_dir top sdc threads parameters
 set rtl_files [lrange $argv 5 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -56,7 +56,17 @@ foreach parameter $parameters {
 }
 read_rtl {*}$options {*}$rtl_files
 link_design $top
-read_sdc -read_dir /opt/signoff $sdc
+# The constraints are a list of files (the speed grade's first), read as one file, since each
+# read_sdc runs in a session of its own.
+set sdc_all $out_dir/constraints.sdc
+set sdc_out [open $sdc_all w]
+foreach sdc_file $sdc {
+  set sdc_in [open $sdc_file]
+  puts $sdc_out [read $sdc_in]
+  close $sdc_in
+}
+close $sdc_out
+read_sdc -read_dir /opt/signoff $sdc_all
 
 # SLVT costs leakage; a higher price keeps it to the paths that need it.
 set_layout_estimate -figures {leak_price 0.3}
