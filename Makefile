@@ -8,7 +8,11 @@ PARAMETERS := $(if $(NUM_GROUPS),NUM_GROUPS=$(NUM_GROUPS))
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES := rtl/piculet_pkg.sv $(sort $(filter-out rtl/piculet_pkg.sv,$(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/func.sdc
+# The layout is closed at the 1 GHz grade, whose functional constraints are tighter than the
+# 900 MHz grade's in every bound; sign-off times the same layout at both grades. A grade's file
+# sets the clock periods and comes ahead of each mode's constraints.
+SDC_GRADE := constraints/grade_1g.sdc
+SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
 
@@ -38,7 +42,7 @@ $(BUILD)/synth.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORC
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth.sha
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(BUILD)/synth $(TOP) $(SDC_FUNC) $(SYNTH_THREADS) "$(PARAMETERS)" $(RTL_FILES) \
+	$(SYNTHESIZE) $(BUILD)/synth $(TOP) "$(SDC_FUNC)" $(SYNTH_THREADS) "$(PARAMETERS)" $(RTL_FILES) \
 	  > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	python3 scripts/netlist_counts.py $@ | tail -2
 
@@ -47,12 +51,12 @@ synth: $(BUILD)/synth/synth.v
 # Cell counts by unit, from a build that keeps the hierarchy
 synth-units: $(BUILD)/synth.sha
 	@mkdir -p $(BUILD)/synth_units
-	SYNTH_BY_UNIT=1 $(SYNTHESIZE) $(BUILD)/synth_units $(TOP) $(SDC_FUNC) $(SYNTH_THREADS) "$(PARAMETERS)" $(RTL_FILES) \
+	SYNTH_BY_UNIT=1 $(SYNTHESIZE) $(BUILD)/synth_units $(TOP) "$(SDC_FUNC)" $(SYNTH_THREADS) "$(PARAMETERS)" $(RTL_FILES) \
 	  > $(BUILD)/synth_units.log 2>&1 || { tail -20 $(BUILD)/synth_units.log; exit 1; }
 	python3 scripts/netlist_counts.py $(BUILD)/synth_units/synth.v | tee $(BUILD)/synth_units/units.rpt
 
 # Layout stages
-LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(LAYOUT_THREADS) SDC=$(SDC_FUNC) NETLIST=$(BUILD)/synth/synth.v
+LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(LAYOUT_THREADS) SDC="$(SDC_FUNC)" NETLIST=$(BUILD)/synth/synth.v
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)

@@ -84,6 +84,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grade_1g.sdc",
       "constraints/func.sdc"
     ]
   },

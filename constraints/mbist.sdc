@@ -1,8 +1,15 @@
 # Memory BIST mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name rclk -period 1280 [get_ports rclk]
+# The speed grade's file, read ahead of this one, sets clk_period and rclk_period (ps); every
+# bound below that depends on a period is derived from them.
+foreach period {clk_period rclk_period} {
+  if {![info exists $period]} {
+    error "no speed grade: read constraints/grade_900.sdc or constraints/grade_1g.sdc first"
+  }
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name rclk -period $rclk_period [get_ports rclk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -setup 40 [get_clocks rclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk rclk}]
@@ -63,21 +70,24 @@ set clk_inputs [get_ports {rst_n test_mode scan_en mbist_en scan_in[0] scan_in[1
 set clk_outputs [get_ports {err_status[*] mbist_done mbist_fail[*] scan_out[0] scan_out[1] scan_out[2]
   scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
   scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$clk_side -max 556 $clk_inputs
+set_input_delay {*}$clk_side -max [expr {$clk_period / 2.0}] $clk_inputs
 set_input_delay {*}$clk_side -min 0 $clk_inputs
-set_output_delay {*}$clk_side -max 556 $clk_outputs
+set_output_delay {*}$clk_side -max [expr {$clk_period / 2.0}] $clk_outputs
 set_output_delay {*}$clk_side -min 0 $clk_outputs
-set_input_delay {*}$rclk_side -max 640 [get_ports {rrst_n scan_in[15]}]
+set_input_delay {*}$rclk_side -max [expr {$rclk_period / 2.0}] [get_ports {rrst_n scan_in[15]}]
 set_input_delay {*}$rclk_side -min 0 [get_ports {rrst_n scan_in[15]}]
-set_output_delay {*}$rclk_side -max 640 [get_ports scan_out[15]]
+set_output_delay {*}$rclk_side -max [expr {$rclk_period / 2.0}] [get_ports scan_out[15]]
 set_output_delay {*}$rclk_side -min 0 [get_ports scan_out[15]]
 
 # Crossings between clk and rclk
 # The two clocks are asynchronous. Every crossing goes through a synchronizer, a Gray-coded
 # pointer or a FIFO word that such a pointer qualifies, so only the skew between its bits
-# matters. Bound it to the shorter period and drop hold, which has no meaning across the clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
+# matters. Bound it to the shorter period, so that the bits of a Gray pointer that steps on
+# consecutive edges arrive within one period of each other, and drop hold, which has no meaning
+# across the clocks.
+set crossing_bound [expr {min($clk_period, $rclk_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
 
@@ -85,6 +95,6 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
 # Both resets assert asynchronously and are released through a synchronizer in their own domain,
 # so the raw port is not a timed input. Two periods bound the assertion path to the synchronizers
 # and to the ready gates on top of the port delay; hold has no meaning for it.
-set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2560 -ignore_clock_latency -from [get_ports rrst_n]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $rclk_period}] -ignore_clock_latency -from [get_ports rrst_n]
 set_false_path -hold -from [get_ports {rst_n rrst_n}]

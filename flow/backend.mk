@@ -33,12 +33,14 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 # LAYOUT_ECO_OPTIONS and LAYOUT_ECO_HOLD_OPTIONS are the repair's own options, from the tool
 # settings.
 ECO_STRAPS ?=
-ECO_MODE_SDCS := $(SDC_FUNC) constraints/shift.sdc constraints/mbist.sdc
+# Each mode's files joined by commas, the speed grade's first
+ECO_MODE_SDCS := $(SDC_GRADE),constraints/func.sdc constraints/shift.sdc $(SDC_GRADE),constraints/mbist.sdc
+ECO_MODE_FILES := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 ECO_ENV = $(LAYOUT_ENV) MODE_SDCS="$(ECO_MODE_SDCS)" ECO_STRAPS="$(ECO_STRAPS)" \
   ECO_OPTIONS="$(LAYOUT_ECO_OPTIONS)" ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
 
 $(BUILD)/eco.sha: private STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS)
-$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(ECO_MODE_SDCS) $(ECO_STRAPS) FORCE
+$(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(ECO_MODE_FILES) $(ECO_STRAPS) FORCE
 	$(update_stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	$(ECO_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
@@ -52,7 +54,7 @@ ECO_CASES_DIR := $(BUILD)/eco_cases
 eco-cases: $(BUILD)/route.odb
 	@for case in timing straps; do mkdir -p $(ECO_CASES_DIR)/$$case; \
 	  ln -sf $(abspath $(BUILD))/route.odb $(abspath $(BUILD))/route.def $(ECO_CASES_DIR)/$$case/; done
-	$(ECO_ENV) BUILD_DIR=$(ECO_CASES_DIR)/timing SDC=tests/cases/eco_tight.sdc $(LAYOUT) flow/eco.tcl \
+	$(ECO_ENV) BUILD_DIR=$(ECO_CASES_DIR)/timing SDC="$(SDC_GRADE) tests/cases/eco_tight.sdc" $(LAYOUT) flow/eco.tcl \
 	  > $(ECO_CASES_DIR)/timing/eco.log 2>&1 || { tail -20 $(ECO_CASES_DIR)/timing/eco.log; exit 1; }
 	@awk '/^misses before/ {before = $$3} /^misses after/ {after = $$3} /^router markers/ {markers = $$3} \
 	  END {exit !(before > 0 && after == 0 && markers == 0)}' $(ECO_CASES_DIR)/timing/eco.summary \
@@ -96,7 +98,7 @@ $(BUILD)/views.sha: $(BUILD)/final.def flow/views.tcl $(SDC_FUNC) FORCE
 	$(update_stamp)
 $(VIEWS_DIR)/views.sdc: $(BUILD)/views.sha
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+	cat $(SDC_FUNC) | grep -v '^set_driving_cell' > $@
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sdc
 	$(LAYOUT_ENV) SDC=$< $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sdc

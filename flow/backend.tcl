@@ -39,7 +39,10 @@ proc load_backend_stage {name} {
   read_db $build_dir/$name.odb
   read_corner_libraries
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  # The speed grade's file comes first in the list, then the mode's constraints.
+  foreach sdc_file $::env(SDC) {
+    read_sdc $sdc_file
+  }
   set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

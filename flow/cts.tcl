@@ -117,7 +117,10 @@ detailed_placement
 # Constraints behind the tree
 # Port budgets now count from the mean clock arrival at the flops.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The speed grade's file comes first in the list, then the mode's constraints.
+foreach sdc_file $::env(SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 free_test_controls
 estimate_parasitics -placement

@@ -14,7 +14,10 @@ set dbu [$block getDefUnits]
 # It is a mode of its own here, because the sign-off modes are loaded beside it.
 set_mode layout
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The speed grade's file comes first in the list, then the mode's constraints.
+foreach sdc_file $::env(SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -40,11 +43,16 @@ foreach library [get_libs *] {
 
 # The modes get their scenes only once every SDC is read, because each port budget of an SDC
 # times the clock arrival in every scene there is.
+# Each entry of MODE_SDCS is one mode's files joined by commas (the speed grade's, then the
+# mode's), and the mode takes the name of its last file.
 set modes {}
-foreach sdc $::env(MODE_SDCS) {
-  set mode [file rootname [file tail $sdc]]
+foreach mode_files $::env(MODE_SDCS) {
+  set files [split $mode_files ,]
+  set mode [file rootname [file tail [lindex $files end]]]
   set_mode $mode
-  read_sdc $sdc
+  foreach sdc $files {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   lappend modes $mode
 }

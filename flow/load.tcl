@@ -34,7 +34,10 @@ proc read_libraries {} {
 
 proc read_constraints {} {
   global platform dont_use_cells
-  read_sdc $::env(SDC)
+  # The speed grade's file comes first in the list, then the mode's constraints.
+  foreach sdc_file $::env(SDC) {
+    read_sdc $sdc_file
+  }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells

@@ -38,7 +38,10 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_corner_libraries SS
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  # The speed grade's file comes first in the list, then the mode's constraints.
+  foreach sdc_file $::env(SDC) {
+    read_sdc $sdc_file
+  }
   set_propagated_clock [all_clocks]
   write_sdc -digits 3 $views_dir/${top}_$mode.sdc
   exit
@@ -53,7 +56,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   read_corner_libraries $corner
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  # The speed grade's file comes first in the list, then the mode's constraints.
+  foreach sdc_file $::env(SDC) {
+    read_sdc $sdc_file
+  }
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views_dir/${top}_$corner.spef

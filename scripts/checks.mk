@@ -23,7 +23,7 @@ IR_RUN ?= build/signoff/full
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
 
-.PHONY: clock-slack gate-timing checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
+.PHONY: clock-slack gate-timing path-classes checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
 	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad
 
@@ -187,7 +187,7 @@ power-split-bad: $(SIM_CELLS)
 clock-slack:
 	@mkdir -p $(CHECK_BUILD)
 	@for corner in SS FF; do \
-	  THREADS=$(CHECK_THREADS) SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/final.odb SLACK_SDC=$(SDC_FUNC) \
+	  THREADS=$(CHECK_THREADS) SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/final.odb SLACK_SDC="$(SDC_FUNC)" \
 	    SLACK_SPEF=$(IR_RUN)/parasitics/$$corner.spef $(LAYOUT) scripts/clock_slack.tcl > $(CHECK_BUILD)/clock_slack_$$corner.log 2>&1 \
 	    || { tail -5 $(CHECK_BUILD)/clock_slack_$$corner.log; exit 1; }; \
 	  grep '^slack: ' $(CHECK_BUILD)/clock_slack_$$corner.log; \
@@ -199,9 +199,19 @@ GATE_TIMING_STAGE ?= cts
 gate-timing:
 	@mkdir -p $(CHECK_BUILD)
 	@for corner in SS FF; do \
-	  THREADS=$(CHECK_THREADS) SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/$(GATE_TIMING_STAGE).odb SLACK_SDC=$(SDC_FUNC) \
+	  THREADS=$(CHECK_THREADS) SLACK_CORNER=$$corner SLACK_DB=$(BUILD)/$(GATE_TIMING_STAGE).odb SLACK_SDC="$(SDC_FUNC)" \
 	    SLACK_SPEF=$(if $(filter final,$(GATE_TIMING_STAGE)),$(IR_RUN)/parasitics/$$corner.spef) \
 	    $(LAYOUT) scripts/gate_timing.tcl > $(CHECK_BUILD)/gate_timing_$$corner.log 2>&1 \
 	    || { tail -5 $(CHECK_BUILD)/gate_timing_$$corner.log; exit 1; }; \
 	  grep '^gates: [SF]' $(CHECK_BUILD)/gate_timing_$$corner.log; \
 	done
+
+# Worst setup paths by class at SS on the routed database, at the grade of SDC_GRADE (a figure,
+# not a check); the parasitics are sign-off's
+CLASS_SPEF ?= $(IR_RUN)/parasitics/SS.spef
+path-classes:
+	@mkdir -p $(CHECK_BUILD)
+	THREADS=$(CHECK_THREADS) CLASS_CORNER=SS CLASS_DB=$(BUILD)/final.odb CLASS_SDC="$(SDC_FUNC)" CLASS_SPEF=$(CLASS_SPEF) \
+	  $(LAYOUT) scripts/path_classes.tcl > $(CHECK_BUILD)/path_classes.log 2>&1 \
+	  || { tail -5 $(CHECK_BUILD)/path_classes.log; exit 1; }
+	@grep -E '^(class|  next): ' $(CHECK_BUILD)/path_classes.log

@@ -17,7 +17,7 @@ def run_corner(args, corner, work):
     command = shlex.split(os.environ.get("LAYOUT", "")) + ["scripts/clock_skew.tcl"]
     if len(command) < 2:
         raise RuntimeError("LAYOUT does not name the layout command")
-    environment = dict(os.environ, SKEW_DB=args.db, SKEW_CORNER=corner, SKEW_SDC=args.sdc,
+    environment = dict(os.environ, SKEW_DB=args.db, SKEW_CORNER=corner, SKEW_SDC=" ".join(args.sdc),
                        THREADS=str(args.threads))
     log = work / f"{corner}.log"
     try:
@@ -44,7 +44,8 @@ def run_corner(args, corner, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", required=True, help="database after the clock tree (.odb or .def)")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--sdc", nargs="+", default=["constraints/grade_1g.sdc", "constraints/func.sdc"],
+                        help="constraints, the speed grade's file first")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--limit-ps", type=float, default=80.0)
     parser.add_argument("--work", required=True)

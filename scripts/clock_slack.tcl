@@ -18,7 +18,10 @@ foreach master $macro_masters {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SLACK_SDC)
+# The speed grade's file comes first in the list, then the mode's constraints.
+foreach sdc_file $::env(SLACK_SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SLACK_SPEF)
 

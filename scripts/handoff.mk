@@ -15,7 +15,7 @@ HANDOFF_SIGNOFF ?= $(if $(wildcard build/signoff/full/report.json),build/signoff
 # Mode constraints, resolved on the routed clock tree
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(BUILD)/views.sha
 	@mkdir -p $(@D)
-	$(LAYOUT_ENV) SDC=$< VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	$(LAYOUT_ENV) SDC="$(if $(filter shift,$*),,$(SDC_GRADE) )$<" VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # Each corner's SPEF is written in the session of its Liberty view.

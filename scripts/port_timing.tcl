@@ -61,7 +61,10 @@ if {$view eq "flat"} {
 set ::clock_tree_built 0
 # The SDC derates cell and net delays, not checks. The view's checks already hold the block's
 # derates and its clock-to-output arcs do not, so it is timed here as the chip will time it.
-read_sdc $::env(PORT_SDC)
+# The speed grade's file comes first in the list, then the mode's constraints.
+foreach sdc_file $::env(PORT_SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 # Read after the SDC, whose port loads would otherwise be timed without the wires

@@ -131,7 +131,10 @@ foreach master $macro_masters {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
+# The speed grade's file comes first in the list, then the mode's constraints.
+foreach sdc_file $::env(POWER_SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

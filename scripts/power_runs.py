@@ -113,6 +113,8 @@ def main():
     parser.add_argument("--window-cycles", type=int, default=2000)
     parser.add_argument("--virus-window", help="case file whose virus_from_ns and virus_to_ns replace the virus window")
     parser.add_argument("--signoff-power", help="instances.tsv of a sign-off run, shown beside the own figures")
+    parser.add_argument("--grade-sdc", default="constraints/grade_1g.sdc",
+                        help="speed grade's constraints, read ahead of the functional and MBIST ones")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
     parser.add_argument("--margin", type=float, default=5.0, help="percent by which the virus must lead every other run")
@@ -156,9 +158,9 @@ def main():
         gate_bench = args.models + [netlist] + args.bench + ["tb/power_window.sv"]
         runs = {
             "virus": ("power_window", gate_bench, ["+test=virus", "+window=time", f"+from_ns={from_ns}",
-                                                  f"+to_ns={from_ns + span}"], "constraints/func.sdc",
+                                                  f"+to_ns={from_ns + span}"], f"{args.grade_sdc} constraints/func.sdc",
                       "power_window/bench/dut"),
-            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], "constraints/mbist.sdc",
+            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], f"{args.grade_sdc} constraints/mbist.sdc",
                       "power_window/bench/dut"),
             "scan shift": ("scan_shift_tb", args.models + [netlist, "tb/scan_shift_tb.sv"],
                            [f"+chain{index}={length}" for index, length in lengths], "constraints/shift.sdc",

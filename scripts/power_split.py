@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--idle-from-ns", type=int, help="fixed start of the idle window, in place of the settle time")
     parser.add_argument("--reset-window", help="case file whose virus_from_ns and virus_to_ns give a window in reset")
     parser.add_argument("--chains", help="chain report of the scan stitching, for a scan shift window")
+    parser.add_argument("--grade-sdc", default="constraints/grade_1g.sdc",
+                        help="speed grade's constraints, read ahead of the functional and MBIST ones")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
     parser.add_argument("--threads", type=int, default=4)
@@ -165,11 +167,11 @@ def main():
         gate_bench = args.models + [netlist] + args.bench + ["tb/power_window.sv"]
         runs = {
             "virus": ("power_window", gate_bench, ["+test=virus", "+window=time", f"+from_ns={from_ns}",
-                                                  f"+to_ns={from_ns + span}"], "constraints/func.sdc",
+                                                  f"+to_ns={from_ns + span}"], f"{args.grade_sdc} constraints/func.sdc",
                       "power_window/bench/dut"),
-            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], "constraints/mbist.sdc",
+            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], f"{args.grade_sdc} constraints/mbist.sdc",
                       "power_window/bench/dut"),
-            "idle": ("power_window", gate_bench, idle_args, "constraints/func.sdc", "power_window/bench/dut"),
+            "idle": ("power_window", gate_bench, idle_args, f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut"),
         }
         if args.chains:
             lengths = re.findall(r"^chain (\d+) (\d+)$", Path(args.chains).read_text(), re.M)
@@ -185,7 +187,7 @@ def main():
             runs["reset"] = ("power_window", gate_bench, ["+test=virus", "+window=time",
                                                           f"+from_ns={case['virus_from_ns']}",
                                                           f"+to_ns={case['virus_to_ns']}"],
-                             "constraints/func.sdc", "power_window/bench/dut")
+                             f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut")
         results = {}
         for name, (top, files, plusargs, sdc, scope) in runs.items():
             tag = name.lower()

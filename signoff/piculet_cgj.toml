@@ -1,4 +1,6 @@
-# Sign-off configuration of piculet_cgj
+# Sign-off configuration of piculet_cgj at the 900 MHz grade
+# The layout is closed at the 1 GHz grade (signoff/piculet_cgj_1g.toml); this grade times the
+# same build with its own constraints.
 include = "signoff/piculet_cgj.limits.toml"
 design = "design.json"
 
@@ -11,7 +13,7 @@ gds = "build/piculet_cgj/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -19,7 +21,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/mbist.sdc"]
 
 # SRAM macros, with the project's own simulation models
 

@@ -1,0 +1,4 @@
+# Speed grade of 900 MHz: the clock periods (ps) that the functional and MBIST constraints
+# derive their bounds from. Read ahead of constraints/func.sdc or constraints/mbist.sdc.
+set clk_period 1111
+set rclk_period 1280
