@@ -14,6 +14,7 @@ RTL_FILES := rtl/piculet_pkg.sv $(sort $(filter-out rtl/piculet_pkg.sv,$(wildcar
 SDC_GRADE := constraints/grade_1g.sdc
 SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1G := signoff/$(TOP)_1g.toml
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
 
 include tools/tools.mk
@@ -146,9 +147,9 @@ ci-bench:
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
 	$(MAKE) -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  IR_RUN=build/signoff/full
+	  IR_RUN=build/signoff/full_1g
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full build/signoff/full_1g
 
 FORCE:

@@ -108,11 +108,14 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sdc
 views: $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 	@ls $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/$(TOP)_*.lib
 
-# The whole sign-off on the routed layout, in a folder of its own. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# The whole sign-off on the routed layout at both grades, one after the other, each in a folder
+# of its own. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-full: $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1G) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full_1g || status=1; \
+	exit $$status
 
 # Layout picture for the documents
 picture: $(BUILD)/final.def
@@ -127,5 +130,5 @@ drc-sample: $(BUILD)/final.def $(BUILD)/final.gds
 	    > build/signoff/drc_seed$$seed.log 2>&1 || { tail -5 build/signoff/drc_seed$$seed.log; exit 1; }; \
 	  grep -E '^(PASS|FAIL) +drc' build/signoff/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
 	done
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(BUILD)/final.def $(wildcard build/signoff/full/drc) \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(BUILD)/final.def $(wildcard build/signoff/full/drc build/signoff/full_1g/drc) \
 	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)

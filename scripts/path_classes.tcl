@@ -27,15 +27,16 @@ read_spef $::env(CLASS_SPEF)
 
 # Classes
 # The first rule that matches a path's startpoint and endpoint instance names decides its class.
-# Cycle 3 starts at the s3 registers of the pipeline; the ways' read data reaches them through
-# the cycle-2 compare.
+# Cycle 3 starts at the s3 registers of the pipeline, and the ways' read data reaches them through
+# the cycle-2 compare. Every input of the store's memories counts to the walk's loop, whose next
+# address and enable form from the record just read.
 set rules {
   {reset_assertion  {^(rst_n|rrst_n)$}                       {.}}
   {port             {^[^./]+(\[[0-9]+\])?$}                   {.}}
   {port             {.}                                       {^[^./]+(\[[0-9]+\])?$}}
   {crossing         {.}                                       {.}                            crossing}
   {gate_enable      {.}                                       {_gate(\[[0-9]+\])?\.u_icg}}
-  {walk_loop        {^u_store\..*u_ram}                       {^u_store\..*u_ram}}
+  {walk_loop        {.}                                       {^u_store\..*u_ram}}
   {group_context    {.}                                       {^u_tagger\.g_group}}
   {cycle3_cone      {^u_(scoreboard|tagger|issue|list_heads)\.s3_} {.}}
   {way_compare      {.}                                       {^u_(scoreboard|tagger|issue)\.s3_}}
@@ -81,6 +82,7 @@ if {[llength $paths] == 0} {
   exit 1
 }
 set classes {}
+set slvt {}
 foreach path $paths {
   set start_pin [get_property $path startpoint]
   set end_pin [get_property $path endpoint]
@@ -93,6 +95,19 @@ foreach path $paths {
   set slack [get_property $path slack]
   set class [classify $start $end $crossing]
   set depth [expr {[llength [get_property $path points]] / 2}]
+  # SLVT cells on the paths within 111 ps, to show which cones use them
+  if {$slack < 111} {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+        dict set slvt $class [get_full_name $cell] 1
+      }
+    }
+  }
   set end_name [get_full_name $end_pin]
   if {[info exists seen($end_name)]} {
     continue
@@ -111,8 +126,9 @@ foreach class [lsort [dict keys $classes]] {
     if {[lindex $row 0] < 111} { incr within111 }
   }
   lassign [lindex $rows 0] slack start end depth end_pin
-  puts [format "class: %-16s %7.1f ps  %5d under 50 ps  %5d under 111 ps  depth %2d  %s -> %s" \
-    $class $slack $within50 $within111 $depth $start $end_pin]
+  set slvt_cells [expr {[dict exists $slvt $class] ? [dict size [dict get $slvt $class]] : 0}]
+  puts [format "class: %-16s %7.1f ps  %5d under 50 ps  %5d under 111 ps  %4d SLVT  depth %2d  %s -> %s" \
+    $class $slack $within50 $within111 $slvt_cells $depth $start $end_pin]
   foreach row [lrange $rows 1 4] {
     lassign $row slack start end depth end_pin
     puts [format "  next: %-16s %7.1f ps  depth %2d  %s -> %s" $class $slack $depth $start $end_pin]
