@@ -553,3 +553,108 @@ testbench. It also covers the case that release
 1.1 left open, a word held on the replication port when ``rst_n`` falls,
 which moves after the reset and ahead of the marker (release 1.2 testbench,
 run reset_seven; journal model, run ``journal_range``).
+
+Release 1.3: a 1 GHz speed grade
+--------------------------------
+
+The plan of release 1.3 (the 1 GHz grade, in the Release 1.3 section of the
+plan) was reviewed before its layout was built, by the same method as the
+plan, with the built design's documents and constraints and the limits
+proposed for the grade. The findings and their fixes are below. Each fix is
+in the plan, the constraints or the grade's sign-off configuration, and the
+last column names the test or run that covers it. The release 1.3 sign-off
+runs are ``full_signoff_58`` at 900 MHz and ``full_signoff_1g_58`` at 1 GHz,
+both on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13-1
+     - The functional constraints bounded every path between ``clk`` and
+       ``rclk`` to 1,111 ps, the shorter period at 900 MHz, and the plan
+       changed only the ``clk`` period. At 1 GHz the walk can write the link
+       FIFO on consecutive edges, so the Gray write pointer steps every
+       1,000 ps. One bit's path could take 1,100 ps and the next bit's 50 ps,
+       and ``rclk`` could capture a pointer value that never existed and send
+       a stale word. No limit caps this delay, so sign-off would pass it.
+     - serious
+     - Each grade's constraints file sets the two periods, and the functional
+       and MBIST constraints derive the bounds from them: the shorter period
+       for the crossings (1,000 ps at 1 GHz) and two ``clk`` periods for the
+       ``rst_n`` assertion path (2,000 ps). The layout is closed to the 1 GHz
+       bounds.
+     - the project's bound check (``make check-bounds``) and its bad case,
+       1 GHz constraints that keep 1,111 ps, which it must reject
+       (``make check-bounds-bad``); the crossings and exceptions checks of
+       ``full_signoff_1g_58``
+   * - R13-2
+     - The plan sent the IR fix to the compare cone, with straps over it and
+       its cells spread. The worst drops are at the two list-head memories
+       (12.9 mV VDD and 13.6 mV VSS in ``full_signoff_47``), about 10 mV of
+       each in the macro's own path from M4 to M7, while the compare cone
+       sits near bumps at about 1.1%. Straps over the cone would take the M5
+       to M7 tracks that the cycle-3 logic needs with about 11 ps left, and
+       would not lower the worst drop.
+     - serious
+     - If the drop at 1 GHz passes 2.3%, vias and short M5 to M7 straps go
+       over the two list-head memories, within their halos, and none over the
+       cone. Timing is rerun after each change to the grid. Release 1.2's
+       layout drops 2.141% at the 1 GHz virus (``path_classes_55``), so the
+       grid is unchanged so far.
+     - the IR maps of ``full_signoff_1g_58``, with the worst point of each
+       rail named
+   * - R13-3
+     - The plan counted two link words per one-record operation. The commit
+       rides in the record's word, so the link load is about 40% at 1 GHz
+       (36% at 900 MHz), not 80%, and the clock ratio at 900 MHz is 0.87. The
+       link binds in neither count.
+     - minor
+     - The plan's figures: one link word per one-record epoch, about 40% of
+       the link at 1 GHz and 36% at 900 MHz, ``rclk`` at 0.78 of ``clk`` at
+       1 GHz and 0.87 at 900 MHz.
+     - the one-record throughput at 1 GHz, release 1.2 testbench run
+       throughput with ``+period_ns=1.000`` (``throughput_1g_56``)
+   * - R13-4
+     - The plan's slack figures came from release 1.0 and from runs at the
+       clock-tree stage. It took the derate on the period (116 ps lost)
+       rather than on the logic (106 ps of logic for 111 ps of period), it
+       offered as a fallback the move of group-only terms to cycle 2, which
+       release 1.0 had already made, and it gave the hold as +7.3 ps where
+       the project's flat timing gives +2.6 ps.
+     - minor
+     - The budget is taken from release 1.2's path report at 1.000 ns by
+       class, with about 785 ps of logic in the cycle-3 cone against 891 ps
+       at 900 MHz, and SLVT expected well under 5% of cells. The only
+       fallback is an RTL change that keeps every cycle count. The plan gives
+       both hold figures.
+     - that report, committed as an excerpt (``path_classes_55``,
+       ``make path-classes``)
+   * - R13-5
+     - The locked MBIST and unknown-after-reset testbenches fix ``clk`` at
+       1.111 ns with no period argument, sign-off takes the top-level
+       testbench's period from the design description, and the release 1.2
+       testbench's rate bounds sit just under its 900 MHz results.
+     - minor
+     - A design description of the 1 GHz grade with ``clk`` at 1.000 ns. The
+       two locked testbenches stay at 1.111 ns, because they check function
+       in zero-delay simulation, where the period enters only through the
+       ratio of the two clocks, and the plan says so. The power check's MBIST
+       figure at 1 GHz comes from an MBIST run at 1.000 ns in a new file, so
+       that the virus's lead is compared at one clock. The 1 GHz throughput
+       runs get bounds of their own, at least 250 over 16 groups and over
+       four groups in turn, and the 900 MHz runs keep theirs.
+     - the top-level testbench at 1.000 ns in ``full_signoff_1g_58``; the
+       power check at 1 GHz (``power_1g_57``); the one-record throughput
+       runs at 1 GHz (``throughput_1g_56``)
+
+The review also found that the proposed limits state the grade's clock modes,
+the port budgets in ps, the half-period test and status ports, the
+uncertainties and the IR share correctly. It suggested a locked goal for the
+one-record rate. That rate is a target of a late change, so it stays a target
+of the release and a figure of the locked testbench, and is not locked.

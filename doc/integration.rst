@@ -5,7 +5,9 @@ Piculet-CGJ tags each front-end write with an epoch of its consistency
 group, sends it to the local media path, and streams each closed epoch to the
 replication link once its local writes have completed. It is one flat, hard
 block of 216.324 x 144.990 um in ASAP7, with its own power mesh up to M9 and
-flip-chip bumps over its whole area. This note tells the controller team and
+flip-chip bumps over its whole area. The block comes in two speed grades,
+900 MHz and 1 GHz, from one netlist, routed database and GDS, and the grades
+differ only in the ``clk`` period. This note tells the controller team and
 the chip team what they must do for the block to work as specified, and how
 to use the hand-off views. Port names, word formats and error flags are
 defined in the interface specification, and the block's design in the plan.
@@ -14,8 +16,11 @@ Figures below name the run that made them. They come from the whole
 sign-off run ``full_signoff_47`` of release 1.2, which built the block from a
 fresh clone of commit 62c0873 with an empty build folder and gave SIGNOFF PASS,
 from the project's own checks on that build, or from the hand-off run
-``handoff_49``, which wrote and checked the views of the same layout. Release
-1.0's figures (``full_signoff_8``) are given where they help.
+``handoff_49``, which wrote and checked the views of the same layout.
+Figures at 1 GHz come from run ``path_classes_55``, which timed that same
+layout with the 1 GHz grade's constraints and ran the sign-off timing, power
+and IR checks with the 1 GHz configuration. Release 1.0's figures
+(``full_signoff_8``) are given where they help.
 
 Outline and pins
 ----------------
@@ -149,6 +154,12 @@ quad, between the bump columns. The VDD point is on the open list heads at
 um. At 1.25 times the virus power each rail carries 90 mA, 15.0 mA a bump on
 average. Release 1.0 dropped 13.7 and 14.1 mV at the same points at 61.78 mW.
 
+At 1 GHz the same layout draws 55.06 mW at the virus and drops 2.141%
+(14.99 mV) at its worst point, with 0.44 mW added to each 256x64 as at
+900 MHz (``path_classes_55``). The 1 GHz grade's sign-off adds 0.489 mW to
+each, which brings a 256x64 to the specified 3.333 mW at one access per cycle
+at 1 GHz and raises the virus power by about 0.6 mW.
+
 The hand-off holds an IR map of each rail, drawn from the same run. It shows
 the drop in 2 um bins on the die, the bump patches and their feed points, and
 marks the worst point.
@@ -205,10 +216,58 @@ rest by the same runs.
 Clocks
 ------
 
-``clk`` runs at 900 MHz and ``rclk`` at 781.25 MHz from the link,
-asynchronous to each other. Both must run while either reset is asserted. In
-scan shift both run at 100 MHz. No clock is generated or divided inside the
-block. ``clk`` enters at the north edge (x = 122.3 um) and has one tree, and
+``clk`` runs at 900 MHz or 1 GHz, by grade, and ``rclk`` at 781.25 MHz from
+the link at both grades, asynchronous to each other. Both must run while either
+reset is asserted. In scan shift both run at 100 MHz. No clock is generated or
+divided inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - clock, mode
+     - 900 MHz grade
+     - 1 GHz grade
+     - setup uncertainty
+   * - ``clk``, functional and MBIST
+     - 1.111 ns
+     - 1.000 ns
+     - 35 ps
+   * - ``rclk``, functional and MBIST
+     - 1.28 ns
+     - 1.28 ns
+     - 40 ps
+   * - ``clk`` and ``rclk``, scan shift
+     - 10 ns
+     - 10 ns
+     - 35 and 40 ps
+
+Hold uncertainty is 8 ps on both clocks in every mode, with 5% derates on
+cells and nets, early and late (10% on the SRAM macros). Each grade has its
+own constraints file that sets the two periods. The chip reads it ahead of the
+mode's constraints, which derive every bound that depends on a period from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - grade
+     - functional mode
+     - MBIST mode
+     - scan shift
+   * - 900 MHz
+     - ``constraints/grade_900.sdc``, then ``constraints/func.sdc``
+     - ``constraints/grade_900.sdc``, then ``constraints/mbist.sdc``
+     - ``constraints/shift.sdc``
+   * - 1 GHz
+     - ``constraints/grade_1g.sdc``, then ``constraints/func.sdc``
+     - ``constraints/grade_1g.sdc``, then ``constraints/mbist.sdc``
+     - ``constraints/shift.sdc``
+
+The functional and MBIST constraints stop with an error if no grade has been
+read.
+
+``clk`` enters at the north edge (x = 122.3 um) and has one tree, and
 ``rclk`` enters at the east edge and has a small tree there.
 
 The table gives the arrival of the rising edge at the block's registers,
@@ -273,7 +332,8 @@ clock pins hang on the register tree and are listed apart.
      - 4.30
 
 These come from run ``handoff_49``, with the 5% timing derates of the
-constraints and the extracted wires of each corner. The project's own skew
+constraints and the extracted wires of each corner. The clock tree does not
+depend on the period, so they hold at both grades. The project's own skew
 check on the same layout gave 35.2, 28.9 and 27.7 ps for ``clk``. That check
 drives the pin with a BUFx2, as the sign-off constraints do, which moves every
 arrival later by the buffer's delay. The skew is larger than
@@ -311,9 +371,71 @@ Port timing
 -----------
 
 Each interface has its budget of the interface specification, outside the
-block, as input delay for the inputs and output delay for the outputs: command
-500 ps, completion 445 ps, journal 555 ps and replication 575 ps (on
-``rclk``). Status, test and reset ports have half a period.
+block, as input delay for the inputs and output delay for the outputs. The
+four interfaces keep their budgets in ps at both grades, and status, test and
+reset ports have half a period of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - 900 MHz grade (ps)
+     - 1 GHz grade (ps)
+   * - command (``cmd_*``)
+     - ``clk``
+     - 500
+     - 500
+   * - completion (``cpl_*``)
+     - ``clk``
+     - 445
+     - 445
+   * - journal (``jrn_*``)
+     - ``clk``
+     - 555
+     - 555
+   * - replication (``rep_*``)
+     - ``rclk``
+     - 575
+     - 575
+   * - status, test and reset ports on ``clk``
+     - ``clk``
+     - 555.5
+     - 500
+   * - ``rrst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``rclk``
+     - 640
+     - 640
+
+Paths between the clocks and the reset assertion paths carry bounds of their
+own, without a hold check, and the chip must keep them when it times the block
+flat. Every path between ``clk`` and ``rclk`` is bounded to the shorter period,
+so that the bits of a Gray pointer that steps on consecutive edges arrive
+within one period of each other. Each reset's path from its pin to the
+synchronizers and ready gates is bounded to two periods of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - bound
+     - 900 MHz grade (ps)
+     - 1 GHz grade (ps)
+   * - every path between ``clk`` and ``rclk``
+     - 1,111
+     - 1,000
+   * - ``rst_n`` assertion
+     - 2,222
+     - 2,000
+   * - ``rrst_n`` assertion
+     - 2,560
+     - 2,560
+
+The interface specification gives the synchronizers' settling time at both
+grades.
+
+The flat and view figures below are those of the 900 MHz grade.
 
 We timed one port path of each interface through each Liberty view and flat
 on the routed block, at each corner, with the same constraints and the port
@@ -504,15 +626,56 @@ differs by more than 5 ps. The check also rejects a view that is timed
 against another corner (the SS view against FF flat timing differs by up to
 249 ps).
 
+Port slack and clock arrivals at each grade
+-------------------------------------------
+
+The table gives sign-off's figures for release 1.2's layout at both grades:
+its sign-off at 900 MHz (``full_signoff_47``) and the same layout timed at
+1 GHz (``path_classes_55``). The clock arrival is the mean of each register's
+early and late arrival, from which the port budgets count. Sign-off's
+arrivals are 7 to 13 ps later than the hand-off table's means, about the delay
+of the BUFx2 that the constraints put on the clock pins. The worst port path
+comes from the path report of ``path_classes_55``, at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - 900 MHz
+     - 1 GHz
+   * - ``clk`` arrival at the registers, SS, TT, FF (ns)
+     - as at 1 GHz
+     - 0.2488, 0.1879, 0.1539
+   * - ``rclk`` arrival at the registers, SS, TT, FF (ns)
+     - as at 1 GHz
+     - 0.1339, 0.1023, 0.0844
+   * - port skew, sign-off's figure (ps)
+     - as at 1 GHz
+     - 17.4
+   * - worst setup slack, SS (ps)
+     - +122
+     - +10.6
+   * - worst hold slack, FF (ps)
+     - +7.3
+     - +7.3
+   * - worst port path setup slack, SS (ps)
+     - +130.4 (``jrn_data[87]``)
+     - +19.4 (``jrn_data[87]``)
+
+The arrivals and port skew belong to the clock tree, not to the period, so the
+1 GHz run's figures hold for the layout at 900 MHz too. A chip that runs the
+block at 1 GHz balances its clock pins by the same arrivals.
+
 Start-up and resets
 -------------------
 
 At power-up the controller brings the engine up as follows.
 
 1. Start both clocks, hold ``test_mode``, ``scan_en`` and ``mbist_en`` low,
-   and hold ``rst_n`` low for at least 32 ``clk`` cycles (35.6 ns) and
-   ``rrst_n`` for at least 32 ``rclk`` cycles (41 ns). The two resets must
-   overlap, so that the reset generation starts at 0.
+   and hold ``rst_n`` low for at least 32 ``clk`` cycles (35.6 ns at 900 MHz,
+   32 ns at 1 GHz) and ``rrst_n`` for at least 32 ``rclk`` cycles (41 ns).
+   The two resets must overlap, so that the reset generation starts at 0.
 2. Wait for ``cmd_ready``. It rises within 300 ``clk`` cycles of ``rst_n``
    rising, once the scoreboard and list memories are cleared.
    ``cpl_ready`` rises within 8 cycles. The first word on the link is a reset
@@ -702,6 +865,10 @@ each check. The power and IR figures come from the whole sign-off run of
 ``make signoff`` where there is one, else from a run of the sign-off power
 and IR checks alone, and the hand-off stops if that run read another layout.
 Which tool runs each step is listed in the tools' notes.
+
+The views and the constraints of the hand-off are written with the 1 GHz
+grade's file, the grade that the layout is closed to. A chip that runs the
+block at 900 MHz times it with the 900 MHz grade's constraints.
 
 Run ``handoff_49`` built and checked the views of the ``full_signoff_47``
 layout in 58 seconds, in the same clone as that run (commit 62c0873, with the

@@ -11,26 +11,60 @@ written from it.
 Clocks and resets
 -----------------
 
+The block comes in two speed grades, 900 MHz and 1 GHz. Both are the same
+netlist and layout and differ only in the ``clk`` period, so function, ports
+and every cycle count in this specification hold at either grade.
+
 .. list-table::
    :header-rows: 1
 
    * - port
      - description
    * - ``clk``
-     - core clock, 900 MHz (1.111 ns); 100 MHz in scan shift
+     - core clock, 900 MHz or 1 GHz by grade, 100 MHz in scan shift
    * - ``rclk``
-     - replication link clock, 781.25 MHz (1.28 ns), asynchronous to ``clk``;
-       100 MHz in scan shift
+     - replication link clock, 781.25 MHz at both grades, asynchronous to
+       ``clk``; 100 MHz in scan shift
    * - ``rst_n``
      - active-low reset of the ``clk`` domain, asynchronous assertion
    * - ``rrst_n``
      - active-low reset of the ``rclk`` domain, asynchronous assertion
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - period, 900 MHz grade
+     - period, 1 GHz grade
+     - setup uncertainty
+   * - ``clk``, functional and MBIST
+     - 1.111 ns
+     - 1.000 ns
+     - 35 ps
+   * - ``rclk``, functional and MBIST
+     - 1.28 ns
+     - 1.28 ns
+     - 40 ps
+   * - ``clk`` and ``rclk``, scan shift
+     - 10 ns
+     - 10 ns
+     - 35 ps on ``clk``, 40 ps on ``rclk``
+
+The hold uncertainty is 8 ps on both clocks in every mode.
 
 Both clocks must run while either reset is asserted. ``rst_n`` must stay low
 for at least 32 ``clk`` cycles and ``rrst_n`` for at least 32 ``rclk``
 cycles. These lengths cover the synchronizer into the other domain and the
 handshake that takes both halves of the link in and out of reset together.
 The two resets may be asserted and released in any order and at any time.
+
+In simulation, the top-level testbench, the gating testbench and the release
+1.2 testbench run ``clk`` at the grade's period, 1.111 ns or 1.000 ns, and
+``rclk`` at 1.28 ns, so that the activity per ns and the link's share of
+``clk`` cycles are those of the grade. The MBIST and unknown-after-reset
+testbenches run ``clk`` at 1.111 ns for both grades. They check function in
+zero-delay simulation, where the period enters only through the ratio of the
+two clocks.
 
 Ports
 -----
@@ -91,10 +125,121 @@ the word moves. ``cmd_ready``, ``cpl_ready``, ``jrn_valid`` and
 while their domain's reset is asserted, so no word moves in any cycle in
 which the logic behind the port is in reset.
 
-Port timing, from the mean clock arrival at the registers: command 500 ps,
-completion 445 ps, journal 555 ps and replication 575 ps, as input delay for
-the inputs and as output delay for the outputs of each interface. The other
-ports are given half a period.
+Port timing is the delay outside the block, counted from the mean clock
+arrival at the registers, as input delay for the inputs and output delay for
+the outputs. The four interfaces keep their budgets in ps at both grades,
+because the neighbours' logic and wires take as long at either. The status,
+test and reset ports are given half a period of their clock. The minimum
+delay is 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 900 MHz grade (ps)
+     - 1 GHz grade (ps)
+   * - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
+     - ``clk``
+     - 500
+     - 500
+   * - ``cpl_valid``, ``cpl_data`` in, ``cpl_ready`` out
+     - ``clk``
+     - 445
+     - 445
+   * - ``jrn_ready`` in, ``jrn_valid``, ``jrn_data`` out
+     - ``clk``
+     - 555
+     - 555
+   * - ``rep_ready`` in, ``rep_valid``, ``rep_data`` out
+     - ``rclk``
+     - 575
+     - 575
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``mbist_en``,
+       ``scan_in[14:0]`` in, ``err_status``, ``mbist_done``,
+       ``mbist_fail``, ``scan_out[14:0]`` out
+     - ``clk``
+     - 555.5
+     - 500
+   * - ``rrst_n``, ``scan_in[15]`` in, ``scan_out[15]`` out
+     - ``rclk``
+     - 640
+     - 640
+
+In scan shift every port is given 5,000 ps, half the shift period.
+
+Clock crossings
+---------------
+
+Every signal that passes between ``clk`` and ``rclk`` is a level held for
+many cycles, a bit of a Gray-coded pointer or count, or a link FIFO word that
+such a pointer qualifies. Levels and Gray bits pass a two-flop synchronizer.
+Only the skew between the bits of one crossing matters, so every path between
+the two clocks is bounded to the shorter period and has no hold check. The
+bits of a Gray pointer that steps on consecutive edges then arrive within one
+period of each other, and the other side never captures a value that the
+pointer did not hold. The assertion path of each reset, from its pin to the
+synchronizers and the ready gates, is bounded to two periods of its own
+clock. Each bound follows the grade's periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 900 MHz grade (ps)
+     - 1 GHz grade (ps)
+     - scan shift (ps)
+   * - between ``clk`` and ``rclk``, either way
+     - 1,111
+     - 1,000
+     - 10,000
+   * - ``rst_n`` assertion
+     - 2,222
+     - 2,000
+     - 20,000
+   * - ``rrst_n`` assertion
+     - 2,560
+     - 2,560
+     - 20,000
+
+The first flop of a synchronizer has one period, less its clock to Q and the
+second flop's setup, to settle before the second flop samples it. The table
+gives that settling time at SS (0.63 V, 100 C) from the kit's Liberty, with
+40 ps of clock slew at both flops, 2.88 fF on the first flop's output and
+30 ps of slew at the second flop's data input. The load covers the inverter
+to the second flop, a scan input and a short wire. The pointer, count and
+handshake synchronizers use the LVT scan flop ``SDFHx1_ASAP7_75t_L``. The
+reset synchronizers use the RVT flop with asynchronous set and reset,
+``DFFASRHQNx1_ASAP7_75t_R``, and the table takes both of their flops as RVT.
+Clock to Q is the slower of the rising and falling output, and setup the
+larger of the two data edges. The kit's flops have an inverted output only,
+so an inverter sits between the two flops and takes about 24 ps more of the
+period at SS, which the table does not subtract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - clock to Q (ps)
+     - setup (ps)
+     - into ``clk``, 900 MHz (ps)
+     - into ``clk``, 1 GHz (ps)
+     - into ``rclk``, both grades (ps)
+   * - pointers, count and handshakes
+     - 77.5
+     - 24.0
+     - 1,009.5
+     - 898.5
+     - 1,178.5
+   * - resets
+     - 116.4
+     - 22.8
+     - 971.8
+     - 860.8
+     - 1,140.8
+
+At 1 GHz the synchronizers into ``clk`` lose 111 ps of settling time, and
+those into ``rclk`` lose none.
 
 Command word
 ------------
@@ -360,6 +505,14 @@ command port, where a write whose close has no room waits with ``cmd_ready``
 low. Every epoch still goes out whole and in order. Release 1.1, with three
 epochs in flight and the closing slot held until the commit came back,
 sustained 178 per 1,000 cycles over 16 groups.
+
+The figures above are at 900 MHz. At 1 GHz ``rclk`` is 0.78 of ``clk``
+rather than 0.87, so a commit's return through the synchronizers takes about
+0.6 more ``clk`` cycles and keeps table places busy longer. The one-record
+rate at 1 GHz must stay at least 250 per 1,000 cycles over 16 groups and over
+four groups in turn. The link is not the limit at either grade: the
+one-record stream over 16 groups fills about 36% of its words at 900 MHz and
+about 40% at 1 GHz.
 
 Completion word
 ---------------
