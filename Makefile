@@ -19,8 +19,8 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
 
 include tools/tools.mk
 
-.PHONY: all synth synth-units floorplan pdn place flow-ci equiv equiv-synth equiv-place early \
-	check-floorplan check-floorplan-bad bump-sources model ci ci-bench signoff clean FORCE
+.PHONY: all synth synth-units floorplan pdn place flow-ci equiv equiv-synth equiv-place early early-1g \
+	check-floorplan check-floorplan-bad bump-sources model ci ci-bench ci-bench-1g ci-bounds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -102,9 +102,12 @@ equiv-synth: $(BUILD)/equiv/synth.ok
 equiv-place: $(BUILD)/equiv/place.ok
 equiv: equiv-synth equiv-place
 
-# Early sign-off on the placed layout
+# Early sign-off on the placed layout, at each speed grade
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.def --out build/signoff/$(TOP).early
+
+early-1g: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --early $(BUILD)/place.def --out build/signoff/$(TOP)_1g.early
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
@@ -132,8 +135,8 @@ include scripts/gating.mk
 include scripts/release12.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails.
-ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-checks-bad gating-checks gating-checks-bad \
-	release12-checks release12-checks-bad
+ci: ci-bench ci-bench-1g flow-ci equiv early early-1g check-floorplan check-floorplan-bad ci-bounds ci-checks-bad \
+	gating-checks gating-checks-bad release12-checks release12-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -141,8 +144,15 @@ ci-checks-bad: $(BUILD)/place.odb
 	$(MAKE) check-mbist-bad MBIST_NETLIST=$(BUILD)/place.v
 	$(MAKE) check-xcheck-bad check-cell-mix-bad check-ir-maps-bad
 
+# The crossing and reset bounds of both grades, read on the placed layout
+ci-bounds: $(BUILD)/place.odb
+	$(MAKE) check-bounds check-bounds-bad BOUNDS_DB=$(BUILD)/place.odb
+
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+
+ci-bench-1g:
+	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-1g
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
@@ -150,6 +160,7 @@ signoff: signoff-full
 	  IR_RUN=build/signoff/full_1g
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/ci-bench build/signoff/full build/signoff/full_1g
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \
+	  build/signoff/ci-bench build/signoff/ci-bench-1g build/signoff/full build/signoff/full_1g
 
 FORCE:

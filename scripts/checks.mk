@@ -22,16 +22,18 @@ CELL_MIX_DEF ?= $(BUILD)/final.def
 IR_RUN ?= build/signoff/full
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
+BOUNDS_DB ?= $(BUILD)/place.odb
 
 .PHONY: clock-slack gate-timing path-classes checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
-	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad
+	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad \
+	check-bounds check-bounds-bad
 
 # Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects a bad input for the expected reason.
-checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power
+checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-bounds
 checks-bad: check-scan-bad check-mbist-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad \
-	check-power-bad
+	check-power-bad check-bounds-bad
 
 # Kit cell models for simulation
 # Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
@@ -148,6 +150,43 @@ check-ir-maps-bad:
 	@grep -q '^FAIL IR maps: .*unreadable row' $(CHECK_BUILD)/ir_maps_bad.result \
 	  && echo "IR map check rejected the unreadable voltage file: $$(cat $(CHECK_BUILD)/ir_maps_bad.result)" \
 	  || { echo "IR map check did not reject the unreadable voltage file: $$(cat $(CHECK_BUILD)/ir_maps_bad.result)"; exit 1; }
+
+# Crossing and reset assertion bounds of the functional and MBIST modes at both speed grades,
+# and of scan shift, which has no grade
+# The sign-off limits do not cap these max delays, so each mode's constraints are read as the
+# timer holds them and written back out. Any database of the block will do.
+CHECK_BOUNDS_ENV = $(CHECK_LAYOUT_ENV) LAYOUT_LOG_FAULTS='$(LAYOUT_LOG_FAULTS)'
+BOUNDS_ARGS = --db $(BOUNDS_DB) --threads $(CHECK_THREADS)
+
+check-bounds:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for run in func:900 func:1g mbist:900 mbist:1g shift:; do \
+	  mode=$${run%:*}; grade=$${run#*:}; \
+	  name=bounds_$$mode$${grade:+_$$grade}; \
+	  $(CHECK_BOUNDS_ENV) python3 scripts/check_bounds.py $(BOUNDS_ARGS) \
+	    --sdc $${grade:+constraints/grade_$$grade.sdc} constraints/$$mode.sdc \
+	    --name "$$mode mode$${grade:+, grade $$grade}" --work $(CHECK_BUILD)/$$name \
+	    --result $(CHECK_BUILD)/$$name.result > $(CHECK_BUILD)/$$name.log 2>&1 || status=1; \
+	  cat $(CHECK_BUILD)/$$name.result || status=1; \
+	done; \
+	exit $$status
+
+# The 1 GHz functional constraints with the crossing bound left at the 900 MHz grade's 1111 ps.
+# The case is made from constraints/func.sdc at check time, so it follows every later edit.
+BOUNDS_BAD_SDC := $(CHECK_BUILD)/bounds_bad/func_1111.sdc
+check-bounds-bad:
+	@mkdir -p $(dir $(BOUNDS_BAD_SDC))
+	@sed 's/^set crossing_bound .*/set crossing_bound 1111/' constraints/func.sdc > $(BOUNDS_BAD_SDC)
+	@test "$$(grep -c '^set crossing_bound 1111$$' $(BOUNDS_BAD_SDC))" = 1 \
+	  || { echo "constraints/func.sdc has no single crossing_bound line to leave at 1111 ps"; exit 1; }
+	@$(CHECK_BOUNDS_ENV) python3 scripts/check_bounds.py $(BOUNDS_ARGS) --sdc constraints/grade_1g.sdc $(BOUNDS_BAD_SDC) \
+	  --name "func mode, grade 1g, crossing bound left at 1111 ps" --work $(CHECK_BUILD)/bounds_bad \
+	  --result $(CHECK_BUILD)/bounds_bad.result > $(CHECK_BUILD)/bounds_bad.log 2>&1 || true
+	@grep -q '^FAIL .*: clk to rclk 1111 ps is above the shorter period 1000 ps, rclk to clk 1111 ps is above the shorter period 1000 ps$$' \
+	  $(CHECK_BUILD)/bounds_bad.result \
+	  && echo "bounds check rejected the 1 GHz crossing bound of 1111 ps: $$(cat $(CHECK_BUILD)/bounds_bad.result)" \
+	  || { echo "bounds check did not reject the 1 GHz crossing bound of 1111 ps: $$(cat $(CHECK_BUILD)/bounds_bad.result)"; exit 1; }
 
 # Power of the virus, MBIST and scan shift runs, and of each SRAM
 POWER_ARGS = --db $(POWER_DB) --chains $(SCAN_CHAINS) --rtl $(RTL_FILES) --bench $(BENCH_FILES) \

@@ -331,13 +331,14 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and
-the layout through global placement, equivalence of the synthesized and placed
-netlists with the RTL, the sign-off command's early check on the placed DEF, the
-floorplan and scan target check, the own checks' bad-input cases that need no clock
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at
+both speed grades, synthesis and the layout through global placement, equivalence of
+the synthesized and placed netlists with the RTL, the sign-off command's early check on
+the placed DEF at both grades, the floorplan and scan target check, the crossing and
+reset bounds of every mode and grade, the own checks' bad-input cases that need no clock
 tree, the clock gating checks and the release 1.2 testbench with their bad cases.
 It took 15.4 minutes on 8 threads from a clean clone of d43c231 with an empty HOME
-(run `ci_clone_54`).
+(run `ci_clone_54`), before the runs of the 1 GHz grade were added.
 
     make signoff     # every stage to GDS, then the whole sign-off and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
@@ -347,6 +348,8 @@ It took 15.4 minutes on 8 threads from a clean clone of d43c231 with an empty HO
     make power-split # power of the virus, MBIST, idle, scan shift and reset windows
                      # by part, with the share of clk flops behind a clock gate
     make gate-timing # worst clock-gate enable setup and hold, SRAM read and input hold
+    make check-bounds check-bounds-bad  # crossing and reset bounds of every mode and grade,
+                     # and the 1 GHz constraints with the crossing bound left at 1111 ps
     make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
     make release12-checks release12-checks-bad  # the release 1.2 testbench and its bad cases
     make model       # the two protocol models (outside CI; needs the rumur package)
@@ -357,8 +360,10 @@ a fixed thread count. Between routing and fill, the ECO stage times every mode o
 routed database and repairs what misses; on the builds of releases 1.0, 1.0.1, 1.1 and
 1.2 it found nothing to repair. The sign-off command's own checks are not repeated by the project; where the
 project checks something itself (scan shift, MBIST and the four-state run on the final
-netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift),
-the target is in `scripts/checks.mk` and each check has a bad input in `tests/cases/`.
+netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift,
+the crossing and reset bounds of every mode and grade), the target is in `scripts/checks.mk` and
+each check has a bad input in `tests/cases/`. The bounds check's bad input is made from
+`constraints/func.sdc` when it runs, so that it follows every later edit.
 The clock gating checks (a monitor of every gate and SRAM clock, the wake-up probe,
 port-level runs of the gating testbench, four-state and random starts, and lockstep
 runs against release 1.0.1's RTL, which they read from the git history) are in
