@@ -49,3 +49,5 @@ power_split_51,2026-12-24,62c0873 (full_signoff_47 layout),power split,,,,,,,vir
 release_1_2,2026-12-24,62c0873 (full_signoff_47 build),signoff --release,0.122,0.000,0.007,not logged,0 router markers,11014,SIGNOFF PASS 29 checks with the release bars in 38 min; record 21 of 21; own bench alone 26 of 30 and 19 of 20 mutants; see release_1_2.rst
 ci_clone_54,2026-12-24,d43c231 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: lock design bench coverage mutants pass; flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check and every bad case rejected; every gating and release 1.2 check passes and each bad case is rejected; exit 0 in 15.4 min
 drc_sample_48,2026-12-24,62c0873 (GDS of full_signoff_47),signoff (drc --seed 1 to 7 and 9 and 13),,,,,,,nine seeded draws of the sampled DRC deck each pass; with the whole and release runs 227 of 330 windows checked; 103 never drawn (84 on or partly on macros and 19 on logic only); the draw of seed 8 was stopped to land; see drc_sample_48.txt
+throughput_1g_56,2026-12-24,4fb0782 RTL (release 1.2 RTL),release 1.2 testbench (throughput runs at 1.000 and 1.111 ns),,,,,,,one-record epochs per 1000 cycles at 1 GHz in turn 62 125 266 310 312 over 1 2 4 16 48 groups (900 MHz: 62 125 267 312 313); in bursts 62 96 96 96 100 (62 98 98 98 102); 1 GHz bounds 60 120 258 300 302 and 60 93 93 93 97; journal latency 6 cycles and 5 to 6 from idle at both grades; at 1 GHz 2 of 96 windows over 4 groups in turn (seeds 1 to 6) settled at 250 (one operation every four cycles) against the bound of 258; see throughput_1g_56.rst
+power_1g_57,2026-12-24,4fb0782 (full_signoff_47 layout of 62c0873),own power check and power split at 1 GHz (simulations at 1.000 ns),,,,,,,virus 50.2 mW; MBIST 47.4 mW (virus leads by 5.9%); shift 11.6 mW; split with 0.489 mW a 256x64: virus 56.11 mW; MBIST 53.32 mW; idle 10.39 mW (4.53 by Liberty; 19% of the virus); 98.2% of clk flops gated; 900 MHz targets again 45.5 42.9 11.6 mW and split 50.8 48.2 9.6 mW; every bad case rejected at both grades; see power_1g_57.txt

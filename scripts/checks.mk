@@ -27,13 +27,14 @@ BOUNDS_DB ?= $(BUILD)/place.odb
 .PHONY: clock-slack gate-timing path-classes checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
 	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad \
-	check-bounds check-bounds-bad
+	check-bounds check-bounds-bad check-power-1g check-power-1g-bad mbist-power-1g-bad power-grade-bad power-split-1g \
+	power-split-1g-bad power-split-config-bad
 
 # Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects a bad input for the expected reason.
-checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-bounds
+checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-power-1g check-bounds
 checks-bad: check-scan-bad check-mbist-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad \
-	check-power-bad check-bounds-bad
+	check-power-bad check-power-1g-bad check-bounds-bad
 
 # Kit cell models for simulation
 # Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
@@ -188,39 +189,106 @@ check-bounds-bad:
 	  && echo "bounds check rejected the 1 GHz crossing bound of 1111 ps: $$(cat $(CHECK_BUILD)/bounds_bad.result)" \
 	  || { echo "bounds check did not reject the 1 GHz crossing bound of 1111 ps: $$(cat $(CHECK_BUILD)/bounds_bad.result)"; exit 1; }
 
-# Power of the virus, MBIST and scan shift runs, and of each SRAM
+# Power of the virus, MBIST and scan shift runs, and of each SRAM, at each speed grade
+# A grade's runs simulate clk at its period and price the dumps under its constraints. The
+# sign-off power report shown beside the SRAMs is the grade's own run, where there is one.
+POWER_GRADE_900 := --grade-sdc constraints/grade_900.sdc --period-ns 1.111
+POWER_GRADE_1G := --grade-sdc constraints/grade_1g.sdc --period-ns 1.000
+IR_RUN_1G ?= build/signoff/full_1g
+SIGNOFF_CONFIG_1G := signoff/$(TOP)_1g.toml
+
 POWER_ARGS = --db $(POWER_DB) --chains $(SCAN_CHAINS) --rtl $(RTL_FILES) --bench $(BENCH_FILES) \
-  --models $(SIM_MODELS) --signoff-power $(IR_RUN)/power/instances.tsv --threads $(CHECK_THREADS)
+  --models $(SIM_MODELS) --threads $(CHECK_THREADS)
 
 check-power: $(SIM_CELLS)
-	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) \
-	  --work $(CHECK_BUILD)/power --result $(CHECK_BUILD)/power.result
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) $(POWER_GRADE_900) \
+	  --signoff-power $(IR_RUN)/power/instances.tsv --work $(CHECK_BUILD)/power --result $(CHECK_BUILD)/power.result
+
+check-power-1g: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) $(POWER_GRADE_1G) \
+	  --signoff-power $(IR_RUN_1G)/power/instances.tsv --work $(CHECK_BUILD)/power_1g --result $(CHECK_BUILD)/power_1g.result
+
+# The virus window replaced by one in reset must be rejected at either grade.
+define power_bad_case
+@mkdir -p $(CHECK_BUILD)
+@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) $(2) \
+  --virus-window tests/cases/power_idle_virus.txt --work $(CHECK_BUILD)/$(1) \
+  --result $(CHECK_BUILD)/$(1).result > $(CHECK_BUILD)/$(1).log 2>&1 || true
+@grep -Eq 'is above the virus|the virus leads .* by only' $(CHECK_BUILD)/$(1).result \
+  && echo "power check rejected the idle virus window: $$(cat $(CHECK_BUILD)/$(1).result)" \
+  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/$(1).result)"; exit 1; }
+endef
 
 check-power-bad: $(SIM_CELLS)
-	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) \
-	  --virus-window tests/cases/power_idle_virus.txt --work $(CHECK_BUILD)/power_bad \
-	  --result $(CHECK_BUILD)/power_bad.result > $(CHECK_BUILD)/power_bad.log 2>&1 || true
-	@grep -Eq 'is above the virus|the virus leads .* by only' $(CHECK_BUILD)/power_bad.result \
-	  && echo "power check rejected the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)" \
-	  || { echo "power check did not reject the idle virus window: $$(cat $(CHECK_BUILD)/power_bad.result)"; exit 1; }
+	$(call power_bad_case,power_bad,$(POWER_GRADE_900))
 
-# Power of the virus, MBIST, idle and reset windows by part (a figure, not a check)
+check-power-1g-bad: $(SIM_CELLS) mbist-power-1g-bad power-grade-bad
+	$(call power_bad_case,power_1g_bad,$(POWER_GRADE_1G))
+
+# A period that differs from the grade's constraints must be refused before any run.
+power-grade-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_runs.py $(POWER_ARGS) --grade-sdc constraints/grade_900.sdc \
+	  --period-ns 1.000 --work $(CHECK_BUILD)/power_grade_bad --result $(CHECK_BUILD)/power_grade_bad.result \
+	  > $(CHECK_BUILD)/power_grade_bad.log 2>&1 || true
+	@grep -q '^FAIL power: --period-ns 1.000 differs from clk_period 1.111 ns' $(CHECK_BUILD)/power_grade_bad.result \
+	  && echo "power check refused a period of another grade: $$(cat $(CHECK_BUILD)/power_grade_bad.result)" \
+	  || { echo "power check did not refuse a period of another grade: $$(cat $(CHECK_BUILD)/power_grade_bad.result)"; exit 1; }
+
+# The 1 GHz MBIST run must refuse a bench left at its default period of 1.111 ns. The RTL
+# serves, since the bench stops at the second clk edge.
+mbist-power-1g-bad: $(SIM_CELLS)
+	@mkdir -p $(CHECK_BUILD)/mbist_power_1g_bad
+	@for file in $(abspath $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/mbist_power_1g.sv); do echo $$file; done \
+	  > $(CHECK_BUILD)/mbist_power_1g_bad/files.f
+	@$(CHECK_SIM_ENV) $(SIM_RUN) mbist_power_1g $(CHECK_BUILD)/mbist_power_1g_bad/files.f - +test=mbist \
+	  +vcd=$(abspath $(CHECK_BUILD))/mbist_power_1g_bad/mbist.vcd > $(CHECK_BUILD)/mbist_power_1g_bad.log 2>&1 || true
+	@grep -q '^POWER FAIL: clk period 1.111 ns' $(CHECK_BUILD)/mbist_power_1g_bad.log \
+	  && echo "1 GHz MBIST run refused the default period: $$(grep '^POWER FAIL' $(CHECK_BUILD)/mbist_power_1g_bad.log)" \
+	  || { echo "1 GHz MBIST run did not refuse the default period, see $(CHECK_BUILD)/mbist_power_1g_bad.log"; exit 1; }
+
+# Power of the virus, MBIST, idle and reset windows by part (a figure, not a check), with the
+# macros' addition of the grade's sign-off configuration
 POWER_SPLIT_ARGS = --db $(POWER_DB) --chains $(SCAN_CHAINS) --rtl $(RTL_FILES) --bench $(BENCH_FILES) --models $(SIM_MODELS) \
-  --signoff-config $(SIGNOFF_CONFIG) --threads $(CHECK_THREADS)
+  --threads $(CHECK_THREADS)
+POWER_SPLIT_900 := $(POWER_GRADE_900) --signoff-config $(SIGNOFF_CONFIG)
+POWER_SPLIT_1G := $(POWER_GRADE_1G) --signoff-config $(SIGNOFF_CONFIG_1G)
 
 power-split: $(SIM_CELLS)
-	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) \
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) $(POWER_SPLIT_900) \
 	  --reset-window tests/cases/power_idle_virus.txt \
 	  --work $(CHECK_BUILD)/power_split --result $(CHECK_BUILD)/power_split.result
 
+power-split-1g: $(SIM_CELLS)
+	$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) $(POWER_SPLIT_1G) \
+	  --reset-window tests/cases/power_idle_virus.txt \
+	  --work $(CHECK_BUILD)/power_split_1g --result $(CHECK_BUILD)/power_split_1g.result
+
 # An idle window placed over the reset and the scoreboard's initialization must be refused.
+define power_split_bad_case
+@mkdir -p $(CHECK_BUILD)
+@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) $(2) --idle-from-ns 40 \
+  --work $(CHECK_BUILD)/$(1) --result $(CHECK_BUILD)/$(1).result > $(CHECK_BUILD)/$(1).log 2>&1 || true
+@grep -q '^FAIL power split: the idle window .* is not idle' $(CHECK_BUILD)/$(1).result \
+  && echo "power split rejected the idle window over the initialization: $$(cat $(CHECK_BUILD)/$(1).result)" \
+  || { echo "power split did not reject the idle window over the initialization: $$(cat $(CHECK_BUILD)/$(1).result)"; exit 1; }
+endef
+
 power-split-bad: $(SIM_CELLS)
-	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) --idle-from-ns 40 \
-	  --work $(CHECK_BUILD)/power_split_bad --result $(CHECK_BUILD)/power_split_bad.result \
-	  > $(CHECK_BUILD)/power_split_bad.log 2>&1 || true
-	@grep -q '^FAIL power split: the idle window .* is not idle' $(CHECK_BUILD)/power_split_bad.result \
-	  && echo "power split rejected the idle window over the initialization: $$(cat $(CHECK_BUILD)/power_split_bad.result)" \
-	  || { echo "power split did not reject the idle window over the initialization: $$(cat $(CHECK_BUILD)/power_split_bad.result)"; exit 1; }
+	$(call power_split_bad_case,power_split_bad,$(POWER_SPLIT_900))
+
+power-split-1g-bad: $(SIM_CELLS) power-split-config-bad
+	$(call power_split_bad_case,power_split_1g_bad,$(POWER_SPLIT_1G))
+
+# The 900 MHz configuration's macro addition must not be taken for runs at 1 GHz.
+power-split-config-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_SIM_ENV) $(CHECK_LAYOUT_ENV) python3 scripts/power_split.py $(POWER_SPLIT_ARGS) $(POWER_GRADE_1G) \
+	  --signoff-config $(SIGNOFF_CONFIG) --work $(CHECK_BUILD)/power_split_config_bad \
+	  --result $(CHECK_BUILD)/power_split_config_bad.result > $(CHECK_BUILD)/power_split_config_bad.log 2>&1 || true
+	@grep -q '^FAIL power split: .* describes clk at 1.111 ns, the runs are at 1.000 ns' $(CHECK_BUILD)/power_split_config_bad.result \
+	  && echo "power split refused the other grade's configuration: $$(cat $(CHECK_BUILD)/power_split_config_bad.result)" \
+	  || { echo "power split did not refuse the other grade's configuration: $$(cat $(CHECK_BUILD)/power_split_config_bad.result)"; exit 1; }
 
 # Worst setup and hold slack of each clock at SS and FF, for the README's table (a figure, not a check)
 clock-slack:

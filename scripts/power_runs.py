@@ -11,7 +11,17 @@ import subprocess
 import sys
 from pathlib import Path
 
+# Specified SRAM power at one access per cycle at 900 MHz. The energy per access is the same at
+# every grade, so the figure scales with the clock.
 SPECIFIED_MW = {"fakeram_256x64": 3.0, "fakeram7_64x28": 0.6}
+SPECIFIED_PERIOD_NS = 1.111
+
+# MBIST window of each grade: top, bench file and plusargs. The locked MBIST bench fixes clk at
+# 1.111 ns, so the 1 GHz grade has a run of its own.
+MBIST_RUNS = {
+    "1.111": ("power_window", "tb/power_window.sv", ["+test=mbist", "+window=mbist"]),
+    "1.000": ("mbist_power_1g", "tb/mbist_power_1g.sv", ["+test=mbist"]),
+}
 
 
 class CheckError(Exception):
@@ -54,6 +64,9 @@ def layout(args, work, name, settings):
 
 
 def window(log, name):
+    fault = re.search(r"^POWER FAIL: (.*)$", log, re.M)
+    if fault:
+        raise CheckError(f"the {name} run: {fault.group(1)}")
     match = re.search(r"^POWER WINDOW (\S+) (\S+)", log, re.M)
     if not match:
         raise CheckError(f"the {name} run wrote no window, see its log")
@@ -65,6 +78,32 @@ def figure(log, name):
     if not match:
         raise CheckError(f"the RTL run printed no figure {name}")
     return int(match.group(1))
+
+
+def grade_period(args):
+    """clk period of the speed grade in ns, from --period-ns or else the grade's constraints. The
+    two must agree, since the simulations run at the one and the power analysis reads the other."""
+    try:
+        text = Path(args.grade_sdc).read_text()
+    except OSError as error:
+        raise CheckError(f"unreadable grade constraints {args.grade_sdc}: {error}")
+    match = re.search(r"^\s*set\s+clk_period\s+(\d+(?:\.\d+)?)\s*$", text, re.M)
+    if not match:
+        raise CheckError(f"{args.grade_sdc} sets no clk_period")
+    constrained = float(match.group(1)) / 1000.0
+    period = constrained if args.period_ns is None else args.period_ns
+    if abs(period - constrained) > 0.0005:
+        raise CheckError(f"--period-ns {period:.3f} differs from clk_period {constrained:.3f} ns in {args.grade_sdc}")
+    return period
+
+
+def mbist_run(period, files):
+    """Top, files, plusargs and dump scope of the MBIST power run at the grade's period."""
+    key = f"{period:.3f}"
+    if key not in MBIST_RUNS:
+        raise CheckError(f"no MBIST power run at {key} ns, only at {', '.join(MBIST_RUNS)} ns")
+    top, bench, plusargs = MBIST_RUNS[key]
+    return top, files + [bench], plusargs + [f"+period_ns={key}"], f"{top}/bench/dut"
 
 
 def read_power(path):
@@ -115,6 +154,8 @@ def main():
     parser.add_argument("--signoff-power", help="instances.tsv of a sign-off run, shown beside the own figures")
     parser.add_argument("--grade-sdc", default="constraints/grade_1g.sdc",
                         help="speed grade's constraints, read ahead of the functional and MBIST ones")
+    parser.add_argument("--period-ns", type=float,
+                        help="clk period of the simulations, by default the grade's clk_period")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
     parser.add_argument("--margin", type=float, default=5.0, help="percent by which the virus must lead every other run")
@@ -125,6 +166,10 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
+        period = grade_period(args)
+        grade_arg = f"+period_ns={period:.3f}"
+        specified_mw = {master: mw * SPECIFIED_PERIOD_NS / period for master, mw in SPECIFIED_MW.items()}
+        print(f"clk period {period:.3f} ns, grade constraints {args.grade_sdc}")
         for path in [args.db, args.chains] + args.rtl + args.bench + args.models:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
@@ -142,9 +187,9 @@ def main():
 
         # Virus window: the middle of the virus, from an RTL run
         status, log = simulate(args, work, "virus_rtl", "tb_piculet_cgj", args.models + args.rtl + args.bench,
-                               ["+test=virus"])
+                               ["+test=virus", grade_arg])
         start, end = figure(log, "virus_start_ns"), figure(log, "virus_end_ns")
-        span = int(args.window_cycles * 1.111)
+        span = int(args.window_cycles * period)
         if end - start < span:
             raise CheckError(f"the virus runs {end - start} ns, less than the {span} ns window")
         from_ns = (start + end - span) // 2
@@ -156,12 +201,12 @@ def main():
             print(f"virus window replaced by {from_ns} to {from_ns + span} ns from {args.virus_window}")
 
         gate_bench = args.models + [netlist] + args.bench + ["tb/power_window.sv"]
+        mbist_top, mbist_files, mbist_args, mbist_scope = mbist_run(period, args.models + [netlist] + args.bench)
         runs = {
             "virus": ("power_window", gate_bench, ["+test=virus", "+window=time", f"+from_ns={from_ns}",
-                                                  f"+to_ns={from_ns + span}"], f"{args.grade_sdc} constraints/func.sdc",
-                      "power_window/bench/dut"),
-            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], f"{args.grade_sdc} constraints/mbist.sdc",
-                      "power_window/bench/dut"),
+                                                  f"+to_ns={from_ns + span}", grade_arg],
+                      f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut"),
+            "MBIST": (mbist_top, mbist_files, mbist_args, f"{args.grade_sdc} constraints/mbist.sdc", mbist_scope),
             "scan shift": ("scan_shift_tb", args.models + [netlist, "tb/scan_shift_tb.sv"],
                            [f"+chain{index}={length}" for index, length in lengths], "constraints/shift.sdc",
                            "scan_shift_tb/dut"),
@@ -191,9 +236,9 @@ def main():
         for name in sorted(masters):
             if name not in virus_macros:
                 raise CheckError(f"no power figure for SRAM {name}")
-            specified = SPECIFIED_MW[masters[name]]
+            specified = specified_mw[masters[name]]
             below += virus_macros[name] < specified
-            row = f"{name:48s} {virus_macros[name]:9.3f} {specified:9.2f}"
+            row = f"{name:48s} {virus_macros[name]:9.3f} {specified:9.3f}"
             if reference:
                 row += f" {reference[name]:9.3f}" if name in reference else f" {'-':>9s}"
             print(row)
@@ -205,18 +250,19 @@ def main():
         figures = ", ".join(f"{name} {power[name][0]:.1f} mW" for name in power)
         large = [virus_macros[name] for name in masters if masters[name] == "fakeram_256x64"]
         small = [virus_macros[name] for name in masters if masters[name] == "fakeram7_64x28"]
-        sram = (f"SRAMs in the virus {min(large):.2f} to {max(large):.2f} mW (256x64, specified 3) and "
-                f"{min(small):.2f} to {max(small):.2f} mW (64x28, specified 0.6), {below} below")
+        sram = (f"SRAMs in the virus {min(large):.2f} to {max(large):.2f} mW (256x64, specified "
+                f"{specified_mw['fakeram_256x64']:.3g}) and {min(small):.2f} to {max(small):.2f} mW (64x28, specified "
+                f"{specified_mw['fakeram7_64x28']:.3g}), {below} below")
         runner_up = max((name for name in power if name != "virus"), key=lambda name: power[name][0])
         lead = (power["virus"][0] / power[runner_up][0] - 1) * 100
         if highest == "virus" and lead >= args.margin:
-            line = (f"PASS power: {figures}; the virus leads {runner_up} by {lead:.1f}% "
+            line = (f"PASS power at {period:.3f} ns: {figures}; the virus leads {runner_up} by {lead:.1f}% "
                     f"(at least {args.margin:g}%); {sram} ({args.db})")
         elif highest == "virus":
-            line = (f"FAIL power: {figures}; the virus leads {runner_up} by only {lead:.1f}% "
+            line = (f"FAIL power at {period:.3f} ns: {figures}; the virus leads {runner_up} by only {lead:.1f}% "
                     f"(at least {args.margin:g}%); {sram} ({args.db})")
         else:
-            line = f"FAIL power: {figures}; {highest} is above the virus; {sram} ({args.db})"
+            line = f"FAIL power at {period:.3f} ns: {figures}; {highest} is above the virus; {sram} ({args.db})"
     except CheckError as error:
         line = f"FAIL power: {error}"
 

@@ -8,7 +8,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from power_runs import CheckError, figure, layout, macro_masters, read_power, simulate, window
+from power_runs import CheckError, figure, grade_period, layout, macro_masters, mbist_run, read_power, simulate, window
 
 PARTS = [
     ("macro", "SRAM macros"),
@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--chains", help="chain report of the scan stitching, for a scan shift window")
     parser.add_argument("--grade-sdc", default="constraints/grade_1g.sdc",
                         help="speed grade's constraints, read ahead of the functional and MBIST ones")
+    parser.add_argument("--period-ns", type=float,
+                        help="clk period of the simulations, by default the grade's clk_period")
     parser.add_argument("--work", required=True)
     parser.add_argument("--result")
     parser.add_argument("--threads", type=int, default=4)
@@ -110,10 +112,25 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
+        period = grade_period(args)
+        grade_arg = f"+period_ns={period:.3f}"
+        print(f"clk period {period:.3f} ns, grade constraints {args.grade_sdc}")
         for path in [args.db, args.signoff_config] + args.rtl + args.bench + args.models:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
-        added_mw = tomllib.loads(Path(args.signoff_config).read_text()).get("power", {}).get("macro_mw", {})
+        config = tomllib.loads(Path(args.signoff_config).read_text())
+        added_mw = config.get("power", {}).get("macro_mw", {})
+
+        # The macros' addition is a figure of one grade, so the configuration's design
+        # description must give clk at the period simulated here.
+        design = Path(__file__).resolve().parents[1] / config.get("design", "")
+        try:
+            clocks = json.loads(design.read_text())["clocks"]
+            design_period = next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")
+        except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
+            raise CheckError(f"no clk period in the design description {design} of {args.signoff_config}: {error}")
+        if abs(design_period - period) > 0.0005:
+            raise CheckError(f"{args.signoff_config} describes clk at {design_period:.3f} ns, the runs are at {period:.3f} ns")
 
         # Netlist and parts, both from the database that prices the runs
         netlist = work / "netlist.v"
@@ -153,24 +170,24 @@ def main():
 
         # Virus window: the middle of the virus, as the power check takes it
         status, log = simulate(args, work, "virus_rtl", "tb_piculet_cgj", args.models + args.rtl + args.bench,
-                               ["+test=virus"])
+                               ["+test=virus", grade_arg])
         start, end = figure(log, "virus_start_ns"), figure(log, "virus_end_ns")
-        span = int(args.window_cycles * 1.111)
+        span = int(args.window_cycles * period)
         if end - start < span:
             raise CheckError(f"the virus runs {end - start} ns, less than the {span} ns window")
         from_ns = (start + end - span) // 2
 
         idle_args = ["+test=virus", "+window=idle", f"+cycles={args.window_cycles}",
-                     f"+settle_cycles={args.idle_settle_cycles}"]
+                     f"+settle_cycles={args.idle_settle_cycles}", grade_arg]
         if args.idle_from_ns is not None:
             idle_args.append(f"+from_ns={args.idle_from_ns}")
         gate_bench = args.models + [netlist] + args.bench + ["tb/power_window.sv"]
+        mbist_top, mbist_files, mbist_args, mbist_scope = mbist_run(period, args.models + [netlist] + args.bench)
         runs = {
             "virus": ("power_window", gate_bench, ["+test=virus", "+window=time", f"+from_ns={from_ns}",
-                                                  f"+to_ns={from_ns + span}"], f"{args.grade_sdc} constraints/func.sdc",
-                      "power_window/bench/dut"),
-            "MBIST": ("power_window", gate_bench, ["+test=mbist", "+window=mbist"], f"{args.grade_sdc} constraints/mbist.sdc",
-                      "power_window/bench/dut"),
+                                                  f"+to_ns={from_ns + span}", grade_arg],
+                      f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut"),
+            "MBIST": (mbist_top, mbist_files, mbist_args, f"{args.grade_sdc} constraints/mbist.sdc", mbist_scope),
             "idle": ("power_window", gate_bench, idle_args, f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut"),
         }
         if args.chains:
@@ -186,7 +203,7 @@ def main():
                 raise CheckError(f"{args.reset_window} gives no virus_from_ns and virus_to_ns")
             runs["reset"] = ("power_window", gate_bench, ["+test=virus", "+window=time",
                                                           f"+from_ns={case['virus_from_ns']}",
-                                                          f"+to_ns={case['virus_to_ns']}"],
+                                                          f"+to_ns={case['virus_to_ns']}", grade_arg],
                              f"{args.grade_sdc} constraints/func.sdc", "power_window/bench/dut")
         results = {}
         for name, (top, files, plusargs, sdc, scope) in runs.items():
@@ -197,7 +214,7 @@ def main():
             begin, finish = window(log, name)
             if not vcd.is_file():
                 raise CheckError(f"the {name} run wrote no activity dump, see {tag}.log")
-            if top == "power_window":
+            if top != "scan_shift_tb":
                 counts = re.search(r"^POWER TRANSFERS commands (\d+) completions (\d+) journal (\d+) link (\d+) "
                                    r"in (\d+) clk cycles", log, re.M)
                 if not counts:
@@ -288,7 +305,7 @@ def main():
         lines_out = [f"{gated_share}"]
         (work / "split.txt").write_text(table + lines_out[0] + "\n")
         print(lines_out[0])
-        line = (f"PASS power split: virus {virus:.1f} mW, MBIST {sum(results['MBIST'][:2]):.1f} mW, idle {idle:.1f} mW "
+        line = (f"PASS power split: at {period:.3f} ns, virus {virus:.1f} mW, MBIST {sum(results['MBIST'][:2]):.1f} mW, idle {idle:.1f} mW "
                 f"({100 * idle / virus:.0f}% of the virus, {idle - added:.1f} mW without the addition), each with "
                 f"{added:.2f} mW added to the macros; {gated_share} ({args.db})")
     except CheckError as error:

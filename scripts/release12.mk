@@ -32,6 +32,10 @@ RELEASE12_EARLY := before the marker could have been counted back
 $(foreach groups,4 16 48,$(eval $(call release12_run,throughput-$(groups)-turns,test=throughput groups=$(groups) pattern=turns,table_of_three,$(RELEASE12_SLOW))))
 $(foreach groups,1 2,$(eval $(call release12_run,throughput-$(groups)-turns,test=throughput groups=$(groups) pattern=turns,closing_at_commit,$(RELEASE12_SLOW))))
 $(foreach groups,1 2 4 16 48,$(eval $(call release12_run,throughput-$(groups)-bursts,test=throughput groups=$(groups) pattern=bursts,closing_at_commit,$(RELEASE12_SLOW))))
+# The same runs at the 1 GHz grade, against that grade's bounds
+$(foreach groups,4 16 48,$(eval $(call release12_run,throughput-$(groups)-turns-1g,test=throughput groups=$(groups) pattern=turns period_ns=1.000,table_of_three,$(RELEASE12_SLOW))))
+$(foreach groups,1 2,$(eval $(call release12_run,throughput-$(groups)-turns-1g,test=throughput groups=$(groups) pattern=turns period_ns=1.000,closing_at_commit,$(RELEASE12_SLOW))))
+$(foreach groups,1 2 4 16 48,$(eval $(call release12_run,throughput-$(groups)-bursts-1g,test=throughput groups=$(groups) pattern=bursts period_ns=1.000,closing_at_commit,$(RELEASE12_SLOW))))
 $(foreach place,0 1 2,$(eval $(call release12_run,held-scrub-$(place),test=held_scrub place=$(place),closing_before_scrubs,$(RELEASE12_STALE))))
 $(foreach place,3 4 5 6,$(eval $(call release12_run,held-scrub-$(place),test=held_scrub place=$(place),scrub_tag_bit2,$(RELEASE12_STALE))))
 $(foreach epochs,1 2 3 4 5 6 7,$(eval $(call release12_run,occupancy-$(epochs),test=occupancy epochs=$(epochs),table_free_early,reuses slot .* before the commit)))
@@ -69,6 +73,18 @@ endef
 
 $(foreach name,$(RELEASE12_NAMES),$(eval $(call release12_targets,$(name))))
 
+# A throughput run at a period of neither grade has no bounds and must fail.
+.PHONY: release12-throughput-period-bad
+release12-throughput-period-bad: $(SIM_CELLS)
+	@mkdir -p $(RELEASE12_BUILD)
+	@$(RELEASE12_RUN) --bench $(RELEASE12_BENCH) --name "release 1.2 throughput at 0.950 ns" \
+	  --plusargs test=throughput groups=16 pattern=turns windows=1 period_ns=0.950 \
+	  --work $(RELEASE12_BUILD)/throughput-period --result $(RELEASE12_BUILD)/throughput-period.result \
+	  > $(RELEASE12_BUILD)/throughput-period.log 2>&1 || true
+	@grep -q '^FAIL .*no throughput bounds for a clk period of 0.950 ns' $(RELEASE12_BUILD)/throughput-period.result \
+	  && echo "throughput run rejected a period of neither grade: $$(cat $(RELEASE12_BUILD)/throughput-period.result)" \
+	  || { echo "throughput run did not reject a period of neither grade: $$(cat $(RELEASE12_BUILD)/throughput-period.result 2>&1)"; exit 1; }
+
 .PHONY: release12-checks release12-checks-bad
 release12-checks: $(addprefix release12-,$(RELEASE12_NAMES))
-release12-checks-bad: $(addsuffix -bad,$(addprefix release12-,$(RELEASE12_NAMES)))
+release12-checks-bad: $(addsuffix -bad,$(addprefix release12-,$(RELEASE12_NAMES))) release12-throughput-period-bad

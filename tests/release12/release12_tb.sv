@@ -653,26 +653,29 @@ module release12_tb;
 
   // Run: throughput of one-record epochs with the command source kept full
 
-  // Bounds, about 3% under the lowest of eight windows measured on the release 1.2 RTL
-  // (8ef4588) with +test=throughput +seed=1 at each count of groups and pattern, bursts of four:
-  // 62, 125, 267, 312 and 313 in turn and 62, 98, 98, 98 and 102 in bursts over 1, 2, 4, 16 and
-  // 48 groups. Seeds 2 to 6 gave the same to within 1. The specification asks for at least 250
-  // from four groups in turn up.
-  function automatic int throughput_bound(int groups, string pattern);
+  // Bounds, about 3% under the lowest of eight windows with +test=throughput +seed=1 at each
+  // count of groups and pattern, bursts of four, over 1, 2, 4, 16 and 48 groups. At 1.111 ns on
+  // the release 1.2 RTL (8ef4588): 62, 125, 267, 312 and 313 in turn and 62, 98, 98, 98 and 102
+  // in bursts. At 1.000 ns on the release 1.2 RTL: 62, 125, 266, 310 and 312 in turn and 62,
+  // 96, 96, 96 and 100 in bursts. The specification asks for at least 250 from four groups in
+  // turn up at either grade. Seeds 2 to 10 gave the same to within 1, except that at 1.000 ns
+  // four groups in turn can settle at one operation every four cycles (250), as in seed 2's
+  // first window and seed 5's fourteenth, so that bound holds for seed 1 and not every seed.
+  function automatic int throughput_bound(int groups, string pattern, bit grade_1g);
     if (pattern == "turns") begin
       case (groups)
         1:       return 60;
         2:       return 120;
         4:       return 258;
-        16:      return 302;
-        48:      return 303;
+        16:      return grade_1g ? 300 : 302;
+        48:      return grade_1g ? 302 : 303;
         default: return 250;
       endcase
     end
     case (groups)
       1:       return 60;
-      48:      return 98;
-      default: return 95;
+      48:      return grade_1g ? 97 : 98;
+      default: return grade_1g ? 93 : 95;
     endcase
   endfunction
 
@@ -735,9 +738,16 @@ module release12_tb;
     int    rate;
     int    lowest;
     int    bound;
+    bit    grade_1g;
     string rates;
     if (groups < 1 || groups > NUM_GROUPS) fail($sformatf("+groups=%0d is outside 1 to %0d", groups, NUM_GROUPS));
     if (pattern != "turns" && pattern != "bursts") fail($sformatf("unknown pattern %s", pattern));
+
+    // bounds of the speed grade
+    if (clk_period > 0.9995 && clk_period < 1.0005) grade_1g = 1'b1;
+    else if (clk_period > 1.1105 && clk_period < 1.1115) grade_1g = 1'b0;
+    else fail($sformatf("no throughput bounds for a clk period of %0.3f ns, only for 1.111 and 1.000 ns", clk_period));
+
     set_rates(100, 100, 2, 10);
     lowest = -1;
     rates  = "";
@@ -747,9 +757,10 @@ module release12_tb;
       rates = {rates, $sformatf(" %0d", rate)};
       if (lowest < 0 || rate < lowest) lowest = rate;
     end
-    bound = throughput_bound(groups, pattern);
+    bound = throughput_bound(groups, pattern, grade_1g);
     $display("FIGURE one_record_ops_per_kcycle_%0d_%s %0d", groups, pattern, lowest);
-    $display("one-record epochs, %0d groups in %s: windows of%s, lowest %0d, bound %0d", groups, pattern, rates, lowest, bound);
+    $display("one-record epochs, %0d groups in %s: windows of%s, lowest %0d, bound %0d at %0.3f ns", groups, pattern, rates, lowest, bound,
+             clk_period);
     if (lowest < bound) fail($sformatf("one-record epochs over %0d groups in %s: %0d region operations per 1,000 cycles, at least %0d expected",
                                        groups, pattern, lowest, bound));
   endtask

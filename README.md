@@ -347,6 +347,8 @@ It took 15.4 minutes on 8 threads from a clean clone of d43c231 with an empty HO
     make clock-slack # worst setup and hold slack of each clock at SS and FF
     make power-split # power of the virus, MBIST, idle, scan shift and reset windows
                      # by part, with the share of clk flops behind a clock gate
+    make check-power-1g power-split-1g  # the own power check and the split at 1 GHz,
+                     # the sims at 1.000 ns (the plain targets are the 900 MHz grade's)
     make gate-timing # worst clock-gate enable setup and hold, SRAM read and input hold
     make check-bounds check-bounds-bad  # crossing and reset bounds of every mode and grade,
                      # and the 1 GHz constraints with the crossing bound left at 1111 ps
