@@ -95,8 +95,8 @@ foreach path $paths {
   set slack [get_property $path slack]
   set class [classify $start $end $crossing]
   set depth [expr {[llength [get_property $path points]] / 2}]
-  # SLVT cells on the paths within 111 ps, to show which cones use them
-  if {$slack < 111} {
+  # SLVT cells on each endpoint's worst path, to show which cones use them
+  if {1} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[string first / [get_full_name $pin]] < 0} {
