@@ -5,16 +5,16 @@ piculet_cgj,bench_region_ops_per_kcycle,500
 piculet_cgj,bench_virus_cycles,28741
 piculet_cgj,bench_virus_end_ns,31574
 piculet_cgj,bench_virus_start_ns,42
-piculet_cgj,cell_area_um2,11014.5
+piculet_cgj,cell_area_um2,10937.4
 piculet_cgj,core_area_um2,30589
 piculet_cgj,die_area_um2,31364.8
-piculet_cgj,excepted_endpoints,15282
+piculet_cgj,excepted_endpoints,15286
 piculet_cgj,exceptions,26
-piculet_cgj,hold_slack_ns,0.007261
+piculet_cgj,hold_slack_ns,0.007067
 piculet_cgj,max_delays_ns,35.893
 piculet_cgj,period_ns,1.111
-piculet_cgj,power_mw,50.2823
-piculet_cgj,setup_slack_ns,0.121613
-piculet_cgj,synth_cells,66343
-piculet_cgj,timed_endpoints,86647
-piculet_cgj,wire_length_um,573924
+piculet_cgj,power_mw,50.1287
+piculet_cgj,setup_slack_ns,0.216394
+piculet_cgj,synth_cells,65404
+piculet_cgj,timed_endpoints,86649
+piculet_cgj,wire_length_um,560390
