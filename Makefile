@@ -133,10 +133,11 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/gating.mk
 include scripts/release12.mk
+include scripts/survivors.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails.
 ci: ci-bench ci-bench-1g flow-ci equiv early early-1g check-floorplan check-floorplan-bad ci-bounds ci-checks-bad \
-	gating-checks gating-checks-bad release12-checks release12-checks-bad
+	gating-checks gating-checks-bad release12-checks release12-checks-bad survivors-checks survivors-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -157,7 +158,7 @@ ci-bench-1g:
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
 	$(MAKE) -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  IR_RUN=build/signoff/full_1g
+	  survivors-checks survivors-checks-bad IR_RUN=build/signoff/full_1g
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \

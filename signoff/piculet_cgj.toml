@@ -55,6 +55,15 @@ top = "release12_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
 plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2", "+test=throughput +groups=4 +pattern=turns +windows=2", "+test=throughput +groups=16 +pattern=bursts +windows=2", "+test=held_scrub +place=3", "+test=held_scrub +place=6", "+test=occupancy +epochs=7", "+test=full_table_stall", "+test=rewind_seven", "+test=reset_seven", "+test=rrst_across_rst", "+test=marker_full_table", "+test=group_two_in_table_rewind"]
 
+# Port-level runs of the survivors testbench: a 32-region write that waits for slots while the
+# table holds two sent epochs, and a group's next epoch behind an epoch at place 4 whose last
+# held scrub sits in entry 3 of way 5's queue, or in entry 1 of way 2's
+
+[[extra_bench]]
+top = "survivors_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
+plusargs = ["+test=store_wait", "+test=scrub_order +place=4 +way=5 +keep=2", "+test=scrub_order +place=4 +way=2 +keep=5"]
+
 # Scan
 
 [[inserted]]

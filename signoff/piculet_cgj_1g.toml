@@ -56,6 +56,15 @@ top = "release12_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
 plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2 +period_ns=1.000", "+test=throughput +groups=4 +pattern=turns +windows=2 +period_ns=1.000", "+test=throughput +groups=16 +pattern=bursts +windows=2 +period_ns=1.000", "+test=held_scrub +place=3 +period_ns=1.000", "+test=held_scrub +place=6 +period_ns=1.000", "+test=occupancy +epochs=7 +period_ns=1.000", "+test=full_table_stall +period_ns=1.000", "+test=rewind_seven +period_ns=1.000", "+test=reset_seven +period_ns=1.000", "+test=rrst_across_rst +period_ns=1.000", "+test=marker_full_table +period_ns=1.000", "+test=group_two_in_table_rewind +period_ns=1.000"]
 
+# Port-level runs of the survivors testbench: a 32-region write that waits for slots while the
+# table holds two sent epochs, and a group's next epoch behind an epoch at place 4 whose last
+# held scrub sits in entry 3 of way 5's queue, or in entry 1 of way 2's
+
+[[extra_bench]]
+top = "survivors_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
+plusargs = ["+test=store_wait +period_ns=1.000", "+test=scrub_order +place=4 +way=5 +keep=2 +period_ns=1.000", "+test=scrub_order +place=4 +way=2 +keep=5 +period_ns=1.000"]
+
 # Scan
 
 [[inserted]]
