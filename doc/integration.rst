@@ -17,10 +17,12 @@ sign-off run ``full_signoff_47`` of release 1.2, which built the block from a
 fresh clone of commit 62c0873 with an empty build folder and gave SIGNOFF PASS,
 from the project's own checks on that build, or from the hand-off run
 ``handoff_49``, which wrote and checked the views of the same layout.
-Figures at 1 GHz come from run ``path_classes_55``, which timed that same
-layout with the 1 GHz grade's constraints and ran the sign-off timing, power
-and IR checks with the 1 GHz configuration. Release 1.0's figures
-(``full_signoff_8``) are given where they help.
+Figures at 1 GHz marked ``path_classes_55`` timed that same layout with the
+1 GHz grade's constraints. The release 1.3 layout, closed at 1 GHz, has its
+figures in the sections on port slack and on supplies, from its sign-off runs
+``full_signoff_58`` (900 MHz) and ``full_signoff_1g_58`` (1 GHz) and the
+hand-off run ``handoff_63``. Release 1.0's figures (``full_signoff_8``) are
+given where they help.
 
 Outline and pins
 ----------------
@@ -160,7 +162,12 @@ At 1 GHz the same layout draws 55.06 mW at the virus and drops 2.141%
 each, which brings a 256x64 to the specified 3.333 mW at one access per cycle
 at 1 GHz and raises the virus power by about 0.6 mW.
 
-The hand-off holds an IR map of each rail, drawn from the same run. It shows
+The release 1.3 layout draws 55.48 mW at the 1 GHz virus, with 0.489 mW
+added to each 256x64, and drops 2.04% (14.3 mV) on VDD and 2.14% (15.0 mV) on
+VSS at the same two points (``full_signoff_1g_58``). At 900 MHz it draws
+50.13 mW and drops 1.85% and 1.93% (``full_signoff_58``).
+
+The hand-off holds an IR map of each rail, drawn from the 1 GHz run. It shows
 the drop in 2 um bins on the die, the bump patches and their feed points, and
 marks the worst point.
 
@@ -629,13 +636,13 @@ against another corner (the SS view against FF flat timing differs by up to
 Port slack and clock arrivals at each grade
 -------------------------------------------
 
-The table gives sign-off's figures for release 1.2's layout at both grades:
-its sign-off at 900 MHz (``full_signoff_47``) and the same layout timed at
-1 GHz (``path_classes_55``). The clock arrival is the mean of each register's
-early and late arrival, from which the port budgets count. Sign-off's
-arrivals are 7 to 13 ps later than the hand-off table's means, about the delay
-of the BUFx2 that the constraints put on the clock pins. The worst port path
-comes from the path report of ``path_classes_55``, at SS.
+The table gives sign-off's figures for the release 1.3 layout at both grades,
+``full_signoff_58`` at 900 MHz and ``full_signoff_1g_58`` at 1 GHz, on one
+build. The clock arrival is the mean of each register's early and late
+arrival, from which the port budgets count. The worst port path comes from the
+path report on the same layout at SS (``own_checks_61``, ``make
+path-classes``), which reads the port budgets before the parasitics and so
+gives about 21 ps less than sign-off at 1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -645,27 +652,31 @@ comes from the path report of ``path_classes_55``, at SS.
      - 900 MHz
      - 1 GHz
    * - ``clk`` arrival at the registers, SS, TT, FF (ns)
-     - as at 1 GHz
-     - 0.2488, 0.1879, 0.1539
+     - 0.2471, 0.1874, 0.1538
+     - 0.2471, 0.1874, 0.1538
    * - ``rclk`` arrival at the registers, SS, TT, FF (ns)
-     - as at 1 GHz
-     - 0.1339, 0.1023, 0.0844
+     - 0.1060, 0.0806, 0.0665
+     - 0.1060, 0.0806, 0.0665
    * - port skew, sign-off's figure (ps)
-     - as at 1 GHz
-     - 17.4
+     - 10.8
+     - 10.8
    * - worst setup slack, SS (ps)
-     - +122
-     - +10.6
+     - +216.4
+     - +116.8
    * - worst hold slack, FF (ps)
-     - +7.3
-     - +7.3
-   * - worst port path setup slack, SS (ps)
-     - +130.4 (``jrn_data[87]``)
-     - +19.4 (``jrn_data[87]``)
+     - +7.1
+     - +7.1
+   * - worst port path setup slack, SS, path report (ps)
+     - +206.5 (``jrn_data``)
+     - +95.5 (``jrn_data``)
 
-The arrivals and port skew belong to the clock tree, not to the period, so the
-1 GHz run's figures hold for the layout at 900 MHz too. A chip that runs the
-block at 1 GHz balances its clock pins by the same arrivals.
+The arrivals and port skew belong to the clock tree, not to the period, and the
+two runs give the same figures. A chip that runs the block at either grade
+balances its clock pins by the same arrivals. The hand-off folder's port timing
+tables (``piculet_cgj_port_timing.txt`` at 1 GHz and
+``piculet_cgj_port_timing_900.txt`` at 900 MHz) give each interface's slack
+flat and through the Liberty views at SS, TT and FF. Release 1.2's layout
+timed at 1 GHz (``path_classes_55``) had +10.6 ps of setup slack.
 
 Start-up and resets
 -------------------
