@@ -51,3 +51,14 @@ ci_clone_54,2026-12-24,d43c231 (clean clone of main),ci (make ci via .ci/run),,,
 drc_sample_48,2026-12-24,62c0873 (GDS of full_signoff_47),signoff (drc --seed 1 to 7 and 9 and 13),,,,,,,nine seeded draws of the sampled DRC deck each pass; with the whole and release runs 227 of 330 windows checked; 103 never drawn (84 on or partly on macros and 19 on logic only); the draw of seed 8 was stopped to land; see drc_sample_48.txt
 throughput_1g_56,2026-12-24,4fb0782 RTL (release 1.2 RTL),release 1.2 testbench (throughput runs at 1.000 and 1.111 ns),,,,,,,one-record epochs per 1000 cycles at 1 GHz in turn 62 125 266 310 312 over 1 2 4 16 48 groups (900 MHz: 62 125 267 312 313); in bursts 62 96 96 96 100 (62 98 98 98 102); 1 GHz bounds 60 120 258 300 302 and 60 93 93 93 97; journal latency 6 cycles and 5 to 6 from idle at both grades; at 1 GHz 2 of 96 windows over 4 groups in turn (seeds 1 to 6) settled at 250 (one operation every four cycles) against the bound of 258; see throughput_1g_56.rst
 power_1g_57,2026-12-24,4fb0782 (full_signoff_47 layout of 62c0873),own power check and power split at 1 GHz (simulations at 1.000 ns),,,,,,,virus 50.2 mW; MBIST 47.4 mW (virus leads by 5.9%); shift 11.6 mW; split with 0.489 mW a 256x64: virus 56.11 mW; MBIST 53.32 mW; idle 10.39 mW (4.53 by Liberty; 19% of the virus); 98.2% of clk flops gated; 900 MHz targets again 45.5 42.9 11.6 mW and split 50.8 48.2 9.6 mW; every bad case rejected at both grades; see power_1g_57.txt
+path_classes_55,2026-12-24,4fb0782 (full_signoff_47 layout of 62c0873),signoff at 1 GHz (timing power ir) and path report by class,0.0106,0.000,0.0073,not logged,,,release 1.2's routed layout timed with the 1 GHz constraints: setup +10.6 ps (walk's loop) and hold +7.3 ps; 55.06 mW; IR 2.141% with 0.44 mW a 256x64; every class meets 1000 ps; see path_classes_55.txt
+full_signoff_58,2026-12-24,4fb0782 built from an empty folder; make signoff at d102686,signoff (900 MHz),0.2164,0.000,0.0071,not logged,0 router markers; DRC pass,10937,SIGNOFF PASS 28 checks in 44 min; 50.13 mW; IR 1.85% and 1.93%; 65404 cells; utilization 64.3%; own checks and 64 bad cases pass; see release_1_3.rst
+full_signoff_1g_58,2026-12-24,same build and make signoff as full_signoff_58,signoff (1 GHz),0.1168,0.000,0.0071,not logged,0 router markers; DRC pass,10937,SIGNOFF PASS 28 checks in 32 min; 55.48 mW with 0.489 mW a 256x64; IR 2.04% and 2.14% at the list-head memories; one-record 313 at 1.000 ns; see release_1_3.rst
+closure_1g_59,2026-12-24,4fb0782,layout (rebuild with the 1 GHz constraints in the flow),0.1168,0.000,0.0071,not logged,0 router markers,10937,attempt 1 closed: global route +21.6 ps before repair and +92.1 after; routed +96.6 ps; ECO nothing; SLVT 4.5%; see closure_1g_59.rst
+mutant_draws_60,2026-12-24,release RTL (release 1.2's) with the survivors testbench of dbb3029,signoff (mutants: default and --seed 7 and 11),,,,,,,default 29/30 20/20 (survivor 13); seed 7 29/30 16/20; seed 11 29/30 20/20; mutants 3 7 and seed-7 26 caught by survivors_tb; see mutant_draws_60.rst
+own_checks_61,2026-12-24,dbb3029 on the full_signoff_58 build,own checks at both grades,,,,,,,bounds check PASS at both grades and its 1111 ps case rejected; clk own flat timing +95.5/+4.7 ps at 1 GHz and +206.5/+4.7 at 900 MHz; rclk +258.2/+12.9; gate enables +153.3/+35.3 and +264.3/+35.3; power at 1 GHz virus 50.1 MBIST 47.4 (+5.7%) shift 11.6 mW; at 900 MHz 45.4 42.8 (+6.0%) 11.6; idle 10.3 and 9.5 mW; 98.2% gated
+release_1_3,2026-12-24,5b520be on the full_signoff_58 build,signoff --release (900 MHz),0.2164,0.000,0.0071,,,,SIGNOFF PASS 29 checks; record 21 of 21; own bench alone 26/30 and 19/20; 50 min; see release_1_3.rst
+release_1_3_1g,2026-12-24,466e19e on the full_signoff_58 build,signoff --release (1 GHz),0.1168,0.000,0.0071,,,,SIGNOFF PASS 29 checks; record 21 of 21; own bench alone 26/30 and 19/20; 42 min; see release_1_3.rst
+ci_clone_62,2026-12-24,dbb3029 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: function checks and early check at both grades; bound check and its bad case; survivors gating and release 1.2 checks with their bad cases; flow through placement; equivalence; exit 0 in 35.9 min under the load of the release runs
+handoff_63,2026-12-24,dbb3029 on the full_signoff_58 build,make handoff,,,,,,,22 files; LEF abstract; Liberty and SPEF at SS TT FF; func shift mbist constraints at 1 GHz and func mbist at 900 MHz; port timing through the views within 0.42 ps of flat timing at both grades; IR maps of full_signoff_1g_58; both bad cases rejected
+drc_sample_64,2026-12-24,4fb0782 (GDS of full_signoff_58),signoff (drc --seed 1 to 8),,,,,,,eight seeded draws each pass; with the whole and release runs 221 of 330 windows checked; 109 never drawn (29 over 90% on macros; 58 partly on macros; 22 on logic only); see drc_sample_64.txt

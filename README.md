@@ -8,20 +8,123 @@ every closed epoch to the replication link once all of its local writes have
 completed. The remote site applies an epoch only at its commit, so it always holds a
 state that the primary held at an epoch boundary.
 
-The block is one flat level, `piculet_cgj`, in ASAP7 at 900 MHz (`clk`) with the
-link side at 781.25 MHz (`rclk`): 48 group contexts, about 66,000 cells and 14 SRAM
+The block is one flat level, `piculet_cgj`, in ASAP7 at two speed grades of `clk`,
+900 MHz and 1 GHz, with the link side at 781.25 MHz (`rclk`) in both: 48 group
+contexts, about 65,000 cells and 14 SRAM
 macros (eight scoreboard ways and four descriptor-store banks of 256x64, two list-head
 memories of 64x28).
 
 <img src="doc/layout.png" alt="routed layout" width="420">
 
-The routed layout of release 1.2 (`full_signoff_47`): the scoreboard ways (W) and the descriptor-store
+The routed layout of release 1.3 (`full_signoff_58`): the scoreboard ways (W) and the descriptor-store
 banks (S) stand along the north edge, the list-head
 memories below the centre, and the logic fills the channels and the south half. The
 grey levels are cell density, the thin lines the M8 and M9 supply straps, and the
 dots the bumps.
 
 ## Status
+
+**Release 1.3, signed off at 900 MHz and at 1 GHz** (version 1.3, runs of 2026-12-24).
+Release 1.3 adds a 1 GHz speed grade. One netlist, one routed database and one GDS
+are closed at 1 GHz and signed off twice: as `piculet_cgj` under the unchanged limits
+of the 900 MHz grade (`signoff/piculet_cgj.toml`) and as `piculet_cgj_1g` under the
+limits of the 1 GHz grade (`signoff/piculet_cgj_1g.toml`, whose design description
+`design_1g.json` runs `clk` at 1.000 ns). Function, ports, macros, `NUM_GROUPS` 48,
+the outline, the bumps, the power grid and every cycle count are those of release
+1.2, and the locked testbench is unchanged. Each grade has a short constraints file
+(`constraints/grade_900.sdc`, `constraints/grade_1g.sdc`) that sets the clock periods
+and is read ahead of the functional and MBIST constraints. Those derive the crossing
+bound (the shorter period), the reset assertion bounds (two periods) and the
+half-period port budgets from it (finding R13-1), and the project's bound check
+rejects 1 GHz constraints that keep the 1,111 ps crossing bound. The flow reads the
+1 GHz grade from synthesis on.
+
+The grade closed in one attempt, in cells and with no RTL change
+([the closure record](runs/closure_1g_59.rst)). Release 1.2's own layout already met
+1.000 ns by +10.6 ps ([the path report by class](runs/path_classes_55.txt)), and the
+rebuild with the 1 GHz constraints in the flow gave +116.8 ps at 1 GHz and +216.4 ps
+at 900 MHz. A fresh clone of 4fb0782 (whose RTL, flow and constraints are the
+release's) was built from an empty build folder, brought to d102686, and run with
+`make signoff THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8 EQUIV_THREADS=8
+SIGNOFF_FLAGS=--record`, which rebuilt nothing. Both whole runs gave SIGNOFF PASS
+with 28 checks: `full_signoff_58` at 900 MHz (44 minutes) and `full_signoff_1g_58` at
+1 GHz (32 minutes), one after the other on the same build. The sign-off command's release runs on the same build gave SIGNOFF PASS at both
+grades with 29 checks and the record check's 21 items all passing: `release_1_3` at
+900 MHz (commit 5b520be, 50 minutes) and `release_1_3_1g` at 1 GHz (commit 466e19e,
+42 minutes), see [the release record](runs/release_1_3.rst). On the own bench
+alone, as the release binds, each default draw caught 26 of 30 and 19 of 20.
+CI from a clean clone of dbb3029 with an empty HOME (`.ci/run`, `make ci`, run
+`ci_clone_62`) exited 0 in 35.9 minutes. The figures of
+both grades are in [runs/signoff.csv](runs/signoff.csv) under their names, and the
+own checks' figures below name their runs.
+
+| figure | target | 900 MHz, release 1.2 | 900 MHz, release 1.3 | 1 GHz, release 1.3 |
+| --- | --- | --- | --- | --- |
+| setup at SS 0.63 V 100 C, 5% OCV, every mode | slack 0 or more | +0.122 ns at 1.111 ns | +0.216 ns at 1.111 ns | +0.117 ns at 1.000 ns |
+| hold at FF, every mode | slack 0 or more | +0.0073 ns | +0.0071 ns | +0.0071 ns |
+| clk setup at SS and hold at FF, own flat timing | 0 or more | +121.2 and +2.6 ps | +206.5 and +4.7 ps | +95.5 and +4.7 ps |
+| rclk setup at SS and hold at FF, own flat timing | 0 or more | +260.4 and +12.7 ps | +258.2 and +12.9 ps | +258.2 and +12.9 ps |
+| clock-gate enables, setup at SS and hold at FF | 0 or more | +159.1 and +13.3 ps | +264.3 and +35.3 ps | +153.3 and +35.3 ps |
+| clk skew at flops through the gates, SS, TT, FF | 80 ps | 35.2, 28.9, 27.7 ps | 26.1, 25.6, 27.0 ps | the same tree |
+| SLVT share of cells | 35% | 1.3% | 4.5% (3,349 of 74,334) | the same cells |
+| static IR drop at the grade's virus power, VDD and VSS | 2.4% | 1.85% and 1.94% | 1.85% (12.9 mV) and 1.93% (13.5 mV) | 2.04% (14.3 mV) and 2.14% (15.0 mV) |
+| virus power, sign-off power run | reported | 50.28 mW | 50.13 mW | 55.48 mW |
+| virus over MBIST and over scan shift, own power check | 5% | 45.5, 42.9 (+6.2%), 11.6 mW | 45.4, 42.8 (+6.0%), 11.6 mW | 50.1, 47.4 (+5.7%), 11.6 mW |
+| idle power; clk flops behind a gate | 15 mW; 85% | 9.57 mW; 98.2% | 9.5 mW (4.2 mW by Liberty); 98.2% | 10.3 mW (4.4 mW by Liberty); 98.2% |
+| region operations per 1,000 cycles, locked testbench | 500 | 500 | 500 | 500 |
+| one-record epochs over 16 groups, locked testbench | 250 | 314 | 314 | 313 |
+| one-record epochs over 16 and 4 groups in turn, release 1.2 testbench | 250 each | 312 and 267 | 312 and 267 | 310 and 266 |
+| one-record epochs over 1 and 2 groups; in bursts | reported | 62 and 125; 62 to 102 | 62 and 125; 62 to 102 | 62 and 125; 62 to 100 |
+| journal latency, also from an idle engine | 7 cycles | 6; 5 to 6 | 6; 5 to 6 | 6; 5 to 6 |
+| MBIST on the final netlist; scan shift | under 3,000 cycles, 14 of 14; every chain | 2,563, 14 of 14; 16 chains | 2,563, 14 of 14, faults flagged; 16 chains, 13,714 flops | the same netlist |
+| cells; die area; utilization | 100,000; 31,365 um2; reported | 66,343; 31,365; 64.6% | 65,404; 31,365; 64.3% | the same layout |
+| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught, default draw, 30 and 20 | 26 and 14 | 27 and 20 | 27 and 20 | 27 and 20 |
+
+The 900 MHz columns of release 1.2 are `full_signoff_47` and the runs named in its
+status below. For release 1.3, sign-off's figures are from `full_signoff_58` and
+`full_signoff_1g_58`; the own flat timing, gate timing, power check and power split
+from `own_checks_61` on the same build; skew, SLVT, MBIST, scan and the IR maps from
+the own checks of `make signoff` in that build; the release 1.2 testbench's rates
+from `throughput_41` (900 MHz, the same RTL) and `throughput_1g_56` (1 GHz). The
+IR maps of both rails at 1 GHz are in [runs/pictures](runs/pictures), with the worst
+VDD point at (127.6, 56.1) um by the open list-head memory and the worst VSS point at
+(88.7, 55.7) um by the closing one, as in release 1.2. At 2.14% the drop stays under
+the 2.3% that would have called for vias and short straps over those two memories,
+so the grid is unchanged (R13-2).
+
+The 1 GHz runs of the release 1.2 testbench have bounds of their own, set just under
+the 1 GHz measurement (300 over 16 groups and 258 over four in turn), and the 900 MHz
+runs keep theirs. The locked MBIST and unknown-after-reset benches stay at 1.111 ns,
+because they check function in zero-delay simulation, where the period enters only
+through the ratio of the two clocks. The own power check's MBIST figure at 1 GHz comes
+from an MBIST run at 1.000 ns in `tb/mbist_power_1g.sv` (R13-5).
+
+The hand-off folder of the release build (`make handoff`, run `handoff_63`) carries
+the mode constraints of both grades and the port timing through the Liberty views
+read at both grades, and the [integration notes](doc/integration.rst) give port
+slack and clock arrivals at both.
+
+How to build release 1.2: `git worktree add ../piculet-1.2 62c0873`, then in that
+folder, with an empty `build/`, `make signoff THREADS=8 SYNTH_THREADS=8
+LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`, and `signoff run
+signoff/piculet_cgj.toml --release` on that build.
+
+### Closed in release 1.3
+
+- The 1 GHz grade, signed off on the same netlist, layout and GDS as the 900 MHz
+  grade, with the bounds of both grades derived from each grade's period (R13-1 to
+  R13-5).
+- Default mutants 3 and 7 and `--seed 7` mutant 26, which survived every bench of
+  release 1.2, are killed by the survivors testbench (`tests/survivors/`, commit
+  dbb3029, after the release commits), each run
+  seen to fail with its mutant planted. With it the default draw catches 29 of 30
+  and 20 of 20, `--seed 7` 29 of 30 and 16 of 20, and `--seed 11` 29 of 30 and 20 of 20
+  (`mutant_draws_60`, release RTL).
+- DRC on the release GDS: eight seeded draws beside the whole and release runs, each
+  passing, checked 221 of the 330 windows (`drc_sample_64`); see Known misses.
+
+### Release 1.2
 
 **Release 1.2, signed off** (version 1.2, commit 62c0873, runs of 2026-12-24).
 Release 1.2 lifts the rate of one-record epochs, where every write closes its
@@ -111,7 +214,7 @@ and `runs/` holds the records and report excerpts of the whole runs. The hand-of
 views of the release 1.2 build were written and checked by `make handoff` (run
 `handoff_49`), and the [integration notes](doc/integration.rst) give their use.
 
-### Closed in release 1.2
+#### Closed in release 1.2
 
 - One-record epochs: 314 per 1,000 cycles over 16 groups and 267 over four in turn,
   against 178 and 177 (DR-13 for four groups and more, R12-1, R12-2).
@@ -256,21 +359,19 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   port until a commit comes back. The plan had allowed a group more closed epochs;
   the locked testbench's reference model fails a journal word taken while a group
   holds three, so the bound stays (finding M-5).
-- Two mutants of the default draw survive on every bench. Mutant 3 (bit 1 of the
-  release table's count read as 0 in its empty flag) lets a write that waits for
-  slots close a further group while the table holds exactly two epochs whose
-  closing slots have gone, which a port-level run could show as an extra engine
-  close but none does yet. Mutant 7 (way 5's scrub queue inverting its tag compare)
-  frees the closing slot of an epoch whose scrub waits in way 5, but it also holds
-  every other place's closing free while way 5 holds anything, so in the held-scrub
-  runs the group never comes round to the held epoch's value; a planted copy passed
-  `held_scrub` at places 1, 3, 5 and 6. At the release, where the bars hold on the own
-  bench alone, the default draw caught exactly the 26 of 30 that the bar asks for.
+- Default mutants 3 and 7 and `--seed 7` mutant 26 are killed only by the survivors
+  testbench (`tests/survivors/`), which was added after the release runs began
+  (commit dbb3029), so the release runs' mutant figures do not include it. Mutants 7
+  and 26 each change one compare of one queue entry and one tag (way 5, entry 3,
+  tag 5; way 2, entry 1, tag 5), not a whole way, and the scrub-order runs reach
+  that entry through the order in which the RTL places scrubs, which the ports do
+  not show. An RTL change could move the scrub off the entry; the runs' bad cases
+  would then fail and show it. The store-wait run rests on about 30 free slots
+  against the 32 that its write needs.
 - A lookup issued for a packet (default mutant 13) reads the ways in a cycle with no
   other access, and its data and the registers it loads are used only by writes and
   probes, which load them again, so no run at the ports can tell it apart.
-- In the `--seed 7` draw, mutant 26 (bit 2 of way 2's queued scrub tags read as 0)
-  survives the held-scrub runs as mutant 7 does. Mutants 15 (the test pin of a
+- In the `--seed 7` draw, mutants 15 (the test pin of a
   scoreboard quad's gate tied high), 96 (an ingress enable bank's gate held open),
   98 (a group bank's gate opened by every taken commit) and 104 (the open list read
   in every cycle) change only power, since the flops behind those gates keep their
@@ -287,7 +388,8 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   eviction, which legitimately differ with the release's timing, are in neither; the
   locked testbench and the port-level runs with the reference model cover them. No
   lockstep run produced a repeat at the remote site.
-- The virus leads MBIST by 6.2% in the own power check, close to the 5% bar, because
+- The virus leads MBIST by 6.0% in the own power check at 900 MHz and 5.7% at 1 GHz,
+  close to the 5% bar, because
   MBIST keeps every macro clocked while the virus leaves the scoreboard quads' gates
   closed in 12% of its cycles.
 - The MBIST controller's gates open on the `mbist_en` pin as well as on its
@@ -305,14 +407,15 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   elsewhere is caught only where another run happens to reach it.
 - The `+test=scrub_push` gating run rests on the release walk's timing: a scrub push
   meets a write-back only when the walk's read is not held by a record write.
-- The sampled DRC deck checked 227 of the die's 330 windows on the release 1.2 GDS,
-  in the whole run, the release run and nine seeded draws (`drc_sample_48`), each
-  passing. The other 103 were never drawn, 84 of them on or partly on macros and 19
-  on logic only ([the windows](runs/drc_sample_48.txt)), so the aim of drawing every
-  window that holds logic was not reached; a draw took about 21 minutes on this
-  machine under load.
-- Utilization is 64.6% routed (58.4% at the floorplan) against 62.0% in release 1.1,
-  in the same outline, and setup slack +0.122 ns against +0.142 ns. The floorplan
+- The sampled DRC deck checked 221 of the die's 330 windows on the release 1.3 GDS,
+  in the whole runs, the release runs and eight seeded draws (`drc_sample_64`), each
+  passing. The other 109 were never drawn: 29 over 90% on macros, 58 partly on
+  macros and 22 on logic only, each listed by position in
+  [the windows](runs/drc_sample_64.txt). The aim of drawing every window that holds
+  logic was not reached, because the draws pick windows at random, the last ones
+  added 6 to 8 new windows each, and a draw took 23 to 31 minutes under the load of
+  the release runs.
+- Utilization is 64.3% routed in the outline of release 1.0. The floorplan
   check now holds the core to the outline fixed at RTL freeze and the floorplan
   utilization to at least the freeze's 56%, with no upper bound: the outline is
   fixed, and routability is judged by the router and the sign-off run.
@@ -323,7 +426,25 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
 - The global router logs no overflow figure, so the run table cannot give one for
   any layout run; no run's detailed router left a marker.
 - SRAM timing and power rest on the kit's typical-only views, and the 64x28 memories
-  are analysed at Liberty's 2.56 mW, four times the specification's 0.6 mW.
+  are analysed at Liberty's 2.56 mW at 900 MHz (2.84 mW at 1 GHz), about four times
+  the specification's figure.
+- SLVT is 4.5% of the cells at release 1.3, against 1.3% in release 1.2, because
+  synthesis to 1.000 ns picks faster cells across the group-context update and the
+  clock-gate enables, most of them on paths with well over 100 ps of slack
+  ([the closure record](runs/closure_1g_59.rst)). No recovery of leakage by slack
+  was run.
+- The own flat timing (`make clock-slack`) and the path report read the port budgets
+  before the parasitics, so their worst `clk` setup at 1 GHz (+95.5 ps, on
+  `jrn_data`) is 21 ps below sign-off's +116.8 ps. They are figures of the project;
+  sign-off's slack is the one that is signed off.
+- At 1 GHz four groups in turn can settle at one operation every four cycles, exactly
+  250 per 1,000 cycles: 2 of 96 windows over seeds 1 to 6 did so (seed 2's first and
+  seed 5's fourteenth), against the 1 GHz bound of 258, which the sign-off runs' seed
+  1 meets. At 900 MHz the same windows all gave 267 or 268. The cause was not found
+  ([the record](runs/throughput_1g_56.rst)).
+- The whole runs with `--record` ran at d102686 and the release runs at later
+  commits, on the same build. Between them only the release 1.2 testbench's 1 GHz
+  bounds, the own checks, the documents and the recorded figures changed.
 
 ## Using the repository
 
@@ -337,10 +458,10 @@ the synthesized and placed netlists with the RTL, the sign-off command's early c
 the placed DEF at both grades, the floorplan and scan target check, the crossing and
 reset bounds of every mode and grade, the own checks' bad-input cases that need no clock
 tree, the clock gating checks and the release 1.2 testbench with their bad cases.
-It took 15.4 minutes on 8 threads from a clean clone of d43c231 with an empty HOME
-(run `ci_clone_54`), before the runs of the 1 GHz grade were added.
+It took 35.9 minutes on 8 threads from a clean clone of dbb3029 with an empty HOME
+(run `ci_clone_62`), beside the release runs.
 
-    make signoff     # every stage to GDS, then the whole sign-off and the own checks
+    make signoff     # every stage to GDS, then the whole sign-off at both grades and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
                      # corner, netlist, SDC per mode, virus activity, IR maps, manifest
     make drc-sample  # further draws of the sampled DRC deck on the final GDS
@@ -350,6 +471,8 @@ It took 15.4 minutes on 8 threads from a clean clone of d43c231 with an empty HO
     make check-power-1g power-split-1g  # the own power check and the split at 1 GHz,
                      # the sims at 1.000 ns (the plain targets are the 900 MHz grade's)
     make gate-timing # worst clock-gate enable setup and hold, SRAM read and input hold
+    make path-classes # worst setup paths by class at SS, at the grade of SDC_GRADE
+    make survivors-checks survivors-checks-bad  # the survivors testbench and its planted mutants
     make check-bounds check-bounds-bad  # crossing and reset bounds of every mode and grade,
                      # and the 1 GHz constraints with the crossing bound left at 1111 ps
     make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
@@ -383,13 +506,14 @@ go to `build/`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, the reference model, the SRAM models and the own checks' benches |
 | `model/` | the Murphi models of the journal protocol and the lookup pipeline |
-| `constraints/` | one SDC per mode: `func`, `shift`, `mbist` |
+| `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and one per speed grade (`grade_900`, `grade_1g`), read ahead of `func` and `mbist` |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the own checks, the GDS merge and small scripts of the flow |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configuration of each grade, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, integration notes and the review table |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the bad inputs of the own checks |
 | `tests/gating/` | the clock gating testbench, its checks and their bad cases |
 | `tests/release12/` | the release 1.2 testbench (one-record throughput, the table of seven, held scrubs, resets around the marker) and its bad cases |
+| `tests/survivors/` | the survivors testbench (the release table's empty flag under a store wait, scrub order at one queue entry) and its planted mutants |
