@@ -37,7 +37,9 @@ define update_stamp
 endef
 
 # Synthesis
-$(BUILD)/synth.sha: private STAMP_EXTRA = $(PARAMETERS)
+# Thread counts are part of each stage's inputs, because the tools repeat a result exactly
+# only at the same count.
+$(BUILD)/synth.sha: private STAMP_EXTRA = $(PARAMETERS) threads=$(SYNTH_THREADS)
 $(BUILD)/synth.sha: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(update_stamp)
 
@@ -59,18 +61,21 @@ synth-units: $(BUILD)/synth.sha
 # Layout stages
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(LAYOUT_THREADS) SDC="$(SDC_FUNC)" NETLIST=$(BUILD)/synth/synth.v
 
-$(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/floorplan.sha: private STAMP_EXTRA = threads=$(LAYOUT_THREADS)
+$(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 	@! grep -E '$(LAYOUT_LOG_FAULTS)' $(BUILD)/floorplan.log
 
+$(BUILD)/pdn.sha: private STAMP_EXTRA = threads=$(LAYOUT_THREADS)
 $(BUILD)/pdn.sha: $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sha
 	$(LAYOUT_ENV) $(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
 	@! grep -E '$(LAYOUT_LOG_FAULTS)' $(BUILD)/pdn.log
 
+$(BUILD)/place.sha: private STAMP_EXTRA = threads=$(LAYOUT_THREADS)
 $(BUILD)/place.sha: $(BUILD)/pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/place.odb: $(BUILD)/place.sha
@@ -144,6 +149,7 @@ ci-checks-bad: $(BUILD)/place.odb
 	$(MAKE) check-scan-bad SCAN_NETLIST=$(BUILD)/place.v
 	$(MAKE) check-mbist-bad MBIST_NETLIST=$(BUILD)/place.v
 	$(MAKE) check-xcheck-bad check-cell-mix-bad check-ir-maps-bad
+	$(MAKE) check-spares check-spares-bad SPARES_DEF=$(BUILD)/place.def SPARES_ROUTED=
 
 # The crossing and reset bounds of both grades, read on the placed layout
 ci-bounds: $(BUILD)/place.odb

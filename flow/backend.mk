@@ -11,7 +11,7 @@ VIEWS_DIR := $(BUILD)/views
 
 # Clock tree
 # LAYOUT_CTS_OPTIONS holds the tree builder's own options, from the tool settings.
-$(BUILD)/cts.sha: private STAMP_EXTRA = $(LAYOUT_CTS_OPTIONS)
+$(BUILD)/cts.sha: private STAMP_EXTRA = $(LAYOUT_CTS_OPTIONS) threads=$(LAYOUT_THREADS)
 $(BUILD)/cts.sha: $(BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
@@ -20,6 +20,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	@grep -E '^cts: (slow|fast|clk|rclk) ' $(BUILD)/cts.log
 
 # Routing
+$(BUILD)/route.sha: private STAMP_EXTRA = threads=$(LAYOUT_THREADS)
 $(BUILD)/route.sha: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/route.odb: $(BUILD)/route.sha
@@ -39,7 +40,7 @@ ECO_MODE_FILES := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constr
 ECO_ENV = $(LAYOUT_ENV) MODE_SDCS="$(ECO_MODE_SDCS)" ECO_STRAPS="$(ECO_STRAPS)" \
   ECO_OPTIONS="$(LAYOUT_ECO_OPTIONS)" ECO_HOLD_OPTIONS="$(LAYOUT_ECO_HOLD_OPTIONS)"
 
-$(BUILD)/eco.sha: private STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS)
+$(BUILD)/eco.sha: private STAMP_EXTRA = $(ECO_STRAPS) $(LAYOUT_ECO_OPTIONS) $(LAYOUT_ECO_HOLD_OPTIONS) threads=$(LAYOUT_THREADS)
 $(BUILD)/eco.sha: $(BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(ECO_MODE_FILES) $(ECO_STRAPS) FORCE
 	$(update_stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
@@ -71,6 +72,7 @@ eco-cases: $(BUILD)/route.odb
 	  || { echo "ECO did not draw and route the strap list"; cat $(ECO_CASES_DIR)/straps/eco.summary; exit 1; }
 
 # Fillers and the routed DEF
+$(BUILD)/finish.sha: private STAMP_EXTRA = threads=$(LAYOUT_THREADS)
 $(BUILD)/finish.sha: $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(update_stamp)
 $(BUILD)/final.def: $(BUILD)/finish.sha

@@ -131,7 +131,7 @@ report_stage_timing cts_tree
 # Slew is repaired with a margin and hold with one, because routing and extraction slow
 # long nets and move the fast corner.
 set slew_margin 20
-set hold_margin 10
+set hold_margin 16
 repair_design -slew_margin $slew_margin
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement

@@ -87,15 +87,22 @@ proc timing_figures {} {
   return $figures
 }
 
-# Counts of negative slacks by kind, over every scene, and of limit violations
+# Hold floor in ps
+# Later metal-only changes can add no delay cell, so the base keeps some hold slack in hand at
+# every corner. Sign-off is to show at least 10 ps, and its extraction differs from the flow's
+# by a few ps either way.
+set hold_target 12
+
+# Counts of slacks under their floor by kind, over every scene, and of limit violations
 proc misses {figures kind} {
-  global views
+  global views hold_target
   if {$kind eq "limits"} {
     return [tcl::mathop::+ {*}[dict values [dict get $figures limits]]]
   }
+  set floor [expr {$kind eq "hold" ? $hold_target : 0}]
   set count 0
   foreach view $views {
-    if {[dict get $figures [lindex $view 2] $kind] < 0} {
+    if {[dict get $figures [lindex $view 2] $kind] < $floor} {
       incr count
     }
   }
@@ -596,7 +603,7 @@ if {![llength $strap_items] && [all_misses $before] == 0} {
   # ECO_OPTIONS and ECO_HOLD_OPTIONS hold the repair's own options from the tool settings,
   # which keep the placed cells where they are and pad only the ends that miss hold.
   set setup_margin 5
-  set hold_margin 3
+  set hold_margin [expr {$hold_target + 2}]
   set most_rounds 3
   set tool_options [expr {[info exists ::env(ECO_OPTIONS)] ? $::env(ECO_OPTIONS) : ""}]
   set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
@@ -670,7 +677,7 @@ foreach name {eco_before eco} {
   close $skew_file
 }
 lappend lines ""
-lappend lines "misses: scenes with negative setup or hold slack, and pins over a limit"
+lappend lines "misses: scenes with negative setup slack or hold slack under $hold_target ps, and pins over a limit"
 lappend lines [format "%-20s %d" "misses before" [all_misses $before]]
 lappend lines [format "%-20s %d" "misses after" [all_misses $after]]
 lappend lines [format "%-20s %d s" runtime [expr {[clock seconds] - $start_seconds}]]

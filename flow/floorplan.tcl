@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 
 read_lefs
 read_libraries
@@ -181,6 +182,14 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 # Taps and row halos
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Spare cells
+# Fixed before placement, so that the placer fills around them; the spare flops are scan
+# flops already and join the chains when they are stitched.
+set spare_file [open $build_dir/spare_groups.txt w]
+puts $spare_file "group x_um y_um cells rclk_flops"
+puts $spare_file [join [place_spare_groups] "\n"]
+close $spare_file
 
 # Scan flops
 swap_scan_flops

@@ -11,7 +11,7 @@ report_stage_timing global_route
 
 # Repair on global routes
 set slew_margin 20
-set hold_margin 10
+set hold_margin 16
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup_margin 0 -hold_margin $hold_margin

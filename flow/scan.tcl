@@ -33,6 +33,7 @@ proc swap_scan_flops {} {
     set master [[$inst getMaster] getName]
     if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} continue
     if {![dict exists $scan_twins $base]} {
+      if {[[$inst getMaster] findMTerm SI] ne "NULL"} continue
       if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
         lappend kept "[$inst getName] ($master)"
       }

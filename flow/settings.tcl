@@ -77,6 +77,29 @@ set scan_twins {
   DFFLQNx3 SDFLx3
 }
 
+# Spare cells
+# One group per spare_pitch square, half a pitch off the tap columns; each group spreads over
+# a few rows within spare_group_width. Kinds, masters and counts; the two east columns of groups
+# adds rclk flops.
+set spare_pitch 25.0
+set spare_reach 18.0
+set spare_group_width 4.0
+set spare_vt R
+set spare_cells {
+  dff SDFHx1 2
+  inv INVx3 2
+  buf BUFx4 2
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  and2 AND2x2 1
+  or2 OR2x2 1
+  xor2 XOR2x1 1
+  aoi21 AOI21x1 2
+  oai21 OAI21x1 2
+  aoi22 AOI22x1 2
+}
+set spare_rclk_flops 2
+
 # Placement
 set place_density 0.62
 set place_seed 1

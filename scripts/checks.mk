@@ -23,18 +23,22 @@ IR_RUN ?= build/signoff/full
 IR_DEF ?= $(BUILD)/final.def
 POWER_DB ?= $(BUILD)/final.odb
 BOUNDS_DB ?= $(BUILD)/place.odb
+SPARES_DEF ?= $(BUILD)/final.def
+# On a layout with its clock tree, each spare flop's clock is traced back to the port
+SPARES_ROUTED ?= --routed
 
 .PHONY: clock-slack gate-timing path-classes checks checks-bad check-scan check-scan-bad check-mbist check-mbist-bad check-xcheck check-xcheck-rtl \
 	check-xcheck-synth check-xcheck-final check-xcheck-bad check-skew check-skew-bad check-cell-mix \
 	check-cell-mix-bad check-ir-maps check-ir-maps-bad check-power check-power-bad power-split power-split-bad \
 	check-bounds check-bounds-bad check-power-1g check-power-1g-bad mbist-power-1g-bad power-grade-bad power-split-1g \
-	power-split-1g-bad power-split-config-bad
+	power-split-1g-bad power-split-config-bad check-spares check-spares-bad
 
 # Each check writes one PASS or FAIL line to $(CHECK_BUILD)/NAME.result. Each *-bad target
 # passes only if its check rejects a bad input for the expected reason.
-checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-power-1g check-bounds
+checks: check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-power-1g check-bounds \
+	check-spares
 checks-bad: check-scan-bad check-mbist-bad check-xcheck-bad check-skew-bad check-cell-mix-bad check-ir-maps-bad \
-	check-power-bad check-power-1g-bad check-bounds-bad
+	check-power-bad check-power-1g-bad check-bounds-bad check-spares-bad
 
 # Kit cell models for simulation
 # Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
@@ -137,6 +141,28 @@ check-cell-mix-bad:
 	@grep -q '^FAIL SLVT share [0-9.]*%' $(CHECK_BUILD)/cell_mix_bad.result \
 	  && echo "cell mix check rejected the SLVT-heavy layout: $$(cat $(CHECK_BUILD)/cell_mix_bad.result)" \
 	  || { echo "cell mix check did not reject the SLVT-heavy layout: $$(cat $(CHECK_BUILD)/cell_mix_bad.result)"; exit 1; }
+
+# Spare groups: contents, ties, open outputs, clocks, chains and the reach of the groups
+SPARES_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl --chains $(SCAN_CHAINS)
+check-spares:
+	@mkdir -p $(CHECK_BUILD)
+	@$(SPARES_CHECK) --def $(SPARES_DEF) $(SPARES_ROUTED) > $(CHECK_BUILD)/spares.log 2>&1; status=$$?; \
+	  cat $(CHECK_BUILD)/spares.log; tail -1 $(CHECK_BUILD)/spares.log > $(CHECK_BUILD)/spares.result; exit $$status
+
+# Two bad layouts made from the checked one: a group taken out of the channel of the centre
+# quad, which leaves its logic beyond the reach, and a group without its XOR gate
+check-spares-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@awk '!/^ *- spare_x108_y089_/' $(SPARES_DEF) > $(CHECK_BUILD)/spares_group_gone.def
+	@awk '!/^ *- spare_x108_y089_xor2_0 /' $(SPARES_DEF) > $(CHECK_BUILD)/spares_no_xor.def
+	@for case in group_gone:'from the nearest group, over' no_xor:'holds 0 xor2'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if $(SPARES_CHECK) --def $(CHECK_BUILD)/spares_$$name.def $(SPARES_ROUTED) > $(CHECK_BUILD)/spares_$$name.log 2>&1; then \
+	    echo "spare check passed the layout $$name"; exit 1; fi; \
+	  grep -q "$$reason" $(CHECK_BUILD)/spares_$$name.log \
+	    && echo "spare check rejected the layout $$name: $$(grep -m1 "$$reason" $(CHECK_BUILD)/spares_$$name.log)" \
+	    || { echo "spare check rejected the layout $$name for another reason"; cat $(CHECK_BUILD)/spares_$$name.log; exit 1; }; \
+	done
 
 # IR maps of both rails from a sign-off run
 check-ir-maps:
