@@ -658,3 +658,89 @@ the port budgets in ps, the half-period test and status ports, the
 uncertainties and the IR share correctly. It suggested a locked goal for the
 one-record rate. That rate is a target of a late change, so it stays a target
 of the release and a figure of the locked testbench, and is not locked.
+
+Review of the ECO-ready base (release 1.4)
+------------------------------------------
+
+The plan of release 1.4 (spare cells and a scripted metal-only ECO stage, in
+the Release 1.4 section of the plan) was reviewed in one round before its
+layout was built, with the requirements, the plan, the built design's
+documents and flow, and the sign-off command's help. The findings and their
+fixes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - The base database is rebuilt by make, not committed, and the flow
+       repeats exactly only at the same thread counts and tool versions (the
+       releases were built with 8 threads, the Makefile defaults to 4). A
+       change applied to a base rebuilt with other settings lands on another
+       placement with other generated names, and ``[frozen]`` still passes,
+       because it compares with that same rebuilt base, so the new metal
+       would not fit the released base layers.
+     - serious
+     - The release records a fingerprint of the base (netlist, DEF components
+       and pins, routed nets) with the thread counts and tool versions. The
+       ECO target builds the base with those settings and stops unless it
+       matches. Thread counts are part of every stage's inputs. Change files
+       use stable names only.
+     - the ECO target from a fresh clone, and its bad case, a base built at
+       another thread count, which must be rejected
+   * - R14-2
+     - An incremental detailed route on a routed block can move neighbouring
+       wires and clock routing, and the flow's answer to a pin-access stop
+       is to destroy every signal wire. Clock branches in the crowded
+       cycle-3 channel would be rerouted while hold at FF is +7.1 ps, and a
+       metal-only change can add no delay cell. The ``clock_tree`` keep
+       compares cells, places and sinks, not wires, so ``[frozen]`` would
+       pass a whole-die reroute.
+     - serious
+     - The stage routes only the change's nets with every other net held and
+       never falls back to a full reroute. The nets rerouted are bounded as a
+       target of the change. The project's DEF comparison fails unless
+       exactly the change's nets differ and the clock nets are untouched.
+       The base keeps at least 10 ps of hold at FF in every mode.
+     - the trial's DEF comparison and its bad case (a predecessor DEF with
+       one other net moved); hold in the base's whole sign-off at both grades
+   * - R14-3
+     - Applying every change to the base alone fails at the second change. It
+       loses the first change's wiring, can take the same spare, and proves
+       equivalence against RTL without the first change's patch.
+     - serious
+     - Changes form an ordered chain, each naming its predecessor, with
+       patches stacked and spares recorded by name. The trial is a branch
+       that nothing builds on.
+     - no test until a second change; the trial's folder names the base as
+       its predecessor
+   * - R14-4
+     - The plan told sign-off's structure and equivalence checks about the
+       spares by name. Structure findings concern ports, and spares that
+       nothing reads are not observable in functional mode, so such entries
+       match nothing, and an entry that matches nothing fails.
+     - serious
+     - No entry for the spares unless a check reports them, and then the
+       narrowest names.
+     - the base's whole sign-off at both grades
+   * - R14-5
+     - The sampled DRC deck draws 66 of the 330 windows and both grades draw
+       the same ones, so a change's new metal may never be checked.
+     - serious
+     - The change's record lists every window that a rerouted net crosses,
+       and the change passes only once seeded draws have covered each of
+       them.
+     - the trial's DRC draws
+
+Minor findings, taken into the plan: the east groups hold ``clk`` flops as
+well as ``rclk`` ones; each group holds gates enough to copy two gated flops
+with a synchronous reset (AOI22 added); a change at a port respects the port
+buffer's ``dont_touch``; the stage writes its outputs before extraction; the
+spare grid is offset from the tap columns; the clocked spares cost some tenths
+of a mW, carried by the virus and MBIST alike; the trial also keeps
+``logic``.
