@@ -62,3 +62,4 @@ release_1_3_1g,2026-12-24,466e19e on the full_signoff_58 build,signoff --release
 ci_clone_62,2026-12-24,dbb3029 (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME: function checks and early check at both grades; bound check and its bad case; survivors gating and release 1.2 checks with their bad cases; flow through placement; equivalence; exit 0 in 35.9 min under the load of the release runs
 handoff_63,2026-12-24,dbb3029 on the full_signoff_58 build,make handoff,,,,,,,22 files; LEF abstract; Liberty and SPEF at SS TT FF; func shift mbist constraints at 1 GHz and func mbist at 900 MHz; port timing through the views within 0.42 ps of flat timing at both grades; IR maps of full_signoff_1g_58; both bad cases rejected
 drc_sample_64,2026-12-24,4fb0782 (GDS of full_signoff_58),signoff (drc --seed 1 to 8),,,,,,,eight seeded draws each pass; with the whole and release runs 221 of 330 windows checked; 109 never drawn (29 over 90% on macros; 58 partly on macros; 22 on logic only); see drc_sample_64.txt
+fourgroup_phase_65,2026-12-24,f7209cd RTL (release 1.2 RTL),release 1.2 testbench (4 groups in turn at 1.000 and 1.111 ns),,,,,,,the 250 windows (seed 2 window 0 and seed 5 window 13 at 1.000 ns) are one round of 8 operations in 32 cycles (25 rclk cycles) in which group 5 is cancelled twice and waits for its older commit (7-cycle return each time); a phase of the two clocks and no RTL fault; 96 windows lowest 250 (2 windows) and otherwise 266 to 268 at 1.000 ns and 267 to 268 at 1.111 ns; 1 GHz bound over 4 groups in turn set to 250; see fourgroup_phase_65.rst

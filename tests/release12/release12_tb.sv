@@ -658,15 +658,16 @@ module release12_tb;
   // the release 1.2 RTL (8ef4588): 62, 125, 267, 312 and 313 in turn and 62, 98, 98, 98 and 102
   // in bursts. At 1.000 ns on the release 1.2 RTL: 62, 125, 266, 310 and 312 in turn and 62,
   // 96, 96, 96 and 100 in bursts. The specification asks for at least 250 from four groups in
-  // turn up at either grade. Seeds 2 to 10 gave the same to within 1, except that at 1.000 ns
-  // four groups in turn can settle at one operation every four cycles (250), as in seed 2's
-  // first window and seed 5's fourteenth, so that bound holds for seed 1 and not every seed.
+  // turn up at either grade. Seeds 2 to 10 gave the same to within 1, except four groups in
+  // turn at 1.000 ns.
   function automatic int throughput_bound(int groups, string pattern, bit grade_1g);
     if (pattern == "turns") begin
       case (groups)
         1:       return 60;
         2:       return 120;
-        4:       return 258;
+        // At 1.000 ns four groups in turn can lock into 8 operations every 32 cycles, which are
+        // exactly 25 rclk cycles, so that grade's bound is the specification's 250.
+        4:       return grade_1g ? 250 : 258;
         16:      return grade_1g ? 300 : 302;
         48:      return grade_1g ? 302 : 303;
         default: return 250;

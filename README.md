@@ -94,10 +94,11 @@ the 2.3% that would have called for vias and short straps over those two memorie
 so the grid is unchanged (R13-2).
 
 The 1 GHz runs of the release 1.2 testbench have bounds of their own, set just under
-the 1 GHz measurement (300 over 16 groups and 258 over four in turn), and the 900 MHz
-runs keep theirs. The locked MBIST and unknown-after-reset benches stay at 1.111 ns,
-because they check function in zero-delay simulation, where the period enters only
-through the ratio of the two clocks. The own power check's MBIST figure at 1 GHz comes
+the 1 GHz measurement (300 over 16 groups), or at the specification's 250 over four
+groups in turn, and the 900 MHz runs keep theirs. The locked MBIST and
+unknown-after-reset benches stay at 1.111 ns, because they check function in
+zero-delay simulation, where the period enters only through the ratio of the two
+clocks. The own power check's MBIST figure at 1 GHz comes
 from an MBIST run at 1.000 ns in `tb/mbist_power_1g.sv` (R13-5).
 
 The hand-off folder of the release build (`make handoff`, run `handoff_63`) carries
@@ -439,9 +440,11 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   sign-off's slack is the one that is signed off.
 - At 1 GHz four groups in turn can settle at one operation every four cycles, exactly
   250 per 1,000 cycles: 2 of 96 windows over seeds 1 to 6 did so (seed 2's first and
-  seed 5's fourteenth), against the 1 GHz bound of 258, which the sign-off runs' seed
-  1 meets. At 900 MHz the same windows all gave 267 or 268. The cause was not found
-  ([the record](runs/throughput_1g_56.rst)).
+  seed 5's fourteenth). At 1.000 ns, 32 `clk` cycles are exactly 25 `rclk` cycles, so
+  a round of 8 operations in 32 cycles meets both clocks at the same phase each time
+  and holds. It is a phase of the two clocks, not a fault of the RTL, and the 1 GHz
+  bound over four groups in turn is therefore the specification's 250. At 900 MHz the
+  same windows all gave 267 or 268 ([the record](runs/fourgroup_phase_65.rst)).
 - The whole runs with `--record` ran at d102686 and the release runs at later
   commits, on the same build. Between them only the release 1.2 testbench's 1 GHz
   bounds, the own checks, the documents and the recorded figures changed.
