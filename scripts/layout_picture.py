@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture for the README: cell density, macros, the M8 and M9 mesh and the bumps."""
+"""Layout picture for the README: cell density, macros, the M8 and M9 mesh, the bumps and the spare groups."""
 
 import argparse
 import os
@@ -19,6 +19,8 @@ SKIPPED = ("FILLER", "TAPCELL", "DECAP")
 MACROS = ("fakeram_256x64", "fakeram7_64x28")
 RAILS = {"VDD": "#d01010", "VSS": "#1030d0"}
 MACRO_COLOUR = "#d8a838"
+SPARE_COLOUR = "#10a040"
+SPARE_GROUP = re.compile(r"^(spare_x\d+_y\d+)_")
 LABELS = ((r"u_scoreboard\.g_way\[(\d+)\]", "W{}"), (r"u_store\.g_bank\[(\d+)\]\.u_high", "S{}H"),
           (r"u_store\.g_bank\[(\d+)\]\.u_low", "S{}L"), (r"u_list_heads\.u_(open|closing)", "{}"))
 
@@ -92,6 +94,16 @@ def grey(density):
     return f"#{level:02x}{level:02x}{level:02x}"
 
 
+def spare_groups(cells):
+    groups = {}
+    for name, x, y, w, h in cells:
+        match = SPARE_GROUP.match(name)
+        if match:
+            left, bottom, right, top = groups.get(match.group(1), (x, y, x + w, y + h))
+            groups[match.group(1)] = (min(left, x), min(bottom, y), max(right, x + w), max(top, y + h))
+    return groups
+
+
 def draw(die, core, cells, macros, straps, bumps):
     plot_h = (die[3] - die[1]) * SCALE
     width, height = (die[2] - die[0]) * SCALE + 2 * MARGIN, plot_h + MARGIN + 5 * FONT
@@ -161,6 +173,12 @@ def draw(die, core, cells, macros, straps, bumps):
         out.append(f'<circle cx="{cx:.1f}" cy="{cy:.1f}" r="9" fill="black"/>')
         out.append(f'<circle cx="{cx:.1f}" cy="{cy:.1f}" r="7" fill="{RAILS[net]}"/>')
 
+    # Spare groups, drawn larger than they are
+    groups = spare_groups(cells)
+    for left, bottom, right, top in groups.values():
+        out += frame(left - 1.5, bottom - 1.5, right + 1.5, top + 1.5, 0.6)
+        out.append(box(left - 0.9, bottom - 0.9, right + 0.9, top + 0.9, SPARE_COLOUR))
+
     # Legend and scale bar
     row = [MARGIN + plot_h + (0.8 + 1.35 * index) * FONT for index in range(3)]
     x = MARGIN + 50 * SCALE
@@ -178,6 +196,10 @@ def draw(die, core, cells, macros, straps, bumps):
         x += 2 * FONT + 80
     out.append(text(x, row[1] + 19, "straps on M8 and M9, bumps as dots"))
     out.append(text(MARGIN, row[2] + 19, "W scoreboard way, S store bank (H high half, L low half)"))
+    if groups:
+        x = MARGIN + 690
+        out += [rect(x, row[2], FONT, FONT, "black"), rect(x + 3, row[2] + 3, FONT - 6, FONT - 6, SPARE_COLOUR),
+                text(x + FONT + 8, row[2] + 19, "spare group")]
     out.append("</svg>")
     return "\n".join(out) + "\n", width
 
