@@ -31,3 +31,13 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 # Messages of the layout tool that mark a constraint that matched nothing; a stage whose
 # log holds one fails.
 LAYOUT_LOG_FAULTS = not found\.|does nothing:
+
+# Metal-only changes
+# The router's check of opens, dead ends and rings, sourced by the change stage. Antennas are
+# cured by metal bridges alone, because a change on spare cells can add no diode or repeater.
+LAYOUT_CHANGE_HOOKS = tools/change_hooks.tcl
+LAYOUT_CHANGE_ROUTE_OPTIONS = -bridge_antennas
+# Thread count in a layout stage's log, which the base fingerprint checks
+LAYOUT_LOG_THREADS = Using ([0-9]+) thread
+# Stops the router once the named file exists; the change stage's marker case gives it at once.
+LAYOUT_ROUTE_STOP_OPTION = -droute_stop_file
