@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Windows of the die that sampled DRC runs checked, from the window layouts that each run kept."""
+"""Windows of the die that sampled DRC runs checked, from the window layouts that each run kept.
+
+With --nets, also the windows that the wiring of the listed nets crosses, and which of them no
+run checked; it then fails unless every such window was checked.
+"""
 import argparse
 import glob
 import re
@@ -10,8 +14,11 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die area")
 parser.add_argument("--grid", nargs=2, type=int, default=(22, 15), metavar=("COLUMNS", "ROWS"))
-parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+parser.add_argument("--nets", help="file of net names, one a line, such as a change's rerouted nets")
+parser.add_argument("runs", nargs="*", help="drc folders of sign-off runs")
 args = parser.parse_args()
+if not args.runs and not args.nets:
+    parser.error("give drc folders, or --nets")
 
 # Shapes are clipped to the window, but a few layers (the die boundary, long straps) are not,
 # and a window over a macro has no cell layers. The smallest extent of any layer that covers
@@ -40,6 +47,61 @@ if die is None or not macros:
 columns, rows = args.grid
 step_x = die[0] / columns
 step_y = die[1] / rows
+
+
+def net_boxes(path, names):
+    """Boxes (um) of the wire pieces, vias and patches of the named nets, by net."""
+    boxes = {name: [] for name in names}
+    inside = False
+    statement = []
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            words = " ".join(statement).split()
+            statement = []
+            if len(words) < 2 or words[1] not in boxes:
+                continue
+            last = None
+            routing = False
+            for index, word in enumerate(words):
+                if word in ("NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    last = None
+                    routing = True
+                elif word == "+":
+                    routing = False
+                if not routing or word != "(" or words[index - 1] in ("RECT", "VIRTUAL"):
+                    continue
+                x = last[0] if words[index + 1] == "*" else int(words[index + 1]) / units
+                y = last[1] if words[index + 2] == "*" else int(words[index + 2]) / units
+                start = last if last is not None else (x, y)
+                boxes[words[1]].append((min(start[0], x), min(start[1], y), max(start[0], x), max(start[1], y)))
+                last = (x, y)
+    return boxes
+
+
+# Wires are drawn from their centre lines, so each box is widened by a little more than half the
+# widest signal wire and its end extension, to count a window that a wire's edge reaches.
+WIRE_MARGIN = 0.1
+
+
+def windows_of(box):
+    x0, y0, x1, y1 = (max(0.0, box[0] - WIRE_MARGIN), max(0.0, box[1] - WIRE_MARGIN),
+                      box[2] + WIRE_MARGIN, box[3] + WIRE_MARGIN)
+    first_column, last_column = int(x0 // step_x), int(min(x1, die[0] - 1e-6) // step_x)
+    first_row, last_row = int(y0 // step_y), int(min(y1, die[1] - 1e-6) // step_y)
+    return {(column, row) for column in range(first_column, last_column + 1)
+            for row in range(first_row, last_row + 1)}
+
+
 seen = set()
 for run in args.runs:
     files = sorted(glob.glob(f"{run}/window*.gds"))
@@ -60,6 +122,31 @@ for run in args.runs:
     print(f"{run}: {len(files)} windows kept, {len(windows)} distinct, {len(windows - seen)} new")
     seen |= windows
 print(f"checked at least once: {len(seen)} of {columns * rows} windows")
+
+if args.nets:
+    with open(args.nets) as lines:
+        names = [line.strip() for line in lines if line.strip() and not line.startswith("#")]
+    if not names:
+        sys.exit(f"no nets in {args.nets}")
+    crossed = {}
+    for name, boxes in net_boxes(args.def_file, names).items():
+        if not boxes:
+            sys.exit(f"net {name} has no wiring in {args.def_file}")
+        for box in boxes:
+            for window in windows_of(box):
+                crossed.setdefault(window, set()).add(name)
+    missed = sorted(window for window in crossed if window not in seen)
+    print(f"windows that the {len(names)} nets cross (column, row from the south-west corner, "
+          f"{step_x:.2f} x {step_y:.2f} um):")
+    for window in sorted(crossed):
+        column, row = window
+        status = "checked" if window in seen else "NOT CHECKED"
+        print(f"  ({column},{row}) x {column * step_x:.1f}-{(column + 1) * step_x:.1f}"
+              f" y {row * step_y:.1f}-{(row + 1) * step_y:.1f} {status}: {' '.join(sorted(crossed[window]))}")
+    if missed:
+        sys.exit(f"{len(missed)} of the {len(crossed)} windows that the nets cross were never checked: "
+                 + " ".join(f"({c},{r})" for c, r in missed))
+    print(f"all {len(crossed)} windows that the nets cross were checked")
 
 # What lies under each window that no run checked
 def macro_share(column, row):

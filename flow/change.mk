@@ -1,0 +1,144 @@
+# Metal-only changes on the spare cells of the base layout
+# Included from the Makefile after flow/backend.mk. A change stands in a folder eco/NAME with its
+# change file (change.txt), the name of its predecessor (predecessor: 'base' or an earlier
+# change) and its sign-off configurations; make eco-change CHANGE=eco/NAME builds it into
+# build/eco/NAME from its predecessor's final database.
+
+.PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
+	eco-change-cases eco-windows
+
+CHANGE ?= eco/trial
+CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
+CHANGE_OUT = build/eco/$(CHANGE_NAME)
+CHANGE_PREDECESSOR = $(strip $(file < $(CHANGE)/predecessor))
+CHANGE_START = $(if $(filter base,$(CHANGE_PREDECESSOR)),$(BUILD),build/eco/$(CHANGE_PREDECESSOR))
+
+# Base fingerprint
+# The base is rebuilt at the thread counts that the fingerprint records. ECO_BASE_REBUILD=0
+# checks the base as it stands, without running make on it.
+FINGERPRINT := eco/base/fingerprint.txt
+BASE_SYNTH_THREADS = $(word 2,$(shell grep '^synth_threads ' $(FINGERPRINT)))
+BASE_LAYOUT_THREADS = $(word 2,$(shell grep '^layout_threads ' $(FINGERPRINT)))
+ECO_BASE_REBUILD ?= 1
+FINGERPRINT_ARGS = --fingerprint $(FINGERPRINT) --versions '$(TOOL_VERSIONS)' --threads-pattern '$(LAYOUT_LOG_THREADS)'
+
+eco-fingerprint: $(BUILD)/final.gds
+	python3 scripts/base_fingerprint.py write --build $(BUILD) $(FINGERPRINT_ARGS) \
+	  --synth-threads $(SYNTH_THREADS) --layout-threads $(LAYOUT_THREADS)
+
+eco-base:
+	@test -n "$(BASE_LAYOUT_THREADS)" || { echo "$(FINGERPRINT) records no thread counts"; exit 1; }
+ifeq ($(ECO_BASE_REBUILD),1)
+	$(MAKE) gds SYNTH_THREADS=$(BASE_SYNTH_THREADS) LAYOUT_THREADS=$(BASE_LAYOUT_THREADS)
+endif
+	python3 scripts/base_fingerprint.py check --build $(BUILD) $(FINGERPRINT_ARGS) \
+	  --synth-threads $(BASE_SYNTH_THREADS) --layout-threads $(BASE_LAYOUT_THREADS)
+
+# A base laid out at another thread count must be rejected. The layout took the same result at
+# 4 and 8 threads on this design, so the thread counts in the stage logs are what tells it apart.
+BASE_OTHER_THREADS = $(if $(filter 4,$(BASE_LAYOUT_THREADS)),8,4)
+BASE_OTHER_BUILD := build/base_threads$(BASE_OTHER_THREADS)
+eco-base-bad:
+	$(MAKE) gds BUILD=$(BASE_OTHER_BUILD) SYNTH_THREADS=$(BASE_SYNTH_THREADS) LAYOUT_THREADS=$(BASE_OTHER_THREADS)
+	@if python3 scripts/base_fingerprint.py check --build $(BASE_OTHER_BUILD) $(FINGERPRINT_ARGS) \
+	  --synth-threads $(BASE_SYNTH_THREADS) --layout-threads $(BASE_LAYOUT_THREADS) > $(BASE_OTHER_BUILD)/fingerprint.log 2>&1; \
+	then cat $(BASE_OTHER_BUILD)/fingerprint.log; echo "the fingerprint check took a base laid out at $(BASE_OTHER_THREADS) threads"; exit 1; \
+	elif grep -q 'layout threads' $(BASE_OTHER_BUILD)/fingerprint.log; then \
+	  grep -E 'threads|hash|FAIL' $(BASE_OTHER_BUILD)/fingerprint.log; \
+	  echo "the fingerprint check rejected the base laid out at $(BASE_OTHER_THREADS) threads, as it must"; \
+	else cat $(BASE_OTHER_BUILD)/fingerprint.log; echo "the fingerprint check failed for another reason"; exit 1; fi
+
+# The change
+# LAYOUT_CHANGE_HOOKS and LAYOUT_CHANGE_ROUTE_OPTIONS hold the router's own checks and options,
+# from the tool settings.
+CHANGE_ENV = $(LAYOUT_ENV) CHANGE_HOOKS=$(LAYOUT_CHANGE_HOOKS) CHANGE_ROUTE_OPTIONS="$(LAYOUT_CHANGE_ROUTE_OPTIONS)"
+
+eco-change: $(if $(filter base,$(file < $(CHANGE)/predecessor)),eco-base)
+	@test -n "$(CHANGE_PREDECESSOR)" || { echo "$(CHANGE)/predecessor names no predecessor"; exit 1; }
+	@if [ "$(CHANGE_PREDECESSOR)" != base ]; then $(MAKE) eco-change CHANGE=eco/$(CHANGE_PREDECESSOR); fi
+	@mkdir -p $(CHANGE_OUT)
+	@rm -f $(CHANGE_OUT)/final.* $(CHANGE_OUT)/nets.txt
+	$(CHANGE_ENV) BUILD_DIR=$(CHANGE_OUT) CHANGE_NAME=$(CHANGE_NAME) CHANGE_FILE=$(CHANGE)/change.txt \
+	  START_DB=$(CHANGE_START)/final.odb $(LAYOUT) flow/change.tcl > $(CHANGE_OUT)/change.log 2>&1 \
+	  || { grep -E '^(Error|fault)' $(CHANGE_OUT)/change.log | tail -5; exit 1; }
+	@! grep -E '$(LAYOUT_LOG_FAULTS)' $(CHANGE_OUT)/change.log
+	@grep -E '^(result|spares used|nets rerouted|router markers|cells )' $(CHANGE_OUT)/change.summary
+	$(MAKE) check-eco-def CHANGE=$(CHANGE) || { rm -f $(CHANGE_OUT)/final.*; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(CHANGE_OUT)/final.def --top $(TOP) --out $(CHANGE_OUT)/final.gds \
+	  > $(CHANGE_OUT)/gds.log 2>&1 || { tail -20 $(CHANGE_OUT)/gds.log; exit 1; }
+	@tail -1 $(CHANGE_OUT)/gds.log
+
+# Sign-off configurations of the change at each grade, written from the main ones
+eco-configs:
+	@for grade in "" _1g; do \
+	  python3 scripts/change_config.py --main $(SIGNOFF_CONFIG:.toml=)$$grade.toml --change $(CHANGE) \
+	    --start $(CHANGE_START)/final.def --out $(CHANGE)/$(TOP)$${grade}_$(CHANGE_NAME).toml || exit 1; \
+	  signoff validate $(CHANGE)/$(TOP)$${grade}_$(CHANGE_NAME).toml || exit 1; \
+	done
+
+# DEF comparison with the predecessor
+check-eco-def:
+	python3 scripts/def_compare.py $(CHANGE_START)/final.def $(CHANGE_OUT)/final.def --nets $(CHANGE_OUT)/nets.txt \
+	  --change-file $(CHANGE)/change.txt --max-nets $$(awk '$$1 == "bound" {print $$2}' $(CHANGE)/change.txt) \
+	  --report $(CHANGE_OUT)/def_compare.rpt > $(CHANGE_OUT)/def_compare.log 2>&1 \
+	  || { grep -E 'FAULT|def_compare' $(CHANGE_OUT)/def_compare.log | head -20; exit 1; }
+	@tail -1 $(CHANGE_OUT)/def_compare.log
+
+# The comparison must fail on a predecessor DEF in which one other net has moved: the first
+# segment of the first routed net that touches no spare is shifted by one M3 track, and in a
+# second copy that of the first clock net.
+ECO_DEF_BAD := build/eco_cases/def_bad
+check-eco-def-bad:
+	@mkdir -p $(ECO_DEF_BAD)
+	@for kind in signal clock; do \
+	  awk -v kind=$$kind '/^NETS /{nets = 1} /^END NETS/{nets = 0} \
+	    nets && /^ *- /{name = $$2; eligible = kind == "clock" ? /USE CLOCK/ : !/spare_/} \
+	    nets && !done && eligible && $$1 == "+" && $$2 == "ROUTED" && $$4 == "(" {$$5 += 36; done = 1; \
+	      print name > "/dev/stderr"; print "      " $$0; next} {print}' $(CHANGE_START)/final.def \
+	    > $(ECO_DEF_BAD)/$$kind.def 2> $(ECO_DEF_BAD)/$$kind.net || exit 1; \
+	  if python3 scripts/def_compare.py $(CHANGE_START)/final.def $(ECO_DEF_BAD)/$$kind.def \
+	    > $(ECO_DEF_BAD)/$$kind.log 2>&1; then \
+	    echo "def_compare passed a DEF with the $$kind net $$(cat $(ECO_DEF_BAD)/$$kind.net) moved"; exit 1; \
+	  elif grep -q "FAULT $$([ $$kind = clock ] && echo clock\ net || echo net) $$(cat $(ECO_DEF_BAD)/$$kind.net) " $(ECO_DEF_BAD)/$$kind.log; then \
+	    echo "def_compare rejected the moved $$kind net, as it must: $$(grep FAULT $(ECO_DEF_BAD)/$$kind.log | paste -sd ';')"; \
+	  else cat $(ECO_DEF_BAD)/$$kind.log; echo "def_compare failed for another reason"; exit 1; fi; \
+	done
+
+# DRC windows that the change's rerouted nets cross, and which of them the change's sign-off
+# runs and seeded draws (CHANGE_DRC_RUNS, drc folders) have checked
+CHANGE_DRC_RUNS ?= $(wildcard build/signoff/$(CHANGE_NAME)*/drc)
+eco-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(CHANGE_OUT)/final.def --nets $(CHANGE_OUT)/nets.txt $(CHANGE_DRC_RUNS)
+
+# Bad changes from tests/cases on the base; each must stop the stage with its own message. The
+# router is stopped before its first pass in the marker case, and the other nets' wires are left
+# free in the neighbour case, so that the stage's own checks are seen to catch what the router
+# would otherwise leave. The same heavy change, held as usual, must pass.
+ECO_CASES := build/eco_cases
+
+# Case name, change file, extra settings, expected message
+define change_case
+	@mkdir -p $(ECO_CASES)/$(1) && touch $(ECO_CASES)/$(1)/stop
+	@if env $(CHANGE_ENV) $(3) BUILD_DIR=$(ECO_CASES)/$(1) CHANGE_NAME=$(1) CHANGE_FILE=tests/cases/change_$(2).txt \
+	  START_DB=$(BUILD)/final.odb $(LAYOUT) flow/change.tcl > $(ECO_CASES)/$(1)/change.log 2>&1; then \
+	  echo "the change stage took the bad change $(1)"; exit 1; \
+	elif grep -q '$(4)' $(ECO_CASES)/$(1)/change.log; then \
+	  echo "$(1): stopped, as it must: $$(grep -m1 -o 'change $(1): .*' $(ECO_CASES)/$(1)/change.log | cut -c1-150)"; \
+	else tail -5 $(ECO_CASES)/$(1)/change.log; echo "$(1): the stage failed for another reason"; exit 1; fi
+endef
+
+eco-change-cases: eco-base
+	$(call change_case,not_spare,not_spare,,which is not a spare cell)
+	$(call change_case,taken_spare,taken_spare,,which is taken)
+	$(call change_case,unknown_name,unknown_name,,which is no cell of the design)
+	$(call change_case,router_marker,router_marker,\
+	  CHANGE_ROUTE_OPTIONS="$(LAYOUT_CHANGE_ROUTE_OPTIONS) $(LAYOUT_ROUTE_STOP_OPTION) $(ECO_CASES)/router_marker/stop",\
+	  the router left)
+	$(call change_case,neighbour,channel_heavy,CHANGE_HOLD_WIRES=0,nets outside the change have other wiring)
+	@mkdir -p $(ECO_CASES)/channel_heavy
+	@env $(CHANGE_ENV) BUILD_DIR=$(ECO_CASES)/channel_heavy CHANGE_NAME=channel_heavy \
+	  CHANGE_FILE=tests/cases/change_channel_heavy.txt START_DB=$(BUILD)/final.odb $(LAYOUT) flow/change.tcl \
+	  > $(ECO_CASES)/channel_heavy/change.log 2>&1 \
+	  || { grep -E '^(Error|fault)' $(ECO_CASES)/channel_heavy/change.log; echo "channel_heavy: the held route failed"; exit 1; }
+	@echo "channel_heavy: routed with the other nets held: $$(grep -E '^(nets rerouted|router markers|other nets rewired)' \
+	  $(ECO_CASES)/channel_heavy/change.summary | tr -s ' ' | paste -sd ',')"

@@ -1,0 +1,101 @@
+Trial metal-only change (eco_trial)
+===================================
+
+The trial puts an inverter pair from the spare group ``spare_x114_y039`` in front of
+``u_tagger.g_group[7].sequence_number_q[8]`` (a group context register under the centre
+quad, 6 um from the group) and the buffer ``spare_x209_y047_buf_0`` in front of the port
+buffer of ``rep_data[112]`` at the east edge. Both are functionally neutral. It was applied
+with ``make eco-change CHANGE=eco/trial ECO_BASE_REBUILD=0 LAYOUT_THREADS=8`` to a copy of
+the base with spares built at 19:46 (synthesis at 4 threads, layout at 8), whose
+fingerprint the check passed.
+
+Holding the other wires
+-----------------------
+
+The first experiments ran on the release 1.3 database, which has no spares, with 20 pairs
+of register inputs swapped in the centre channel (38 nets, 6 s for the whole run, 1.6 s of
+detailed routing). Each attempt was judged with ``scripts/def_compare.py``:
+
+=============================================  ============================  ===========
+how the other nets were held                   other nets with new wiring    markers
+=============================================  ============================  ===========
+not at all (wires ``ROUTED``)                  1 (``_005189_``)              0
+``dont_touch`` on every other net              1 (``_005189_``)              0
+``-first_nets`` on the changed nets            1 (``_005189_``)              0
+wire type ``FIXED`` on every other net         0                             0
+=============================================  ============================  ===========
+
+The stage uses ``FIXED``. On the base, the 18 inserts of
+``tests/cases/change_channel_heavy.txt`` (48 nets) move ``_014471_``, an SRAM read data
+net, when the wires are left free, and move nothing when they are held (3 violations after
+the first pass, 0 at the end, 40 s at 2 threads).
+
+Result
+------
+
+The stage took 11 s, the whole target about 2 minutes (fingerprint check, stage, DEF
+comparison, GDS).
+
+=================================  ========  ========
+net                                before    after
+=================================  ========  ========
+``_034837_`` (into the register)   1.03 um   6.32 um
+``spare_x114_y039_inv_0_Y``        new       0.05 um
+``spare_x114_y039_inv_1_Y``        new       7.48 um
+``spare_x114_y039_lo`` (tie)       8.21 um   7.36 um
+``net312`` (into the port buffer)  1.46 um   7.10 um
+``spare_x209_y047_buf_0_Y``        new       5.90 um
+``spare_x209_y047_lo`` (tie)       8.82 um   8.82 um
+total of the 7 nets                19.5 um   43.0 um
+=================================  ========  ========
+
+The router's total went from 563,084 um to 563,108 um. There were no router markers, no
+rule violations (``drt::check_drc``), no wiring faults and no antenna violations, and no
+cell was added, removed, resized or moved. The DEF comparison passed: 7 nets differ, each
+reconnected and touching a spare of the change, and none of the 965 clock nets.
+
+Sign-off with ``--only frozen,routing,slack`` passed at both grades (``trial_quick`` and
+``trial_quick_1g``): every keep of ``[frozen]`` with 0 changes, ``nets_rerouted`` 7, the
+cell figures 0, and worst setup +0.2316 ns (900 MHz) and +0.1206 ns (1 GHz) at SS, hold
++0.0117 ns at FF.
+
+Slack on the touched paths in our own timing, extracted, with a 5% derate in place of
+sign-off's OCV (ps):
+
+=================  =======  =============  ==============  ============  =============
+endpoint           grade    setup SS base  setup SS trial  hold FF base  hold FF trial
+=================  =======  =============  ==============  ============  =============
+register D         1 GHz    351.3          305.8           49.0          64.0
+register D         900 MHz  462.3          416.8           49.0          64.0
+``rep_data[112]``  both     500.5          453.3           48.1          68.9
+=================  =======  =============  ==============  ============  =============
+
+DRC windows
+-----------
+
+The rerouted nets cross five of the 330 windows: (10,3), (11,3), (11,4), (21,4) and (21,5).
+The default draw of the trial's GDS (``trial_drc_default``) covers none of them, and
+``make eco-windows`` failed on it. On release 1.3's GDS, seed 1 had drawn (10,3), (21,4)
+and (21,5), and seed 9 (11,3), (11,4) and (21,4). The draws of the trial and of release 1.3
+at the default seed share only 64 of their 66 windows, so both seeds were run on the trial
+itself (``trial_drc_seed1``, ``trial_drc_seed9``, each with ``--only drc`` at 1 GHz). With
+the three draws, ``make eco-windows`` lists all five windows as checked:
+
+=========  =========================  ==========================================
+window     checked by                 nets
+=========  =========================  ==========================================
+(10,3)     seed 1                     ``spare_x114_y039_inv_1_Y``
+(11,3)     seed 9                     the register's net, both inverters, tie
+(11,4)     seed 9                     the register's net, both inverters, tie
+(21,4)     seed 9                     ``net312``, the buffer, tie
+(21,5)     seed 1                     ``net312``, the buffer
+=========  =========================  ==========================================
+
+All three draws passed (714 s, 747 s and 749 s at ``-j 4``).
+
+Not checked here
+----------------
+
+The whole sign-off at both grades (equivalence, the RTL check, DRC and LVS among it) was
+not run. The fingerprint in ``eco/base/fingerprint.txt`` is that of the 19:46 base and
+must be written again from the released base.
