@@ -841,27 +841,99 @@ low.
      - clock
      - flops each
      - flops in all
-   * - 0, 3, 7, 11
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
-     - 903
-     - 3,612
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 909
+     - 9,090
+   * - 2, 5, 8, 11, 14
      - ``clk``
-     - 904
-     - 9,944
+     - 910
+     - 4,550
    * - 15
      - ``rclk``
-     - 158
-     - 158
+     - 176
+     - 176
 
-The chains hold 13,714 flops, as stitched at placement in ``full_signoff_47``.
-A load takes 904 shift cycles, 9.04 us at 100 MHz. The two flops of each
+The chains hold 13,816 flops, 102 of them spare flops, as stitched at placement
+in the release 1.4 build (``full_signoff_66``). A load takes 910 shift cycles,
+9.1 us at 100 MHz. The two flops of each
 reset synchronizer are on no chain. The kit's scan flops have an inverted
 output only, and each flop takes its scan input from the inverted output of
 the one before, so the pattern generator must take each flop's polarity from
 the netlist. The chain file of the hand-off lists each chain's flops from
 ``scan_in`` to ``scan_out``. The project's scan check flushes every chain in
 simulation of the final netlist.
+
+Spare cells
+-----------
+
+The layout holds 858 spare cells in 42 groups for metal-only changes, placed
+before the rest of the layout and never moved. Each group holds two ``clk``
+scan flops (SDFHx1), two each of INVx3, BUFx4, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1 and AOI22x1, one each of AND2x2, OR2x2 and XOR2x1, and a TIELOx1, all
+RVT. The nine groups of the two east columns also hold two ``rclk`` scan flops.
+Every gate input and each flop's D is on the group's tie net
+``spare_xXXX_yYYY_lo``, and the gate outputs are open. A spare flop's clock pin
+hangs on an ungated leaf of its clock's tree and its scan pins are in the chain
+given below, so a change that uses it adds no clock sink and keeps scan whole.
+Instance names are ``spare_xXXX_yYYY_KIND_N``, with the group's centre in um.
+The picture at the head of the README marks the groups in green.
+
+The table gives each group's lower-left corner, its cells and flops (``clk``,
+plus ``rclk`` where there are two figures) and the chains of its flops. It is
+written by ``scripts/spare_map.py`` from the release 1.4 build's DEF and chain
+file.
+
+===============  ======  ======  =====  =====  =========  ===========
+group            x (um)  y (um)  cells  flops  clocks     scan chains
+===============  ======  ======  =====  =====  =========  ===========
+spare_x014_y014  11.6    13.2    20     2      clk        0
+spare_x039_y014  36.6    13.2    20     2      clk        2
+spare_x064_y014  61.6    13.2    20     2      clk        3
+spare_x089_y014  86.6    13.2    20     2      clk        5
+spare_x114_y014  111.6   13.2    20     2      clk        7
+spare_x139_y014  136.6   13.2    20     2      clk        8, 9
+spare_x164_y014  161.6   13.2    20     2      clk        11
+spare_x189_y014  186.6   13.2    22     2 + 2  clk, rclk  13, 15
+spare_x212_y014  210.3   13.2    22     2 + 2  clk, rclk  14, 15
+spare_x014_y039  11.6    38.3    20     2      clk        0
+spare_x039_y039  36.6    38.3    20     2      clk        2
+spare_x064_y039  61.6    38.3    20     2      clk        3
+spare_x089_y039  86.6    38.3    20     2      clk        5
+spare_x114_y039  111.6   38.3    20     2      clk        7
+spare_x139_y039  136.6   38.3    20     2      clk        8, 9
+spare_x164_y039  161.6   38.3    20     2      clk        11
+spare_x189_y039  186.6   38.1    22     2 + 2  clk, rclk  13, 15
+spare_x212_y039  210.3   38.1    22     2 + 2  clk, rclk  14, 15
+spare_x008_y047  5.8     47.2    20     2      clk        0
+spare_x043_y047  41.4    47.2    20     2      clk        2
+spare_x167_y047  164.8   47.2    20     2      clk        11
+spare_x209_y047  207.1   47.0    22     2 + 2  clk, rclk  14, 15
+spare_x028_y064  25.8    63.2    20     2      clk        1
+spare_x068_y064  66.0    63.2    20     2      clk        3, 4
+spare_x108_y064  106.2   63.2    20     2      clk        7
+spare_x148_y064  146.3   63.2    20     2      clk        10
+spare_x189_y064  186.6   63.2    22     2 + 2  clk, rclk  13, 15
+spare_x028_y089  25.8    88.3    20     2      clk        1
+spare_x068_y089  66.0    88.3    20     2      clk        3, 4
+spare_x108_y089  106.2   88.3    20     2      clk        7
+spare_x148_y089  146.3   88.3    20     2      clk        10
+spare_x189_y089  186.6   88.3    22     2 + 2  clk, rclk  13, 15
+spare_x028_y114  25.8    113.4   20     2      clk        1
+spare_x068_y114  66.0    113.4   20     2      clk        3, 4
+spare_x108_y114  106.2   113.4   20     2      clk        7
+spare_x148_y114  146.3   113.4   20     2      clk        10
+spare_x189_y114  186.6   113.1   22     2 + 2  clk, rclk  13, 15
+spare_x028_y139  25.8    138.2   20     2      clk        1
+spare_x068_y139  66.0    138.2   20     2      clk        3, 4
+spare_x108_y139  106.2   138.2   20     2      clk        7
+spare_x148_y139  146.3   138.2   20     2      clk        10
+spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15
+===============  ======  ======  =====  =====  =========  ===========
+
+A change to the block after release is made in metal alone on these cells, by
+the ECO stage described in the README. The chip team receives the changed GDS,
+netlist, routed database and views, and the same base layers.
 
 Hand-off views
 --------------
