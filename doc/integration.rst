@@ -636,13 +636,13 @@ against another corner (the SS view against FF flat timing differs by up to
 Port slack and clock arrivals at each grade
 -------------------------------------------
 
-The table gives sign-off's figures for the release 1.3 layout at both grades,
-``full_signoff_58`` at 900 MHz and ``full_signoff_1g_58`` at 1 GHz, on one
+The table gives sign-off's figures for the release 1.4 layout at both grades,
+``full_signoff_66`` at 900 MHz and ``full_signoff_1g_66`` at 1 GHz, on one
 build. The clock arrival is the mean of each register's early and late
 arrival, from which the port budgets count. The worst port path comes from the
-path report on the same layout at SS (``own_checks_61``, ``make
-path-classes``), which reads the port budgets before the parasitics and so
-gives about 21 ps less than sign-off at 1 GHz.
+path report on the same layout at SS (``path_classes_66``, ``make
+path-classes``), which reads the port budgets before the parasitics and the
+flow's own extraction, and so gives about 20 ps less than sign-off at 1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -652,31 +652,33 @@ gives about 21 ps less than sign-off at 1 GHz.
      - 900 MHz
      - 1 GHz
    * - ``clk`` arrival at the registers, SS, TT, FF (ns)
-     - 0.2471, 0.1874, 0.1538
-     - 0.2471, 0.1874, 0.1538
+     - 0.2501, 0.1890, 0.1547
+     - 0.2501, 0.1890, 0.1547
    * - ``rclk`` arrival at the registers, SS, TT, FF (ns)
-     - 0.1060, 0.0806, 0.0665
-     - 0.1060, 0.0806, 0.0665
+     - 0.1050, 0.0776, 0.0618
+     - 0.1050, 0.0776, 0.0618
    * - port skew, sign-off's figure (ps)
-     - 10.8
-     - 10.8
+     - 26.4
+     - 26.4
    * - worst setup slack, SS (ps)
-     - +216.4
-     - +116.8
+     - +231.6
+     - +120.6
    * - worst hold slack, FF (ps)
-     - +7.1
-     - +7.1
+     - +11.2
+     - +11.2
    * - worst port path setup slack, SS, path report (ps)
-     - +206.5 (``jrn_data``)
-     - +95.5 (``jrn_data``)
+     - +207.4 (``jrn_data``)
+     - +96.4 (``jrn_data``)
 
 The arrivals and port skew belong to the clock tree, not to the period, and the
 two runs give the same figures. A chip that runs the block at either grade
 balances its clock pins by the same arrivals. The hand-off folder's port timing
 tables (``piculet_cgj_port_timing.txt`` at 1 GHz and
 ``piculet_cgj_port_timing_900.txt`` at 900 MHz) give each interface's slack
-flat and through the Liberty views at SS, TT and FF. Release 1.2's layout
-timed at 1 GHz (``path_classes_55``) had +10.6 ps of setup slack.
+flat and through the Liberty views at SS, TT and FF (``handoff_71``, within
+0.36 ps of flat timing). Port skew rose from 10.1 ps in release 1.3 to 26.4 ps
+(limit 50 ps at 1 GHz), between the scoreboard's tail registers and the mean,
+since the tree now also reaches the spare flops.
 
 Start-up and resets
 -------------------
@@ -953,6 +955,11 @@ The views and the constraints of the hand-off are written with the 1 GHz
 grade's file, the grade that the layout is closed to. A chip that runs the
 block at 900 MHz times it with the 900 MHz grade's constraints.
 
+Release 1.4's hand-off is run ``handoff_71``: ``make handoff`` in the release
+clone (commit e5c0cd8) on the ``full_signoff_66`` build wrote 22 files, with the
+views within 0.36 ps of flat timing at every corner and both bad cases
+rejected, and took the power and IR results from ``full_signoff_1g_66``. The
+port tables of the sections above keep the figures of the runs that they name.
 Run ``handoff_49`` built and checked the views of the ``full_signoff_47``
 layout in 58 seconds, in the same clone as that run (commit 62c0873, with the
 figures that the run recorded and the layout picture as its only uncommitted

@@ -63,3 +63,11 @@ ci_clone_62,2026-12-24,dbb3029 (clean clone of main),ci (make ci via .ci/run),,,
 handoff_63,2026-12-24,dbb3029 on the full_signoff_58 build,make handoff,,,,,,,22 files; LEF abstract; Liberty and SPEF at SS TT FF; func shift mbist constraints at 1 GHz and func mbist at 900 MHz; port timing through the views within 0.42 ps of flat timing at both grades; IR maps of full_signoff_1g_58; both bad cases rejected
 drc_sample_64,2026-12-24,4fb0782 (GDS of full_signoff_58),signoff (drc --seed 1 to 8),,,,,,,eight seeded draws each pass; with the whole and release runs 221 of 330 windows checked; 109 never drawn (29 over 90% on macros; 58 partly on macros; 22 on logic only); see drc_sample_64.txt
 fourgroup_phase_65,2026-12-24,f7209cd RTL (release 1.2 RTL),release 1.2 testbench (4 groups in turn at 1.000 and 1.111 ns),,,,,,,the 250 windows (seed 2 window 0 and seed 5 window 13 at 1.000 ns) are one round of 8 operations in 32 cycles (25 rclk cycles) in which group 5 is cancelled twice and waits for its older commit (7-cycle return each time); a phase of the two clocks and no RTL fault; 96 windows lowest 250 (2 windows) and otherwise 266 to 268 at 1.000 ns and 267 to 268 at 1.111 ns; 1 GHz bound over 4 groups in turn set to 250; see fourgroup_phase_65.rst
+full_signoff_66,2026-12-24,87b1355 (fresh clone; make signoff with --record at 8 threads),signoff (900 MHz),0.2316,0,0.0112,,0,11213,SIGNOFF PASS 28 checks; release 1.4 base with 858 spare cells in 42 groups; 77080 placed cells; utilization 65.2%; virus 50.33 mW; IR 1.85/1.93%; no entry names a spare; every own check and bad case passed; DEF identical to a second build; see release_1_4.rst
+full_signoff_1g_66,2026-12-24,87b1355 (same build and make signoff as full_signoff_66),signoff (1 GHz),0.1206,0,0.0112,,0,11213,SIGNOFF PASS 28 checks; virus 55.70 mW; IR 2.04/2.14%; skew at flops 43.4/35.6/35.3 ps; SLVT 3.3%
+path_classes_66,2026-12-24,87b1355 build against full_signoff_58 build,path report by class (routed; flow extraction; both grades),,,,,,,no class more than 19.2 ps worse than release 1.3 at either grade (release -19.2; cycle-3 cone -15.8; lookup and issue -13.5; slot allocation +50.3); flow slack at each stage beside release 1.3's; see path_classes_66.txt
+own_checks_67,2026-12-24,e5c0cd8 on the full_signoff_66 build,own checks at both grades and the change stage's bad cases,,,,,,,clk own flat timing +99.1/+10.4 ps at 1 GHz and +210.1/+10.4 at 900 MHz; rclk +242.5/+16.5; gate enables +149.7/+21.2 and +260.7/+21.2; idle 9.70 and 10.53 mW; 97.6% of clk flops gated (power_split_67); eco-change-cases five bad changes stopped and the held heavy change passed; check-eco-def-bad both moved nets rejected; eco-base-bad base at 4 threads rejected on its logs' thread count (identical DEF)
+release_1_4,2026-12-24,e5c0cd8 on the full_signoff_66 build,signoff --release (900 MHz),0.2316,0,0.0112,,0,11213,SIGNOFF PASS 29 checks; record 21 of 21; own bench alone 26 of 30 and 19 of 20; 47 min
+release_1_4_1g,2026-12-24,e5c0cd8 on the full_signoff_66 build,signoff --release (1 GHz),0.1206,0,0.0112,,0,11213,SIGNOFF PASS 29 checks; record 21 of 21; own bench alone 26 of 30 and 19 of 20; 94 min beside the trial runs
+ci_clone_69,2026-12-24,c5b614e (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME including the spare check and its two bad layouts on the placed DEF; exit 0 in 53.8 min under the load of the release and trial runs
+handoff_71,2026-12-24,e5c0cd8 on the full_signoff_66 build,make handoff,,,,,,,22 files; LEF abstract with 486 signal pins and 137 supply straps; Liberty and SPEF at SS TT FF; views within 0.36 ps of flat timing at both grades; IR maps of full_signoff_1g_66; both bad cases rejected

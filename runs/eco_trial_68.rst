@@ -1,13 +1,21 @@
-Trial metal-only change (eco_trial)
-===================================
+Trial metal-only change (eco_trial_68)
+======================================
 
 The trial puts an inverter pair from the spare group ``spare_x114_y039`` in front of
 ``u_tagger.g_group[7].sequence_number_q[8]`` (a group context register under the centre
 quad, 6 um from the group) and the buffer ``spare_x209_y047_buf_0`` in front of the port
-buffer of ``rep_data[112]`` at the east edge. Both are functionally neutral. It was applied
-with ``make eco-change CHANGE=eco/trial ECO_BASE_REBUILD=0 LAYOUT_THREADS=8`` to a copy of
-the base with spares built at 19:46 (synthesis at 4 threads, layout at 8), whose
-fingerprint the check passed.
+buffer of ``rep_data[112]`` at the east edge. Both are functionally neutral. The stage was first developed on a copy of the first base
+with spares. The run recorded here applied it with ``make eco-change CHANGE=eco/trial
+SYNTH_THREADS=8 LAYOUT_THREADS=8`` in the release clone, on the release 1.4 base
+(``full_signoff_66``). The target reran only synthesis, whose inputs had changed in the
+tool settings alone (the same netlist came out), and the fingerprint check passed::
+
+  netlist      bb16b3b7cba37531 matches
+  components   df288a6b17e6363a matches
+  pins         66cff313137f9c74 matches
+  specialnets  7e85f2951b48ea4d matches
+  nets         e90e6033040ccc19 matches
+  base_fingerprint: PASS, build/piculet_cgj is the released base
 
 Holding the other wires
 -----------------------
@@ -33,8 +41,8 @@ the first pass, 0 at the end, 40 s at 2 threads).
 Result
 ------
 
-The stage took 11 s, the whole target about 2 minutes (fingerprint check, stage, DEF
-comparison, GDS).
+The stage took 17 s, the whole target about 4 minutes (synthesis again, the fingerprint
+check, the stage, the DEF comparison and the GDS).
 
 =================================  ========  ========
 net                                before    after
@@ -54,11 +62,6 @@ rule violations (``drt::check_drc``), no wiring faults and no antenna violations
 cell was added, removed, resized or moved. The DEF comparison passed: 7 nets differ, each
 reconnected and touching a spare of the change, and none of the 965 clock nets.
 
-Sign-off with ``--only frozen,routing,slack`` passed at both grades (``trial_quick`` and
-``trial_quick_1g``): every keep of ``[frozen]`` with 0 changes, ``nets_rerouted`` 7, the
-cell figures 0, and worst setup +0.2316 ns (900 MHz) and +0.1206 ns (1 GHz) at SS, hold
-+0.0117 ns at FF.
-
 Slack on the touched paths in our own timing, extracted, with a 5% derate in place of
 sign-off's OCV (ps):
 
@@ -74,12 +77,12 @@ DRC windows
 -----------
 
 The rerouted nets cross five of the 330 windows: (10,3), (11,3), (11,4), (21,4) and (21,5).
-The default draw of the trial's GDS (``trial_drc_default``) covers none of them, and
-``make eco-windows`` failed on it. On release 1.3's GDS, seed 1 had drawn (10,3), (21,4)
-and (21,5), and seed 9 (11,3), (11,4) and (21,4). The draws of the trial and of release 1.3
-at the default seed share only 64 of their 66 windows, so both seeds were run on the trial
-itself (``trial_drc_seed1``, ``trial_drc_seed9``, each with ``--only drc`` at 1 GHz). With
-the three draws, ``make eco-windows`` lists all five windows as checked:
+The default draw (that of the whole runs) covers none of them. On release 1.3's GDS, seed
+1 had drawn (10,3), (21,4) and (21,5), and seed 9 (11,3), (11,4) and (21,4), so both seeds
+were drawn on the trial's own GDS in the release clone (``trial_drc_seed1`` and
+``trial_drc_seed9``, ``signoff run eco/trial/piculet_cgj_trial.toml --only drc --seed N``,
+each passing 3 of 3 items, in 30 and 44 minutes at ``-j 2`` under load). With them ``make
+eco-windows`` lists all five windows as checked:
 
 =========  =========================  ==========================================
 window     checked by                 nets
@@ -91,11 +94,8 @@ window     checked by                 nets
 (21,5)     seed 1                     ``net312``, the buffer
 =========  =========================  ==========================================
 
-All three draws passed (714 s, 747 s and 749 s at ``-j 4``).
 
-Not checked here
-----------------
+Sign-off of the trial
+---------------------
 
-The whole sign-off at both grades (equivalence, the RTL check, DRC and LVS among it) was
-not run. The fingerprint in ``eco/base/fingerprint.txt`` is that of the 19:46 base and
-must be written again from the released base.
+TRIAL_SIGNOFF_TEXT
