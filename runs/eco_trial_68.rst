@@ -82,7 +82,8 @@ The default draw (that of the whole runs) covers none of them. On release 1.3's 
 were drawn on the trial's own GDS in the release clone (``trial_drc_seed1`` and
 ``trial_drc_seed9``, ``signoff run eco/trial/piculet_cgj_trial.toml --only drc --seed N``,
 each passing 3 of 3 items, in 30 and 44 minutes at ``-j 2`` under load). With them ``make
-eco-windows`` lists all five windows as checked:
+eco-windows`` lists all five windows as checked. Given either draw alone it fails, naming
+the windows left unchecked:
 
 =========  =========================  ==========================================
 window     checked by                 nets
@@ -90,7 +91,7 @@ window     checked by                 nets
 (10,3)     seed 1                     ``spare_x114_y039_inv_1_Y``
 (11,3)     seed 9                     the register's net, both inverters, tie
 (11,4)     seed 9                     the register's net, both inverters, tie
-(21,4)     seed 9                     ``net312``, the buffer, tie
+(21,4)     seeds 1 and 9              ``net312``, the buffer, tie
 (21,5)     seed 1                     ``net312``, the buffer
 =========  =========================  ==========================================
 
@@ -98,4 +99,26 @@ window     checked by                 nets
 Sign-off of the trial
 ---------------------
 
-TRIAL_SIGNOFF_TEXT
+The trial's whole sign-off ran on the release build at both grades, each with ``--record``
+in a clone of its own so that the two runs did not write ``runs/signoff.csv`` at once:
+``trial_signoff_68`` (900 MHz, 22:28 to 23:37) and ``trial_signoff_1g_68`` (1 GHz, 22:49
+to 23:54). A first 1 GHz run without ``--record`` failed only its record check, because
+the configuration had no row in the file, and a second was ended by the kernel's
+out-of-memory killer while five runs shared the machine; both are left out here.
+
+======================================  ==========================  ==========================
+figure                                  ``trial_signoff_68``        ``trial_signoff_1g_68``
+======================================  ==========================  ==========================
+verdict                                 SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+frozen: every keep                      0 changes                   0 changes
+cells added, removed, resized, moved    0, 0, 0, 0                  0, 0, 0, 0
+nets rerouted (goal at most 7)          7                           7
+equiv and rtl                           13,775 registers proved     13,775 registers proved
+setup at SS, hold at FF                 +0.2316, +0.0117 ns         +0.1206, +0.0117 ns
+virus power, IR drop                    50.33 mW, 1.93%             55.70 mW, 2.14%
+router wire length                      563,108 um                  563,108 um
+======================================  ==========================  ==========================
+
+The worst setup and hold paths are those of the base (an SRAM read into
+``u_scoreboard.s3_free_any`` and ``cmd_data[11]`` into ``u_ingress``), so the slack of the
+touched paths is given by the own timing above, well clear of both.

@@ -71,3 +71,6 @@ release_1_4,2026-12-24,e5c0cd8 on the full_signoff_66 build,signoff --release (9
 release_1_4_1g,2026-12-24,e5c0cd8 on the full_signoff_66 build,signoff --release (1 GHz),0.1206,0,0.0112,,0,11213,SIGNOFF PASS 29 checks; record 21 of 21; own bench alone 26 of 30 and 19 of 20; 94 min beside the trial runs
 ci_clone_69,2026-12-24,c5b614e (clean clone of main),ci (make ci via .ci/run),,,,,,,CI from a clean clone with an empty HOME including the spare check and its two bad layouts on the placed DEF; exit 0 in 53.8 min under the load of the release and trial runs
 handoff_71,2026-12-24,e5c0cd8 on the full_signoff_66 build,make handoff,,,,,,,22 files; LEF abstract with 486 signal pins and 137 supply straps; Liberty and SPEF at SS TT FF; views within 0.36 ps of flat timing at both grades; IR maps of full_signoff_1g_66; both bad cases rejected
+eco_trial_68,2026-12-24,e5c0cd8 on the full_signoff_66 build,make eco-change CHANGE=eco/trial,,,,,0,,fingerprint check passed; 3 spares used; 7 nets rerouted (bound 7) in 17 s; 0 markers; 0 cells added removed resized or moved; DEF comparison exactly 7 nets differ and none of 965 clock nets; wire of the 7 nets 19.5 to 43.0 um; see eco_trial_68.rst
+trial_signoff_68,2026-12-24,c5b614e on the eco_trial_68 layout,signoff --record (trial; 900 MHz),0.2316,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; cells_added removed resized moved 0; nets_rerouted 7; equiv and rtl pass
+trial_signoff_1g_68,2026-12-24,e5c0cd8 on the eco_trial_68 layout,signoff --record (trial; 1 GHz),0.1206,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; nets_rerouted 7; DRC windows of the 7 nets drawn by trial seeds 1 and 9 (each PASS)

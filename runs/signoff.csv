@@ -37,3 +37,41 @@ piculet_cgj_1g,setup_slack_ns,0.120554
 piculet_cgj_1g,synth_cells,65404
 piculet_cgj_1g,timed_endpoints,86955
 piculet_cgj_1g,wire_length_um,563085
+piculet_cgj_1g_trial,bench_journal_latency_cycles,6
+piculet_cgj_1g_trial,bench_one_record_ops_per_kcycle,313
+piculet_cgj_1g_trial,bench_region_ops_per_kcycle,500
+piculet_cgj_1g_trial,bench_virus_cycles,28742
+piculet_cgj_1g_trial,bench_virus_end_ns,28394
+piculet_cgj_1g_trial,bench_virus_start_ns,42
+piculet_cgj_1g_trial,cell_area_um2,11213.3
+piculet_cgj_1g_trial,core_area_um2,30589
+piculet_cgj_1g_trial,die_area_um2,31364.8
+piculet_cgj_1g_trial,excepted_endpoints,15286
+piculet_cgj_1g_trial,exceptions,26
+piculet_cgj_1g_trial,hold_slack_ns,0.011724
+piculet_cgj_1g_trial,max_delays_ns,35.56
+piculet_cgj_1g_trial,period_ns,1
+piculet_cgj_1g_trial,power_mw,55.6964
+piculet_cgj_1g_trial,setup_slack_ns,0.120554
+piculet_cgj_1g_trial,synth_cells,65404
+piculet_cgj_1g_trial,timed_endpoints,86955
+piculet_cgj_1g_trial,wire_length_um,563108
+piculet_cgj_trial,bench_journal_latency_cycles,6
+piculet_cgj_trial,bench_one_record_ops_per_kcycle,314
+piculet_cgj_trial,bench_region_ops_per_kcycle,500
+piculet_cgj_trial,bench_virus_cycles,28741
+piculet_cgj_trial,bench_virus_end_ns,31574
+piculet_cgj_trial,bench_virus_start_ns,42
+piculet_cgj_trial,cell_area_um2,11213.3
+piculet_cgj_trial,core_area_um2,30589
+piculet_cgj_trial,die_area_um2,31364.8
+piculet_cgj_trial,excepted_endpoints,15286
+piculet_cgj_trial,exceptions,26
+piculet_cgj_trial,hold_slack_ns,0.011724
+piculet_cgj_trial,max_delays_ns,35.893
+piculet_cgj_trial,period_ns,1.111
+piculet_cgj_trial,power_mw,50.3281
+piculet_cgj_trial,setup_slack_ns,0.231554
+piculet_cgj_trial,synth_cells,65404
+piculet_cgj_trial,timed_endpoints,86955
+piculet_cgj_trial,wire_length_um,563108
