@@ -74,3 +74,4 @@ handoff_71,2026-12-24,e5c0cd8 on the full_signoff_66 build,make handoff,,,,,,,22
 eco_trial_68,2026-12-24,e5c0cd8 on the full_signoff_66 build,make eco-change CHANGE=eco/trial,,,,,0,,fingerprint check passed; 3 spares used; 7 nets rerouted (bound 7) in 17 s; 0 markers; 0 cells added removed resized or moved; DEF comparison exactly 7 nets differ and none of 965 clock nets; wire of the 7 nets 19.5 to 43.0 um; see eco_trial_68.rst
 trial_signoff_68,2026-12-24,c5b614e on the eco_trial_68 layout,signoff --record (trial; 900 MHz),0.2316,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; cells_added removed resized moved 0; nets_rerouted 7; equiv and rtl pass
 trial_signoff_1g_68,2026-12-24,e5c0cd8 on the eco_trial_68 layout,signoff --record (trial; 1 GHz),0.1206,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; nets_rerouted 7; DRC windows of the 7 nets drawn by trial seeds 1 and 9 (each PASS)
+drc_sample_70,2026-12-24,87b1355 (GDS of full_signoff_66),signoff (drc --seed 1 to 14),,,,,0,,fourteen seeded draws each pass; with the whole and release runs 247 of 330 windows checked; 83 never drawn (25 over 90% on macros; 49 partly on macros; 9 on logic only); see drc_sample_70.txt

@@ -16,13 +16,162 @@ memories of 64x28).
 
 <img src="doc/layout.png" alt="routed layout" width="420">
 
-The routed layout of release 1.3 (`full_signoff_58`): the scoreboard ways (W) and the descriptor-store
-banks (S) stand along the north edge, the list-head
-memories below the centre, and the logic fills the channels and the south half. The
-grey levels are cell density, the thin lines the M8 and M9 supply straps, and the
-dots the bumps.
+The routed layout of release 1.4 (`full_signoff_66`): the scoreboard ways (W) and the
+descriptor-store banks (S) stand along the north edge, the list-head memories below
+the centre, and the logic fills the channels and the south half. The grey levels are
+cell density, the thin lines the M8 and M9 supply straps, the dots the bumps, and the
+green marks the 42 spare cell groups.
 
 ## Status
+
+**Release 1.4, an ECO-ready base, signed off at 900 MHz and at 1 GHz** (version 1.4,
+runs of 2026-12-24). Release 1.4 is release 1.3's RTL, constraints, outline, bumps,
+power grid and cycle counts with 858 spare cells designed into the layout, signed off
+again at both grades from one fresh-clone build, and a scripted metal-only ECO stage
+that is shown to work on that layout by a trial change that keeps the function. Its
+routed database, GDS and netlist are the base layers of later metal-only changes. The
+locked testbench is unchanged (`git diff f7209cd -- tb/tb_piculet_cgj.sv` is empty).
+
+A fresh clone of 87b1355 was built from an empty build folder with `make signoff
+THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`
+(83 minutes). Both whole runs gave SIGNOFF PASS with 28 checks: `full_signoff_66` at
+900 MHz and `full_signoff_1g_66` at 1 GHz, and every own check and bad case passed. Its
+routed DEF is byte-identical to that of a second build of the same commit. No sign-off
+entry names a spare (R14-4). The sign-off command's release runs on the
+same build gave SIGNOFF PASS at both grades with 29 checks and the record check's 21
+items all passing: `release_1_4` at 900 MHz and `release_1_4_1g` at 1 GHz (commit
+e5c0cd8), see [the release record](runs/release_1_4.rst). On the own bench alone, as
+the release binds, each default draw caught 26 of 30 and 19 of 20. The figures of
+both grades are in [runs/signoff.csv](runs/signoff.csv) under their names.
+
+| figure | target | 900 MHz, release 1.3 | 900 MHz, release 1.4 | 1 GHz, release 1.3 | 1 GHz, release 1.4 |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS 0.63 V 100 C, 5% OCV, every mode | slack 0 or more | +0.216 ns | +0.232 ns | +0.117 ns | +0.121 ns |
+| hold at FF, every mode | 0 or more; base 10 ps | +0.0071 ns | +0.0112 ns | +0.0071 ns | +0.0112 ns |
+| clk setup at SS and hold at FF, own flat timing | 0 or more | +206.5 and +4.7 ps | +210.1 and +10.4 ps | +95.5 and +4.7 ps | +99.1 and +10.4 ps |
+| rclk setup at SS and hold at FF, own flat timing | 0 or more | +258.2 and +12.9 ps | +242.5 and +16.5 ps | +258.2 and +12.9 ps | +242.5 and +16.5 ps |
+| clock-gate enables, setup at SS and hold at FF | 0 or more | +264.3 and +35.3 ps | +260.7 and +21.2 ps | +153.3 and +35.3 ps | +149.7 and +21.2 ps |
+| clk skew at flops through the gates, SS, TT, FF | 80 ps | 26.1, 25.6, 27.0 ps | 43.4, 35.6, 35.3 ps | the same tree | the same tree |
+| SLVT share of cells | 35% | 4.5% (3,349 of 74,334) | 3.3% (2,537 of 77,080) | the same cells | the same cells |
+| static IR drop at the grade's virus power, VDD and VSS | 2.4% | 1.85% and 1.93% | 1.85% (12.9 mV) and 1.93% (13.5 mV) | 2.04% and 2.14% | 2.04% (14.3 mV) and 2.14% (15.0 mV) |
+| virus power, sign-off power run | reported | 50.13 mW | 50.33 mW | 55.48 mW | 55.70 mW |
+| clock tree power, sign-off power run | reported | 3.64 mW | 3.69 mW | 4.03 mW | 4.08 mW |
+| virus over MBIST and over scan shift, own power check | 5% | 45.4, 42.8 (+6.0%), 11.6 mW | 45.6, 43.0 (+6.0%), 11.7 mW | 50.1, 47.4 (+5.7%), 11.6 mW | 50.3, 47.6 (+5.7%), 11.7 mW |
+| idle power; clk flops behind a gate | 15 mW; 85% | 9.5 mW; 98.2% | 9.70 mW (4.42 by Liberty); 97.6% (13,308 of 13,642) | 10.3 mW; 98.2% | 10.53 mW (4.67 by Liberty); 97.6% |
+| region operations per 1,000 cycles, locked testbench | 500 | 500 | 500 | 500 | 500 |
+| one-record epochs over 16 groups, locked testbench | 250 | 314 | 314 | 313 | 313 |
+| one-record epochs over 16 and 4 groups in turn, release 1.2 testbench | 250 each | 312 and 267 | 312 and 267 | 310 and 266 | 310 and 266 |
+| journal latency, also from an idle engine | 7 cycles | 6; 5 to 6 | 6; 5 to 6 | 6; 5 to 6 | 6; 5 to 6 |
+| MBIST on the final netlist; scan shift | under 3,000 cycles, 14 of 14; every chain | 2,563, 14 of 14; 16 chains, 13,714 flops | 2,563, 14 of 14; 16 chains, 13,816 flops | the same netlist | the same netlist |
+| cells (synthesized, placed); die area; utilization | 100,000; 31,365 um2; reported | 65,404, 74,334; 31,365; 64.3% | 65,404, 77,080; 31,365; 65.2% | the same layout | the same layout |
+| spare cells; farthest logic cell from a group | about 1%; about 18 um | none | 858 in 42 groups (1.1%); 17.6 um | none | the same |
+| mutants caught by sign-off, default draw, 30 and 20 | 26 and 14 | 27 and 20 | 29 and 20 | 27 and 20 | 29 and 20 |
+
+Sign-off's figures are from `full_signoff_66` and `full_signoff_1g_66` for release
+1.4 and `full_signoff_58` and `full_signoff_1g_58` for release 1.3. The skew, SLVT,
+MBIST, scan, power check, spare and IR map figures of release 1.4 come from the own
+checks of that `make signoff`, the own flat timing, gate timing and power split from
+`own_checks_67` on the same build, and the release 1.2 testbench's rates from that
+`make signoff`'s release 1.2 checks (seed 1, as in `throughput_41` and
+`throughput_1g_56`). Release 1.3's own figures are from `own_checks_61`.
+
+What the spares cost. The spares add 858 cells and about 110 um2, and the hold floor
+of the base (below) about 1,900 hold buffers, so utilization rises from 64.3% to
+65.2%. The 102 spare flops sit on the ungated clock roots all over the die, which
+takes the `clk` skew at flops from 26.1 to 43.4 ps at SS (limit 80 ps), the clock
+tree's power up by 0.05 mW and the gated share of `clk` flops from 98.2% to 97.6%.
+Virus power rises by 0.2 mW at each grade, and the virus's lead over MBIST is
+unchanged. The path report by class on the routed base with the flow's own extraction
+([path_classes_66](runs/path_classes_66.txt), against release 1.3's routed layout read
+the same way) lost no class more than 19.2 ps at either grade: the release logic lost
+19.2 ps, the cycle-3 cone 15.8 ps and the lookup and issue paths 13.5 ps, and slot
+allocation gained 50 ps. The same record gives the flow's slack at each stage, from
+placement and global route on, beside release 1.3's.
+
+Hold floor of the base. A metal-only change can add no delay cell, so the base keeps at
+least 10 ps of hold at FF in every mode (R14-2). The flow's hold repair now aims at
+16 ps after the tree and at global route, and its routed ECO pads every end under
+12 ps. Sign-off gives +11.2 ps at FF at both grades, on the command input
+`cmd_data[11]` into `u_ingress`, against +7.1 ps in release 1.3.
+
+### Spare cells and metal-only changes
+
+The 42 spare groups stand on a 25 um grid, half a pitch off the tap columns, moved
+into the channels where a grid point falls on a macro, with four more at the foot of
+the macro columns, so that no logic cell is farther than 17.6 um from a group. Each
+group holds two `clk` scan flops, two each of INVx3, BUFx4, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1 and AOI22x1, one each of AND2x2, OR2x2 and XOR2x1 and a tie cell,
+all RVT, and the nine groups of the two east columns two `rclk` scan flops as well.
+They are fixed before placement, their inputs are tied and their outputs open, and
+the spare flops hang on ungated clock leaves and sit in the scan chains. The
+[integration notes](doc/integration.rst) give the spare map, group by group, and the
+picture above marks the groups in green. The own check `make check-spares` (with its
+bad layouts in `make check-spares-bad`) holds every group to the plan.
+
+To make a change, add a folder under `eco/` as [eco/README.rst](eco/README.rst)
+describes: a `predecessor` file (`base` or an earlier change), a `change.txt` of
+`bound`, `insert` and `tie` lines that name spares, ports and registers by their
+stable names, and the sign-off configurations of both grades written by `make
+eco-configs CHANGE=eco/NAME`. `make eco-change CHANGE=eco/NAME` rebuilds the base at
+the thread counts of `eco/base/fingerprint.txt`, stops unless the rebuilt base
+matches the fingerprint (R14-1), applies the change with every other net's wire held,
+and compares the new DEF with its predecessor's (R14-2). Then run `signoff run
+eco/NAME/piculet_cgj_NAME.toml` and `eco/NAME/piculet_cgj_1g_NAME.toml`, draw the
+DRC windows that `make eco-windows CHANGE=eco/NAME` lists (R14-5), and give the
+chip team the change's GDS, netlist and database. RTL or test changes go in the
+change's folder as patches, stacked on its predecessors' (R14-3).
+
+### The trial change
+
+The trial (`eco/trial/`, a branch off the base) inserts the inverter pair
+`spare_x114_y039_inv_0` and `_inv_1` in front of
+`u_tagger.g_group[7].sequence_number_q[8]`, a group-context register in the channel
+under the centre quad where the cycle-3 cone sits, and the buffer
+`spare_x209_y047_buf_0` in front of the port buffer of `rep_data[112]` at the east
+edge. Both leave the function as it is. `make eco-change CHANGE=eco/trial` on the
+release build passed the fingerprint check, and the stage rerouted 7 nets (its bound
+is 7) with every other net held, in 17 s, with no router marker, rule violation or
+antenna violation, and no cell added, removed, resized or moved. The 7 nets went
+from 19.5 um to 43.0 um of wire. The own DEF comparison passed: exactly those 7 nets
+differ and none of the 965 clock nets.
+
+The trial's whole sign-off ran at both grades with `--record` on the release build:
+`trial_signoff_68` (`eco/trial/piculet_cgj_trial.toml`, 900 MHz) and
+`trial_signoff_1g_68` (`eco/trial/piculet_cgj_1g_trial.toml`, 1 GHz) each gave SIGNOFF
+PASS with 29 checks. `[frozen]` against the base's final DEF kept ports, logic, clock
+tree, placement, base layers, pins, pin order and outline with 0 changes, and the goals
+held cells added, removed, resized and moved at 0 and nets rerouted at 7 (bound 7).
+Equivalence with the synthesized netlist and the RTL check compared the trial with the
+unchanged RTL and passed (13,775 registers), as did LVS and DRC. Setup is +0.2316 ns at
+900 MHz and +0.1206 ns at 1 GHz at SS and hold +0.0117 ns at FF, the base's figures
+(hold 0.5 ps more), and power and IR drop are unchanged. The figures are recorded in
+`runs/signoff.csv` under `piculet_cgj_trial` and `piculet_cgj_1g_trial`.
+
+The rerouted nets cross 5 DRC windows, (10,3), (11,3), (11,4), (21,4) and (21,5).
+Seeded draws 1 and 9 of the trial's own GDS drew all five and passed, and `make
+eco-windows` confirms each (R14-5). On the touched paths the pair cost about 45 ps of
+setup and the buffer 47 ps, against well over 300 ps of slack, and hold rose by 15 to
+21 ps (own timing with a 5% derate, in [the trial's record](runs/eco_trial_68.rst)).
+The trial's layout is not released; the base is.
+
+### Closed in release 1.4
+
+- Spare cells in the base: 858 in 42 groups, signed off at both grades with no entry
+  that names them (R14-4), hold of +11.2 ps at FF (R14-2).
+- The metal-only ECO stage, the own DEF comparison, the base fingerprint and the
+  trial, each with its bad cases (R14-1 to R14-3, R14-5).
+- The four-group windows at exactly 250 per 1,000 cycles at 1 GHz: a phase of the
+  two clocks (`fourgroup_phase_65`), see Known misses.
+- DRC of the release GDS: seeded draws beside the release runs, each passing, checked
+  247 of the 330 windows (`drc_sample_70`); see Known misses.
+
+How to build release 1.3: `git worktree add ../piculet-1.3 f7209cd`, then in that
+folder, with an empty `build/`, `make signoff THREADS=8 SYNTH_THREADS=8
+LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`, and `signoff run
+signoff/piculet_cgj.toml --release` and `signoff run signoff/piculet_cgj_1g.toml
+--release` on that build.
+
+### Release 1.3
 
 **Release 1.3, signed off at 900 MHz and at 1 GHz** (version 1.3, runs of 2026-12-24).
 Release 1.3 adds a 1 GHz speed grade. One netlist, one routed database and one GDS
@@ -111,7 +260,7 @@ folder, with an empty `build/`, `make signoff THREADS=8 SYNTH_THREADS=8
 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`, and `signoff run
 signoff/piculet_cgj.toml --release` on that build.
 
-### Closed in release 1.3
+#### Closed in release 1.3
 
 - The 1 GHz grade, signed off on the same netlist, layout and GDS as the 900 MHz
   grade, with the bounds of both grades derived from each grade's period (R13-1 to
@@ -408,15 +557,15 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   elsewhere is caught only where another run happens to reach it.
 - The `+test=scrub_push` gating run rests on the release walk's timing: a scrub push
   meets a write-back only when the walk's read is not held by a record write.
-- The sampled DRC deck checked 221 of the die's 330 windows on the release 1.3 GDS,
-  in the whole runs, the release runs and eight seeded draws (`drc_sample_64`), each
-  passing. The other 109 were never drawn: 29 over 90% on macros, 58 partly on
-  macros and 22 on logic only, each listed by position in
-  [the windows](runs/drc_sample_64.txt). The aim of drawing every window that holds
-  logic was not reached, because the draws pick windows at random, the last ones
-  added 6 to 8 new windows each, and a draw took 23 to 31 minutes under the load of
-  the release runs.
-- Utilization is 64.3% routed in the outline of release 1.0. The floorplan
+- The sampled DRC deck checked 247 of the die's 330 windows on the release 1.4 GDS, in
+  the whole runs, the release runs and 14 seeded draws (`drc_sample_70`), each passing.
+  The other 83 were never drawn: 25 over 90% on macros, 49 partly on macros and 9 on
+  logic only, each listed by position in [the windows](runs/drc_sample_70.txt). The aim
+  of drawing every window was not reached. The draws do not pick windows evenly (the
+  last seeds added 2 to 6 new windows each, and windows over macros were drawn least),
+  and a draw took 22 to 31 minutes under the load of the release and trial runs. Every
+  window that the trial's rerouted nets cross was drawn on the trial's own GDS.
+- Utilization is 65.2% routed in the outline of release 1.0. The floorplan
   check now holds the core to the outline fixed at RTL freeze and the floorplan
   utilization to at least the freeze's 56%, with no upper bound: the outline is
   fixed, and routability is judged by the router and the sign-off run.
@@ -429,15 +578,15 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
 - SRAM timing and power rest on the kit's typical-only views, and the 64x28 memories
   are analysed at Liberty's 2.56 mW at 900 MHz (2.84 mW at 1 GHz), about four times
   the specification's figure.
-- SLVT is 4.5% of the cells at release 1.3, against 1.3% in release 1.2, because
-  synthesis to 1.000 ns picks faster cells across the group-context update and the
-  clock-gate enables, most of them on paths with well over 100 ps of slack
-  ([the closure record](runs/closure_1g_59.rst)). No recovery of leakage by slack
-  was run.
+- SLVT is 3.3% of the cells at release 1.4 (4.5% at release 1.3, 1.3% at release 1.2),
+  because synthesis to 1.000 ns picks faster cells across the group-context update and
+  the clock-gate enables, most of them on paths with well over 100 ps of slack
+  ([the closure record](runs/closure_1g_59.rst)). No recovery of leakage by slack was
+  run.
 - The own flat timing (`make clock-slack`) and the path report read the port budgets
-  before the parasitics, so their worst `clk` setup at 1 GHz (+95.5 ps, on
-  `jrn_data`) is 21 ps below sign-off's +116.8 ps. They are figures of the project;
-  sign-off's slack is the one that is signed off.
+  before the parasitics, so their worst `clk` setup at 1 GHz (+99.1 ps) is 21 ps below
+  sign-off's +120.6 ps. They are figures of the project; sign-off's slack is the one
+  that is signed off.
 - At 1 GHz four groups in turn can settle at one operation every four cycles, exactly
   250 per 1,000 cycles: 2 of 96 windows over seeds 1 to 6 did so (seed 2's first and
   seed 5's fourteenth). At 1.000 ns, 32 `clk` cycles are exactly 25 `rclk` cycles, so
@@ -445,9 +594,36 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   and holds. It is a phase of the two clocks, not a fault of the RTL, and the 1 GHz
   bound over four groups in turn is therefore the specification's 250. At 900 MHz the
   same windows all gave 267 or 268 ([the record](runs/fourgroup_phase_65.rst)).
-- The whole runs with `--record` ran at d102686 and the release runs at later
-  commits, on the same build. Between them only the release 1.2 testbench's 1 GHz
-  bounds, the own checks, the documents and the recorded figures changed.
+- A window of 3,000 cycles holds 93.75 rounds of the 1 GHz four-group lock, so the same
+  round can count 748 to 752 operations (249 to 251 per 1,000 cycles) by where the
+  window starts. Both locked windows seen counted 750; a window that starts in 4 of the
+  32 phases of the round would read 249 and fail the bound of 250.
+- The whole runs with `--record` ran at 87b1355 and the release runs at e5c0cd8 and
+  later, on the same build. Between them only the change stage and its checks, the
+  four-group bound of the release 1.2 testbench at 1 GHz, documents and recorded
+  figures changed.
+- The spare flops hang on ungated clock leaves across the die, which raised the `clk`
+  skew at flops from 26.1 to 43.4 ps at SS (limit 80 ps) and lowered the gated share of
+  `clk` flops from 98.2% to 97.6%.
+- The base's hold at FF is +11.2 ps in sign-off, 1.2 ps over the 10 ps floor, on the
+  command inputs into `u_ingress`. The flow aims at 12 ps after routing, and its
+  extraction read 1.5 ps more than sign-off's there.
+- Synthesis and layout at 4 and at 8 threads gave byte-identical netlists and DEFs, so
+  the base fingerprint cannot tell a base built at another thread count by its hashes.
+  It rejects one by the thread count that each layout stage's log reports; synthesis
+  logs none, so its count is taken from make (see the [tools' notes](tools/README.rst)).
+- The trial's sign-off configurations are generated copies of the main ones (`make
+  eco-configs`), because an included file's `[files]` cannot be set again. Nothing
+  checks them for drift, so they must be written again after any change of a main
+  configuration.
+- The change format inserts spare gates only (`insert`, `tie`): it has no line for a
+  spare flop, a general connection or an input port, and a tie line can only hold an
+  input at 0. The stage reroutes each used group's whole tie net, and those count
+  against the change's bound. Holding the other wires rests on the router honouring
+  `FIXED` wires; if it stops doing so, the stage fails rather than route.
+- The bad cases for a router marker and for a moved neighbour use test-only settings
+  (the router's stop file, and the other wires left free), because no change on the
+  base that leaves a marker by itself was found.
 
 ## Using the repository
 
@@ -460,9 +636,9 @@ both speed grades, synthesis and the layout through global placement, equivalenc
 the synthesized and placed netlists with the RTL, the sign-off command's early check on
 the placed DEF at both grades, the floorplan and scan target check, the crossing and
 reset bounds of every mode and grade, the own checks' bad-input cases that need no clock
-tree, the clock gating checks and the release 1.2 testbench with their bad cases.
-It took 35.9 minutes on 8 threads from a clean clone of dbb3029 with an empty HOME
-(run `ci_clone_62`), beside the release runs.
+tree (the spare check among them), the clock gating checks and the release 1.2
+testbench with their bad cases. It took 53.8 minutes on 8 threads from a clean clone of c5b614e with an empty HOME
+(run `ci_clone_69`), beside the release and trial runs.
 
     make signoff     # every stage to GDS, then the whole sign-off at both grades and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
@@ -480,13 +656,21 @@ It took 35.9 minutes on 8 threads from a clean clone of dbb3029 with an empty HO
                      # and the 1 GHz constraints with the crossing bound left at 1111 ps
     make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
     make release12-checks release12-checks-bad  # the release 1.2 testbench and its bad cases
+    make check-spares check-spares-bad  # the spare groups against the plan, and two bad layouts
+    make eco-change CHANGE=eco/trial  # a metal-only change on the fingerprinted base
+    make eco-configs CHANGE=eco/trial # its sign-off configurations, from the main ones
+    make eco-windows CHANGE=eco/trial # the DRC windows that its rerouted nets cross
+    make eco-change-cases check-eco-def-bad eco-base-bad  # the change stage's bad cases
+    make eco-fingerprint  # the base fingerprint, written from a released build
     make model       # the two protocol models (outside CI; needs the rumur package)
 
 Each release build was made with `make signoff THREADS=8 SYNTH_THREADS=8
 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`. The stages repeat exactly at
 a fixed thread count. Between routing and fill, the ECO stage times every mode on the
-routed database and repairs what misses; on the builds of releases 1.0, 1.0.1, 1.1 and
-1.2 it found nothing to repair. The sign-off command's own checks are not repeated by the project; where the
+routed database and repairs what misses, hold under 12 ps included; on the builds of
+releases 1.0 to 1.4 it found nothing to repair. A metal-only change after release is a
+change folder under `eco/`, built by `make eco-change` on the base that
+`eco/base/fingerprint.txt` identifies; `make signoff` builds the trial change too. The sign-off command's own checks are not repeated by the project; where the
 project checks something itself (scan shift, MBIST and the four-state run on the final
 netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift,
 the crossing and reset bounds of every mode and grade), the target is in `scripts/checks.mk` and
@@ -516,7 +700,8 @@ go to `build/`.
 | `signoff/` | the sign-off configuration of each grade, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, integration notes and the review table |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/cases/` | the bad inputs of the own checks |
+| `eco/` | metal-only changes on the base, one folder each, and the base fingerprint |
+| `tests/cases/` | the bad inputs of the own checks and the bad changes of the change stage |
 | `tests/gating/` | the clock gating testbench, its checks and their bad cases |
 | `tests/release12/` | the release 1.2 testbench (one-record throughput, the table of seven, held scrubs, resets around the marker) and its bad cases |
 | `tests/survivors/` | the survivors testbench (the release table's empty flag under a store wait, scrub order at one queue entry) and its planted mutants |
