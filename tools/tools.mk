@@ -41,3 +41,7 @@ LAYOUT_CHANGE_ROUTE_OPTIONS = -bridge_antennas
 LAYOUT_LOG_THREADS = Using ([0-9]+) thread
 # Stops the router once the named file exists; the change stage's marker case gives it at once.
 LAYOUT_ROUTE_STOP_OPTION = -droute_stop_file
+
+# Equivalence of two netlists: GOLDEN CANDIDATE WORK_DIR, and the verdict line of a difference
+EQUIVALENCE_NETLISTS = tools/equiv_netlists.sh
+EQUIVALENCE_DIFFERENT = NOT EQUIVALENT|not equivalent
