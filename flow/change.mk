@@ -5,13 +5,74 @@
 # build/eco/NAME from its predecessor's final database.
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
-	eco-change-cases eco-windows
+	eco-change-cases eco-windows eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
 CHANGE_OUT = build/eco/$(CHANGE_NAME)
 CHANGE_PREDECESSOR = $(strip $(file < $(CHANGE)/predecessor))
 CHANGE_START = $(if $(filter base,$(CHANGE_PREDECESSOR)),$(BUILD),build/eco/$(CHANGE_PREDECESSOR))
+
+# Patched sources
+# A functional change carries its RTL, testbench and specification changes as patches (*.patch
+# in its folder, for patch -p1 from the project's root). They are applied, predecessors first,
+# to copies in build/eco/NAME/src, and the committed files stay as they are.
+CHANGE_CHAIN = $(shell c=$(CHANGE_NAME); chain=; while [ -n "$$c" ] && [ "$$c" != base ]; do \
+  chain="$$c $$chain"; c=$$(cat eco/$$c/predecessor 2>/dev/null); done; echo $$chain)
+CHANGE_PATCHES = $(foreach change,$(CHANGE_CHAIN),$(sort $(wildcard eco/$(change)/*.patch)))
+CHANGE_SRC = $(CHANGE_OUT)/src
+CHANGE_COPIED = rtl tb tests doc/interface.rst design.json design_1g.json
+CHANGE_RTL_FILES = $(addprefix $(CHANGE_SRC)/,$(RTL_FILES))
+
+eco-sources:
+	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)/doc
+	@cp -r rtl tb tests design.json design_1g.json $(CHANGE_SRC)/ && cp doc/interface.rst $(CHANGE_SRC)/doc/
+	@for patch in $(CHANGE_PATCHES); do \
+	  patch -p1 -s -d $(CHANGE_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  echo "applied $$patch"; done
+	@find $(CHANGE_SRC) -name '*.orig' -delete
+	python3 scripts/change_design.py --src $(CHANGE_SRC) --out $(CHANGE_OUT)
+
+# Synthesis of the patched RTL, the netlist that sign-off's equivalence check takes for the
+# change
+$(CHANGE_OUT)/synth.sha: private STAMP_EXTRA = $(PARAMETERS) threads=$(SYNTH_THREADS)
+$(CHANGE_OUT)/synth.sha: eco-sources FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(CHANGE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk; echo "$(STAMP_EXTRA)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(CHANGE_OUT)/synth/synth.v: $(CHANGE_OUT)/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(CHANGE_OUT)/synth $(TOP) "$(SDC_FUNC)" $(SYNTH_THREADS) "$(PARAMETERS)" $(CHANGE_RTL_FILES) \
+	  > $(CHANGE_OUT)/synth.log 2>&1 || { tail -20 $(CHANGE_OUT)/synth.log; exit 1; }
+	python3 scripts/netlist_counts.py $@ | tail -2
+
+eco-synth: $(CHANGE_OUT)/synth/synth.v
+
+# The patched RTL's netlist against the base's synthesized netlist, before any mapping: with
+# the ports that the change drives tied low in the patched netlist (CHANGE_NEW_OUTPUTS), the
+# two must be equivalent, so that any other difference shows before the spares are mapped.
+CHANGE_NEW_OUTPUTS = $(strip $(shell awk '$$1 == "drive" && $$2 == "port" {print $$3}' $(CHANGE)/change.txt 2>/dev/null))
+CHANGE_EQUIV_ENV = TOP=$(TOP) EQUIV_THREADS=$(EQUIV_THREADS)
+
+eco-synth-equiv: $(CHANGE_OUT)/synth/synth.v
+	@test -n "$(CHANGE_NEW_OUTPUTS)" || { echo "$(CHANGE)/change.txt drives no port"; exit 1; }
+	@mkdir -p $(CHANGE_OUT)/synth_equiv
+	python3 scripts/tie_outputs.py --netlist $< --outputs $(CHANGE_NEW_OUTPUTS) --out $(CHANGE_OUT)/synth_equiv/tied.v
+	$(CHANGE_EQUIV_ENV) $(EQUIVALENCE_NETLISTS) $(BUILD)/synth/synth.v $(CHANGE_OUT)/synth_equiv/tied.v \
+	  $(CHANGE_OUT)/synth_equiv/work > $(CHANGE_OUT)/synth_equiv/equiv.log 2>&1 \
+	  || { tail -20 $(CHANGE_OUT)/synth_equiv/equiv.log; exit 1; }
+	@tail -1 $(CHANGE_OUT)/synth_equiv/equiv.log
+
+# Without the tie, the new output differs, and the check must say so.
+eco-synth-equiv-bad: $(CHANGE_OUT)/synth/synth.v
+	@mkdir -p $(CHANGE_OUT)/synth_equiv_bad
+	@if $(CHANGE_EQUIV_ENV) $(EQUIVALENCE_NETLISTS) $(BUILD)/synth/synth.v $< $(CHANGE_OUT)/synth_equiv_bad/work \
+	  > $(CHANGE_OUT)/synth_equiv_bad/equiv.log 2>&1; then \
+	  echo "the equivalence check took the patched netlist with its new output untied"; exit 1; \
+	elif grep -q '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log; then \
+	  echo "the equivalence check found the untied output different, as it must: $$(grep -m1 -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log)"; \
+	else tail -5 $(CHANGE_OUT)/synth_equiv_bad/equiv.log; echo "the equivalence check failed for another reason"; exit 1; fi
 
 # Base fingerprint
 # The base is rebuilt at the thread counts that the fingerprint records. ECO_BASE_REBUILD=0
