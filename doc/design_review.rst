@@ -744,3 +744,123 @@ buffer's ``dont_touch``; the stage writes its outputs before extraction; the
 spare grid is offset from the tap columns; the clocked spares cost some tenths
 of a mW, carried by the virus and MBIST alike; the trial also keeps
 ``logic``.
+
+Review of range errors in metal (release 1.5)
+---------------------------------------------
+
+The plan of release 1.5 (``err_status[5]`` made as a functional change in
+metal on the release 1.4 base, in the Release 1.5 section of the plan) was
+reviewed in one round by one independent review, given the requirements, the
+plan, the built design's documents, RTL, flow and change stage, and the
+sign-off command's help. The findings and their fixes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15-1
+     - The plan moved the input of ``err_status[5]``'s port buffer from the
+       tie net to the new register. There is no such buffer. Synthesis drives
+       each constant output straight from a tie cell, and the placer buffers
+       no port whose driver is constant, so the stage would stop with "no
+       port buffer". Moving the port onto a new net would also change its DEF
+       pin entry, which the DEF comparison rejects.
+     - serious
+     - The change keeps the port's net, takes the tie cell's output off it
+       (the tie cell stays, with its output open) and drives the net from a
+       spare inverter or buffer, which is the buffer that a switching port
+       needs.
+     - ``make eco-change CHANGE=eco/range_error`` with the line kind
+       ``drive port NAME from SPARE``; its bad case ``port_logic`` in
+       ``make eco-change-cases`` (a port that the base drives from logic,
+       ``err_status[0]``); ``make check-eco-def`` with the port's pin entry
+       unchanged
+   * - R15-2
+     - The clear and reset terms (``clear_valid`` and ``clk_reset``) are
+       combinational nets, not register outputs. Rebuilt from registers they
+       take about 20 to 25 gates over two groups, and the reset term must
+       keep its ``test_mode`` input.
+     - minor
+     - The base's fingerprint fixes every net name of its final netlist, so
+       a change may name base nets, and the stage stops on a name that the
+       base lacks. A term that must be rebuilt keeps ``test_mode``.
+     - the line kind ``connect SPARE/PIN from SOURCE``, where the source is
+       a base net (``net NAME``), a cell's output pin (``INSTANCE/PIN``) or
+       another spare; its bad case ``missing_net`` (a net name that the base
+       lacks)
+   * - R15-3
+     - A spare flop's QN is also its scan output to the next flop, so a rule
+       that forbids its scan pins would forbid its only output.
+     - minor
+     - The clock, scan-in and scan-enable pins are forbidden. QN may take a
+       functional load, and the D pin is named by a ``connect`` line.
+     - the spare flop's D pin named by ``connect``; the bad cases
+       ``flop_clock`` (a spare flop's CLK named) and ``flop_scan`` (its SI or
+       SE named)
+   * - R15-4
+     - The test list had no reset of ``rclk`` alone (bit 5 stays) and no
+       MBIST hold (bit 5 clears). It asked for a drop in the first cycle
+       after reset, which cannot happen while ``cmd_ready`` is low.
+     - minor
+     - Those two cases, and an out-of-range write as the first command
+       accepted after reset, in a bench of the change.
+     - the change's bench cases in ``eco/range_error/tb.patch``, run by
+       ``signoff run`` on the change's configuration (``bench``), each of
+       which must fail on the unpatched RTL
+   * - R15-5
+     - The interface specification (error flags 7 to 5 always zero) and the
+       reason of the allowed constant outputs were left unchanged.
+     - minor
+     - The specification is patched in the change's folder and named by the
+       change's design description. The change's configurations no longer
+       allow ``err_status[5]`` as a constant output.
+     - ``eco/range_error/spec.patch`` on the interface specification; the
+       change's configurations without ``err_status[5]`` among the allowed
+       constant outputs
+   * - R15-6
+     - The change's final database, which is the released layout and the
+       start of every later change, had no fingerprint.
+     - minor
+     - It gets one, and a change on it stops unless the rebuilt database
+       matches.
+     - ``eco/range_error/fingerprint.txt``, checked by ``make eco-change
+       CHANGE=eco/range_pair``; its bad case ``range_taken`` (a change on
+       ``range_error`` that names a spare ``range_error`` took)
+   * - R15-7
+     - The spares were chosen by setup and wire length alone. The used flop
+       becomes a port register, held within 50 ps at 1 GHz of the port
+       registers' mean arrival, and the new path launches from a gated leaf
+       into an ungated one.
+     - minor
+     - Hold and the flop's clock arrival join the choice and the record.
+     - the change summary's clock arrival and slack of every new path at
+       both grades; sign-off's port-skew figure on the change's layout
+   * - R15-8
+     - Equivalence now spans two synthesis runs, and the retimed release
+       registers are excused from an undecided verdict only in the RTL
+       check, so a difference from resynthesis could hide there.
+     - minor
+     - The patched RTL's netlist is proved against the base's synthesized
+       netlist, with ``err_status[5]`` tied off, before anything is mapped.
+     - ``make eco-synth-equiv CHANGE=eco/range_error``; its bad case
+       ``make eco-synth-equiv-bad``, without the tie, which must find the
+       difference at bit 5
+   * - R15-9
+     - A tapped net that is rerouted whole can cross many DRC windows, and
+       each draw covers 66 of the 330.
+     - minor
+     - A tapped net keeps its wire where the router allows it, taps are
+       taken on short nets near the spares, and the record gives the windows
+       and the draws that covered them.
+     - ``make eco-windows CHANGE=eco/range_error`` and the record of windows
+       and draws
+
+The review also worked writes to groups 48, 50 and 63, a close for group 63,
+a write to disabled group 10, a clear with mask 0x20, the resets and the MBIST
+hold through the plan and found them sound. It found at least about 100 ps of
+margin on the new paths at 1 GHz.

@@ -633,6 +633,14 @@ differs by more than 5 ps. The check also rejects a view that is timed
 against another corner (the SS view against FF flat timing differs by up to
 249 ps).
 
+``err_status[0]`` stands for the status outputs. Up to release 1.4,
+``err_status[7:5]`` are driven from tie cells and have no timing path. In
+release 1.5 ``err_status[5]`` is a register output like bits 0 to 4, with the
+status ports' budget of half a ``clk`` period. Its register is a spare ``clk``
+flop, and its port is driven through a spare inverter or buffer. Its slack
+comes from the sign-off runs of release 1.5's layout, not from the figures
+above.
+
 Port slack and clock arrivals at each grade
 -------------------------------------------
 
@@ -678,7 +686,9 @@ tables (``piculet_cgj_port_timing.txt`` at 1 GHz and
 flat and through the Liberty views at SS, TT and FF (``handoff_71``, within
 0.36 ps of flat timing). Port skew rose from 10.1 ps in release 1.3 to 26.4 ps
 (limit 50 ps at 1 GHz), between the scoreboard's tail registers and the mean,
-since the tree now also reaches the spare flops.
+since the tree now also reaches the spare flops. In release 1.5 the spare flop
+that holds ``err_status[5]`` becomes a port register, so its clock arrival
+counts in the port skew of that release's sign-off.
 
 Start-up and resets
 -------------------
@@ -696,7 +706,8 @@ At power-up the controller brings the engine up as follows.
 3. All groups start enabled with no descriptor limit. Send a group set-up
    packet (configuration function 0) for each group that must be disabled or
    limited. The block holds 48 groups, so groups 0 to 47 are valid, and a
-   packet for a group at or above 48 sets ``err_status[1]``.
+   packet for a group at or above 48 sets ``err_status[1]`` (in release 1.5,
+   ``err_status[5]`` as well).
 4. Send a clear-errors packet (function 2) with mask 0xFF, then start the
    writes. Packets take effect in order with the writes around them.
 
@@ -710,6 +721,19 @@ behaves as the interface specification, Resets of one domain, describes. In
 short, ``rrst_n`` alone makes the engine send again every epoch whose commit
 the link had not taken, and ``rst_n`` alone loses the epochs not yet sent and
 starts the link with a reset marker.
+
+In release 1.5 ``err_status[5]`` tells the two causes of ``err_status[1]``
+apart, so the controller can tell a corrupt descriptor from a write that it
+dropped on purpose. Bit 5 is set, always together with bit 1, only by a write,
+set-up or close for a group at or above 48, which points to a fault in the
+front end. A write to a group below 48 that the controller has disabled (for
+example, a group fenced during failover) sets bit 1 alone. Bit 5 stays set
+until a clear-errors packet with mask bit 5 or a reset of the ``clk`` domain,
+the MBIST hold included, and it reads 0 in the first cycle after such a reset.
+A reset of the ``rclk`` domain alone leaves it set. Release 1.4's layout keeps
+bit 5 at zero, so firmware that runs on both releases must not read a clear
+bit 5 as a write to a disabled group. The interface specification of release
+1.5 gives the flag in its section Error flags.
 
 The engine closes an epoch only on a partial overlap, its limit, a full
 descriptor store, an eviction or a close packet, never on time. The
@@ -935,7 +959,9 @@ spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15
 
 A change to the block after release is made in metal alone on these cells, by
 the ECO stage described in the README. The chip team receives the changed GDS,
-netlist, routed database and views, and the same base layers.
+netlist, routed database and views, and the same base layers. Release 1.5
+(``err_status[5]``, change ``eco/range_error``) is the first such change, and
+the spare map of its hand-off marks the spares that it took.
 
 Hand-off views
 --------------
@@ -999,7 +1025,10 @@ from run ``handoff_2``.
        and net delay derates to the block as to any cell, and no derate on
        checks. That is how the port table above was timed. The test inputs
        (``test_mode``, ``scan_en``, ``mbist_en``) have no arcs, and neither
-       do the reserved command and completion bits and ``err_status[7:5]``.
+       do the reserved command and completion bits and ``err_status[7:6]``.
+       In release 1.4 ``err_status[5]`` has no arc either, since it is tied
+       low there. Release 1.5's views give it an output arc like
+       ``err_status[0]``.
        The SRAM paths rest on the kit's typical-only views with a 10% derate,
        so the models are estimates at SS and FF.
    * - ``piculet_cgj.v``
