@@ -33,7 +33,9 @@ libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_64x28.lib")
   printf "'%s', " "${libs[@]}" | sed 's/, $//'
   echo "]"
   echo "mode: reset"
+  echo "coarse_cells: true"
   echo "clock: ['clk', 'rclk']"
+  echo "control_rule: off"
   echo "reset: {rst_n: 0, rrst_n: 0}"
   echo "reset_cycles: 8"
   echo "threads: $EQUIV_THREADS"

@@ -44,4 +44,4 @@ LAYOUT_ROUTE_STOP_OPTION = -droute_stop_file
 
 # Equivalence of two netlists: GOLDEN CANDIDATE WORK_DIR, and the verdict line of a difference
 EQUIVALENCE_NETLISTS = tools/equiv_netlists.sh
-EQUIVALENCE_DIFFERENT = NOT EQUIVALENT|not equivalent
+EQUIVALENCE_DIFFERENT = Verdict: NOT-EQUIVALENT
