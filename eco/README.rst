@@ -8,6 +8,15 @@ is the predecessor's final database, so changes form an ordered chain and a spar
 change takes is seen as taken by every later one. The trial (``trial/``) is a branch off the
 base that no change builds on.
 
+A change may also alter the function. Its RTL, testbench and specification changes then stand
+in the folder as patches, and ``make eco-sources CHANGE=eco/NAME`` applies them, predecessors
+first, to copies in ``build/eco/NAME/src``, so that the committed files stay as they are. The
+change's design descriptions (``build/eco/NAME/design.json`` and ``design_1g.json``) name the
+copies, and ``make eco-synth`` synthesizes the patched RTL into the netlist that sign-off's
+equivalence check takes for the change. ``make eco-synth-equiv`` proves that netlist against the
+base's synthesized netlist, with the ports that the change drives tied low, before any spare
+is mapped. The first such change is ``range_error`` (``err_status[5]``, release 1.5).
+
 A folder holds:
 
 .. list-table::
@@ -22,6 +31,12 @@ A folder holds:
    * - ``piculet_cgj_NAME.toml``, ``piculet_cgj_1g_NAME.toml``
      - sign-off at each grade, written by ``make eco-configs CHANGE=eco/NAME`` from the
        grade's main configuration, with ``[frozen]`` against the predecessor's final DEF
+   * - ``rtl.patch``, ``tb.patch``, ``spec.patch``
+     - a functional change's patches of the RTL, the testbenches and reference model, and
+       the interface specification, for ``patch -p1`` from the project's root
+   * - ``fingerprint.txt``
+     - the hashes of the change's released layout, written by ``make eco-fingerprint-change``;
+       a change built on this one stops unless the rebuilt layout matches them
 
 A sign-off configuration cannot include the main one, because an included file's
 ``[files]`` and ``[vars]`` cannot be set again, so it is written as a copy and must be
@@ -46,6 +61,15 @@ One item a line; ``#`` starts a comment. Names are stable names only: spare cell
    * - ``insert S1 .. before port NAME``
      - the same at an output port, on the input of the port buffer, which keeps its
        ``dont_touch``
+   * - ``connect SPARE/PIN from SOURCE``
+     - an input of a spare taken from ``net NAME`` (any net of the fingerprinted base, by its
+       name in the final netlist), from ``INSTANCE/PIN`` (the net on an output pin of a base
+       cell, such as a register's ``QN``) or from another spare of the change (its output);
+       a spare flop's ``D`` may be named, never its ``CLK``, ``SI`` or ``SE``
+   * - ``drive port NAME from SPARE``
+     - an output port that the base ties to a constant: the tie cell's output is taken off the
+       port's net, the tie cell stays with its output open, and the spare drives the net, so
+       the port keeps its net and pin
    * - ``tie SPARE/PIN``
      - an input of a used spare that stays on its group's tie net
 
@@ -56,6 +80,9 @@ inverter pair::
   insert spare_x114_y039_inv_0 spare_x114_y039_inv_1 before u_tagger.g_group[7].sequence_number_q[8]$_SDFFE_PP0P_/D
 
 The new net behind each spare takes the spare's output name (``spare_x114_y039_inv_0_Y``).
+A spare flop's output keeps its scan net, which a functional load then joins. A tapped base
+net gains a branch to the spare and is routed again with the change, so it counts against the
+bound like every other net that the change touches.
 
 The stage
 ---------
@@ -90,8 +117,10 @@ Bad cases
 
 ``make eco-change-cases`` runs the changes in ``tests/cases/change_*.txt`` on the base.
 Each must stop the stage with its own message: a register named as a spare, a spare taken
-twice, a spare that does not exist, a route stopped before its first pass (markers), and
-a heavy change routed with the other wires left free (a neighbour moves). The same heavy
+twice, a spare that does not exist, a route stopped before its first pass (markers),
+a heavy change routed with the other wires left free (a neighbour moves), a tap on a net
+that the base lacks, a spare flop's clock pin and its scan input, and a port that the base
+drives from logic. The same heavy
 change, held, must pass. ``make check-eco-def-bad`` moves one segment of an untouched net,
 and of a clock net, in copies of the base DEF, which the comparison must reject, and
 ``make eco-base-bad`` builds a base at another layout thread count, which the fingerprint

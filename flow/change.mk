@@ -5,7 +5,7 @@
 # build/eco/NAME from its predecessor's final database.
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
-	eco-change-cases eco-windows eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
+	eco-change-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -64,14 +64,18 @@ eco-synth-equiv: $(CHANGE_OUT)/synth/synth.v
 	  || { tail -20 $(CHANGE_OUT)/synth_equiv/equiv.log; exit 1; }
 	@tail -1 $(CHANGE_OUT)/synth_equiv/equiv.log
 
-# Without the tie, the new output differs, and the check must say so.
+# With the new output tied high instead, the netlists differ from the first cycle after reset,
+# and the check must say so. Left untied, the difference needs a command accepted after the
+# scoreboard's initialization, deeper than the search reaches in its time.
 eco-synth-equiv-bad: $(CHANGE_OUT)/synth/synth.v
+	@test -n "$(CHANGE_NEW_OUTPUTS)" || { echo "$(CHANGE)/change.txt drives no port"; exit 1; }
 	@mkdir -p $(CHANGE_OUT)/synth_equiv_bad
-	@if $(CHANGE_EQUIV_ENV) $(EQUIVALENCE_NETLISTS) $(BUILD)/synth/synth.v $< $(CHANGE_OUT)/synth_equiv_bad/work \
-	  > $(CHANGE_OUT)/synth_equiv_bad/equiv.log 2>&1; then \
-	  echo "the equivalence check took the patched netlist with its new output untied"; exit 1; \
-	elif grep -q '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log; then \
-	  echo "the equivalence check found the untied output different, as it must: $$(grep -m1 -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log)"; \
+	python3 scripts/tie_outputs.py --netlist $< --outputs $(CHANGE_NEW_OUTPUTS) --value 1 --out $(CHANGE_OUT)/synth_equiv_bad/tied.v
+	@if $(CHANGE_EQUIV_ENV) $(EQUIVALENCE_NETLISTS) $(BUILD)/synth/synth.v $(CHANGE_OUT)/synth_equiv_bad/tied.v \
+	  $(CHANGE_OUT)/synth_equiv_bad/work > $(CHANGE_OUT)/synth_equiv_bad/equiv.log 2>&1; then \
+	  echo "the equivalence check took the patched netlist with its new output tied high"; exit 1; \
+	elif grep -q -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log; then \
+	  echo "the equivalence check found the output tied high different, as it must: $$(grep -m1 -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log | cut -c1-200)"; \
 	else tail -5 $(CHANGE_OUT)/synth_equiv_bad/equiv.log; echo "the equivalence check failed for another reason"; exit 1; fi
 
 # Base fingerprint
@@ -86,6 +90,15 @@ FINGERPRINT_ARGS = --fingerprint $(FINGERPRINT) --versions '$(TOOL_VERSIONS)' --
 eco-fingerprint: $(BUILD)/final.gds
 	python3 scripts/base_fingerprint.py write --build $(BUILD) $(FINGERPRINT_ARGS) \
 	  --synth-threads $(SYNTH_THREADS) --layout-threads $(LAYOUT_THREADS)
+
+# A change's own fingerprint, written from its released build, fixes the layout that later
+# changes start from. Its thread count is the one that the change stage was run with.
+FINGERPRINT_TOOLS = --versions '$(TOOL_VERSIONS)' --threads-pattern '$(LAYOUT_LOG_THREADS)'
+change_threads = $(or $(word 2,$(shell grep '^layout_threads ' $(1)/fingerprint.txt 2>/dev/null)),$(LAYOUT_THREADS))
+
+eco-fingerprint-change:
+	python3 scripts/base_fingerprint.py write --kind change --build $(CHANGE_OUT) --fingerprint $(CHANGE)/fingerprint.txt \
+	  $(FINGERPRINT_TOOLS) --synth-threads $(BASE_SYNTH_THREADS) --layout-threads $(LAYOUT_THREADS)
 
 eco-base:
 	@test -n "$(BASE_LAYOUT_THREADS)" || { echo "$(FINGERPRINT) records no thread counts"; exit 1; }
@@ -116,7 +129,12 @@ CHANGE_ENV = $(LAYOUT_ENV) CHANGE_HOOKS=$(LAYOUT_CHANGE_HOOKS) CHANGE_ROUTE_OPTI
 
 eco-change: $(if $(filter base,$(file < $(CHANGE)/predecessor)),eco-base)
 	@test -n "$(CHANGE_PREDECESSOR)" || { echo "$(CHANGE)/predecessor names no predecessor"; exit 1; }
-	@if [ "$(CHANGE_PREDECESSOR)" != base ]; then $(MAKE) eco-change CHANGE=eco/$(CHANGE_PREDECESSOR); fi
+	@if [ "$(CHANGE_PREDECESSOR)" != base ]; then \
+	  $(MAKE) eco-change CHANGE=eco/$(CHANGE_PREDECESSOR) LAYOUT_THREADS=$(call change_threads,eco/$(CHANGE_PREDECESSOR)) \
+	  && python3 scripts/base_fingerprint.py check --kind change --build $(CHANGE_START) \
+	    --fingerprint eco/$(CHANGE_PREDECESSOR)/fingerprint.txt $(FINGERPRINT_TOOLS) \
+	    --synth-threads $(BASE_SYNTH_THREADS) --layout-threads $(call change_threads,eco/$(CHANGE_PREDECESSOR)) \
+	  || { echo "$(CHANGE_PREDECESSOR) is not the released $(CHANGE_PREDECESSOR), so $(CHANGE_NAME) cannot land on it"; exit 1; }; fi
 	@mkdir -p $(CHANGE_OUT)
 	@rm -f $(CHANGE_OUT)/final.* $(CHANGE_OUT)/nets.txt
 	$(CHANGE_ENV) BUILD_DIR=$(CHANGE_OUT) CHANGE_NAME=$(CHANGE_NAME) CHANGE_FILE=$(CHANGE)/change.txt \
@@ -177,11 +195,11 @@ eco-windows:
 # would otherwise leave. The same heavy change, held as usual, must pass.
 ECO_CASES := build/eco_cases
 
-# Case name, change file, extra settings, expected message
+# Case name, change file, extra settings, expected message, start build (the base if empty)
 define change_case
 	@mkdir -p $(ECO_CASES)/$(1) && touch $(ECO_CASES)/$(1)/stop
 	@if env $(CHANGE_ENV) $(3) BUILD_DIR=$(ECO_CASES)/$(1) CHANGE_NAME=$(1) CHANGE_FILE=tests/cases/change_$(2).txt \
-	  START_DB=$(BUILD)/final.odb $(LAYOUT) flow/change.tcl > $(ECO_CASES)/$(1)/change.log 2>&1; then \
+	  START_DB=$(or $(5),$(BUILD))/final.odb $(LAYOUT) flow/change.tcl > $(ECO_CASES)/$(1)/change.log 2>&1; then \
 	  echo "the change stage took the bad change $(1)"; exit 1; \
 	elif grep -q '$(4)' $(ECO_CASES)/$(1)/change.log; then \
 	  echo "$(1): stopped, as it must: $$(grep -m1 -o 'change $(1): .*' $(ECO_CASES)/$(1)/change.log | cut -c1-150)"; \
@@ -196,6 +214,10 @@ eco-change-cases: eco-base
 	  CHANGE_ROUTE_OPTIONS="$(LAYOUT_CHANGE_ROUTE_OPTIONS) $(LAYOUT_ROUTE_STOP_OPTION) $(ECO_CASES)/router_marker/stop",\
 	  the router left)
 	$(call change_case,neighbour,channel_heavy,CHANGE_HOLD_WIRES=0,nets outside the change have other wiring)
+	$(call change_case,missing_net,missing_net,,which the base lacks)
+	$(call change_case,flop_clock,flop_clock,,names the clock pin of spare flop)
+	$(call change_case,flop_scan,flop_scan,,a scan pin)
+	$(call change_case,port_logic,port_logic,,which the base drives from logic)
 	@mkdir -p $(ECO_CASES)/channel_heavy
 	@env $(CHANGE_ENV) BUILD_DIR=$(ECO_CASES)/channel_heavy CHANGE_NAME=channel_heavy \
 	  CHANGE_FILE=tests/cases/change_channel_heavy.txt START_DB=$(BUILD)/final.odb $(LAYOUT) flow/change.tcl \

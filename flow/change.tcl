@@ -56,6 +56,24 @@ proc signal_pins {inst direction} {
   return $pins
 }
 
+proc is_flop {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The inputs that a change may connect: every input of a gate, and only D of a flop, whose
+# clock, scan input and scan enable stay on the base's tree and chain
+proc data_pins {inst} {
+  if {![is_flop $inst]} {
+    return [signal_pins $inst INPUT]
+  }
+  return [list [$inst findITerm D]]
+}
+
 # A spare's group and its tie net, from the name
 proc tie_net_of {spare_name} {
   global block
@@ -70,7 +88,7 @@ proc tie_net_of {spare_name} {
 }
 
 # Free means the output is open and every input is on the group's tie net.
-proc check_spare {name where} {
+proc check_spare {name where {flops_allowed 0}} {
   set inst [find_inst $name]
   if {$inst eq ""} {
     fail "$where names $name, which is no cell of the design"
@@ -79,20 +97,22 @@ proc check_spare {name where} {
     fail "$where names [$inst getName], which is not a spare cell"
   }
   # A spare flop sits on its clock, scan enable and chain from the start, so an insert, which
-  # takes single gates, cannot use it.
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} {
-      fail "$where names [$inst getName], a spare flop, which an insert cannot take"
-    }
+  # takes single gates, cannot use it. Its output already drives the chain, and only its data
+  # input shows whether it is taken.
+  set flop [is_flop $inst]
+  if {$flop && !$flops_allowed} {
+    fail "$where names [$inst getName], a spare flop, which an insert cannot take"
   }
   set tie [tie_net_of [$inst getName]]
-  foreach iterm [signal_pins $inst OUTPUT] {
-    if {[object_name [$iterm getNet]] ne ""} {
-      fail "$where names [$inst getName], which is taken (its [[$iterm getMTerm] getName] drives\
-        [object_name [$iterm getNet]])"
+  if {!$flop} {
+    foreach iterm [signal_pins $inst OUTPUT] {
+      if {[object_name [$iterm getNet]] ne ""} {
+        fail "$where names [$inst getName], which is taken (its [[$iterm getMTerm] getName] drives\
+          [object_name [$iterm getNet]])"
+      }
     }
   }
-  foreach iterm [signal_pins $inst INPUT] {
+  foreach iterm [data_pins $inst] {
     set net [$iterm getNet]
     if {[object_name $net] ne [$tie getName]} {
       fail "$where names [$inst getName], which is taken (its [[$iterm getMTerm] getName] is on\
@@ -116,9 +136,12 @@ proc connect_pin {iterm net} {
 }
 
 # Change file
-# 'insert SPARE.. before INSTANCE/PIN', 'insert SPARE.. before port NAME', 'tie SPARE/PIN' and
-# 'bound NETS', one a line; a spare in an insert may name its input as SPARE/PIN.
+# 'insert SPARE.. before INSTANCE/PIN', 'insert SPARE.. before port NAME', 'connect SPARE/PIN from
+# SOURCE', 'drive port NAME from SPARE', 'tie SPARE/PIN' and 'bound NETS', one a line; a spare in
+# an insert may name its input as SPARE/PIN.
 set edits {}
+set connects {}
+set drives {}
 set ties {}
 set bound ""
 set file [open $change_file]
@@ -146,6 +169,19 @@ foreach line [split [read $file] "\n"] {
       }
       lappend ties [list $where $spare $pin]
     }
+    connect {
+      if {[llength $words] < 4 || [lindex $words 2] ne "from" || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> spare pin]
+          || !([llength $words] == 4 || ([llength $words] == 5 && [lindex $words 3] eq "net"))} {
+        fail "$where is not 'connect SPARE/PIN from SOURCE' (SOURCE: net NAME, INSTANCE/PIN or SPARE)"
+      }
+      lappend connects [list $where $spare $pin [lrange $words 3 end]]
+    }
+    drive {
+      if {[llength $words] != 5 || [lindex $words 1] ne "port" || [lindex $words 3] ne "from"} {
+        fail "$where is not 'drive port NAME from SPARE'"
+      }
+      lappend drives [list $where [lindex $words 2] [lindex $words 4]]
+    }
     bound {
       if {[llength $words] != 2 || ![string is integer -strict [lindex $words 1]]} {
         fail "$where is not 'bound NETS'"
@@ -158,8 +194,8 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-if {![llength $edits]} {
-  fail "$change_file holds no insert"
+if {![llength $edits] && ![llength $connects] && ![llength $drives]} {
+  fail "$change_file holds no insert, connect or drive"
 }
 if {$bound eq ""} {
   fail "$change_file gives no bound on the nets rerouted"
@@ -206,6 +242,8 @@ global_route -start_incremental
 set touched [dict create]
 set spares_used {}
 set endpoints {}
+set used_flops {}
+set tied_off {}
 set length_before [dict create]
 proc touch {net} {
   global touched length_before
@@ -306,6 +344,188 @@ foreach edit $edits {
   connect_pin $load_pin $feeding
 }
 
+# Spares wired by connect and drive lines
+# Every spare that these lines name is checked free first, so that a spare taken by an earlier
+# change stops the stage before anything moves.
+set wired [dict create]
+proc wire_spare {name where} {
+  global wired spares_used
+  set inst [find_inst $name]
+  if {$inst ne "" && [dict exists $wired [$inst getName]]} {
+    return [dict get $wired [$inst getName]]
+  }
+  if {$inst ne "" && [lsearch -exact [lmap used $spares_used {lindex $used 0}] [$inst getName]] >= 0} {
+    fail "$where names [$inst getName], which an insert of this change takes"
+  }
+  set inst [check_spare $name $where 1]
+  dict set wired [$inst getName] $inst
+  lappend spares_used [list [$inst getName] [[$inst getMaster] getName] "" [data_pins $inst]]
+  return $inst
+}
+foreach line [concat $connects $drives] {
+  lassign $line where
+  if {[llength $line] == 4} {
+    lassign $line where spare pin source
+    wire_spare $spare $where
+    if {[llength $source] == 1 && ![string match */* [lindex $source 0]]} {
+      wire_spare [lindex $source 0] $where
+    } elseif {[llength $source] == 1} {
+      regexp {^(.+)/([^/]+)$} [lindex $source 0] -> source_inst source_pin
+      if {[string match spare_* $source_inst]} {
+        wire_spare $source_inst $where
+      }
+    }
+  } else {
+    lassign $line where port spare
+    wire_spare $spare $where
+  }
+}
+
+# The net that a spare's output drives: a flop's output keeps its chain net, the spare that
+# drives a port takes the port's net, and any other gets a new net named after its pin.
+set spare_outputs [dict create]
+proc spare_output {inst where} {
+  global block spare_outputs
+  set name [$inst getName]
+  if {[dict exists $spare_outputs $name]} {
+    return [dict get $spare_outputs $name]
+  }
+  set outputs [signal_pins $inst OUTPUT]
+  if {[llength $outputs] != 1} {
+    fail "$where: $name has [llength $outputs] outputs"
+  }
+  set output [lindex $outputs 0]
+  if {[is_flop $inst]} {
+    set net [$output getNet]
+    if {[object_name $net] eq ""} {
+      fail "$where: spare flop $name drives no chain net"
+    }
+    touch $net
+  } else {
+    set net_name ${name}_[[$output getMTerm] getName]
+    if {[$block findNet $net_name] ne "NULL" && [$block findNet $net_name] ne ""} {
+      fail "$where: net $net_name is there already"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    connect_pin $output $net
+    touch $net
+  }
+  dict set spare_outputs $name $net
+  return $net
+}
+
+# Tied output ports: the tie cell stays with its output open, and the port keeps its net and pin.
+foreach drive $drives {
+  lassign $drive where port_name spare_name
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || $port eq ""} {
+    set port [$block findBTerm [string map {[ \\[ ] \\]} $port_name]]
+  }
+  if {$port eq "NULL" || $port eq ""} {
+    fail "$where names port $port_name, which the design does not have"
+  }
+  if {[$port getIoType] ne "OUTPUT"} {
+    fail "$where names [$port getName], which is not an output port"
+  }
+  set net [$port getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getMaster] ne "" &&
+      ![string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    set names [lmap iterm $drivers {expr {"[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"}}]
+    fail "$where names port [$port getName], which the base drives from logic, not from a tie cell: [join $names {, }]"
+  }
+  if {[llength [$net getITerms]] != 1} {
+    fail "$where names port [$port getName], whose tied net has other loads"
+  }
+  set spare [dict get $wired [[find_inst $spare_name] getName]]
+  if {[is_flop $spare]} {
+    fail "$where: a spare flop cannot drive a port straight, since its output is on the chain"
+  }
+  touch $net
+  set tie_output [lindex $drivers 0]
+  set tie_cell [$tie_output getInst]
+  set held [$tie_cell isDoNotTouch]
+  $tie_cell setDoNotTouch 0
+  $tie_output disconnect
+  $tie_cell setDoNotTouch $held
+  set output [lindex [signal_pins $spare OUTPUT] 0]
+  connect_pin $output $net
+  dict set spare_outputs [$spare getName] $net
+  lappend endpoints [list port [$port getName]]
+  lappend tied_off [$tie_cell getName]
+}
+
+# Spare inputs from base nets, base cells' output pins and other spares
+foreach connect $connects {
+  lassign $connect where spare_name pin_name source
+  set spare [dict get $wired [[find_inst $spare_name] getName]]
+  set input [$spare findITerm $pin_name]
+  if {$input eq "NULL" || $input eq "" || [[$input getMTerm] getIoType] ne "INPUT"} {
+    fail "$where: [$spare getName] has no input $pin_name"
+  }
+  if {[[$input getMTerm] getSigType] eq "CLOCK"} {
+    fail "$where names the clock pin of spare flop [$spare getName], which stays on the base's clock tree"
+  }
+  if {[lsearch -exact [lmap iterm [data_pins $spare] {[$iterm getMTerm] getName}] $pin_name] < 0} {
+    fail "$where names $pin_name of spare flop [$spare getName], a scan pin, which stays on the base's chain"
+  }
+  if {[object_name [$input getNet]] ne [[tie_net_of [$spare getName]] getName]} {
+    fail "$where: [$spare getName]/$pin_name is taken already"
+  }
+  if {[llength $source] == 2} {
+    set net_name [lindex $source 1]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net eq ""} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      fail "$where names net $net_name, which the base lacks"
+    }
+  } elseif {![string match */* [lindex $source 0]]} {
+    set net [spare_output [dict get $wired [[find_inst [lindex $source 0]] getName]] $where]
+  } else {
+    regexp {^(.+)/([^/]+)$} [lindex $source 0] -> source_inst source_pin
+    set inst [find_inst $source_inst]
+    if {$inst eq ""} {
+      fail "$where names $source_inst, which is no cell of the design"
+    }
+    set iterm [$inst findITerm $source_pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      fail "$where: [$inst getName] has no output pin $source_pin"
+    }
+    if {[dict exists $wired [$inst getName]]} {
+      set net [spare_output $inst $where]
+    } else {
+      set net [$iterm getNet]
+      if {[object_name $net] eq ""} {
+        fail "$where: [$inst getName]/$source_pin drives no net"
+      }
+    }
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    fail "$where names [$net getName], a [string tolower [$net getSigType]] net, which a change never taps"
+  }
+  touch $net
+  touch [$input getNet]
+  connect_pin $input $net
+  if {[is_flop $spare]} {
+    lappend endpoints [list pin [$spare getName]/$pin_name]
+    lappend used_flops [$spare getName]
+  }
+}
+
+# Every spare that a connect or drive line wired must drive something.
+dict for {name inst} $wired {
+  if {![is_flop $inst] && ![dict exists $spare_outputs $name]} {
+    fail "spare $name is wired, but its output drives nothing"
+  }
+}
+
 # Every input of a used spare that no insert took must stand on a tie line.
 set tied {}
 foreach tie $ties {
@@ -321,7 +541,8 @@ foreach used $spares_used {
   foreach input $inputs {
     set pin $name/[[$input getMTerm] getName]
     if {$input eq $taken || [lsearch -exact $tied $pin] >= 0} continue
-    fail "$pin is neither taken by an insert nor listed on a tie line"
+    if {[object_name [$input getNet]] ne [[tie_net_of $name] getName]} continue
+    fail "$pin is neither taken by an insert or connect nor listed on a tie line"
   }
 }
 foreach pin $tied {
@@ -469,6 +690,8 @@ if {![llength $faults]} {
 # Slack through the touched endpoints on extracted wires
 # A layout that failed is not timed, since nets that the router left open do not extract.
 set slack_lines {}
+set design_lines {}
+set arrival_lines {}
 if {![llength $faults]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/change.spef
@@ -487,6 +710,38 @@ if {![llength $faults]} {
   }
   report_checks -path_delay max -to [concat {*}$endpoint_pins] -group_path_count [llength $endpoints] \
     -format full_clock_expanded -digits 3 > $build_dir/change.timing.rpt
+
+  # Worst ends of the whole design, since tapped nets slow the paths through them
+  foreach {delay corner} {max slow min slow max fast min fast} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+    lappend design_lines [format "%-10s %-6s %10s  %s" $delay $corner [format %.1f [get_property $path slack]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+
+  # A used flop becomes a port register, so its clock arrival is set beside the mean of the
+  # registers that launch to output ports of its clock.
+  if {[llength $used_flops]} {
+    set port_flops [dict create]
+    foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 2000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[get_property $start direction] ne "output"} continue
+      set inst [get_cells -of_objects $start]
+      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+      if {[llength $clock_pin] && [get_name [get_property $path endpoint_clock]] eq "clk"} {
+        dict set port_flops [get_full_name $inst] [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    set total 0.0
+    dict for {name arrival} $port_flops {
+      set total [expr {$total + $arrival}]
+    }
+    set mean [expr {[dict size $port_flops] ? $total / [dict size $port_flops] : 0.0}]
+    foreach flop $used_flops {
+      set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+      lappend arrival_lines [format "%-40s %8.1f %8.1f %8.1f  (%d port registers of clk)" $flop $arrival $mean \
+        [expr {$arrival - $mean}] [dict size $port_flops]]
+    }
+  }
 }
 
 # Summary
@@ -524,6 +779,19 @@ if {[llength $slack_lines]} {
   lappend lines [format "%-48s %10s %10s %10s %10s" endpoint "setup SS" "hold SS" "setup FF" "hold FF"]
   lappend lines {*}$slack_lines
   lappend lines ""
+}
+if {[llength $design_lines]} {
+  lappend lines "worst slack of the design (ps)"
+  lappend lines {*}$design_lines
+  lappend lines ""
+}
+if {[llength $arrival_lines]} {
+  lappend lines [format "%-40s %8s %8s %8s" "clock arrival, late (ps)" flop mean difference]
+  lappend lines {*}$arrival_lines
+  lappend lines ""
+}
+if {[llength $tied_off]} {
+  lappend lines [format "%-22s %s" "ties taken off" [join $tied_off {, }]]
 }
 foreach fault $faults {
   lappend lines "fault: $fault"

@@ -4,14 +4,45 @@
 An included configuration cannot have its [files] or [vars] set again by the file that
 includes it, so the change's configuration is a copy of the main one with its own files, a
 [frozen] table against the predecessor's final DEF and the change's goals. Run it again
-whenever the main configuration changes (make eco-configs).
+whenever the main configuration changes (make eco-configs); make check-eco-configs fails when
+a committed configuration differs from a fresh one.
+
+A functional change (one whose chain carries patches) is signed off against its patched copies:
+its design description, the resynthesized netlist, benches read from the copies, the ports that
+it drives taken off the allowed constant outputs, and logic left out of [frozen].
 """
 
 import argparse
+import glob
 import re
 import sys
 
 KEEP = ["ports", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+
+def change_chain(change):
+    """The change and its predecessors, oldest first, as folder names under eco/."""
+    root = change.rstrip("/").rsplit("/", 1)[0]
+    chain = []
+    name = change.rstrip("/").split("/")[-1]
+    while name != "base":
+        if name in chain:
+            sys.exit(f"change_config: the chain of {change} loops at {name}")
+        chain.insert(0, name)
+        with open(f"{root}/{name}/predecessor") as handle:
+            name = handle.read().strip()
+    return root, chain
+
+
+def driven_ports(root, chain):
+    ports = []
+    for name in chain:
+        with open(f"{root}/{name}/change.txt") as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if len(words) == 5 and words[:2] == ["drive", "port"]:
+                    ports.append(words[2])
+    return ports
 
 
 def change_bound(path):
@@ -33,6 +64,11 @@ def main():
 
     name = args.change.rstrip("/").split("/")[-1]
     bound = change_bound(f"{args.change}/change.txt")
+    root, chain = change_chain(args.change)
+    functional = any(glob.glob(f"{root}/{link}/*.patch") for link in chain)
+    ports = driven_ports(root, chain)
+    src = f"build/eco/{name}/src"
+    grade = "_1g" if args.main.endswith("_1g.toml") else ""
     with open(args.main) as handle:
         lines = handle.read().splitlines()
 
@@ -46,22 +82,47 @@ def main():
 
     table = None
     seen_files = False
+    allow_what = None
     for line in body:
         header = re.match(r"^\s*\[+([^\]]+)\]+\s*$", line)
         if header:
             table = header.group(1).strip()
+            allow_what = None
+        if functional and not header and table is None and re.match(r'^design\s*=', line):
+            line = f'design = "build/eco/{name}/design{grade}.json"'
         if table == "files" and not header:
             match = re.match(r'^(def|gds|odb)\s*=', line)
             if match:
                 line = f'{match.group(1)} = "build/eco/{name}/final.{match.group(1)}"'
                 seen_files = True
+            if functional and re.match(r'^synth\s*=', line):
+                line = f'synth = "build/eco/{name}/synth/synth.v"'
+        if functional and table in ("macro", "extra_bench") and re.match(r'^(model|files)\s*=', line):
+            line = re.sub(r'"((?:tb|tests|rtl)/[^"]+)"', lambda m: f'"{src}/{m.group(1)}"', line)
+        if table == "allow" and re.match(r'^what\s*=', line):
+            allow_what = line.split("=", 1)[1].strip().strip('"')
+        if table == "allow" and allow_what == "constant_output" and ports:
+            if re.match(r'^names\s*=', line):
+                names = re.findall(r'"([^"]+)"', line)
+                kept = [item for item in names if item not in ports]
+                if len(kept) == len(names):
+                    sys.exit(f"change_config: the allowed constant outputs name none of {', '.join(ports)}")
+                line = "names = [" + ", ".join(f'"{item}"' for item in kept) + "]"
+            elif re.match(r'^reason\s*=', line):
+                line = (f'reason = "the interface specification defines error flags 7 and 6 as always zero; '
+                        f'the change {name} drives {", ".join(ports)}"')
         if table in ("frozen",) or (header and table == "frozen"):
             sys.exit(f"change_config: {args.main} has a [frozen] table of its own")
         output.append(line)
     if not seen_files:
         sys.exit(f"change_config: no def or gds in the [files] table of {args.main}")
 
-    keep = ", ".join(f'"{item}"' for item in KEEP)
+    kept = [item for item in KEEP if not (functional and item == "logic")]
+    keep = ", ".join(f'"{item}"' for item in kept)
+    reason = f"the change {name} reconnects spare cells and reroutes only its own nets"
+    if functional:
+        reason += ("; logic is left out because the change's function differs from its predecessor's, "
+                   "which equiv and rtl prove against the patched RTL")
     output += [
         "",
         "# Metal-only change against its predecessor",
@@ -69,7 +130,7 @@ def main():
         "[frozen]",
         f'start = "{args.start}"',
         f"keep = [{keep}]",
-        f'reason = "the change {name} reconnects spare cells and reroutes only its own nets"',
+        f'reason = "{reason}"',
         "",
         "[[goal]]",
         'figure = "cells_added"',
