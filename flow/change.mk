@@ -183,11 +183,12 @@ check-eco-def-bad:
 	  else cat $(ECO_DEF_BAD)/$$kind.log; echo "def_compare failed for another reason"; exit 1; fi; \
 	done
 
-# DRC windows that the change's rerouted nets cross, and which of them the change's sign-off
-# runs and seeded draws (CHANGE_DRC_RUNS, drc folders) have checked
+# DRC windows in which the change's rerouted nets have other wiring than before, and which of
+# them the change's sign-off runs and seeded draws (CHANGE_DRC_RUNS, drc folders) have checked
 CHANGE_DRC_RUNS ?= $(wildcard build/signoff/$(CHANGE_NAME)*/drc)
 eco-windows:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(CHANGE_OUT)/final.def --nets $(CHANGE_OUT)/nets.txt $(CHANGE_DRC_RUNS)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(CHANGE_OUT)/final.def --nets $(CHANGE_OUT)/nets.txt \
+	  --start-def $(CHANGE_START)/final.def $(CHANGE_DRC_RUNS)
 
 # Bad changes from tests/cases on the base; each must stop the stage with its own message. The
 # router is stopped before its first pass in the marker case, and the other nets' wires are left

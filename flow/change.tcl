@@ -244,6 +244,7 @@ set spares_used {}
 set endpoints {}
 set used_flops {}
 set tied_off {}
+set tapped [dict create]
 set length_before [dict create]
 proc touch {net} {
   global touched length_before
@@ -511,6 +512,9 @@ foreach connect $connects {
     fail "$where names [$net getName], a [string tolower [$net getSigType]] net, which a change never taps"
   }
   touch $net
+  if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+    dict set tapped [$net getName] 1
+  }
   touch [$input getNet]
   connect_pin $input $net
   if {[is_flop $spare]} {
@@ -579,7 +583,11 @@ if {[info exists ::env(CHANGE_HOLD_WIRES)] && !$::env(CHANGE_HOLD_WIRES)} {
   }
 }
 
+# A tapped net keeps its wire for the router, which then adds the branch to the spare and
+# mends only what stands in its way; CHANGE_TAP_WIRES=reroute routes it again whole.
+set keep_taps [expr {![info exists ::env(CHANGE_TAP_WIRES)] || $::env(CHANGE_TAP_WIRES) ne "reroute"}]
 dict for {name net} $touched {
+  if {$keep_taps && [dict exists $tapped $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
@@ -713,9 +721,14 @@ if {![llength $faults]} {
 
   # Worst ends of the whole design, since tapped nets slow the paths through them
   foreach {delay corner} {max slow min slow max fast min fast} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
-    lappend design_lines [format "%-10s %-6s %10s  %s" $delay $corner [format %.1f [get_property $path slack]] \
-      [get_full_name [get_property $path endpoint]]]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    lappend design_lines [format "%-10s %-6s %10s  %s" $delay $corner [format %.1f [get_property $worst slack]] \
+      [get_full_name [get_property $worst endpoint]]]
   }
 
   # A used flop becomes a port register, so its clock arrival is set beside the mean of the

@@ -2,7 +2,9 @@
 """Windows of the die that sampled DRC runs checked, from the window layouts that each run kept.
 
 With --nets, also the windows that the wiring of the listed nets crosses, and which of them no
-run checked; it then fails unless every such window was checked.
+run checked; it then fails unless every such window was checked. With --start-def as well, only
+the wire pieces that differ from that DEF count, so that a tapped net that kept its wire adds
+only the windows of its new branch.
 """
 import argparse
 import glob
@@ -15,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die area")
 parser.add_argument("--grid", nargs=2, type=int, default=(22, 15), metavar=("COLUMNS", "ROWS"))
 parser.add_argument("--nets", help="file of net names, one a line, such as a change's rerouted nets")
+parser.add_argument("--start-def", help="the DEF before the change; pieces found in both are left out")
 parser.add_argument("runs", nargs="*", help="drc folders of sign-off runs")
 args = parser.parse_args()
 if not args.runs and not args.nets:
@@ -129,9 +132,13 @@ if args.nets:
     if not names:
         sys.exit(f"no nets in {args.nets}")
     crossed = {}
+    before = net_boxes(args.start_def, names) if args.start_def else {}
     for name, boxes in net_boxes(args.def_file, names).items():
         if not boxes:
             sys.exit(f"net {name} has no wiring in {args.def_file}")
+        if args.start_def:
+            old_boxes = set(before.get(name, []))
+            boxes = [box for box in boxes if box not in old_boxes] + sorted(old_boxes - set(boxes))
         for box in boxes:
             for window in windows_of(box):
                 crossed.setdefault(window, set()).add(name)
