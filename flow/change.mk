@@ -5,7 +5,7 @@
 # build/eco/NAME from its predecessor's final database.
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
-	eco-change-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
+	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -226,3 +226,16 @@ eco-change-cases: eco-base
 	  || { grep -E '^(Error|fault)' $(ECO_CASES)/channel_heavy/change.log; echo "channel_heavy: the held route failed"; exit 1; }
 	@echo "channel_heavy: routed with the other nets held: $$(grep -E '^(nets rerouted|router markers|other nets rewired)' \
 	  $(ECO_CASES)/channel_heavy/change.summary | tr -s ' ' | paste -sd ',')"
+
+# The chain on range_error: a change naming a spare that range_error took must stop, and
+# range_error's fingerprint must reject another layout (the neutral change built on it).
+eco-chain-cases:
+	$(MAKE) eco-change CHANGE=eco/range_pair
+	$(call change_case,range_taken,range_taken,,which is taken,build/eco/range_error)
+	@if python3 scripts/base_fingerprint.py check --kind change --build build/eco/range_pair \
+	  --fingerprint eco/range_error/fingerprint.txt $(FINGERPRINT_TOOLS) --synth-threads $(BASE_SYNTH_THREADS) \
+	  --layout-threads $(call change_threads,eco/range_error) > $(ECO_CASES)/range_fingerprint.log 2>&1; then \
+	  echo "range_error's fingerprint took the layout of range_pair"; exit 1; \
+	elif grep -q 'hash differs' $(ECO_CASES)/range_fingerprint.log; then \
+	  echo "range_error's fingerprint rejected the layout of range_pair, as it must: $$(grep -c 'hash differs' $(ECO_CASES)/range_fingerprint.log) hashes differ"; \
+	else cat $(ECO_CASES)/range_fingerprint.log; echo "the fingerprint check failed for another reason"; exit 1; fi

@@ -1,0 +1,1 @@
+range_error
