@@ -164,7 +164,7 @@ ci-bench-1g:
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: signoff-full
-	$(MAKE) -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
+	$(MAKE) -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad eco-taps-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
 	  survivors-checks survivors-checks-bad IR_RUN=build/signoff/full_1g
 
 clean:

@@ -112,6 +112,32 @@ The stage
 ``make eco-windows CHANGE=eco/NAME`` lists the DRC windows that the rerouted nets cross and
 fails unless the drc folders of the change's sign-off runs have checked each of them.
 
+Taps
+----
+
+A functional change takes its inputs from nets of its start database, whose names are
+generated (``_016636_``, ``net4649``). ``make eco-taps CHANGE=eco/NAME`` finds them by
+function: ``scripts/net_functions.py`` reads the final netlist and the cells' Liberty
+functions, takes every flop output, clock gate output, macro output and input port as a free
+input, and simulates 1024 random vectors at once. Every net that equals a term of the
+change's ``targets.txt``, or its complement, on all of them is then simulated again on its
+own fan-in over every value of the term's inputs (up to 22 of them, and over 32 rounds of
+biased random vectors above that), and the nets that still match are listed in
+``build/eco/NAME/taps.rpt`` with their driver, fanout and place.
+
+A term is a Python expression over registers as the RTL names them
+(``u_ingress.command_q[127:124] == 1``) and input ports, and may use earlier terms by name.
+A register reads as its flop's output, complemented where the cell's Liberty next state
+inverts the data (QN on every flop of the base). The ``next`` lines check that the flops
+hold their registers true on a few registers whose data input is known, and the ``reset``
+lines on every flop with a synchronous reset. A register that a ``next`` line finds held
+inverted is read the other way round. ``place`` and ``near`` lines name registers and pins whose places are
+listed, and the spare groups nearest to the centroid of each ``near`` line are ranked.
+
+Note that a net found this way is equal to the term for every value of the registers,
+reachable or not, so a net that matches only in the states that the design can reach is
+not found.
+
 Bad cases
 ---------
 
@@ -124,4 +150,5 @@ drives from logic. The same heavy
 change, held, must pass. ``make check-eco-def-bad`` moves one segment of an untouched net,
 and of a clock net, in copies of the base DEF, which the comparison must reject, and
 ``make eco-base-bad`` builds a base at another layout thread count, which the fingerprint
-check must reject.
+check must reject. ``make eco-taps-bad`` gives the tap search a term on a register that the
+netlist lacks (``u_ingress.enable_q[63]``), on which it must stop.

@@ -5,7 +5,8 @@
 # build/eco/NAME from its predecessor's final database.
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
-	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv eco-synth-equiv-bad
+	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv \
+	eco-synth-equiv-bad eco-taps eco-taps-bad
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -77,6 +78,28 @@ eco-synth-equiv-bad: $(CHANGE_OUT)/synth/synth.v
 	elif grep -q -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log; then \
 	  echo "the equivalence check found the output tied high different, as it must: $$(grep -m1 -E '$(EQUIVALENCE_DIFFERENT)' $(CHANGE_OUT)/synth_equiv_bad/equiv.log | cut -c1-200)"; \
 	else tail -5 $(CHANGE_OUT)/synth_equiv_bad/equiv.log; echo "the equivalence check failed for another reason"; exit 1; fi
+
+# Taps
+# Nets of the start database that compute the terms listed in the change's targets.txt, with
+# their drivers, fanout and places, and the spare groups nearest the places named there.
+TAPS_NETLIST ?= $(CHANGE_START)/final.v
+TAPS_DEF ?= $(CHANGE_START)/final.def
+
+eco-taps:
+	@mkdir -p $(CHANGE_OUT)
+	python3 scripts/net_functions.py --netlist $(TAPS_NETLIST) --def $(TAPS_DEF) --targets $(CHANGE)/targets.txt \
+	  > $(CHANGE_OUT)/taps.rpt
+	@tail -1 $(CHANGE_OUT)/taps.rpt
+
+# A target on a register that the netlist lacks must stop the search.
+eco-taps-bad:
+	@mkdir -p build/eco_cases/taps
+	@if python3 scripts/net_functions.py --netlist $(TAPS_NETLIST) --targets tests/cases/taps_missing_register.txt \
+	  > build/eco_cases/taps/missing.log 2>&1; then \
+	  echo "the tap search took a target on a register that the netlist lacks"; exit 1; \
+	elif grep -q 'which the netlist lacks' build/eco_cases/taps/missing.log; then \
+	  echo "the tap search stopped, as it must: $$(tail -1 build/eco_cases/taps/missing.log)"; \
+	else tail -5 build/eco_cases/taps/missing.log; echo "the tap search failed for another reason"; exit 1; fi
 
 # Base fingerprint
 # The base is rebuilt at the thread counts that the fingerprint records. ECO_BASE_REBUILD=0
