@@ -6,7 +6,7 @@
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
 	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv \
-	eco-synth-equiv-bad eco-taps eco-taps-bad
+	eco-synth-equiv-bad eco-taps eco-taps-bad check-eco-configs check-eco-configs-bad
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -262,3 +262,24 @@ eco-chain-cases:
 	elif grep -q 'hash differs' $(ECO_CASES)/range_fingerprint.log; then \
 	  echo "range_error's fingerprint rejected the layout of range_pair, as it must: $$(grep -c 'hash differs' $(ECO_CASES)/range_fingerprint.log) hashes differ"; \
 	else cat $(ECO_CASES)/range_fingerprint.log; echo "the fingerprint check failed for another reason"; exit 1; fi
+
+# The committed configurations of each signed-off change must equal fresh ones, written from the
+# main configurations as they are now. The bad case changes one line of a copy.
+ECO_SIGNED_CHANGES := eco/trial eco/range_error
+check-eco-configs:
+	@for change in $(ECO_SIGNED_CHANGES); do for grade in "" _1g; do \
+	  predecessor=$$(cat $$change/predecessor); \
+	  start=$$([ "$$predecessor" = base ] && echo $(BUILD) || echo build/eco/$$predecessor)/final.def; \
+	  python3 scripts/change_config.py --check --main $(SIGNOFF_CONFIG:.toml=)$$grade.toml --change $$change \
+	    --start $$start --out $$change/$(TOP)$${grade}_$$(basename $$change).toml || exit 1; \
+	done; done
+
+check-eco-configs-bad:
+	@mkdir -p $(ECO_CASES)/configs
+	@sed 's/^max = 0$$/max = 1/' eco/range_error/$(TOP)_range_error.toml > $(ECO_CASES)/configs/$(TOP)_range_error.toml
+	@if python3 scripts/change_config.py --check --main $(SIGNOFF_CONFIG) --change eco/range_error \
+	  --start $(BUILD)/final.def --out $(ECO_CASES)/configs/$(TOP)_range_error.toml > $(ECO_CASES)/configs/check.log 2>&1; then \
+	  echo "the configuration check took a copy with a goal loosened"; exit 1; \
+	elif grep -q 'differs from a fresh configuration' $(ECO_CASES)/configs/check.log; then \
+	  echo "the configuration check rejected the copy with a goal loosened, as it must: $$(cut -c1-160 $(ECO_CASES)/configs/check.log)"; \
+	else cat $(ECO_CASES)/configs/check.log; echo "the configuration check failed for another reason"; exit 1; fi

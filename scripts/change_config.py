@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--change", required=True, help="the change's folder, eco/NAME")
     parser.add_argument("--start", required=True, help="the predecessor's final DEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="compare with --out instead of writing it, and fail if they differ")
     args = parser.parse_args()
 
     name = args.change.rstrip("/").split("/")[-1]
@@ -153,8 +155,23 @@ def main():
         'figure = "nets_rerouted"',
         f"max = {bound}",
     ]
+    text = "\n".join(output) + "\n"
+    if args.check:
+        try:
+            with open(args.out) as handle:
+                committed = handle.read()
+        except OSError as error:
+            sys.exit(f"change_config: FAIL, {error}")
+        if committed != text:
+            fresh, old = text.splitlines(), committed.splitlines()
+            first = next((index for index, pair in enumerate(zip(fresh, old)) if pair[0] != pair[1]),
+                         min(len(fresh), len(old)))
+            sys.exit(f"change_config: FAIL, {args.out} differs from a fresh configuration from line {first + 1}; "
+                     f"run make eco-configs CHANGE={args.change}")
+        print(f"change_config: {args.out} equals a fresh configuration")
+        return
     with open(args.out, "w") as handle:
-        handle.write("\n".join(output) + "\n")
+        handle.write(text)
     print(f"change_config: wrote {args.out}")
 
 
