@@ -163,9 +163,12 @@ ci-bench-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-1g
 
 # The whole sign-off, then the project's own checks of what it does not measure
-signoff: signoff-full
+# The base at both grades, then the released change on it at both grades
+signoff: signoff-full signoff-change
 	$(MAKE) -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad eco-taps-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  survivors-checks survivors-checks-bad IR_RUN=build/signoff/full_1g
+	  survivors-checks survivors-checks-bad eco-chain-cases check-eco-configs check-eco-configs-bad checks-change \
+	  IR_RUN=build/signoff/full_1g
+	$(MAKE) -k eco-synth-equiv eco-synth-equiv-bad CHANGE=$(RELEASE_CHANGE)
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \

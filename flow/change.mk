@@ -6,7 +6,7 @@
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
 	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv \
-	eco-synth-equiv-bad eco-taps eco-taps-bad check-eco-configs check-eco-configs-bad
+	eco-synth-equiv-bad eco-taps eco-taps-bad check-eco-configs check-eco-configs-bad signoff-change checks-change
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -283,3 +283,31 @@ check-eco-configs-bad:
 	elif grep -q 'differs from a fresh configuration' $(ECO_CASES)/configs/check.log; then \
 	  echo "the configuration check rejected the copy with a goal loosened, as it must: $$(cut -c1-160 $(ECO_CASES)/configs/check.log)"; \
 	else cat $(ECO_CASES)/configs/check.log; echo "the configuration check failed for another reason"; exit 1; fi
+
+# The released change: built on the base, its patched RTL synthesized, and signed off at both
+# grades, each in a folder of its own
+RELEASE_CHANGE := eco/range_error
+RELEASE_CHANGE_NAME := $(notdir $(RELEASE_CHANGE))
+
+signoff-change:
+	$(MAKE) eco-change CHANGE=$(RELEASE_CHANGE)
+	$(MAKE) eco-synth CHANGE=$(RELEASE_CHANGE) SYNTH_THREADS=$(BASE_SYNTH_THREADS)
+	@status=0; \
+	signoff run $(RELEASE_CHANGE)/$(TOP)_$(RELEASE_CHANGE_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(RELEASE_CHANGE_NAME) || status=1; \
+	signoff run $(RELEASE_CHANGE)/$(TOP)_1g_$(RELEASE_CHANGE_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(RELEASE_CHANGE_NAME)_1g || status=1; \
+	exit $$status
+
+# The own checks on the released change's layout: scan, MBIST, unknown outputs, skew, cell mix,
+# IR maps and power, with the change's netlist and database
+CHANGE_CHECK_VARS = CHECK_BUILD=build/checks_$(RELEASE_CHANGE_NAME) \
+  SCAN_NETLIST=build/eco/$(RELEASE_CHANGE_NAME)/final.v MBIST_NETLIST=build/eco/$(RELEASE_CHANGE_NAME)/final.v \
+  XCHECK_NETLIST=build/eco/$(RELEASE_CHANGE_NAME)/synth/synth.v XCHECK_FINAL_NETLIST=build/eco/$(RELEASE_CHANGE_NAME)/final.v \
+  SKEW_DB=build/eco/$(RELEASE_CHANGE_NAME)/final.odb CELL_MIX_DEF=build/eco/$(RELEASE_CHANGE_NAME)/final.def \
+  IR_RUN=build/signoff/$(RELEASE_CHANGE_NAME)_1g IR_DEF=build/eco/$(RELEASE_CHANGE_NAME)/final.def \
+  POWER_DB=build/eco/$(RELEASE_CHANGE_NAME)/final.odb RTL_FILES="$(addprefix build/eco/$(RELEASE_CHANGE_NAME)/src/,$(RTL_FILES))"
+
+checks-change:
+	$(MAKE) -k check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-power-1g \
+	  $(CHANGE_CHECK_VARS)
