@@ -141,9 +141,11 @@ include scripts/gating.mk
 include scripts/release12.mk
 include scripts/survivors.mk
 
-# CI runs this with -k, so that each check reports even when an earlier one fails.
-ci: ci-bench ci-bench-1g flow-ci equiv early early-1g check-floorplan check-floorplan-bad ci-bounds ci-checks-bad \
-	gating-checks gating-checks-bad release12-checks release12-checks-bad survivors-checks survivors-checks-bad
+# CI runs this with -k, so that each check reports even when an earlier one fails. The 1 GHz
+# grade's bench and early runs and the own testbenches are left to make signoff, which repeats
+# them in its whole 1 GHz run and its own checks. The testbenches' port-level runs still take
+# part in ci-bench as sign-off's extra benches.
+ci: ci-bench ci-change-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-bounds ci-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -159,11 +161,17 @@ ci-bounds: $(BUILD)/place.odb
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
+# The released change's bench, coverage and mutants, on its patched RTL and testbench
+ci-change-bench:
+	$(MAKE) eco-synth CHANGE=$(RELEASE_CHANGE)
+	signoff run $(RELEASE_CHANGE)/$(TOP)_$(RELEASE_CHANGE_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-change-bench
+
 ci-bench-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-1g
 
-# The whole sign-off, then the project's own checks of what it does not measure
-# The base at both grades, then the released change on it at both grades
+# The whole sign-off of the base and then of the released change on it, each at both grades,
+# then the project's own checks of what sign-off does not measure
 signoff: signoff-full signoff-change
 	$(MAKE) -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad eco-taps-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
 	  survivors-checks survivors-checks-bad eco-chain-cases check-eco-configs check-eco-configs-bad checks-change \

@@ -75,3 +75,5 @@ eco_trial_68,2026-12-24,e5c0cd8 on the full_signoff_66 build,make eco-change CHA
 trial_signoff_68,2026-12-24,c5b614e on the eco_trial_68 layout,signoff --record (trial; 900 MHz),0.2316,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; cells_added removed resized moved 0; nets_rerouted 7; equiv and rtl pass
 trial_signoff_1g_68,2026-12-24,e5c0cd8 on the eco_trial_68 layout,signoff --record (trial; 1 GHz),0.1206,0,0.0117,,0,11213,SIGNOFF PASS 29 checks; frozen 8 keeps 0 changes; nets_rerouted 7; DRC windows of the 7 nets drawn by trial seeds 1 and 9 (each PASS)
 drc_sample_70,2026-12-24,87b1355 (GDS of full_signoff_66),signoff (drc --seed 1 to 14),,,,,0,,fourteen seeded draws each pass; with the whole and release runs 247 of 330 windows checked; 83 never drawn (25 over 90% on macros; 49 partly on macros; 9 on logic only); see drc_sample_70.txt
+ci_targets_72,2026-12-25,70dc854 (empty build folder; empty HOME),ci (each prerequisite as make TARGET; before the change),,,,,,,every target exit 0; seconds: ci-bench 448; ci-bench-1g 451; flow-ci 27; equiv 33; early 207; early-1g 216; check-floorplan and its bad case 5; ci-bounds 5; ci-checks-bad 24; gating checks 215 and bad cases 31; release 1.2 checks 50 and bad cases 52; survivors 3; 29.5 min in all at a load average of 7 to 13
+ci_copy_73,2026-12-25,70dc854 with the shorter ci target (clean copy of the tree),ci (make ci; empty HOME),,,,,,,exit 0 in 14.0 min: design bench coverage mutants pass and lock N/A (that folder had no locked files to compare with); flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check bounds spare check and every bad case rejected; load average 7 to 22 (mean 16) on 15 cores

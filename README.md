@@ -632,13 +632,36 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at
-both speed grades, synthesis and the layout through global placement, equivalence of
+the 900 MHz grade, synthesis and the layout through global placement, equivalence of
 the synthesized and placed netlists with the RTL, the sign-off command's early check on
-the placed DEF at both grades, the floorplan and scan target check, the crossing and
-reset bounds of every mode and grade, the own checks' bad-input cases that need no clock
-tree (the spare check among them), the clock gating checks and the release 1.2
-testbench with their bad cases. It took 53.8 minutes on 8 threads from a clean clone of c5b614e with an empty HOME
-(run `ci_clone_69`), beside the release and trial runs.
+the placed DEF, the floorplan and scan target check, the crossing and reset bounds of
+every mode and grade, and the own checks' bad-input cases that need no clock tree (the
+spare check among them). The port-level runs of the clock gating, release 1.2 and
+survivors testbenches are the sign-off configuration's extra benches, so they still run
+in CI inside the coverage and mutant checks. It took 14.0 minutes on 8 threads from a
+clean copy of the tree with an empty HOME (run `ci_copy_73`), at a load average of
+about 16 on 15 cores.
+
+CI aims at 20 minutes, but by release 1.4 it took 53.8 minutes under load
+(`ci_clone_69`). Timed target by target on an empty build folder (`ci_targets_72`, 29.5
+minutes in all), three quarters of it went to the four sign-off runs, and the rest
+mostly to the own testbenches. The runs that `make signoff` repeats now run only there:
+
+| left CI | minutes in `ci_targets_72` | run by `make signoff` as |
+| --- | --- | --- |
+| lock, design, bench, coverage and mutants at 1 GHz (`make ci-bench-1g`) | 7.5 | the whole sign-off run at 1 GHz |
+| early check at 1 GHz (`make early-1g`) | 3.6 | the placement, sdc, constrained and exceptions checks of that run, on the routed layout |
+| clock gating checks and their bad cases | 4.1 | the same targets |
+| release 1.2 testbench and its bad cases | 1.7 | the same targets |
+| survivors testbench and its bad cases | 0.1 | the same targets |
+
+What stayed took 12.5 minutes in the same timing, 7.5 of them in the 900 MHz bench
+run and 3.5 in the early run. The bounds check and the own checks' bad cases take
+seconds and are the only runs of those scripts before `make signoff`, so they stay.
+The 1 GHz constraints are then read in CI by the bounds check alone. A change that
+breaks only the 1 GHz bench, or an own testbench run that is not an extra bench (the
+gating monitors, random starts and lockstep, most throughput runs), shows first in
+`make signoff`.
 
     make signoff     # every stage to GDS, then the whole sign-off at both grades and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
