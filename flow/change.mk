@@ -6,7 +6,7 @@
 
 .PHONY: eco-fingerprint eco-base eco-base-bad eco-change eco-configs check-eco-def check-eco-def-bad \
 	eco-change-cases eco-chain-cases eco-windows eco-fingerprint-change eco-sources eco-synth eco-synth-equiv \
-	eco-synth-equiv-bad eco-taps eco-taps-bad check-eco-configs check-eco-configs-bad signoff-change checks-change
+	eco-synth-equiv-bad eco-taps eco-taps-bad check-eco-configs check-eco-configs-bad signoff-change checks-change handoff-change eco-timing
 
 CHANGE ?= eco/trial
 CHANGE_NAME = $(notdir $(patsubst %/,%,$(CHANGE)))
@@ -311,3 +311,32 @@ CHANGE_CHECK_VARS = CHECK_BUILD=build/checks_$(RELEASE_CHANGE_NAME) \
 checks-change:
 	$(MAKE) -k check-scan check-mbist check-xcheck check-skew check-cell-mix check-ir-maps check-power check-power-1g \
 	  $(CHANGE_CHECK_VARS)
+
+# Hand-off from the released change's layout: the hand-off flow on a folder that links the
+# change's final files and the base's chain list, with those files taken as built, and the
+# change's 1 GHz sign-off as the run that priced its power and IR
+CHANGE_HANDOFF_BUILD := build/handoff_$(RELEASE_CHANGE_NAME)
+CHANGE_HANDOFF_FILES := final.def final.odb final.v final.gds
+
+handoff-change:
+	@mkdir -p $(CHANGE_HANDOFF_BUILD)
+	@for file in $(CHANGE_HANDOFF_FILES); do ln -sfn $(abspath build/eco/$(RELEASE_CHANGE_NAME))/$$file $(CHANGE_HANDOFF_BUILD)/$$file; done
+	@ln -sfn $(abspath $(BUILD))/scan_chains.txt $(CHANGE_HANDOFF_BUILD)/scan_chains.txt
+	$(MAKE) handoff BUILD=$(CHANGE_HANDOFF_BUILD) HANDOFF_SIGNOFF=build/signoff/$(RELEASE_CHANGE_NAME)_1g \
+	  $(foreach file,$(CHANGE_HANDOFF_FILES),-o $(CHANGE_HANDOFF_BUILD)/$(file))
+
+# Paths through the change's spares in every mode at both grades, on the change's extraction
+CHANGE_TIMING_MODES := func:constraints/func.sdc mbist:constraints/mbist.sdc shift:constraints/shift.sdc
+
+eco-timing:
+	@rm -f $(CHANGE_OUT)/timing.rpt
+	@for grade in 900 1g; do for entry in $(CHANGE_TIMING_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  grade_sdc=$$([ $$mode = shift ] || echo constraints/grade_$$grade.sdc); \
+	  env $(LAYOUT_ENV) SDC="$$grade_sdc $$sdc" CHANGE_DB=$(CHANGE_OUT)/final.odb CHANGE_SPEF=$(CHANGE_OUT)/change.spef \
+	    CHANGE_FILE=$(CHANGE)/change.txt TIMING_LABEL="$$grade $$mode" $(LAYOUT) flow/change_timing.tcl \
+	    > $(CHANGE_OUT)/timing_$${grade}_$$mode.log 2>&1 || { tail -5 $(CHANGE_OUT)/timing_$${grade}_$$mode.log; exit 1; }; \
+	  sed -n '/^change timing:/,$$p' $(CHANGE_OUT)/timing_$${grade}_$$mode.log >> $(CHANGE_OUT)/timing.rpt; \
+	done; done
+	@! grep -E ' -[0-9]+\.[0-9] ' $(CHANGE_OUT)/timing.rpt || { echo "a path through the change misses"; exit 1; }
+	@cat $(CHANGE_OUT)/timing.rpt

@@ -711,8 +711,13 @@ if {![llength $faults]} {
     lappend endpoint_pins $to
     set values {}
     foreach {delay corner} {max slow min slow max fast min fast} {
-      set path [lindex [find_timing_paths -to $to -path_delay $delay -corner $corner] 0]
-      lappend values [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      set worst ""
+      foreach path [find_timing_paths -to $to -path_delay $delay -corner $corner -group_path_count 50] {
+        if {$worst eq "" || [get_property $path slack] < $worst} {
+          set worst [get_property $path slack]
+        }
+      }
+      lappend values [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
     }
     lappend slack_lines [format "%-48s %10s %10s %10s %10s" $name {*}$values]
   }

@@ -13,7 +13,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--changes", nargs="*", default=[],
+                        help="change folders (eco/NAME) whose spares are marked as taken")
     args = parser.parse_args()
+
+    taken = defaultdict(list)
+    for change in args.changes:
+        name = change.rstrip("/").split("/")[-1]
+        with open(f"{change}/change.txt") as handle:
+            used = sorted(set(re.findall(r"\b(spare_x\d+_y\d+)_([a-z0-9]+_\d+)\b", handle.read())))
+        if not used:
+            sys.exit(f"spare_map: {change}/change.txt names no spare")
+        for group, cell in used:
+            taken[group].append(f"{cell} ({name})")
 
     units = None
     groups = defaultdict(lambda: {"cells": 0, "dff": 0, "rdff": 0, "x": [], "y": []})
@@ -56,9 +68,12 @@ def main():
         clocks = "clk, rclk" if group["rdff"] else "clk"
         rows.append((name, "%.1f" % min(group["x"]), "%.1f" % min(group["y"]), str(group["cells"]),
                      "%d + %d" % (group["dff"], group["rdff"]) if group["rdff"] else str(group["dff"]),
-                     clocks, ", ".join(chains)))
+                     clocks, ", ".join(chains)) + ((", ".join(taken.get(name, [])) or "none",) if args.changes else ()))
+    unknown = sorted(set(taken) - set(groups))
+    if unknown:
+        sys.exit(f"spare_map: the changes name groups that the DEF lacks: {', '.join(unknown)}")
 
-    header = ("group", "x (um)", "y (um)", "cells", "flops", "clocks", "scan chains")
+    header = ("group", "x (um)", "y (um)", "cells", "flops", "clocks", "scan chains") + (("taken",) if args.changes else ())
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
