@@ -285,11 +285,12 @@ check-eco-configs-bad:
 	else cat $(ECO_CASES)/configs/check.log; echo "the configuration check failed for another reason"; exit 1; fi
 
 # The released change: built on the base, its patched RTL synthesized, and signed off at both
-# grades, each in a folder of its own
+# grades, each in a folder of its own. It waits for the base's layout, so that make -j2 signoff
+# runs it beside the base's sign-off.
 RELEASE_CHANGE := eco/range_error
 RELEASE_CHANGE_NAME := $(notdir $(RELEASE_CHANGE))
 
-signoff-change:
+signoff-change: $(BUILD)/final.def $(BUILD)/final.gds
 	$(MAKE) eco-change CHANGE=$(RELEASE_CHANGE)
 	$(MAKE) eco-synth CHANGE=$(RELEASE_CHANGE) SYNTH_THREADS=$(BASE_SYNTH_THREADS)
 	@status=0; \
