@@ -453,6 +453,11 @@ foreach drive $drives {
   set held [$tie_cell isDoNotTouch]
   $tie_cell setDoNotTouch 0
   $tie_output disconnect
+  # The tie's output keeps a net of its own, with no load and no wire: sign-off's netlist
+  # comparison counts a cell with no connection at all as removed.
+  set tie_net [odb::dbNet_create $block [$tie_cell getName]_[[$tie_output getMTerm] getName]]
+  $tie_output connect $tie_net
+  touch $tie_net
   $tie_cell setDoNotTouch $held
   set output [lindex [signal_pins $spare OUTPUT] 0]
   connect_pin $output $net

@@ -327,8 +327,18 @@ def main():
         spares = set(re.findall(r"\b(spare_[A-Za-z0-9_]+)", text))
         if not spares:
             faults.append(f"{args.change_file} names no spare")
+        # The tie cells of the ports that the change drives keep their outputs on nets of their own.
+        ties = set()
+        for port in re.findall(r"^\s*drive\s+port\s+(\S+)", text, re.M):
+            net = before.nets.get(port)
+            if net is None:
+                faults.append(f"port {port} of the change has no net in the start DEF")
+                continue
+            ties |= {pin[0] for pin in net["pins"] if pin[0] != "PIN"}
         for name in sorted(differing):
             cells = {pin[0] for net in (before.nets.get(name), after.nets.get(name)) if net for pin in net["pins"]}
+            if name not in before.nets and cells and cells <= ties:
+                continue
             if not cells & spares:
                 faults.append(f"net {name} differs but touches no spare of {args.change_file}")
     if not differing:

@@ -52,9 +52,13 @@ step_x = die[0] / columns
 step_y = die[1] / rows
 
 
+pins = {}
+
+
 def net_boxes(path, names):
     """Boxes (um) of the wire pieces, vias and patches of the named nets, by net."""
     boxes = {name: [] for name in names}
+    pins.clear()
     inside = False
     statement = []
     with open(path) as lines:
@@ -73,6 +77,8 @@ def net_boxes(path, names):
             statement = []
             if len(words) < 2 or words[1] not in boxes:
                 continue
+            first_option = words.index("+") if "+" in words else len(words)
+            pins[words[1]] = words[:first_option].count("(")
             last = None
             routing = False
             for index, word in enumerate(words):
@@ -134,6 +140,9 @@ if args.nets:
     crossed = {}
     before = net_boxes(args.start_def, names) if args.start_def else {}
     for name, boxes in net_boxes(args.def_file, names).items():
+        if not boxes and pins.get(name, 0) == 1:
+            print(f"net {name} has a single pin and no wiring")
+            continue
         if not boxes:
             sys.exit(f"net {name} has no wiring in {args.def_file}")
         if args.start_def:

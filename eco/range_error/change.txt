@@ -4,7 +4,7 @@
 # or (command_q[56] and command_q[55])); for a set-up or a close, drop_group already means a
 # group at or above 48. The terms are formed by the command register, and the flop, which holds
 # bit 5, stands by the port, so that the output path stays short.
-bound 25
+bound 26
 
 # Range of the write group: command_q[56] and command_q[55], from the registers' QN
 connect spare_x028_y064_nor2_0/A from net _000062_
