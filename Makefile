@@ -174,9 +174,9 @@ ci-bench-1g:
 # then the project's own checks of what sign-off does not measure
 signoff: signoff-full signoff-change
 	$(MAKE) -j1 -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad eco-taps-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  survivors-checks survivors-checks-bad eco-chain-cases check-eco-configs check-eco-configs-bad checks-change \
+	  survivors-checks survivors-checks-bad eco-chain-cases check-eco-configs check-eco-configs-bad \
 	  IR_RUN=build/signoff/full_1g
-	$(MAKE) -j1 -k eco-synth-equiv eco-synth-equiv-bad CHANGE=$(RELEASE_CHANGE)
+	$(MAKE) -j1 -k eco-synth-equiv eco-synth-equiv-bad checks-change CHANGE=$(RELEASE_CHANGE)
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \
