@@ -906,56 +906,57 @@ Instance names are ``spare_xXXX_yYYY_KIND_N``, with the group's centre in um.
 The picture at the head of the README marks the groups in green.
 
 The table gives each group's lower-left corner, its cells and flops (``clk``,
-plus ``rclk`` where there are two figures) and the chains of its flops. It is
-written by ``scripts/spare_map.py`` from the release 1.4 build's DEF and chain
-file.
+plus ``rclk`` where there are two figures), the chains of its flops and the spares
+that release 1.5's change ``range_error`` took (13 in five groups). It is written by
+``scripts/spare_map.py --changes eco/range_error`` from the release 1.5 layout's DEF
+and the chain file.
 
-===============  ======  ======  =====  =====  =========  ===========
-group            x (um)  y (um)  cells  flops  clocks     scan chains
-===============  ======  ======  =====  =====  =========  ===========
-spare_x014_y014  11.6    13.2    20     2      clk        0
-spare_x039_y014  36.6    13.2    20     2      clk        2
-spare_x064_y014  61.6    13.2    20     2      clk        3
-spare_x089_y014  86.6    13.2    20     2      clk        5
-spare_x114_y014  111.6   13.2    20     2      clk        7
-spare_x139_y014  136.6   13.2    20     2      clk        8, 9
-spare_x164_y014  161.6   13.2    20     2      clk        11
-spare_x189_y014  186.6   13.2    22     2 + 2  clk, rclk  13, 15
-spare_x212_y014  210.3   13.2    22     2 + 2  clk, rclk  14, 15
-spare_x014_y039  11.6    38.3    20     2      clk        0
-spare_x039_y039  36.6    38.3    20     2      clk        2
-spare_x064_y039  61.6    38.3    20     2      clk        3
-spare_x089_y039  86.6    38.3    20     2      clk        5
-spare_x114_y039  111.6   38.3    20     2      clk        7
-spare_x139_y039  136.6   38.3    20     2      clk        8, 9
-spare_x164_y039  161.6   38.3    20     2      clk        11
-spare_x189_y039  186.6   38.1    22     2 + 2  clk, rclk  13, 15
-spare_x212_y039  210.3   38.1    22     2 + 2  clk, rclk  14, 15
-spare_x008_y047  5.8     47.2    20     2      clk        0
-spare_x043_y047  41.4    47.2    20     2      clk        2
-spare_x167_y047  164.8   47.2    20     2      clk        11
-spare_x209_y047  207.1   47.0    22     2 + 2  clk, rclk  14, 15
-spare_x028_y064  25.8    63.2    20     2      clk        1
-spare_x068_y064  66.0    63.2    20     2      clk        3, 4
-spare_x108_y064  106.2   63.2    20     2      clk        7
-spare_x148_y064  146.3   63.2    20     2      clk        10
-spare_x189_y064  186.6   63.2    22     2 + 2  clk, rclk  13, 15
-spare_x028_y089  25.8    88.3    20     2      clk        1
-spare_x068_y089  66.0    88.3    20     2      clk        3, 4
-spare_x108_y089  106.2   88.3    20     2      clk        7
-spare_x148_y089  146.3   88.3    20     2      clk        10
-spare_x189_y089  186.6   88.3    22     2 + 2  clk, rclk  13, 15
-spare_x028_y114  25.8    113.4   20     2      clk        1
-spare_x068_y114  66.0    113.4   20     2      clk        3, 4
-spare_x108_y114  106.2   113.4   20     2      clk        7
-spare_x148_y114  146.3   113.4   20     2      clk        10
-spare_x189_y114  186.6   113.1   22     2 + 2  clk, rclk  13, 15
-spare_x028_y139  25.8    138.2   20     2      clk        1
-spare_x068_y139  66.0    138.2   20     2      clk        3, 4
-spare_x108_y139  106.2   138.2   20     2      clk        7
-spare_x148_y139  146.3   138.2   20     2      clk        10
-spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15
-===============  ======  ======  =====  =====  =========  ===========
+===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
+group            x (um)  y (um)  cells  flops  clocks     scan chains  taken
+===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
+spare_x014_y014  11.6    13.2    20     2      clk        0            none
+spare_x039_y014  36.6    13.2    20     2      clk        2            none
+spare_x064_y014  61.6    13.2    20     2      clk        3            none
+spare_x089_y014  86.6    13.2    20     2      clk        5            none
+spare_x114_y014  111.6   13.2    20     2      clk        7            none
+spare_x139_y014  136.6   13.2    20     2      clk        8, 9         none
+spare_x164_y014  161.6   13.2    20     2      clk        11           none
+spare_x189_y014  186.6   13.2    22     2 + 2  clk, rclk  13, 15       none
+spare_x212_y014  210.3   13.2    22     2 + 2  clk, rclk  14, 15       none
+spare_x014_y039  11.6    38.3    20     2      clk        0            none
+spare_x039_y039  36.6    38.3    20     2      clk        2            buf_0 (range_error), buf_1 (range_error)
+spare_x064_y039  61.6    38.3    20     2      clk        3            none
+spare_x089_y039  86.6    38.3    20     2      clk        5            none
+spare_x114_y039  111.6   38.3    20     2      clk        7            buf_0 (range_error), buf_1 (range_error)
+spare_x139_y039  136.6   38.3    20     2      clk        8, 9         none
+spare_x164_y039  161.6   38.3    20     2      clk        11           none
+spare_x189_y039  186.6   38.1    22     2 + 2  clk, rclk  13, 15       none
+spare_x212_y039  210.3   38.1    22     2 + 2  clk, rclk  14, 15       none
+spare_x008_y047  5.8     47.2    20     2      clk        0            none
+spare_x043_y047  41.4    47.2    20     2      clk        2            none
+spare_x167_y047  164.8   47.2    20     2      clk        11           none
+spare_x209_y047  207.1   47.0    22     2 + 2  clk, rclk  14, 15       none
+spare_x028_y064  25.8    63.2    20     2      clk        1            and2_0 (range_error), nor2_0 (range_error), oai21_0 (range_error)
+spare_x068_y064  66.0    63.2    20     2      clk        3, 4         none
+spare_x108_y064  106.2   63.2    20     2      clk        7            none
+spare_x148_y064  146.3   63.2    20     2      clk        10           none
+spare_x189_y064  186.6   63.2    22     2 + 2  clk, rclk  13, 15       none
+spare_x028_y089  25.8    88.3    20     2      clk        1            none
+spare_x068_y089  66.0    88.3    20     2      clk        3, 4         none
+spare_x108_y089  106.2   88.3    20     2      clk        7            buf_0 (range_error), buf_1 (range_error)
+spare_x148_y089  146.3   88.3    20     2      clk        10           none
+spare_x189_y089  186.6   88.3    22     2 + 2  clk, rclk  13, 15       none
+spare_x028_y114  25.8    113.4   20     2      clk        1            none
+spare_x068_y114  66.0    113.4   20     2      clk        3, 4         none
+spare_x108_y114  106.2   113.4   20     2      clk        7            none
+spare_x148_y114  146.3   113.4   20     2      clk        10           none
+spare_x189_y114  186.6   113.1   22     2 + 2  clk, rclk  13, 15       none
+spare_x028_y139  25.8    138.2   20     2      clk        1            none
+spare_x068_y139  66.0    138.2   20     2      clk        3, 4         none
+spare_x108_y139  106.2   138.2   20     2      clk        7            and2_0 (range_error), dff_0 (range_error), inv_0 (range_error), oai21_0 (range_error)
+spare_x148_y139  146.3   138.2   20     2      clk        10           none
+spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15       none
+===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
 
 A change to the block after release is made in metal alone on these cells, by
 the ECO stage described in the README. The chip team receives the changed GDS,
