@@ -77,3 +77,13 @@ trial_signoff_1g_68,2026-12-24,e5c0cd8 on the eco_trial_68 layout,signoff --reco
 drc_sample_70,2026-12-24,87b1355 (GDS of full_signoff_66),signoff (drc --seed 1 to 14),,,,,0,,fourteen seeded draws each pass; with the whole and release runs 247 of 330 windows checked; 83 never drawn (25 over 90% on macros; 49 partly on macros; 9 on logic only); see drc_sample_70.txt
 ci_targets_72,2026-12-25,70dc854 (empty build folder; empty HOME),ci (each prerequisite as make TARGET; before the change),,,,,,,every target exit 0; seconds: ci-bench 448; ci-bench-1g 451; flow-ci 27; equiv 33; early 207; early-1g 216; check-floorplan and its bad case 5; ci-bounds 5; ci-checks-bad 24; gating checks 215 and bad cases 31; release 1.2 checks 50 and bad cases 52; survivors 3; 29.5 min in all at a load average of 7 to 13
 ci_copy_73,2026-12-25,70dc854 with the shorter ci target (clean copy of the tree),ci (make ci; empty HOME),,,,,,,exit 0 in 14.0 min: design bench coverage mutants pass and lock N/A (that folder had no locked files to compare with); flow through placement; both netlists EQUIVALENT; early sign-off PARTIAL without failure; floorplan check bounds spare check and every bad case rejected; load average 7 to 22 (mean 16) on 15 cores
+eco_synth_equiv_74,2026-12-25,cf05f68 to d2ae378 (release 1.4 build),eco-synth-equiv (patched RTL's netlist against the base's),,,,,,,EQUIVALENT with err_status[5] tied low; NOT-EQUIVALENT with it tied high (seconds) and untied (about 16 min); see eco_synth_equiv_74.txt
+range_error_map_75,2026-12-25,7a6f734 to 0d2f9bf (release 1.4 build),eco-change (range_error; three mappings),0.1126,0,0.0323,,0 router markers,11213,13 spares; 26 nets (bound 26); port +291 ps and set term +112.6 ps at SS (1 GHz; stage extraction); flop clock +1.1 ps over the port registers' mean; see range_error_map_75.rst
+range_error_draws_76,2026-12-25,7a6f734 (range_error GDS),signoff (drc --seed 14 3 10 4 7 5),,,,,0,,six seeded draws each pass; all 43 windows of the change's wiring drawn; see range_error_draws_76.txt
+range_error_bench_77,2026-12-25,574bfb1 (patched copies),signoff (lock design bench coverage mutants),,,,,,,patched bench 16 of 16 at both grades; every bit 5 case fails on the unpatched RTL; mutants 29 of 30 and 20 of 20 (default); see range_error_bench_77.rst
+release_build_78,2026-12-25,2cd9163 (fresh clone; empty build folder),make -j2 signoff --record (base and change at both grades),0.1135,0,0.0111,not logged,0,11213,SIGNOFF PASS: base 28 checks at both grades; change 29 checks at both grades; every own check and bad case passed; 102 min; see release_1_5.rst
+power_split_79,2026-12-25,2cd9163 (release build; change's layout),power-split and power-split-1g (patched RTL),,,,,,,idle 9.7 mW (900) and 10.5 mW (1 GHz); 13308 of 13642 clk flops gated (97.6%); see power_split_79.txt
+release_1_5,2026-12-25,17d001e on the release_build_78 layout,signoff --release (change; 900 MHz),0.2245,0,0.0111,,0,11213,SIGNOFF PASS 30 checks; record 21 of 21; own bench 26 of 30 and 19 of 20; a first attempt was killed for want of memory
+release_1_5_1g,2026-12-25,17d001e on the release_build_78 layout,signoff --release (change; 1 GHz),0.1135,0,0.0111,,0,11213,SIGNOFF PASS 30 checks; record 21 of 21; own bench 26 of 30 and 19 of 20
+handoff_80,2026-12-25,2cd9163 (release build),make handoff-change,,,,,,,22 files from the change's layout; Liberty arc of err_status[5] from clk; views within 0.36 ps of flat timing
+ci_clone_81,2026-12-25,17d001e (clean clone; empty HOME),.ci/run (make ci),,,,,,,exit 0 in 22.1 min beside a release run and the power split; ci-bench and ci-change-bench pass

@@ -16,13 +16,142 @@ memories of 64x28).
 
 <img src="doc/layout.png" alt="routed layout" width="420">
 
-The routed layout of release 1.4 (`full_signoff_66`): the scoreboard ways (W) and the
+The routed layout of release 1.5 (`range_error_signoff_78`), whose cells and places are
+release 1.4's, so the picture is the same: the scoreboard ways (W) and the
 descriptor-store banks (S) stand along the north edge, the list-head memories below
 the centre, and the logic fills the channels and the south half. The grey levels are
 cell density, the thin lines the M8 and M9 supply straps, the dots the bumps, and the
 green marks the 42 spare cell groups.
 
 ## Status
+
+**Release 1.5, range errors in metal, signed off at 900 MHz and at 1 GHz** (version 1.5,
+runs of 2026-12-25). Release 1.5 adds `err_status[5]`, which is set only by a write, a
+set-up or a close for a group at or above 48, so that firmware can tell a corrupt
+descriptor from a write dropped on purpose to a fenced group (`err_status[1]` is set by
+both, as before). It is the first functional change made in metal alone on release 1.4's
+base layers: release 1.4's RTL, scripts, constraints and layout are unchanged (`git diff
+70dc854 -- rtl tb constraints flow/*.tcl` shows only the change stage and its timing
+script), and the change
+stands in [eco/range_error](eco/range_error) with its RTL, testbench and interface
+specification patches, which make applies to copies. The released layout of 1.5 is that
+change's final database, on 13 of the 858 spares.
+
+A fresh clone of 2cd9163 was built from an empty build folder with `make -j2 signoff
+THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`
+(run `release_build_78`). The base was rebuilt at its fingerprint and gave SIGNOFF PASS
+with 28 checks at both grades (`full_signoff_78`, `full_signoff_1g_78`), and the change,
+built on it, gave SIGNOFF PASS with 29 checks at both grades (`range_error_signoff_78`
+at 900 MHz, `range_error_signoff_1g_78` at 1 GHz). Equivalence of the change's netlist
+with the resynthesized patched RTL and the RTL check against the patched RTL passed in
+full (13,776 registers), and `[frozen]` against the base's final DEF kept ports, clock
+tree, placement, base layers, pins, pin order and outline with 0 changes. The figures of
+both grades are in [runs/signoff.csv](runs/signoff.csv) under `piculet_cgj_range_error`
+and `piculet_cgj_1g_range_error`.
+The sign-off command's release runs on the change's configurations, on a copy of that
+build's change folder, gave SIGNOFF PASS at both grades with 30 checks and the record
+check's 21 items all passing: `release_1_5` at 900 MHz and `release_1_5_1g` at 1 GHz
+(commit 17d001e), see [the release record](runs/release_1_5.rst). On the own bench alone,
+as the release binds, each default draw caught 26 of 30 and 19 of 20. `signoff lock`
+passes, and the locked testbench is unchanged.
+
+| figure | target | 900 MHz, release 1.4 | 900 MHz, release 1.5 | 1 GHz, release 1.4 | 1 GHz, release 1.5 |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS 0.63 V 100 C, 5% OCV, every mode | slack 0 or more | +0.2316 ns | +0.2245 ns (the new set term) | +0.1206 ns | +0.1135 ns (the new set term) |
+| hold at FF, every mode | 0 or more; base 10 ps | +0.0112 ns | +0.0111 ns | +0.0112 ns | +0.0111 ns |
+| port skew of clk port registers at SS | 55.6 ps (900), 50 ps (1 GHz) | 26.4 ps, 776 registers | 26.3 ps, 777 registers | 26.4 ps | 26.3 ps |
+| static IR drop at the grade's virus power, VDD and VSS | 2.4% | 1.85% and 1.93% | 1.85% and 1.93% | 2.04% and 2.14% | 2.04% and 2.14% |
+| virus power, sign-off power run | reported | 50.33 mW | 50.33 mW | 55.70 mW | 55.70 mW |
+| clk skew at flops through the gates, SS, TT, FF | 80 ps | 43.4, 35.6, 35.3 ps | 43.4, 35.6, 35.3 ps | the same tree | the same tree |
+| SLVT share of cells | 35% | 3.3% (2,537 of 77,080) | 3.3% (2,537 of 77,080) | the same cells | the same cells |
+| virus over MBIST and over scan shift, own power check | 5% | 45.6, 43.0 (+6.0%), 11.7 mW | 45.6, 43.0 (+6.0%), 11.7 mW | 50.3, 47.6 (+5.7%), 11.7 mW | 50.3, 47.6 (+5.7%), 11.7 mW |
+| idle power; clk flops behind a gate | 15 mW; 85% | 9.70 mW; 97.6% | 9.7 mW; 97.6% (13,308 of 13,642) | 10.53 mW; 97.6% | 10.5 mW; 97.6% |
+| MBIST on the final netlist; scan shift | under 3,000 cycles, 14 of 14; every chain, lengths unchanged | 2,563, 14 of 14; 16 chains, 13,816 flops | 2,563, 14 of 14; 16 chains, 13,816 flops, each at its length | the same netlist | the same netlist |
+| control outputs unknown after reset, RTL, synthesized and final netlists | none | none | none | the same | the same |
+| one-record epochs over 4 groups in turn, release 1.2 testbench | 250 (258 at 900 MHz) | 267 | passes its bound (extra bench) | 266 | passes its bound (extra bench) |
+| region operations per 1,000 cycles, change's bench | 500 | 500 | 500 | 500 | 500 |
+| one-record epochs over 16 groups, change's bench | 250 | 314 | 314 | 313 | 313 |
+| journal latency | 7 cycles | 6 | 6 | 6 | 6 |
+| cells (synthesized, placed); die area | 100,000; 31,365 um2 | 65,404, 77,080; 31,365 | 65,218, 77,080; 31,365 | the same | the same |
+| spares taken; nets rerouted | reported; the change's bound | none | 13 in five groups; 25 (bound 26) | none | the same layout |
+| mutants caught by sign-off, default draw, 30 and 20 | 26 and 14 | 29 and 20 | 29 and 20 | 29 and 20 | 29 and 20 |
+
+Sign-off's figures are from `full_signoff_66` and `full_signoff_1g_66` for release 1.4
+(`full_signoff_78` and `full_signoff_1g_78` repeated them exactly) and from
+`range_error_signoff_78` and `range_error_signoff_1g_78` for release 1.5. The skew, SLVT, MBIST, scan, four-state and power check figures of release 1.5 come from
+the change's own checks in that `make signoff` (`make checks-change`, on the change's
+netlist and database), and the idle power from `make power-split` and `power-split-1g` on
+the same layout with the patched RTL and bench (`power_split_79`). The four-group rate is
+checked against its bound by the release 1.2 testbench, which runs as an extra bench in the
+change's sign-off; the rates themselves were measured on release 1.4.
+
+What the change costs. The worst setup path of the block is now the new set term, from
+the write group's bits through the enable multiplexer to `drop_group` and over three
+repeaters to the spare flop by the pin, 7 ps below the base's worst path at each grade.
+Hold at FF lost 0.1 ps on the base's command inputs. Power, IR drop, the clock tree and
+every cycle count are release 1.4's. Synthesis of the patched RTL gave 186 cells fewer
+than the base's synthesis, which equivalence shows to be the same function apart from bit
+5 (below); the layout's cells are the base's.
+
+### The change's record
+
+| item | figure (run) |
+| --- | --- |
+| early equivalence, patched RTL's netlist against the base's, bit 5 tied low | EQUIVALENT; NOT-EQUIVALENT with bit 5 tied high (bad case) and untied (`eco_synth_equiv_74`) |
+| spares taken | 13 in five groups: spare_x028_y064 (nor2_0, oai21_0, and2_0) by the command register, repeaters buf_0 and buf_1 of spare_x039_y039, spare_x114_y039 and spare_x108_y089, and spare_x108_y139 (oai21_0, and2_0, dff_0, inv_0) by the pin |
+| base nets tapped | 7: `_000062_` and `_000061_` (QN of command_q[56] and [55]), `_016774_` (not is_write), `_046654_` (drop_group), `_046651_` (clear_valid), `_015917_` (command_q[5]) and `net3895` (not clk_reset), each found by `make eco-taps` and kept on its wire but for the branch |
+| tied output | `err_status[5]`'s tie cell `_117463_` stays, its output on a net of its own; the port keeps its net and pin |
+| nets rerouted; wire | 26 in the stage (25 in sign-off, which leaves out the tie's single-pin net); 220.7 to 726.6 um |
+| new paths, setup at SS, 900 MHz and 1 GHz | set term to the flop +223.6 and +112.6 ps (stage), +224.5 and +113.5 ps (sign-off); clear term +348.8 and +237.8 ps; flop to err_status[5] +346.7 and +291.2 ps |
+| new paths, hold at FF | +32.3 ps (flop to port) or more in every mode at both grades |
+| used flop's clock arrival | 274.2 ps against the clk port registers' mean of 273.1 ps (+1.1 ps) in the stage; port skew 26.3 ps in sign-off |
+| DRC windows of the change's wiring | 43, each drawn by seeded draws 14, 3, 10, 4, 7 and 5 of the change's GDS, all passing (`range_error_draws_76`, `make eco-windows`) |
+| bench | the errors, reset_clk, reset_rclk and mbist runs extended; every case that needs bit 5 fails on the unpatched RTL (`range_error_bench_77`) |
+
+The mapping took three attempts ([the record](runs/range_error_map_75.rst)): the first
+timed well but ran its one long wire over the SRAMs' top row, in windows that the seeded
+DRC draws never reach; the second led that wire around the SRAM columns and left the port
+path 3.7 ps; the released one puts the flop by the pin and carries the two terms instead.
+
+### Making a change on range_error
+
+A later change names `range_error` in its `predecessor` file, and its patches stack on
+range_error's. `make eco-change CHANGE=eco/NAME` then builds range_error on the
+fingerprinted base, stops unless the rebuilt range_error matches
+`eco/range_error/fingerprint.txt` (R15-6), and applies the change to range_error's final
+database; a spare that range_error took stops it as taken. The neutral inverter pair
+`eco/range_pair` shows the chain: it went through the stage (4 nets) and the DEF
+comparison on range_error, and is not signed off. `make eco-chain-cases` runs it, a
+change that names range_error's port inverter (stopped as taken), and range_error's
+fingerprint against range_pair's layout (rejected). A functional change also needs its
+patches, `make eco-sources` and `make eco-synth` for its copies and netlist, the early
+proof `make eco-synth-equiv`, its configurations from `make eco-configs` (held to fresh
+ones by `make check-eco-configs`), `make eco-timing` for the paths through its spares,
+and seeded draws of its GDS until `make eco-windows` passes. `make eco-taps` finds base
+nets by function from the change's `targets.txt`.
+
+### Closed in release 1.5
+
+- `err_status[5]` in metal on 13 spares, signed off at both grades from one fresh clone,
+  with equivalence and the RTL check against the patched RTL (R15-1 to R15-9).
+- The change format's new lines (`connect`, `drive port`), each with its bad case
+  (`missing_net`, `flop_clock`, `flop_scan`, `port_logic`) in `make eco-change-cases`.
+- The change's own fingerprint and the chain on it (`eco/range_pair`, `range_taken`).
+- The configuration drift check with its bad case, and the early equivalence with its.
+- The hand-off from the change's layout (`make handoff-change`, `handoff_80`: 22 files,
+  Liberty with the `err_status[5]` arc from `clk`, views within 0.36 ps of flat timing),
+  and the spare map with the spares taken.
+- CI from 53.8 to about 14 minutes plus the change's bench, by moving to `make signoff`
+  only what it already ran (`ci_clone_81`: 22.1 minutes under load, exit 0).
+
+How to build release 1.4: `git worktree add ../piculet-1.4 70dc854`, then in that
+folder, with an empty `build/`, `make signoff THREADS=8 SYNTH_THREADS=8
+LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`, and `signoff run
+signoff/piculet_cgj.toml --release` and `signoff run signoff/piculet_cgj_1g.toml
+--release` on that build. The base of release 1.5 is that layout: `make eco-base`
+rebuilds it at `eco/base/fingerprint.txt` and checks it.
+
+### Release 1.4
 
 **Release 1.4, an ECO-ready base, signed off at 900 MHz and at 1 GHz** (version 1.4,
 runs of 2026-12-24). Release 1.4 is release 1.3's RTL, constraints, outline, bumps,
@@ -110,9 +239,9 @@ bad layouts in `make check-spares-bad`) holds every group to the plan.
 
 To make a change, add a folder under `eco/` as [eco/README.rst](eco/README.rst)
 describes: a `predecessor` file (`base` or an earlier change), a `change.txt` of
-`bound`, `insert` and `tie` lines that name spares, ports and registers by their
-stable names, and the sign-off configurations of both grades written by `make
-eco-configs CHANGE=eco/NAME`. `make eco-change CHANGE=eco/NAME` rebuilds the base at
+`bound`, `insert`, `connect`, `drive port` and `tie` lines that name spares, ports,
+registers and nets of the fingerprinted base, and the sign-off configurations of both
+grades written by `make eco-configs CHANGE=eco/NAME`. `make eco-change CHANGE=eco/NAME` rebuilds the base at
 the thread counts of `eco/base/fingerprint.txt`, stops unless the rebuilt base
 matches the fingerprint (R14-1), applies the change with every other net's wire held,
 and compares the new DEF with its predecessor's (R14-2). Then run `signoff run
@@ -612,15 +741,39 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   the base fingerprint cannot tell a base built at another thread count by its hashes.
   It rejects one by the thread count that each layout stage's log reports; synthesis
   logs none, so its count is taken from make (see the [tools' notes](tools/README.rst)).
-- The trial's sign-off configurations are generated copies of the main ones (`make
-  eco-configs`), because an included file's `[files]` cannot be set again. Nothing
-  checks them for drift, so they must be written again after any change of a main
-  configuration.
-- The change format inserts spare gates only (`insert`, `tie`): it has no line for a
-  spare flop, a general connection or an input port, and a tie line can only hold an
-  input at 0. The stage reroutes each used group's whole tie net, and those count
-  against the change's bound. Holding the other wires rests on the router honouring
-  `FIXED` wires; if it stops doing so, the stage fails rather than route.
+- The change's sign-off configurations are generated copies of the main ones (`make
+  eco-configs`), because an included file's `[files]` cannot be set again;
+  `make check-eco-configs` now fails when a committed copy differs from a fresh one.
+- A tie line can only hold an input at 0, and an input port is tapped as the net of its
+  name (`connect ... from net NAME`). The stage reroutes each used group's whole tie net,
+  and those count against the change's bound. Holding the other wires rests on the router
+  honouring `FIXED` wires; if it stops doing so, the stage fails rather than route.
+- Release 1.5's worst setup path is the change's set term, +0.2245 ns at 900 MHz and
+  +0.1135 ns at 1 GHz, 7 ps below the base's worst path; it runs from the write group's
+  bits through the base's enable multiplexer (`drop_group` arrives at 712 ps at 1 GHz)
+  and over three repeaters, which lead the wires south of the SRAM columns so that the
+  seeded DRC draws reach every window of the change.
+- The DRC windows of range_error were covered by six seeds chosen from the base's 14
+  draws, since a seed takes the same windows on both GDS files; the draws ran on the GDS
+  before the tie cell's output got its own net, whose shapes are the same
+  (`range_error_draws_76`). The direct route over the SRAMs' top row crossed windows that
+  no draw had reached.
+- The tie cell of `err_status[5]` keeps its output on a single-pin net of its own
+  (`_117463__L`), because sign-off counted a cell with no connection as removed
+  (`cells_removed` 1 in the development run `range_error_dev_1g`). The stage counts that
+  net among the 26 it touched; sign-off counts 25 rerouted nets.
+- The early equivalence's bad case ties the new output high; left untied the difference
+  was found too, but only after about 16 minutes of search (`eco_synth_equiv_74`).
+- The drawn mutants of the patched RTL touched the new lines once (seed 11), so the new
+  cases were also seen to catch ten hand-made faults (`range_error_bench_77`), which are
+  not part of any configured run. The flags are not checked during a reset.
+- The release 1.2 testbench's four-group rates were not measured again on the patched
+  RTL; its runs pass their bounds as extra benches of the change's sign-off.
+- The first 900 MHz release run was killed by the kernel for want of memory while the
+  other grade's release run and the own checks ran beside it; it was run again alone
+  (`release_1_5`).
+- The hand-off manifest records the release clone with uncommitted changes: the clone's
+  `runs/signoff.csv` held the rows that `--record` had just written.
 - The bad cases for a router marker and for a moved neighbour use test-only settings
   (the router's stop file, and the other wires left free), because no change on the
   base that leaves a marker by itself was found.
@@ -638,9 +791,12 @@ the placed DEF, the floorplan and scan target check, the crossing and reset boun
 every mode and grade, and the own checks' bad-input cases that need no clock tree (the
 spare check among them). The port-level runs of the clock gating, release 1.2 and
 survivors testbenches are the sign-off configuration's extra benches, so they still run
-in CI inside the coverage and mutant checks. It took 14.0 minutes on 8 threads from a
-clean copy of the tree with an empty HOME (run `ci_copy_73`), at a load average of
-about 16 on 15 cores.
+in CI inside the coverage and mutant checks. CI also runs the released change's bench,
+coverage and mutants on its patched RTL and testbench (`make ci-change-bench`, after the
+patched RTL's synthesis). It took 22.1 minutes on 8 threads from a clean clone of
+17d001e with an empty HOME (`.ci/run`, run `ci_clone_81`, exit 0), beside a release run
+and the power split of 12 threads, and 14.0 minutes before the change's bench was added
+(`ci_copy_73`).
 
 CI aims at 20 minutes, but by release 1.4 it took 53.8 minutes under load
 (`ci_clone_69`). Timed target by target on an empty build folder (`ci_targets_72`, 29.5
@@ -663,7 +819,8 @@ breaks only the 1 GHz bench, or an own testbench run that is not an extra bench 
 gating monitors, random starts and lockstep, most throughput runs), shows first in
 `make signoff`.
 
-    make signoff     # every stage to GDS, then the whole sign-off at both grades and the own checks
+    make -j2 signoff # every stage to GDS, the whole sign-off of the base and of the released
+                     # change at both grades, two at a time, and the own checks
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
                      # corner, netlist, SDC per mode, virus activity, IR maps, manifest
     make drc-sample  # further draws of the sampled DRC deck on the final GDS
@@ -680,11 +837,19 @@ gating monitors, random starts and lockstep, most throughput runs), shows first 
     make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
     make release12-checks release12-checks-bad  # the release 1.2 testbench and its bad cases
     make check-spares check-spares-bad  # the spare groups against the plan, and two bad layouts
-    make eco-change CHANGE=eco/trial  # a metal-only change on the fingerprinted base
-    make eco-configs CHANGE=eco/trial # its sign-off configurations, from the main ones
-    make eco-windows CHANGE=eco/trial # the DRC windows that its rerouted nets cross
-    make eco-change-cases check-eco-def-bad eco-base-bad  # the change stage's bad cases
+    make eco-change CHANGE=eco/range_error  # a metal-only change on the fingerprinted base
+    make eco-configs CHANGE=eco/range_error # its sign-off configurations, from the main ones
+    make check-eco-configs check-eco-configs-bad  # committed configurations against fresh ones
+    make eco-windows CHANGE=eco/range_error # the DRC windows in which its nets have new wiring
+    make eco-sources eco-synth CHANGE=eco/range_error  # patched copies and their synthesis
+    make eco-synth-equiv eco-synth-equiv-bad CHANGE=eco/range_error  # the early proof
+    make eco-taps CHANGE=eco/range_error    # base nets that compute the change's terms
+    make eco-timing CHANGE=eco/range_error  # paths through its spares, every mode, both grades
+    make signoff-change checks-change handoff-change  # the released change's sign-off,
+                     # own checks and hand-off
+    make eco-change-cases eco-chain-cases check-eco-def-bad eco-base-bad  # the bad cases
     make eco-fingerprint  # the base fingerprint, written from a released build
+    make eco-fingerprint-change CHANGE=eco/range_error  # a change's fingerprint
     make model       # the two protocol models (outside CI; needs the rumur package)
 
 Each release build was made with `make signoff THREADS=8 SYNTH_THREADS=8
