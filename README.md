@@ -686,6 +686,11 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   elsewhere is caught only where another run happens to reach it.
 - The `+test=scrub_push` gating run rests on the release walk's timing: a scrub push
   meets a write-back only when the walk's read is not held by a record write.
+- On the release 1.5 GDS the sampled DRC deck checked 238 of the 330 windows, in the
+  change's whole and release runs and 12 seeded draws (seeds 3, 4, 5, 7, 10 and 14 to 20),
+  each passing; 92 were never drawn (29 over 90% on macros, 53 partly on macros and 10 on
+  logic only), each listed by position in [the windows](runs/drc_sample_82.txt). Every
+  window of the change's new wiring was drawn.
 - The sampled DRC deck checked 247 of the die's 330 windows on the release 1.4 GDS, in
   the whole runs, the release runs and 14 seeded draws (`drc_sample_70`), each passing.
   The other 83 were never drawn: 25 over 90% on macros, 49 partly on macros and 9 on
