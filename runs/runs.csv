@@ -88,3 +88,4 @@ release_1_5_1g,2026-12-25,17d001e on the release_build_78 layout,signoff --relea
 handoff_80,2026-12-25,2cd9163 (release build),make handoff-change,,,,,,,22 files from the change's layout; Liberty arc of err_status[5] from clk; views within 0.36 ps of flat timing
 ci_clone_81,2026-12-25,17d001e (clean clone; empty HOME),.ci/run (make ci),,,,,,,exit 0 in 22.1 min beside a release run and the power split; ci-bench and ci-change-bench pass
 drc_sample_82,2026-12-25,2cd9163 (GDS of range_error_signoff_78),signoff (drc --seed 15 to 20 on the change),,,,,0,,six more seeded draws each pass; with the whole runs the release runs and seeds 14 3 10 4 7 5: 238 of 330 windows checked; 92 never drawn (29 over 90% on macros; 53 partly on macros; 10 on logic only); see drc_sample_82.txt
+range_error_dev_1g,2026-12-25,7a6f734 (release 1.4 build; before the test patch),signoff (change; 1 GHz),0.1135,0,0.0111,,0,11213,SIGNOFF FAIL as expected of the unpatched bench (bench coverage mutants gatesim on the errors run: err_status 00100010) and goals cells_removed 1 (the tie cell left with no connection); the other 24 checks pass, equiv rtl frozen structure among them
