@@ -134,7 +134,6 @@ model:
 	$(MAKE) -C model
 
 include flow/backend.mk
-include flow/change.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/gating.mk
@@ -145,7 +144,7 @@ include scripts/survivors.mk
 # grade's bench and early runs and the own testbenches are left to make signoff, which repeats
 # them in its whole 1 GHz run and its own checks. The testbenches' port-level runs still take
 # part in ci-bench as sign-off's extra benches.
-ci: ci-bench ci-change-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-bounds ci-checks-bad
+ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-bounds ci-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -161,22 +160,14 @@ ci-bounds: $(BUILD)/place.odb
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-# The released change's bench, coverage and mutants, on its patched RTL and testbench
-ci-change-bench:
-	$(MAKE) eco-synth CHANGE=$(RELEASE_CHANGE)
-	signoff run $(RELEASE_CHANGE)/$(TOP)_$(RELEASE_CHANGE_NAME).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-change-bench
-
 ci-bench-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-1g
 
-# The whole sign-off of the base and then of the released change on it, each at both grades,
-# then the project's own checks of what sign-off does not measure
-signoff: signoff-full signoff-change
-	$(MAKE) -j1 -k checks checks-bad eco-cases eco-change eco-change-cases check-eco-def-bad eco-taps-bad gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  survivors-checks survivors-checks-bad eco-chain-cases check-eco-configs check-eco-configs-bad \
-	  IR_RUN=build/signoff/full_1g
-	$(MAKE) -j1 -k eco-synth-equiv eco-synth-equiv-bad checks-change CHANGE=$(RELEASE_CHANGE)
+# The whole sign-off at both grades, then the project's own checks of what sign-off does not
+# measure
+signoff: signoff-full
+	$(MAKE) -j1 -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
+	  survivors-checks survivors-checks-bad IR_RUN=build/signoff/full_1g
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \

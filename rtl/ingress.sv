@@ -19,6 +19,7 @@ module ingress
   input  logic         op_take,
   output logic         error_opcode,
   output logic         error_group,
+  output logic         error_range,
   output logic         clear_valid,
   output logic [7:0]   clear_mask
 );
@@ -88,10 +89,12 @@ module ingress
   logic       bad_opcode;
   logic       write_enabled;
   logic       config_group_ok;
+  logic       write_group_ok;
   logic       write_ok;
   logic       packet_ok;
   logic       drop_opcode;
   logic       drop_group;
+  logic       drop_range;
 
   assign opcode = command_q[127:124];
   assign config_function = command_q[123:120];
@@ -107,14 +110,17 @@ module ingress
 
   assign write_enabled = enable_padded[write_group];
   assign config_group_ok = 7'(config_group) < 7'(NUM_GROUPS);
+  assign write_group_ok = 7'(write_group) < 7'(NUM_GROUPS);
   assign write_ok = is_write && write_enabled;
   assign packet_ok = (is_setup || is_close) && config_group_ok;
 
   assign drop_opcode = command_valid_q && bad_opcode;
   assign drop_group = command_valid_q && ((is_write && !write_enabled) || ((is_setup || is_close) && !config_group_ok));
+  assign drop_range = command_valid_q && ((is_write && !write_group_ok) || ((is_setup || is_close) && !config_group_ok));
 
   assign error_opcode = drop_opcode;
   assign error_group = drop_group;
+  assign error_range = drop_range;
   assign clear_valid = command_valid_q && is_clear;
   assign clear_mask = command_q[7:0];
 

@@ -96,6 +96,7 @@ module piculet_cgj
   logic       ingress_take;
   logic       error_opcode;
   logic       error_group;
+  logic       error_range;
   logic       clear_valid;
   logic [7:0] clear_mask;
   logic       init_done;
@@ -116,6 +117,7 @@ module piculet_cgj
     .op_take       (ingress_take),
     .error_opcode  (error_opcode),
     .error_group   (error_group),
+    .error_range   (error_range),
     .clear_valid   (clear_valid),
     .clear_mask    (clear_mask)
   );
@@ -631,19 +633,19 @@ module piculet_cgj
   );
 
   // Error flags
-  logic [4:0] error_q;
-  logic [4:0] error_set;
+  logic [5:0] error_q;
+  logic [5:0] error_set;
 
-  assign error_set = {error_status, error_slot, error_stale, error_group, error_opcode};
+  assign error_set = {error_range, error_status, error_slot, error_stale, error_group, error_opcode};
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
-      error_q <= 5'd0;
+      error_q <= 6'd0;
     end else begin
-      error_q <= (error_q & ~(clear_valid ? clear_mask[4:0] : 5'd0)) | error_set;
+      error_q <= (error_q & ~(clear_valid ? clear_mask[5:0] : 6'd0)) | error_set;
     end
   end
 
-  assign err_status = {3'b000, error_q};
+  assign err_status = {2'b00, error_q};
 
 endmodule
