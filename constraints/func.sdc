@@ -24,10 +24,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Mode controls
-# Scan and test clock-gate controls are low in functional use.
+# Scan and test clock-gate controls are low in functional use. mbist_en stays free, so that
+# its one register is timed here against the port budget; the BIST itself has a mode of its own.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# The memory BIST is off in functional use; it has a mode of its own.
-set_case_analysis 0 [get_ports mbist_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

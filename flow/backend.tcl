@@ -27,7 +27,7 @@ proc read_corner_libraries {} {
 # their nets get slew repair, which the timer skips on a net that case analysis holds.
 # They are bounded by the shift period because they never move in functional use.
 proc free_test_controls {} {
-  set controls [get_ports {scan_en test_mode mbist_en}]
+  set controls [get_ports {scan_en test_mode}]
   unset_case_analysis $controls
   set_max_delay 10000 -from $controls
 }

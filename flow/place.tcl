@@ -18,11 +18,7 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # Port buffers
-# mbist_en keeps its case analysis, under which buffer_ports would pass it over; it is freed
-# for this command alone.
-unset_case_analysis [get_ports mbist_en]
 buffer_ports -buffer_cell $port_buffer
-set_case_analysis 0 [get_ports mbist_en]
 
 # The repairs inside timing-driven placement may fold a port's buffer into the logic that
 # drives it, which leaves the port on a logic cell, so the port buffers are kept as placed.

@@ -68,13 +68,13 @@ set macro_grid_halo 1.0
 set scan_chains 16
 set scan_rclk_chain 15
 set sync_first_stage_pattern {*_sync.meta_q*}
+# Falling-edge flops have no twin, so they stay out of the chains as the reset chains do.
+# Behind a rising-edge flop one would take that flop's bit in the same shift cycle, and at a
+# chain's head its scan input would have no time after the port budget.
 set scan_twins {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
   DFFHQNx3 SDFHx3
-  DFFLQNx1 SDFLx1
-  DFFLQNx2 SDFLx2
-  DFFLQNx3 SDFLx3
 }
 
 # Spare cells

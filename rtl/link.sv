@@ -60,6 +60,9 @@ module link (
   logic               load;
   logic               take;
   logic               commit;
+  logic               commit_q;
+  logic               port_open_q;
+  logic               counted;
   logic [2:0]         count_bin_q;
   logic [2:0]         count_bin_next;
   logic [2:0]         count_gray_q;
@@ -223,8 +226,11 @@ module link (
   end
 
   // Read side
+  // The port's valid falls with rrst_n at once, and the logic behind it sees the reset two or
+  // three edges later, so words taken in between are lost here. The link then goes down and
+  // their epochs are sent again, since none of their commits is counted.
   assign rep_valid = rep_valid_q & rclk_ready_gate;
-  assign take = rep_valid & rep_ready;
+  assign take = rep_valid_q & rep_ready;
   assign empty = (rd_gray_q == wr_gray_rclk);
   assign load = ~halt_q & ~ack_q & ~empty & (~rep_valid_q | take);
   assign rd_bin_next = rd_bin_q + 4'd1;
@@ -260,14 +266,31 @@ module link (
   assign rep_data = rep_data_q;
 
   // Taken commits, kinds 1 to 3
+  // A commit is counted one edge after its take, and only if the port gate was still open at
+  // the falling edge between. The gate falls with rrst_n at once, and it can only rise again
+  // at a rising edge, so an open gate at the falling edge means that the word was on the port
+  // through the whole take edge. Half a period resolves a sample taken as the gate falls.
   assign commit = take & (rep_data_q[127:126] != 2'd0);
+  assign counted = commit_q & port_open_q & ~rclk_reset;
   assign count_bin_next = count_bin_q + 3'd1;
+
+  always_ff @(negedge rclk) begin
+    port_open_q <= rclk_ready_gate;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (rclk_reset || ack_q) begin
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= commit;
+    end
+  end
 
   always_ff @(posedge rclk) begin
     if (ack_q) begin
       count_bin_q <= 3'd0;
       count_gray_q <= 3'd0;
-    end else if (commit) begin
+    end else if (counted) begin
       count_bin_q <= count_bin_next;
       count_gray_q <= count_bin_next ^ (count_bin_next >> 1);
     end

@@ -10,8 +10,7 @@ module mbist (
   input  logic              clk,
   input  logic              reset,
   input  logic              test_mode,
-  input  logic              mbist_en,
-  input  logic              mbist_hold,
+  input  logic              mbist_run,
   output logic [13:0]       bist_sel,
   output logic [13:0]       bist_ce,
   output logic [13:0]       bist_we,
@@ -37,13 +36,18 @@ module mbist (
   logic       op_small;
 
   // Run clock
-  // mbist_en opens the gates directly, because the controller takes its first step at the
-  // edge that samples it high. The pin is held constant in functional and MBIST timing.
-  // mbist_hold keeps them open for the edge that clears the results after mbist_en falls.
+  // mbist_run is mbist_en registered once in reset_control, which is the pin's only load, so
+  // the controller and every bundle see a run start and end at the same edge. run_after_q
+  // keeps the gates open for the edge that clears the results after the run ends.
+  logic run_after_q;
   logic run_open;
   logic control_clock;
 
-  assign run_open = mbist_en | mbist_hold | reset;
+  always_ff @(posedge clk) begin
+    run_after_q <= mbist_run;
+  end
+
+  assign run_open = mbist_run | run_after_q | reset;
 
   clock_gate u_control_gate (
     .clk     (clk),
@@ -53,11 +57,11 @@ module mbist (
   );
 
   // Controller
-  assign active = mbist_en & ~reset & ~(element_q[2] & element_q[1]);
+  assign active = mbist_run & ~reset & ~(element_q[2] & element_q[1]);
   assign single = (element_q == 3'd0) | (element_q == 3'd5);
 
   always_ff @(posedge control_clock) begin
-    if (reset || !mbist_en) begin
+    if (reset || !mbist_run) begin
       element_q <= 3'd0;
       count_q <= 8'd0;
       second_q <= 1'b0;
@@ -121,7 +125,7 @@ module mbist (
     );
 
     always_ff @(posedge bundle_clock) begin
-      sel_q <= mbist_en;
+      sel_q <= mbist_run;
       ce_q <= active;
       we_q <= op_write;
       addr_q <= op_addr;
@@ -140,7 +144,7 @@ module mbist (
     end
 
     always_ff @(posedge bundle_clock) begin
-      if (reset || !mbist_en) begin
+      if (reset || !mbist_run) begin
         fail_q <= 1'b0;
       end else if (check_q && data_q != {64{check_bit_q}}) begin
         fail_q <= 1'b1;
@@ -189,7 +193,7 @@ module mbist (
     );
 
     always_ff @(posedge bundle_clock) begin
-      sel_q <= mbist_en;
+      sel_q <= mbist_run;
       ce_q <= active & op_small;
       we_q <= op_write;
       addr_q <= op_addr[5:0];
@@ -208,7 +212,7 @@ module mbist (
     end
 
     always_ff @(posedge bundle_clock) begin
-      if (reset || !mbist_en) begin
+      if (reset || !mbist_run) begin
         fail_q <= 1'b0;
       end else if (check_q && data_q != {28{check_bit_q}}) begin
         fail_q <= 1'b1;

@@ -19,6 +19,8 @@ module reset_control (
 
   logic [1:0] clk_sync_q;
   logic [1:0] rclk_sync_q;
+  logic       clk_up;
+  logic       rclk_up;
   logic       mbist_q;
   logic       mbist_rclk;
   logic       rclk_up_clk;
@@ -43,7 +45,25 @@ module reset_control (
     end
   end
 
+  // Functional resets
+  // The pin clears the chains above at once, and that drives only the port gates below. The
+  // logic of each domain takes its reset through a synchronizer of its own chain, so that every
+  // register sees the reset start and end at the same edge of its clock, two or three edges
+  // after the pin falls.
+  synchronizer u_clk_reset_sync (
+    .clk (clk),
+    .d   (clk_sync_q[1]),
+    .q   (clk_up)
+  );
+
+  synchronizer u_rclk_reset_sync (
+    .clk (rclk),
+    .d   (rclk_sync_q[1]),
+    .q   (rclk_up)
+  );
+
   // MBIST hold on both domains
+  // mbist_q is the pin's only load.
   always_ff @(posedge clk) begin
     mbist_q <= mbist_en;
   end
@@ -63,7 +83,7 @@ module reset_control (
   logic [1:0] mbist_hold_q;
 
   always_ff @(posedge clk) begin
-    if (!mbist_q || !clk_sync_q[1] || test_mode) begin
+    if (!mbist_q || !clk_up || test_mode) begin
       mbist_hold_q <= 2'd0;
     end else if (mbist_hold_q != 2'd3) begin
       mbist_hold_q <= mbist_hold_q + 2'd1;
@@ -71,8 +91,8 @@ module reset_control (
   end
 
   // The count has no asynchronous clear and can power up at 3 with mbist_q high, so the
-  // cleared synchronizer holds the flag low for the whole rst_n reset.
-  assign mbist_quiet = ~test_mode & clk_sync_q[1] & mbist_q & (mbist_hold_q == 2'd3);
+  // synchronized reset holds the flag low for the whole rst_n reset.
+  assign mbist_quiet = ~test_mode & clk_up & mbist_q & (mbist_hold_q == 2'd3);
   assign mbist_hold = mbist_q;
 
   // Clock gates of banks with a synchronous reset
@@ -82,11 +102,11 @@ module reset_control (
   // Written as an AND-OR rather than a mux: synthesis merged the mux into a
   // complex gate whose extra term let the raw reset pin reach functional
   // logic, which the crossing check rejects.
-  assign clk_reset = (test_mode & ~rst_n) | (~test_mode & (~clk_sync_q[1] | mbist_q));
+  assign clk_reset = (test_mode & ~rst_n) | (~test_mode & (~clk_up | mbist_q));
   assign clk_ready_gate = (test_mode & rst_n) | (~test_mode & clk_sync_q[1] & ~mbist_q);
-  assign mbist_reset = (test_mode & ~rst_n) | (~test_mode & ~clk_sync_q[1]);
+  assign mbist_reset = (test_mode & ~rst_n) | (~test_mode & ~clk_up);
 
-  assign rclk_reset = (test_mode & ~rrst_n) | (~test_mode & (~rclk_sync_q[1] | mbist_rclk));
+  assign rclk_reset = (test_mode & ~rrst_n) | (~test_mode & (~rclk_up | mbist_rclk));
   assign rclk_ready_gate = (test_mode & rrst_n) | (~test_mode & rclk_sync_q[1] & ~mbist_rclk);
 
   // rclk reset seen during a clk reset
