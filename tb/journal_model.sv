@@ -373,7 +373,6 @@ package journal_model;
           g = int'(w[56:51]);
           if (g >= num_groups || !enabled[g]) begin
             err_expected[1] = 1'b1;
-            if (g >= num_groups) err_expected[5] = 1'b1;
             outcome[id] = "dropped";
           end else begin
             Command c;
@@ -406,7 +405,6 @@ package journal_model;
             4'd0: begin
               if (g >= num_groups) begin
                 err_expected[1] = 1'b1;
-                err_expected[5] = 1'b1;
               end else begin
                 enabled[g] = w[8];
                 limit[g]   = int'(w[24:16]);
@@ -415,7 +413,6 @@ package journal_model;
             4'd1: begin
               if (g >= num_groups) begin
                 err_expected[1] = 1'b1;
-                err_expected[5] = 1'b1;
               end else begin
                 Command c;
                 c          = new();
