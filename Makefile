@@ -151,6 +151,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/gating.mk
 include scripts/release12.mk
+include scripts/probes.mk
 include scripts/survivors.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails. The 1 GHz
@@ -180,7 +181,7 @@ ci-bench-1g: $(BENCH_PATCHED)
 # measure
 signoff: signoff-full
 	$(MAKE) -j1 -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  survivors-checks survivors-checks-bad IR_RUN=build/signoff/full_1g
+	  survivors-checks survivors-checks-bad probes probes-bad IR_RUN=build/signoff/full_1g
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \

@@ -141,8 +141,8 @@ reason = "synthesis simplifies the release table's flag logic by its reachable s
 
 [[allow]]
 what = "constant_output"
-names = ["err_status[5]", "err_status[6]", "err_status[7]"]
-reason = "the interface specification defines error flags 7 to 5 as always zero"
+names = ["err_status[6]", "err_status[7]"]
+reason = "the interface specification defines error flags 7 and 6 as always zero"
 
 [[allow]]
 what = "unread_input"
