@@ -153,12 +153,13 @@ include scripts/gating.mk
 include scripts/release12.mk
 include scripts/probes.mk
 include scripts/survivors.mk
+include scripts/resets.mk
 
 # CI runs this with -k, so that each check reports even when an earlier one fails. The 1 GHz
 # grade's bench and early runs and the own testbenches are left to make signoff, which repeats
 # them in its whole 1 GHz run and its own checks. The testbenches' port-level runs still take
 # part in ci-bench as sign-off's extra benches.
-ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-bounds ci-checks-bad
+ci: ci-bench flow-ci equiv early check-floorplan check-floorplan-bad ci-bounds ci-checks-bad resets-checks resets-checks-bad
 
 # The own checks' bad inputs that need no clock tree; the rest run with make signoff
 ci-checks-bad: $(BUILD)/place.odb
@@ -181,7 +182,7 @@ ci-bench-1g: $(BENCH_PATCHED)
 # measure
 signoff: signoff-full
 	$(MAKE) -j1 -k checks checks-bad eco-cases gating-checks gating-checks-bad release12-checks release12-checks-bad \
-	  survivors-checks survivors-checks-bad probes probes-bad IR_RUN=build/signoff/full_1g
+	  survivors-checks survivors-checks-bad probes probes-bad resets-checks resets-checks-bad IR_RUN=build/signoff/full_1g
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early build/signoff/$(TOP)_1g build/signoff/$(TOP)_1g.early \

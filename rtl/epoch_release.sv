@@ -591,10 +591,8 @@ module epoch_release
     end
   end
 
-  // The commit of an epoch that has left its closing slot, for the group's count of such epochs
-  logic       held_taken_q;
-  logic [5:0] held_taken_group_q;
-  logic       held_taken_clock;
+  // The commit of an epoch that has left its closing slot, for the group's count of such epochs.
+  // It reaches the tagger in the cycle of the ack, since it sets the four-group rate.
   logic [INFLIGHT-1:0] closed_flags;
 
   always_comb begin
@@ -603,27 +601,8 @@ module epoch_release
     end
   end
 
-  assign held_taken = held_taken_q;
-  assign held_taken_group = held_taken_group_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_taken_q <= 1'b0;
-    end else begin
-      held_taken_q <= ack_epoch && |(ack_target & closed_flags);
-    end
-  end
-
-  clock_gate u_held_taken_gate (
-    .clk     (clk),
-    .en      (ack_epoch),
-    .test_en (test_mode),
-    .gclk    (held_taken_clock)
-  );
-
-  always_ff @(posedge held_taken_clock) begin
-    held_taken_group_q <= group_at(entry_group_q, ack_place);
-  end
+  assign held_taken = ack_epoch && |(ack_target & closed_flags);
+  assign held_taken_group = group_at(entry_group_q, ack_place);
 
   place_t     free_tag_q;
   logic [9:0] free_amount_q;

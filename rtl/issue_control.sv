@@ -66,25 +66,9 @@ module issue_control
   logic [63:0] room_padded;
   op_t         inject_op;
 
-  // The room copy is clocked only when a group's room changes
-  logic [NUM_GROUPS-1:0] room_q;
-  logic                  room_change;
-  logic                  room_clock;
-
-  assign room_change = room != room_q;
-
-  clock_gate u_room_gate (
-    .clk     (clk),
-    .en      (room_change),
-    .test_en (test_mode),
-    .gclk    (room_clock)
-  );
-
-  always_ff @(posedge room_clock) begin
-    room_q <= room;
-  end
-
-  assign room_padded = 64'(room_q);
+  // A write that waits for room reissues in the cycle in which the tagger shows it. A copy in
+  // a register would add a cycle to every group's loop through the link's commit count.
+  assign room_padded = 64'(room);
   assign next_inject = inject_valid_q && !inject_issued_q;
   assign source_valid = next_inject || replay_valid_q[0] || ingress_valid;
   assign store_short = free_count < 10'(wait_need_q);

@@ -645,6 +645,8 @@ module piculet_cgj
     end
   end
 
-  assign err_status = {2'b00, error_q};
+  // The flags read 0 from the fall of rst_n, like the ports' valid and ready, because the logic
+  // runs on for two edges and can still set a flag from a command that the port refused.
+  assign err_status = {2'b00, error_q & {6{clk_ready_gate}}};
 
 endmodule

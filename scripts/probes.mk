@@ -16,7 +16,7 @@ PROBE_RUNS += $(1)
 PROBE_ARGS_$(1) := $(2)
 endef
 
-$(foreach probe,two_pulses rrst_then_rst flags_on_reset mbist_outputs link_after_mbist journal_latency, \
+$(foreach probe,two_pulses rrst_then_rst flags_on_reset mbist_outputs link_after_mbist link_after_rst journal_latency, \
   $(eval $(call probe_run,$(probe),test=$(probe))) \
   $(eval $(call probe_run,$(probe)_1g,test=$(probe) period_ns=1.000)))
 # A run with a fault planted in the open list-head macro, so that mbist_fail has a bit to clear

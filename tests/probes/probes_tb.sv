@@ -817,6 +817,90 @@ module probes_tb;
                    grade, moved_min, moved_max, first_min, last_max, PHASES, nudges));
   endtask
 
+  // Probe link_after_rst
+  // As link_after_mbist, with rst_n falling at one of eight points of a clk cycle in place of
+  // mbist_en, rrst_n high and rep_ready high from the fall. Epochs of three records each keep
+  // the link FIFO full, so words move until the rclk side stops; the word on the port then
+  // moves too, since rep_ready is high. rclk edge 1 is the first rclk edge after the fall.
+  // As link_after_mbist, with rst_n falling at one of eight points of a clk cycle in place of
+  // mbist_en, rrst_n high and rep_ready high from the fall. Words move until the rclk side
+  // stops; the word on the port then moves too, since rep_ready is high. rclk edge 1 is the
+  // first rclk edge after the fall.
+  task automatic link_after_rst();
+    int     last_min;
+    int     last_max;
+    longint accepted;
+
+    last_min = 1000;
+    last_max = -1;
+    media_on = 1'b1;
+    for (int p = 0; p < PHASES; p++) begin
+      longint fall;
+      longint first_rclk;
+      longint start_edge;
+      int     earlier;
+      int     fill;
+      int     last;
+      int     moved;
+
+      rep_ready = 1'b1;
+      earlier = rep_words.size();
+      reset_both();
+      wait_cmd_ready();
+      begin
+        int waited;
+        waited = 0;
+        while (rep_words.size() == earlier || rep_words[earlier][127:126] != 2'd3) begin
+          @(posedge clk);
+          if (++waited > 200) fail("no reset marker first on the link after the reset");
+        end
+      end
+      edges(60);
+      @(posedge rclk);
+      #(RCLK_HALF / 2);
+      rep_ready = 1'b0;
+      for (int e = 0; e < EPOCHS; e++) begin
+        for (int r = 0; r < 3; r++) begin
+          send(write_command(400 + 64 * p + 8 * e + r, 0, 2, e), accepted);
+        end
+        send(config_command(1, e), accepted);
+      end
+      edges(200);
+      if (rep_valid !== 1'b1) fail("no word waiting on the replication port before rst_n falls");
+      fill = int'(4'(dut.u_link.wr_bin_q - dut.u_link.rd_bin_q));
+
+      fall = clear_of_edges(edge_time(edge_after($time) + 3) + (2 * p + 1) * period / (2 * PHASES));
+      wait_until(fall);
+      start_edge = rclk_edges;
+      rst_n = 1'b0;
+      rep_ready = 1'b1;
+      earlier = rep_words.size();
+      repeat (30) @(posedge rclk);
+      last = 0;
+      moved = 0;
+      for (int w = earlier; w < rep_words.size(); w++) begin
+        int index;
+        index = int'(rep_edges[w] - start_edge);
+        if (index > last) last = index;
+        moved++;
+      end
+      if (moved == 0) fail("no word moved after rst_n fell");
+      if (last < last_min) last_min = last;
+      if (last > last_max) last_max = last;
+      $display("link_after_rst fall at %0d/%0d clk period: %0d words moved, the last at rclk edge %0d (link FIFO held %0d words)",
+               2 * p + 1, 2 * PHASES, moved, last, fill);
+      wait_until(clear_of_edges(fall + 40 * RCLK_PERIOD));
+      rst_n = 1'b1;
+      edges(20);
+    end
+    rep_ready = 1'b1;
+    reset_both();
+    figure("last_rclk_edge_with_a_word_min", $sformatf("%0d", last_min), "rclk edges after rst_n falls");
+    figure("last_rclk_edge_with_a_word_max", $sformatf("%0d", last_max), "rclk edges after rst_n falls");
+    pass($sformatf("%s, the last word moved at rclk edge %0d to %0d after rst_n fell, over %0d phases, %0d edge nudges",
+                   grade, last_min, last_max, PHASES, nudges));
+  endtask
+
   // Probe journal_latency
   // Edges from the edge that takes a single-region write to the first edge that samples its
   // journal word valid, with jrn_ready high. Idle writes come alone with gaps of 20 to 35
@@ -968,6 +1052,7 @@ module probes_tb;
       "flags_on_reset":   flags_on_reset();
       "mbist_outputs":    mbist_outputs();
       "link_after_mbist": link_after_mbist();
+      "link_after_rst":   link_after_rst();
       "journal_latency":  journal_latency();
       default:            fail($sformatf("no probe named '%s'", test));
     endcase
