@@ -13,10 +13,11 @@ RTL_FILES := rtl/piculet_pkg.sv $(sort $(filter-out rtl/piculet_pkg.sv,$(wildcar
 # sets the clock periods and comes ahead of each mode's constraints.
 SDC_GRADE := constraints/grade_1g.sdc
 SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
-# The testbench and reference model are locked as delivered. The range error (err_status[5])
-# is added to copies by a patch, and every bench and sign-off run reads the copies.
+# The testbench and reference model are locked as delivered. Patches add the range error
+# (err_status[5]) and the remote site's handling of a reset marker sent again after a link
+# reset to copies, in this order, and every bench and sign-off run reads the copies.
 BENCH_DIR := build/bench
-BENCH_PATCH := tests/bench/range_error.patch
+BENCH_PATCHES := tests/bench/range_error.patch tests/bench/marker_repeat.patch
 BENCH_PATCHED := $(BENCH_DIR)/tb/journal_model.sv $(BENCH_DIR)/tb/tb_piculet_cgj.sv
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1G := signoff/$(TOP)_1g.toml
@@ -42,10 +43,10 @@ define update_stamp
 endef
 
 # Patched testbench
-$(BENCH_PATCHED) &: tb/journal_model.sv tb/tb_piculet_cgj.sv $(BENCH_PATCH)
+$(BENCH_PATCHED) &: tb/journal_model.sv tb/tb_piculet_cgj.sv $(BENCH_PATCHES)
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)/tb
 	@cp tb/journal_model.sv tb/tb_piculet_cgj.sv $(BENCH_DIR)/tb/
-	patch -p1 -s -d $(BENCH_DIR) < $(BENCH_PATCH)
+	@for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_DIR) < $$patch || exit 1; echo "applied $$patch"; done
 
 bench-sources: $(BENCH_PATCHED)
 

@@ -222,7 +222,7 @@ GATING_LOCKSTEP_ARGS = --top lockstep_tb --bench build/bench/tb/journal_model.sv
   --tag LOCKSTEP --reference-prefix r101_ --timeout 120
 GATING_LOCKSTEP = $(GATING_RUN) $(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT)
 GATING_LOCKSTEP_SHOW := '^(reference RTL|mismatch|[0-9]+ commands|epochs applied|release 1.2 condition|first condition)'
-# Seed 10 differs from release 1.0.1 in traffic of the cycle-exact class, a listed miss
+# Seed 10 showed the late table free of release 1.2's first RTL (tests/gating/README.rst, Results)
 GATING_LOCKSTEP_SEEDS ?= 1 2 3 10
 GATING_TRANSFER_SEEDS ?= 1 2 3
 

@@ -40,7 +40,7 @@ $(foreach place,0 1 2,$(eval $(call release12_run,held-scrub-$(place),test=held_
 $(foreach place,3 4 5 6,$(eval $(call release12_run,held-scrub-$(place),test=held_scrub place=$(place),scrub_tag_bit2,$(RELEASE12_STALE))))
 $(foreach epochs,1 2 3 4 5 6 7,$(eval $(call release12_run,occupancy-$(epochs),test=occupancy epochs=$(epochs),table_free_early,reuses slot .* before the commit)))
 $(eval $(call release12_run,full-table-stall,test=full_table_stall,pick_into_full_table,is not a live record|names no closed epoch|epoch lost|not replicated))
-$(eval $(call release12_run,rewind-seven,test=rewind_seven,rewind_three_places closing_freed_twice,closed epochs not replicated|epoch lost|commands not journaled))
+$(eval $(call release12_run,rewind-seven,test=rewind_seven,rewind_three_places closing_freed_twice marker_after_count,closed epochs not replicated|epoch lost|commands not journaled|reset marker with no clk-domain reset))
 $(eval $(call release12_run,reset-seven,test=reset_seven,walk_before_marker,$(RELEASE12_EARLY)))
 $(eval $(call release12_run,rrst-across-rst,test=rrst_across_rst,walk_before_marker,$(RELEASE12_EARLY)))
 $(eval $(call release12_run,marker-full-table,test=marker_full_table,walk_before_marker,$(RELEASE12_EARLY)))

@@ -65,6 +65,75 @@ module lockstep_tb;
   rclk_outputs_t current_rclk;
   rclk_outputs_t release_rclk;
 
+  // Reset pins of release 1.0.1
+  // The current logic takes each reset through two more flops of its own clock, so it enters
+  // and leaves reset two edges later than release 1.0.1. The release gets its pins through two
+  // flops of the same clock, so that both reset their logic at the same edges.
+  logic [1:0] release_rst_q = 2'b11;
+  logic [1:0] release_rrst_q = 2'b11;
+  logic       release_rst_n;
+  logic       release_rrst_n;
+
+  always @(posedge clk) release_rst_q <= {release_rst_q[0], rst_n};
+  always @(posedge rclk) release_rrst_q <= {release_rrst_q[0], rrst_n};
+  assign release_rst_n  = release_rst_q[1];
+  assign release_rrst_n = release_rrst_q[1];
+
+  // Port gates of the pins
+  // cmd_ready, cpl_ready, jrn_valid and rep_valid of the current RTL are forced low by the pin's
+  // own chain from the moment the pin falls, before the delayed reset reaches the release, and
+  // err_status is forced low by the same gate and by the sampled mbist_en. These chains model
+  // that gate, and the release's outputs are read through it. Everywhere else
+  // the chain is high or the release's own gate is already low, so the view is the release's
+  // output itself.
+  logic [1:0] pin_chain_clk = 2'b00;
+  logic [1:0] pin_chain_rclk = 2'b00;
+  // mbist_en sampled at the last clk edge, as the current RTL's mbist_q
+  logic       mbist_sampled = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pin_chain_clk <= 2'b00;
+    else pin_chain_clk <= {pin_chain_clk[0], 1'b1};
+  end
+
+  always @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) pin_chain_rclk <= 2'b00;
+    else pin_chain_rclk <= {pin_chain_rclk[0], 1'b1};
+  end
+
+  // Range error flag
+  // err_status[5] came after release 1.0.1, which keeps bit 5 at zero. It is set with bit 1 by a
+  // write, set-up or close for a group at or above NUM_GROUPS, and cleared by a clear-errors
+  // packet with mask bit 5 and by a clk-domain reset. This flag follows that rule on the
+  // release's own command register, and stands in for the release's bit 5.
+  logic range_flag = 1'b0;
+
+  always @(posedge clk) begin
+    bit range;
+    range = reference.u_ingress.command_valid_q &&
+            ((reference.u_ingress.is_write && int'(reference.u_ingress.write_group) >= NUM_GROUPS) ||
+             ((reference.u_ingress.is_setup || reference.u_ingress.is_close) && int'(reference.u_ingress.config_group) >= NUM_GROUPS));
+    if (reference.clk_reset) begin
+      range_flag <= 1'b0;
+    end else begin
+      range_flag <= (range_flag && !(reference.u_ingress.clear_valid && reference.u_ingress.clear_mask[5])) || range;
+    end
+  end
+
+  clk_outputs_t  release_clk_port;
+  rclk_outputs_t release_rclk_port;
+
+  always_comb begin
+    release_clk_port               = release_clk;
+    release_clk_port.cmd_ready     = release_clk.cmd_ready & pin_chain_clk[1];
+    release_clk_port.cpl_ready     = release_clk.cpl_ready & pin_chain_clk[1];
+    release_clk_port.jrn_valid     = release_clk.jrn_valid & pin_chain_clk[1];
+    release_clk_port.err_status[5] = range_flag;
+    release_clk_port.err_status    = release_clk_port.err_status & {8{pin_chain_clk[1] & ~mbist_sampled}};
+    release_rclk_port              = release_rclk;
+    release_rclk_port.rep_valid    = release_rclk.rep_valid & pin_chain_rclk[1];
+  end
+
   piculet_cgj dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -94,9 +163,9 @@ module lockstep_tb;
 
   r101_piculet_cgj reference (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (release_rst_n),
     .rclk       (rclk),
-    .rrst_n     (rrst_n),
+    .rrst_n     (release_rrst_n),
     .cmd_valid  (cmd_valid[RELEASE]),
     .cmd_ready  (release_clk.cmd_ready),
     .cmd_data   (cmd_data[RELEASE]),
@@ -118,6 +187,45 @@ module lockstep_tb;
     .mbist_done (release_clk.mbist_done),
     .mbist_fail (release_clk.mbist_fail)
   );
+
+  // Commit count of release 1.0.1
+  // The current link counts a taken commit one rclk edge after its take, and only if the port
+  // gate of rrst_n was still open at the falling edge between. The release's count register is
+  // held to that count, kept here from the release's own takes, so that its slots and table
+  // places come free at the same clk edges as the current RTL's.
+  logic       release_commit_q = 1'b0;
+  logic       release_port_open_q = 1'b0;
+  logic [2:0] release_count_q = 3'd0;
+
+  always @(negedge rclk) release_port_open_q <= pin_chain_rclk[1] & reference.u_link.rclk_ready_gate;
+
+  always @(posedge rclk) begin
+    if (reference.u_link.ack_q) begin
+      release_count_q <= 3'd0;
+    end else if (release_commit_q && release_port_open_q && !reference.u_link.rclk_reset) begin
+      release_count_q <= release_count_q + 3'd1;
+    end
+    release_commit_q <= !reference.u_link.rclk_reset && !reference.u_link.ack_q && reference.u_link.commit;
+  end
+
+  initial force reference.u_link.count_gray_q = release_count_q ^ (release_count_q >> 1);
+
+  // BIST start of release 1.0.1
+  // The current BIST controller reads mbist_en through mbist_q, so a run that starts at the edge
+  // that samples mbist_en high, and its results, come one clk edge after the release's. A run
+  // that starts as a reset ends with mbist_en already high starts at the same edge in both, and
+  // a reset clears both at the same edge. mbist_late marks the runs of the first kind, whose
+  // mbist_done and mbist_fail are compared with the release's of one cycle earlier.
+  logic mbist_late = 1'b0;
+
+  always @(posedge clk) begin
+    if (reference.u_mbist.reset) begin
+      mbist_late <= 1'b0;
+    end else if (mbist_en && !mbist_sampled) begin
+      mbist_late <= 1'b1;
+    end
+    mbist_sampled <= mbist_en;
+  end
 
   // Clocks
 
@@ -423,13 +531,19 @@ module lockstep_tb;
     return mask;
   endfunction
 
+  logic [14:0] release_bist_before = '0;
+
   always @(negedge clk) begin
     clk_outputs_t current;
     clk_outputs_t previous;
+    logic [14:0]  release_bist;
+    release_bist        = {release_clk.mbist_done, release_clk.mbist_fail};
+    previous            = release_clk_port;
+    if (mbist_late) {previous.mbist_done, previous.mbist_fail} = release_bist_before;
+    release_bist_before = release_bist;
     if (comparing_clk) begin
       compared_clk++;
       current  = current_clk;
-      previous = release_clk;
       if (current.jrn_valid === 1'b0 && previous.jrn_valid === 1'b0) begin
         logic [127:0] mask;
         mask = unknown_bits(current.jrn_data, previous.jrn_data);
@@ -441,10 +555,10 @@ module lockstep_tb;
         cycle_exact_until = cycle;
         if (current !== previous) begin
           mismatch($sformatf("clk cycle %0d: current cmd_ready %b cpl_ready %b jrn_valid %b jrn_data %h err_status %b mbist_done %b mbist_fail %b scan_out %h, release %b %b %b %h %b %b %b %h",
-                             cycle, current_clk.cmd_ready, current_clk.cpl_ready, current_clk.jrn_valid, current_clk.jrn_data,
-                             current_clk.err_status, current_clk.mbist_done, current_clk.mbist_fail, current_clk.scan_out,
-                             release_clk.cmd_ready, release_clk.cpl_ready, release_clk.jrn_valid, release_clk.jrn_data,
-                             release_clk.err_status, release_clk.mbist_done, release_clk.mbist_fail, release_clk.scan_out));
+                             cycle, current.cmd_ready, current.cpl_ready, current.jrn_valid, current.jrn_data,
+                             current.err_status, current.mbist_done, current.mbist_fail, current.scan_out,
+                             previous.cmd_ready, previous.cpl_ready, previous.jrn_valid, previous.jrn_data,
+                             previous.err_status, previous.mbist_done, previous.mbist_fail, previous.scan_out));
         end
       end else if (current !== previous && first_difference < 0) begin
         first_difference = cycle;
@@ -457,17 +571,34 @@ module lockstep_tb;
     end
   end
 
+  // rep_data after a reset of the rclk logic
+  // The current link takes a word on rep_valid_q and rep_ready alone, without the port gate, so
+  // at the first edge of an rclk-domain reset (rrst_n or the MBIST hold) it can take the word that
+  // the gate hides and load the next one, where release 1.0.1 keeps it. From that edge until the
+  // two rep_data are equal again, rep_data under a low rep_valid in both designs is not compared.
+  bit     link_data_free;
+  longint data_free_cycles;
+
+  always @(posedge rclk) begin
+    if (reference.u_link.rclk_reset) link_data_free = 1'b1;
+    else if (current_rclk.rep_data === release_rclk.rep_data) link_data_free = 1'b0;
+  end
+
   always @(negedge rclk) begin
     rclk_outputs_t current;
     rclk_outputs_t previous;
     if (comparing_rclk) begin
       compared_rclk++;
       current  = current_rclk;
-      previous = release_rclk;
+      previous = release_rclk_port;
       if (current.rep_valid === 1'b0 && previous.rep_valid === 1'b0) begin
         logic [127:0] mask;
         mask = unknown_bits(current.rep_data, previous.rep_data);
         if (mask != '0) masked_cycles++;
+        if (link_data_free) begin
+          if ((current.rep_data & ~mask) !== (previous.rep_data & ~mask)) data_free_cycles++;
+          mask = '1;
+        end
         current.rep_data  = current.rep_data & ~mask;
         previous.rep_data = previous.rep_data & ~mask;
       end
@@ -475,7 +606,7 @@ module lockstep_tb;
         if (first_difference < 0) first_difference = cycle;
       end else if (current !== previous) begin
         mismatch($sformatf("rclk cycle %0d (clk cycle %0d): current rep_valid %b rep_data %h, release %b %h", rclk_cycle, cycle,
-                           current_rclk.rep_valid, current_rclk.rep_data, release_rclk.rep_valid, release_rclk.rep_data));
+                           current.rep_valid, current.rep_data, previous.rep_valid, previous.rep_data));
       end
     end
   end
@@ -637,9 +768,9 @@ module lockstep_tb;
       mismatch($sformatf("%s: %0d reset markers in the current RTL, %0d in the release", where, lanes[CURRENT].markers,
                          lanes[RELEASE].markers));
     end
-    if (current_clk.err_status !== release_clk.err_status) begin
+    if (current_clk.err_status !== release_clk_port.err_status) begin
       mismatch($sformatf("%s: err_status %b in the current RTL, %b in the release", where, current_clk.err_status,
-                         release_clk.err_status));
+                         release_clk_port.err_status));
     end
     foreach (lanes[CURRENT].accepted[key]) begin
       if (!lanes[RELEASE].accepted.exists(key) || lanes[RELEASE].accepted[key] != lanes[CURRENT].accepted[key]) begin
@@ -881,7 +1012,7 @@ module lockstep_tb;
   always @(posedge clk) begin
     bit moved [2];
     for (int lane = 0; lane < 2; lane++) begin
-      moved[lane] = cmd_valid[lane] && (lane == CURRENT ? current_clk.cmd_ready : release_clk.cmd_ready) === 1'b1;
+      moved[lane] = cmd_valid[lane] && (lane == CURRENT ? current_clk.cmd_ready : release_clk_port.cmd_ready) === 1'b1;
       if (moved[lane]) begin
         if (lane == CURRENT && cycle_guard && command_closes[lane_next[lane] - command_base] >= 0) begin
           busy_state[command_closes[lane_next[lane] - command_base]] = 1;
@@ -994,7 +1125,7 @@ module lockstep_tb;
     bit cpl_moved [2];
     for (int lane = 0; lane < 2; lane++) begin
       clk_outputs_t outputs;
-      outputs         = lane == CURRENT ? current_clk : release_clk;
+      outputs         = lane == CURRENT ? current_clk : release_clk_port;
       jrn_moved[lane] = outputs.jrn_valid === 1'b1 && jrn_ready;
       cpl_moved[lane] = cpl_valid[lane] && outputs.cpl_ready === 1'b1;
       if (jrn_moved[lane]) begin
@@ -1049,7 +1180,7 @@ module lockstep_tb;
   always @(posedge rclk) begin
     for (int lane = 0; lane < 2; lane++) begin
       rclk_outputs_t outputs;
-      outputs = lane == CURRENT ? current_rclk : release_rclk;
+      outputs = lane == CURRENT ? current_rclk : release_rclk_port;
       if (outputs.rep_valid === 1'b1 && rep_ready) begin
         logic [127:0] w;
         string        fault;
@@ -1340,8 +1471,8 @@ module lockstep_tb;
       $display("LOCKSTEP PASS: every transfer equal (%0d journal words, %0d epochs applied, %0d link words, %0d resets, %0d MBIST runs), every output equal up to clk cycle %0d",
                journal_words, lanes[CURRENT].applied_count, link_words, resets, mbist_runs, cycle_exact_until);
     end else begin
-      $display("LOCKSTEP PASS: every output equal in %0d clk and %0d rclk cycles (%0d journal words, %0d link words, %0d resets, %0d MBIST runs; unknown data under a low valid in %0d cycles)",
-               compared_clk, compared_rclk, journal_words, link_words, resets, mbist_runs, masked_cycles);
+      $display("LOCKSTEP PASS: every output equal in %0d clk and %0d rclk cycles (%0d journal words, %0d link words, %0d resets, %0d MBIST runs; unknown data under a low valid in %0d cycles, rep_data after an rclk reset differed in %0d)",
+               compared_clk, compared_rclk, journal_words, link_words, resets, mbist_runs, masked_cycles, data_free_cycles);
     end
     $finish;
   end

@@ -81,6 +81,8 @@ module release12_tb;
   realtime      rclk_edge_time;
   string        test;
   int unsigned  seed;
+  // Cycles from a drained engine to the start of a throughput window
+  int           settle;
   JournalModel  model;
   Rng           rng;
   CommandSource source;
@@ -703,7 +705,7 @@ module release12_tb;
     window_walk      = 0;
     window_bank      = 0;
     window_table     = 0;
-    window_start     = cycle + 500;
+    window_start     = cycle + settle;
     window_end       = window_start + WINDOW;
     while (cycle < window_end) begin
       while (source.items.size() < 4) begin
@@ -1400,6 +1402,7 @@ module release12_tb;
     place   = 0;
     epochs  = PLACES;
     windows = 8;
+    settle  = 500;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("groups=%d", groups));
@@ -1408,6 +1411,7 @@ module release12_tb;
     void'($value$plusargs("place=%d", place));
     void'($value$plusargs("epochs=%d", epochs));
     void'($value$plusargs("windows=%d", windows));
+    void'($value$plusargs("settle=%d", settle));
     rng    = new(seed);
     source = new();
     media  = new(rng);
