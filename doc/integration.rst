@@ -706,8 +706,8 @@ At power-up the controller brings the engine up as follows.
 3. All groups start enabled with no descriptor limit. Send a group set-up
    packet (configuration function 0) for each group that must be disabled or
    limited. The block holds 48 groups, so groups 0 to 47 are valid, and a
-   packet for a group at or above 48 sets ``err_status[1]`` (in release 1.5,
-   ``err_status[5]`` as well).
+   packet for a group at or above 48 sets ``err_status[1]`` and
+   ``err_status[5]``.
 4. Send a clear-errors packet (function 2) with mask 0xFF, then start the
    writes. Packets take effect in order with the writes around them.
 
@@ -715,25 +715,30 @@ Both resets are active low with asynchronous assertion, and after start-up
 they may be asserted and released in any order and at any time, each for at
 least the same 32 cycles. The minimum lengths cover the synchronizer into the
 other domain and the handshake that takes both halves of the link in and out
-of reset together. No word moves on ``cmd``, ``cpl``, ``jrn`` or ``rep``
-while the logic behind the port is in reset. A reset of one domain alone
-behaves as the interface specification, Resets of one domain, describes. In
-short, ``rrst_n`` alone makes the engine send again every epoch whose commit
-the link had not taken, and ``rst_n`` alone loses the epochs not yet sent and
-starts the link with a reset marker.
+of reset together. A pin forces its domain's valid and ready outputs low at
+once (and ``rst_n`` also ``err_status``), while the logic behind them takes
+the reset at the third edge of its clock after the pin falls and leaves it at
+the fifth after the pin rises. No word moves on ``cmd``, ``cpl``, ``jrn`` or
+``rep`` while the pin is low or the logic behind the port is in reset. A
+reset of one domain alone behaves as the interface specification, Resets of
+one domain, describes. In short, ``rrst_n`` alone makes the engine send again
+every epoch and reset marker that had not been counted back, and ``rst_n``
+alone loses the epochs not yet sent and starts the link with a reset marker.
+Two ``rst_n`` pulses less than two ``clk`` cycles apart count as one reset.
 
-In release 1.5 ``err_status[5]`` tells the two causes of ``err_status[1]``
+``err_status[5]`` tells the two causes of ``err_status[1]``
 apart, so the controller can tell a corrupt descriptor from a write that it
 dropped on purpose. Bit 5 is set, always together with bit 1, only by a write,
 set-up or close for a group at or above 48, which points to a fault in the
 front end. A write to a group below 48 that the controller has disabled (for
 example, a group fenced during failover) sets bit 1 alone. Bit 5 stays set
 until a clear-errors packet with mask bit 5 or a reset of the ``clk`` domain,
-the MBIST hold included, and it reads 0 in the first cycle after such a reset.
-A reset of the ``rclk`` domain alone leaves it set. Release 1.4's layout keeps
-bit 5 at zero, so firmware that runs on both releases must not read a clear
-bit 5 as a write to a disabled group. The interface specification of release
-1.5 gives the flag in its section Error flags.
+the MBIST hold included. Like every flag it reads 0 from the fall of
+``rst_n`` (or the edge that samples ``mbist_en`` high) through the reset and
+in the first cycle after it. A reset of the ``rclk`` domain alone leaves it
+set. Release 1.4's layout keeps bit 5 at zero, so firmware that runs on
+release 1.4 as well must not read a clear bit 5 as a write to a disabled
+group.
 
 The engine closes an epoch only on a partial overlap, its limit, a full
 descriptor store, an eviction or a close packet, never on time. The
@@ -771,10 +776,14 @@ After a reset of the ``clk`` domain alone, completions of words sent before
 it carry the old generation and are dropped with ``err_status[2]``. That is
 expected, and the controller clears the flag once they have drained. The
 generation has 4 bits, advances by one at each such reset and returns to 0
-when both domains are reset together. The media path must therefore hold no
-completion across a reset of both domains, nor across fifteen resets of the
-``clk`` domain alone, because such a completion could match the current
-generation again and be counted against the wrong write.
+at a reset of both domains. A ``rst_n`` reset counts as one when ``rrst_n``
+is low as ``rst_n`` falls, and can count as one when ``rst_n`` falls less than
+5 ns after ``rrst_n`` rises (interface specification, Resets of one domain).
+The media path must therefore hold no completion across a reset of both
+domains, across a ``rst_n`` reset that starts within 5 ns of the end of an
+``rrst_n`` reset, nor across fifteen resets of the ``clk`` domain alone,
+because such a completion could match the current generation again and be
+counted against the wrong write.
 
 Replication link and remote site
 --------------------------------
@@ -788,11 +797,13 @@ groups interleave only between epochs.
 
 A reset of the link (``rrst_n``) can cut an epoch short. The remote site must
 drop any records that have no commit yet. The engine then sends again, from
-its first record, each epoch whose commit the link had not taken, so the
-remote site can see an epoch twice. It drops a repeated epoch by its sequence
-number, which for each group is 16 bits and rises by one per epoch. A
-sequence number at or below the last one applied for that group, compared
-modulo 65,536, is a repeat.
+its first record, each epoch whose commit had not been counted back, so the
+remote site can see an epoch twice. A commit that moved in the ``rclk`` cycle
+in which ``rrst_n`` fell is never counted, and its epoch always comes again.
+The remote site drops a repeated epoch by its sequence number, which for each
+group is 16 bits and rises by one per epoch. A sequence number one to seven
+behind the one that it expects for that group, compared modulo 65,536, is a
+repeat. Any other gap means a lost epoch.
 
 A reset of the ``clk`` domain loses the epochs that had not been sent,
 although its writes are on local media. The first word on the link afterwards
@@ -800,8 +811,10 @@ is a reset marker. The remote site then drops any partial epoch and expects
 sequence numbers from 0 for all groups. The controller must resynchronize
 each group from its record of the writes since the last applied epoch,
 because the remote copy is no longer a state of the primary until it does.
-The marker is held until the link has taken it and is sent first again after
-each link reset, and no epoch goes out before it.
+The marker is held until it has been counted back and is sent first again
+after each link reset until then, and no epoch goes out before it. The remote
+site can therefore receive the same marker twice in a row, with a link reset
+between, and the second changes nothing.
 
 Memory BIST
 -----------
@@ -811,13 +824,15 @@ rate. The chip's test controller runs it as follows.
 
 1. Raise ``mbist_en`` with both clocks running. From the first ``clk`` edge
    that samples it high, the functional logic of both domains is held in
-   reset, the ports behave as in reset, and all epochs and slots are lost. A
-   word already on the replication port may still move in the first three
+   reset, the ports behave as in reset, and all epochs and slots are lost.
+   Words that the link already holds may still move in the first three
    ``rclk`` cycles.
 2. Wait for ``mbist_done``, which rises in under 3,000 ``clk`` cycles
-   (2,560 cycles of March C- on a 256-word macro).
+   (2,564 cycles after the sampling edge, for 2,560 of March C- on a
+   256-word macro).
 3. Read ``mbist_fail``. A set bit names a failing macro. Both outputs hold
-   until ``mbist_en`` falls.
+   until the edge after the one that samples ``mbist_en`` low, and read 0
+   outside a run.
 4. Lower ``mbist_en`` and reset both domains together, as at power-up, before
    functional use.
 
@@ -840,7 +855,9 @@ rate. The chip's test controller runs it as follows.
 The reset of step 4 returns the generation to 0 and starts the link with a
 reset marker, so the controller treats an MBIST run like a power-up. The
 chip times the BIST with the ``mbist`` constraints and the netlist, because
-the Liberty views are of the functional mode.
+the Liberty views are of the functional mode. ``mbist_en`` itself is timed
+in the functional mode and has its setup and hold arcs in the views, against
+half a ``clk`` period outside the block like the other ``clk``-domain inputs.
 
 During the hold, every register gate of the functional logic closes from the
 fourth ``clk`` edge, once the registers behind it have taken their reset, and
@@ -1024,12 +1041,10 @@ from run ``handoff_2``.
        setup and hold arcs already hold the block's 5% derates, while the
        clock-to-output arcs do not, so the chip applies its usual 5% cell
        and net delay derates to the block as to any cell, and no derate on
-       checks. That is how the port table above was timed. The test inputs
-       (``test_mode``, ``scan_en``, ``mbist_en``) have no arcs, and neither
-       do the reserved command and completion bits and ``err_status[7:6]``.
-       In release 1.4 ``err_status[5]`` has no arc either, since it is tied
-       low there. Release 1.5's views give it an output arc like
-       ``err_status[0]``.
+       checks. That is how the port table above was timed. ``mbist_en`` has
+       setup and hold arcs to ``clk``. The scan controls (``test_mode``,
+       ``scan_en``) have no arcs, and neither do the reserved command and
+       completion bits and ``err_status[7:6]``.
        The SRAM paths rest on the kit's typical-only views with a 10% derate,
        so the models are estimates at SS and FF.
    * - ``piculet_cgj.v``

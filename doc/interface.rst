@@ -58,6 +58,12 @@ cycles. These lengths cover the synchronizer into the other domain and the
 handshake that takes both halves of the link in and out of reset together.
 The two resets may be asserted and released in any order and at any time.
 
+A reset pin acts on its domain's ports at once and on the logic at an edge of
+the domain's own clock. Counting the first edge after the pin changes as the
+first, the logic enters reset at the third edge after the pin falls and leaves
+it at the fifth edge after the pin rises. An edge that meets the pin's change
+within the synchronizer's setup window may take it one edge later.
+
 In simulation, the top-level testbench, the gating testbench and the release
 1.2 testbench run ``clk`` at the grade's period, 1.111 ns or 1.000 ns, and
 ``rclk`` at 1.28 ns, so that the activity per ns and the link's share of
@@ -123,7 +129,10 @@ which both valid and ready are high. A source holds valid and the data until
 the word moves. ``cmd_ready``, ``cpl_ready``, ``jrn_valid`` and
 ``rep_valid`` are driven from registers and are forced low asynchronously
 while their domain's reset is asserted, so no word moves in any cycle in
-which the logic behind the port is in reset.
+which the logic behind the port is in reset. They stay low until the logic has
+left reset. A word that the logic offered or took in the cycles between the
+pin's fall and the logic's reset did not move, and the reset discards it.
+``err_status`` is forced low in the same way (Error flags).
 
 Port timing is the delay outside the block, counted from the mean clock
 arrival at the registers, as input delay for the inputs and output delay for
@@ -167,6 +176,8 @@ delay is 0 at every port.
      - 640
 
 In scan shift every port is given 5,000 ps, half the shift period.
+``mbist_en`` has one register behind the pin, which the functional mode
+times against the budget above.
 
 Clock crossings
 ---------------
@@ -179,8 +190,10 @@ the two clocks is bounded to the shorter period and has no hold check. The
 bits of a Gray pointer that steps on consecutive edges then arrive within one
 period of each other, and the other side never captures a value that the
 pointer did not hold. The assertion path of each reset, from its pin to the
-synchronizers and the ready gates, is bounded to two periods of its own
-clock. Each bound follows the grade's periods.
+reset synchronizers and the ready gates, is bounded to two periods of its own
+clock. The logic's reset is taken from the reset synchronizer through a
+second two-flop synchronizer of the same clock, and is timed as any path of
+that clock. Each bound follows the grade's periods.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +311,8 @@ Configuration (opcode 2), selected by ``cmd_data[123:120]``
 
 A set-up or close for a group at or above ``NUM_GROUPS`` is dropped and sets
 ``err_status[1]`` and ``err_status[5]``. Any other function sets
-``err_status[0]``. After reset
+``err_status[0]``. Bits that a function does not name are ignored, as are the
+reserved bits of a write. After reset
 every group is enabled with no limit, and its open epoch is 0. Packets take
 effect in order with the writes around them. A close packet acts on a
 disabled group as on any other.
@@ -309,7 +323,10 @@ Regions and sets
 A region is 8 KiB, 16 sectors. A write is split at region boundaries into
 region operations, each with a region number ``region = lba[41:4]`` and a
 16-bit sector mask. A write of ``count`` sectors starting at ``lba`` touches
-every region from ``lba >> 4`` to ``(lba + count - 1) >> 4``. The operation
+every region from ``lba >> 4`` to ``(lba + count - 1) >> 4``, and
+``lba + count`` must not exceed 2^42. A write that runs past sector
+2^42 - 1 wraps to sector 0, and its journal words are then not in ascending
+region order. The operation
 for each region covers the write's sectors in that region. Its journal word
 gives the first of those sectors and their number, and a DRAM address
 advanced by the sectors that come before it in the write.
@@ -374,10 +391,13 @@ An open epoch also closes:
   closes first, and the write goes to the next epoch);
 - when the 512-slot descriptor store is full: the engine closes the next
   non-empty open epoch in round-robin order over the groups, starting after
-  the group last closed this way, and the waiting operation goes on once a
-  slot is free. A multi-region write needs a free slot for each of its
-  regions, and while fewer are free and no release is under way, the engine
-  closes further non-empty open epochs in the same order. If the waiting operation's own group is closed, its
+  the group last closed this way (at group 0 after a reset), and the waiting
+  operation goes on once a slot is free. A multi-region write needs a free
+  slot for each of its regions, and while fewer are free and no release is
+  under way, the engine closes further non-empty open epochs in the same
+  order. A release is under way while a closed epoch waits in a group's
+  closing slot or in the pending queue. Sent epochs that wait for their
+  commits do not count. If the waiting operation's own group is closed, its
   decision is redone and it is new in the next epoch;
 - when all eight ways of the operation's set hold open-epoch entries and
   none matches: the entry in the lowest way whose group is not the
@@ -457,8 +477,10 @@ in which the operations were accepted.
      -
 
 A single-region write that is accepted while the engine is idle, with
-``jrn_ready`` high, raises ``jrn_valid`` within 7 cycles of the cycle in
-which it was accepted. The engine issues one region operation every two
+``jrn_ready`` high, has its journal word move within 7 cycles: counted from
+the edge at which the command moves to the edge at which the journal word
+moves, it takes 5 or 6, as the write meets the engine's issue slot every
+other cycle. The engine issues one region operation every two
 cycles, so its sustained rate is one single-region write every two cycles.
 
 That rate holds while the release keeps up with the epochs that close. When
@@ -466,19 +488,23 @@ every epoch holds one record, for example when each write partly overlaps its
 group's write before it, the rate is bounded by the release's seven epochs in
 flight, by the walk, and by each group's own loop from one epoch's release to
 the next. The plan derives these bounds (Pipeline). The expected rates are
-below, with the figures measured on the release 1.2 RTL. The figures are from the release
-1.2 testbench, run ``throughput``, and for 16 groups also from the top-level
-testbench's one-record run, which the sign-off record keeps as
-``one_record_ops_per_kcycle``. Each operation takes one link word, since the
-commit rides in the record's word.
+below, with the figures measured on the current RTL by the release 1.2
+testbench, run ``throughput``. In turn, a figure is the lowest of eight
+windows of 3,000 cycles, each starting 500 cycles after the engine has
+drained. In bursts of four writes, the figure is the sustained rate, in
+windows that start 6,000 cycles after the drain, once every group has
+reached its bound of two closed epochs. A window that starts sooner catches
+the groups filling up and reads a few percent higher (up to 105 over 48
+groups). Each operation takes one link word, since the commit rides in the
+record's word.
 
 .. list-table::
    :header-rows: 1
 
    * - groups, one-record epochs
      - expected region operations per 1,000 cycles, in turn
-     - measured, in turn
-     - measured, in bursts of four writes
+     - measured at 900 MHz, in turn
+     - measured at 900 MHz, in bursts of four writes
    * - 1
      - about 70
      - 62
@@ -486,19 +512,19 @@ commit rides in the record's word.
    * - 2
      - about 140
      - 125
-     - 98
+     - 100
    * - 4
      - about 270
-     - 267
-     - 98
+     - 274
+     - 100
    * - 16
      - about 300
-     - 312 (314 in the top-level testbench, run ``full_signoff_47``)
-     - 98
+     - 313
+     - 100
    * - 48
      - about 300
-     - 313
-     - 102
+     - 314
+     - 100
 
 From four groups up that is above the front end's peak of 250 per 1,000 cycles
 (225 M/s). One to three groups stay below it, because a group still releases
@@ -506,15 +532,18 @@ one epoch at a time. Writes that come to one group in bursts run slower than
 in turns, because a close of the group waits while it holds two closed epochs
 whose commits have not been counted back. The backpressure shows at the
 command port, where a write whose close has no room waits with ``cmd_ready``
-low. Every epoch still goes out whole and in order. Release 1.1, with three
-epochs in flight and the closing slot held until the commit came back,
-sustained 178 per 1,000 cycles over 16 groups.
+low. Every epoch still goes out whole and in order.
 
-The figures above are at 900 MHz. At 1 GHz ``rclk`` is 0.78 of ``clk``
-rather than 0.87, so a commit's return through the synchronizers takes about
-0.6 more ``clk`` cycles and keeps table places busy longer. The one-record
-rate at 1 GHz must stay at least 250 per 1,000 cycles over 16 groups and over
-four groups in turn. The link is not the limit at either grade: the
+At 1 GHz ``rclk`` is 0.78 of ``clk`` rather than 0.87, so a commit's return
+through the synchronizers takes about 0.6 more ``clk`` cycles and keeps table
+places busy longer. The one-record rate at 1 GHz must stay at least 250 per
+1,000 cycles over 16 groups and over four groups in turn. The same runs at
+1 GHz give 63, 125, 265, 314 and 313 in turn and 62, 97, 97, 97 and 97 in
+bursts. Four groups in turn at 1 GHz can lock into eight operations every 32
+``clk`` cycles, which are exactly 25 ``rclk`` cycles, and then run at exactly
+250, which a window of 3,000 cycles reads as 249 to 251. Over nine seeds of
+32 windows the lock held in 5 of 288 windows, as the media path's delays
+fell. The link is not the limit at either grade: the
 one-record stream over 16 groups fills about 36% of its words at 900 MHz and
 about 40% at 1 GHz.
 
@@ -609,7 +638,10 @@ Replication word
 Fields that a word's kind does not use carry no meaning. Words of kinds 1 to 3
 are counted: the link counts each one that it takes and returns the count to
 the ``clk`` domain, and a word is counted back once that count has arrived
-there. An epoch goes out as its live records followed by its commit. The
+there. The link counts a word one ``rclk`` edge after it moves, and only if
+``rep_valid`` was still free of the reset at the falling ``rclk`` edge between
+(``rrst_n`` high and no MBIST hold). A word that moved as ``rrst_n`` fell is
+therefore not counted, and it is sent again after the link reset. An epoch goes out as its live records followed by its commit. The
 commit rides in the last record's word (kind 1) where the release can, and is
 a word of its own (kind 2) otherwise. The records of one epoch are sent
 together, in any order, and no word of another epoch comes between them.
@@ -630,8 +662,10 @@ of one group that it has already applied (the bound in Journal rules), all
 with sequence numbers below the one it expects. The remote site must drop a
 partial epoch on a link reset, and must drop an epoch whose sequence number is
 one to seven behind the one it expects, seven being the number of epochs that
-the release can hold. Journal words, completions and commands are not
-affected.
+the release can hold. A reset marker that the link took just before the reset
+can come again in the same way. No epoch follows a marker until it has been
+counted back, so the repeat finds the remote site as the first one left it.
+Journal words, completions and commands are not affected.
 
 A reset of the ``clk`` domain (``rst_n``, alone or with ``rrst_n``, and the
 reset that follows MBIST) clears every epoch, the release's epochs in flight,
@@ -648,11 +682,14 @@ counted words are ever waiting to be counted back. Epochs that close meanwhile
 are still picked for release, up to seven. ``cmd_ready`` rises no later than
 300 cycles after ``rst_n`` rises, once the scoreboard and list memories are
 cleared. Completions of journal words sent before the reset carry the old
-generation and are dropped.
+generation and are dropped. A ``rst_n`` pulse that starts within two ``clk``
+cycles of the end of the one before continues that reset, and the generation
+advances once for both. From a gap of three cycles each pulse is a reset of
+its own.
 
 ``rst_n`` alone does not reset the ``rclk`` side's output. Words that the link
-already holds can still move in the first five ``rclk`` cycles after ``rst_n``
-falls. The ``rclk`` side then stops, and a word that is on the port at that
+already holds can still move in the first eight ``rclk`` cycles after ``rst_n``
+falls (seven in simulation at either grade). The ``rclk`` side then stops, and a word that is on the port at that
 point (``rep_valid`` high, not yet taken) stays there with its data unchanged,
 through the reset and after it, until ``rep_ready`` takes it or ``rrst_n``
 falls. The link stays down until then, and the words behind it are dropped.
@@ -666,9 +703,14 @@ that epoch when ``rep_ready`` rises, then takes the new marker. While the word
 waits, commands and journal words go on as usual and epochs are picked, but
 no epoch is sent.
 
-When both resets are asserted together, the generation returns to 0. The
-media path must hold no completion across such a reset, nor across fifteen
-resets of the ``clk`` domain alone.
+A reset of the ``clk`` domain is a reset of both domains, and returns the
+generation to 0, when ``rrst_n`` is low as ``rst_n`` falls. It can also be one
+when ``rst_n`` falls less than 5 ns after ``rrst_n`` rises, because the ``clk``
+side sees the ``rclk`` domain's reset end through a synchronizer. Simulation
+gives 2.4 ns at either grade, and the rest covers clock phase and the
+settling of the synchronizers. From 5 ns on it is a reset of the ``clk``
+domain alone. The media path must hold no completion across a reset of both
+domains, nor across fifteen resets of the ``clk`` domain alone.
 
 Memory BIST
 -----------
@@ -676,12 +718,13 @@ Memory BIST
 ``mbist_en`` is sampled on ``clk`` like the other ``clk``-domain inputs.
 From the first rising edge at which it is high, the functional logic of both
 domains is held in reset, and after that edge no word moves on a ``clk``-domain
-port. The ``rclk`` domain follows through a synchronizer, so a word that is
-already on the replication port may still move in the first three ``rclk``
-cycles. The BIST runs March C- over every
-macro at the ``clk`` rate, raises ``mbist_done`` when it ends and holds it
-with ``mbist_fail`` until ``mbist_en`` falls. A run takes less than 3,000
-cycles. The engine must be reset (``rst_n`` and ``rrst_n``) before
+port. The ``rclk`` domain follows through a synchronizer, so words that the
+link already holds may still move in the first three ``rclk`` cycles. The
+BIST runs March C- over every macro at the ``clk`` rate, with its first access
+at the macros' second edge after the sampling edge. It raises ``mbist_done`` when it ends and holds it with ``mbist_fail`` until the
+edge after the one that samples ``mbist_en`` low. Outside a run, and after a
+reset, both read 0. A run takes less than 3,000 cycles (2,564 from the
+sampling edge to ``mbist_done``). The engine must be reset (``rst_n`` and ``rrst_n``) before
 functional use afterwards.
 
 The functional registers sit behind clock gates. The gates of registers with
@@ -740,8 +783,13 @@ Error flags
 
 Each flag is a register, sticky until a clear-errors packet whose mask has its
 bit set or a reset of the ``clk`` domain (``rst_n``, alone or with ``rrst_n``,
-and the MBIST hold, which holds the domain in reset). The flags read 0 during
-such a reset and in the first cycle after it. A reset of the ``rclk`` domain
+and the MBIST hold, which holds the domain in reset). ``err_status`` is
+forced low with the ports' valid and ready, from the fall of ``rst_n`` (within
+its assertion bound, Clock crossings) or from the edge that samples
+``mbist_en`` high, and it reads 0 through the reset and in the first cycle
+after it. The registers themselves clear at the third edge after ``rst_n``
+falls (Clocks and resets) or at the edge after the one that samples
+``mbist_en`` high. A reset of the ``rclk`` domain
 alone leaves them as they are.
 
 Bit 5 is set in the same cycle as bit 1, by the same dropped command, and

@@ -796,12 +796,8 @@ the placed DEF, the floorplan and scan target check, the crossing and reset boun
 every mode and grade, and the own checks' bad-input cases that need no clock tree (the
 spare check among them). The port-level runs of the clock gating, release 1.2 and
 survivors testbenches are the sign-off configuration's extra benches, so they still run
-in CI inside the coverage and mutant checks. CI also runs the released change's bench,
-coverage and mutants on its patched RTL and testbench (`make ci-change-bench`, after the
-patched RTL's synthesis). It took 22.1 minutes on 8 threads from a clean clone of
-17d001e with an empty HOME (`.ci/run`, run `ci_clone_81`, exit 0), beside a release run
-and the power split of 12 threads, and 14.0 minutes before the change's bench was added
-(`ci_copy_73`).
+in CI inside the coverage and mutant checks. CI also runs the reset race testbench and
+its planted cases (`make resets-checks resets-checks-bad`, under a minute). CI_FIGURE
 
 CI aims at 20 minutes, but by release 1.4 it took 53.8 minutes under load
 (`ci_clone_69`). Timed target by target on an empty build folder (`ci_targets_72`, 29.5
@@ -824,8 +820,8 @@ breaks only the 1 GHz bench, or an own testbench run that is not an extra bench 
 gating monitors, random starts and lockstep, most throughput runs), shows first in
 `make signoff`.
 
-    make -j2 signoff # every stage to GDS, the whole sign-off of the base and of the released
-                     # change at both grades, two at a time, and the own checks
+    make -j2 signoff # every stage to GDS, the whole sign-off at both grades, and the own
+                     # checks and testbenches
     make handoff     # the hand-off folder: GDS, database, LEF, Liberty and SPEF per
                      # corner, netlist, SDC per mode, virus activity, IR maps, manifest
     make drc-sample  # further draws of the sampled DRC deck on the final GDS
@@ -842,28 +838,22 @@ gating monitors, random starts and lockstep, most throughput runs), shows first 
     make gating-checks gating-checks-bad  # the clock gating checks and their bad cases
     make release12-checks release12-checks-bad  # the release 1.2 testbench and its bad cases
     make check-spares check-spares-bad  # the spare groups against the plan, and two bad layouts
-    make eco-change CHANGE=eco/range_error  # a metal-only change on the fingerprinted base
-    make eco-configs CHANGE=eco/range_error # its sign-off configurations, from the main ones
-    make check-eco-configs check-eco-configs-bad  # committed configurations against fresh ones
-    make eco-windows CHANGE=eco/range_error # the DRC windows in which its nets have new wiring
-    make eco-sources eco-synth CHANGE=eco/range_error  # patched copies and their synthesis
-    make eco-synth-equiv eco-synth-equiv-bad CHANGE=eco/range_error  # the early proof
-    make eco-taps CHANGE=eco/range_error    # base nets that compute the change's terms
-    make eco-timing CHANGE=eco/range_error  # paths through its spares, every mode, both grades
-    make signoff-change checks-change handoff-change  # the released change's sign-off,
-                     # own checks and hand-off
-    make eco-change-cases eco-chain-cases check-eco-def-bad eco-base-bad  # the bad cases
-    make eco-fingerprint  # the base fingerprint, written from a released build
-    make eco-fingerprint-change CHANGE=eco/range_error  # a change's fingerprint
+    make resets-checks resets-checks-bad  # reset and mbist_en races on two copies of the block
+    make probes probes-bad  # the reset, MBIST and latency figures of the interface, both grades
+    make bench-sources  # the patched copies of the locked testbench and model in build/bench
     make model       # the two protocol models (outside CI; needs the rumur package)
+
+The metal-only change flow of releases 1.4 and 1.5 (`flow/change.mk`, `flow/change.tcl`,
+the change folders and the base fingerprint under `eco/`, and their scripts) is kept as
+it was and runs at commit 156c001, where `make eco-change CHANGE=eco/range_error` and its
+companions are described in that commit's README. The Makefile no longer includes it,
+because release 1.6 carries `err_status[5]` in its RTL and is a new layout.
 
 Each release build was made with `make signoff THREADS=8 SYNTH_THREADS=8
 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`. The stages repeat exactly at
 a fixed thread count. Between routing and fill, the ECO stage times every mode on the
 routed database and repairs what misses, hold under 12 ps included; on the builds of
-releases 1.0 to 1.4 it found nothing to repair. A metal-only change after release is a
-change folder under `eco/`, built by `make eco-change` on the base that
-`eco/base/fingerprint.txt` identifies; `make signoff` builds the trial change too. The sign-off command's own checks are not repeated by the project; where the
+releases 1.0 to 1.4 it found nothing to repair. The sign-off command's own checks are not repeated by the project; where the
 project checks something itself (scan shift, MBIST and the four-state run on the final
 netlist, skew, SLVT share, IR maps, the power of the virus against MBIST and shift,
 the crossing and reset bounds of every mode and grade), the target is in `scripts/checks.mk` and
@@ -893,8 +883,11 @@ go to `build/`.
 | `signoff/` | the sign-off configuration of each grade, the specification's limits and the open items |
 | `doc/` | the plan, the interface specification, integration notes and the review table |
 | `runs/` | the run table and the records of runs that decided something |
-| `eco/` | metal-only changes on the base, one folder each, and the base fingerprint |
+| `eco/` | the metal-only changes of releases 1.4 and 1.5 and release 1.4's base fingerprint, used at 156c001 |
 | `tests/cases/` | the bad inputs of the own checks and the bad changes of the change stage |
 | `tests/gating/` | the clock gating testbench, its checks and their bad cases |
 | `tests/release12/` | the release 1.2 testbench (one-record throughput, the table of seven, held scrubs, resets around the marker) and its bad cases |
 | `tests/survivors/` | the survivors testbench (the release table's empty flag under a store wait, scrub order at one queue entry) and its planted mutants |
+| `tests/resets/` | the reset race testbench: two copies of the block, listed registers taking a reset or `mbist_en` one edge late |
+| `tests/probes/` | port-level probes of the reset, MBIST and journal latency figures at both grades |
+| `tests/bench/` | the patches that make applies to copies of the locked testbench and reference model |
