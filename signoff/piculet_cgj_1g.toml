@@ -136,7 +136,7 @@ sources.VSS = [["M9", 15.900, 67.000], ["M9", 15.900, 75.000], ["M9", 15.900, 83
 # equal to the RTL from reset.
 
 [[retimed]]
-registers = ["u_release.closing_q", "u_release.closing_group_q*", "u_release.closing_held_q", "u_release.entry_acked_q*", "u_release.entry_closed_q*", "u_release.entry_read_q*", "u_release.free_amount_q*", "u_release.free_tag_q*", "u_release.freeing_q", "u_release.held_taken_q", "u_release.held_taken_group_q*"]
+registers = ["u_release.closing_q", "u_release.closing_group_q*", "u_release.closing_held_q", "u_release.entry_acked_q*", "u_release.entry_closed_q*", "u_release.entry_read_q*", "u_release.free_amount_q*", "u_release.free_tag_q*", "u_release.freeing_q"]
 reason = "synthesis simplifies the release table's flag logic by its reachable states; the equivalence check proves the netlists equal to the RTL from reset"
 
 # Structure
