@@ -688,8 +688,9 @@ advances once for both. From a gap of three cycles each pulse is a reset of
 its own.
 
 ``rst_n`` alone does not reset the ``rclk`` side's output. Words that the link
-already holds can still move in the first eight ``rclk`` cycles after ``rst_n``
-falls (seven in simulation at either grade). The ``rclk`` side then stops, and a word that is on the port at that
+holds, and words of sent epochs that the release writes into it before its
+logic enters reset, can still move in the first eight ``rclk`` cycles after
+``rst_n`` falls (seven in simulation at either grade). The ``rclk`` side then stops, and a word that is on the port at that
 point (``rep_valid`` high, not yet taken) stays there with its data unchanged,
 through the reset and after it, until ``rep_ready`` takes it or ``rrst_n``
 falls. The link stays down until then, and the words behind it are dropped.

@@ -352,7 +352,7 @@ own checks' figures below name their runs.
 | region operations per 1,000 cycles, locked testbench | 500 | 500 | 500 | 500 |
 | one-record epochs over 16 groups, locked testbench | 250 | 314 | 314 | 313 |
 | one-record epochs over 16 and 4 groups in turn, release 1.2 testbench | 250 each | 312 and 267 | 312 and 267 | 310 and 266 |
-| one-record epochs over 1 and 2 groups; in bursts | reported | 62 and 125; 62 to 102 | 62 and 125; 62 to 102 | 62 and 125; 62 to 100 |
+| one-record epochs over 1 and 2 groups; in bursts (windows from a drained engine) | reported | 62 and 125; 62 to 102 | 62 and 125; 62 to 102 | 62 and 125; 62 to 100 |
 | journal latency, also from an idle engine | 7 cycles | 6; 5 to 6 | 6; 5 to 6 | 6; 5 to 6 |
 | MBIST on the final netlist; scan shift | under 3,000 cycles, 14 of 14; every chain | 2,563, 14 of 14; 16 chains | 2,563, 14 of 14, faults flagged; 16 chains, 13,714 flops | the same netlist |
 | cells; die area; utilization | 100,000; 31,365 um2; reported | 66,343; 31,365; 64.6% | 65,404; 31,365; 64.3% | the same layout |
@@ -449,6 +449,11 @@ operations per 1,000 `clk` cycles, release 1.2 testbench run `throughput`
 | 16 | 178 | 312 | 80 | 98 |
 | 48 | 177 | 313 | 87 | 102 |
 
+The bursts figures are the lowest of eight windows that start 500 cycles after the engine
+has drained, before every group has reached its bound of two closed epochs. Sustained, in
+windows that start 6,000 cycles after the drain, the release 1.5 RTL gives 98 over 16 and
+over 48 groups (run `throughput_86`), so 102 over 48 groups is such a window.
+
 From four groups in turn the walk binds (three cycles per one-record epoch, 333 at
 most, less about 6% for store bank conflicts). One and two groups, and every burst,
 stay below the front end's peak of 250, because a group holds at most two closed
@@ -458,7 +463,7 @@ epochs whose commits have not been counted back; they stay listed under DR-13.
 | --- | --- | --- | --- |
 | one-record epochs over 16 groups | at least 250 | 314 (locked testbench), 312 (release 1.2 testbench) | full_signoff_47 `test=throughput`; throughput_41 |
 | one-record epochs over 4 groups in turn | at least 250 | 267 | throughput_41 |
-| one-record epochs over 1 and 2 groups, and in bursts | reported | 62 and 125; 62 to 102 in bursts (bounds 60, 120, 95 and 98) | throughput_41 |
+| one-record epochs over 1 and 2 groups, and in bursts | reported | 62 and 125; 62 to 102 in bursts, windows from a drained engine (bounds 60, 120, 95 and 98); 98 sustained | throughput_41; throughput_86 |
 | region operations per 1,000 cycles, long epochs | 500 or more | 500 | full_signoff_47 `test=throughput` |
 | journal latency, also from an idle engine | 7 cycles or less | 6 cycles (locked latency test); 5 to 6 cycles over 12 probes with every gate closed at the accepting edge (wake-up probe) | full_signoff_47 `test=latency`; `make gating-wakeup` on the release build |
 | idle power | at most 15 mW | 9.57 mW (4.29 mW without the 5.28 mW added to the macros), 19% of the virus | power_split_51 on the release build, 62c0873 ([table](runs/power_split_51.txt)) |
