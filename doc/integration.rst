@@ -12,7 +12,10 @@ the chip team what they must do for the block to work as specified, and how
 to use the hand-off views. Port names, word formats and error flags are
 defined in the interface specification, and the block's design in the plan.
 
-Figures below name the run that made them. They come from the whole
+Figures below name the run that made them. The release 1.6 layout's figures
+are in the sections on port slack, supplies and power, from its sign-off runs
+``full_signoff_87`` and ``full_signoff_1g_87``, the power split
+``power_split_91`` and the hand-off run ``handoff_90``. Older figures come from the whole
 sign-off run ``full_signoff_47`` of release 1.2, which built the block from a
 fresh clone of commit 62c0873 with an empty build folder and gave SIGNOFF PASS,
 from the project's own checks on that build, or from the hand-off run
@@ -165,7 +168,10 @@ at 1 GHz and raises the virus power by about 0.6 mW.
 The release 1.3 layout draws 55.48 mW at the 1 GHz virus, with 0.489 mW
 added to each 256x64, and drops 2.04% (14.3 mV) on VDD and 2.14% (15.0 mV) on
 VSS at the same two points (``full_signoff_1g_58``). At 900 MHz it draws
-50.13 mW and drops 1.85% and 1.93% (``full_signoff_58``).
+50.13 mW and drops 1.85% and 1.93% (``full_signoff_58``). The release 1.6
+layout draws 55.70 mW and drops 2.05% and 2.14% at 1 GHz
+(``full_signoff_1g_87``), and 50.32 mW with 1.85% and 1.93% at 900 MHz
+(``full_signoff_87``), at the same two points.
 
 The hand-off holds an IR map of each rail, drawn from the 1 GHz run. It shows
 the drop in 2 um bins on the die, the bump patches and their feed points, and
@@ -178,8 +184,8 @@ The block gates its own clocks, and the chip drives no enable for them. Each
 macro branch (every scoreboard quad, the store quad and the two list-head
 memories) has a clock gate that opens while its unit has work in flight, and
 nearly every register bank of 8 flops or more with one load condition has one
-of its own, 285 gates in all. They hold 13,308 of the 13,558 ``clk`` flops
-(98.2%). The ``rclk`` domain, the synchronizers, the phase toggles and single
+of its own, 283 gates in all. They hold 13,254 of the 13,591 ``clk`` flops
+(97.5%, ``power_split_91``), the spare flops among the ungated ones. The ``rclk`` domain, the synchronizers, the phase toggles and single
 flops run on ungated clocks. ``test_mode`` high opens every gate. The gates are
 timed inside the block, setup and hold of each enable in every mode, and the
 Liberty views already hold their effect. The gates add no cycle of latency: a
@@ -194,29 +200,31 @@ engine, as before.
      - mW
      - run
    * - power virus, whole workload, sign-off power run
-     - 50.28
-     - ``full_signoff_47``
+     - 50.32
+     - ``full_signoff_87``
    * - power virus, middle 2,000 cycles
-     - 50.82
-     - ``power_split_51``
+     - 50.77
+     - ``power_split_91``
    * - MBIST
-     - 48.17
-     - ``power_split_51``
+     - 48.34
+     - ``power_split_91``
    * - idle, both clocks running and no traffic
-     - 9.57
-     - ``power_split_51``
+     - 9.72
+     - ``power_split_91``
    * - scan shift at 100 MHz
-     - 16.93
-     - ``power_split_51``
+     - 16.96
+     - ``power_split_91``
    * - first 40 ns of ``rst_n``
-     - 41.05
-     - ``power_split_51``
+     - 41.57
+     - ``power_split_91``
 
 The chip should budget the virus figure as the block's peak and the idle
-figure for an engine at rest. Of the idle figure, 7.1 mW is in the macros:
-1.8 mW of leakage and the 5.28 mW that sign-off adds to bring the twelve
+figure for an engine at rest. Of the idle figure, about 7 mW is in the
+macros: their leakage and the 5.28 mW that sign-off adds to bring the twelve
 256x64 macros to their specified 3 mW, which it adds whether or not a macro
-is clocked. By the kit's Liberty alone the idle block draws 4.29 mW. Release
+is clocked. By the kit's Liberty alone the idle block draws 4.44 mW. These
+figures are of the release 1.6 layout at 900 MHz; at 1 GHz it idles at
+10.56 mW. Release
 1.0.1, without most of the gates, drew 61.78 mW at the virus and 55.55 mW at
 rest by the same runs.
 
@@ -644,13 +652,13 @@ above.
 Port slack and clock arrivals at each grade
 -------------------------------------------
 
-The table gives sign-off's figures for the release 1.4 layout at both grades,
-``full_signoff_66`` at 900 MHz and ``full_signoff_1g_66`` at 1 GHz, on one
+The table gives sign-off's figures for the release 1.6 layout at both grades,
+``full_signoff_87`` at 900 MHz and ``full_signoff_1g_87`` at 1 GHz, on one
 build. The clock arrival is the mean of each register's early and late
 arrival, from which the port budgets count. The worst port path comes from the
-path report on the same layout at SS (``path_classes_66``, ``make
+path report on the same layout at SS (``path_classes_93``, ``make
 path-classes``), which reads the port budgets before the parasitics and the
-flow's own extraction, and so gives about 20 ps less than sign-off at 1 GHz.
+flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -660,35 +668,31 @@ flow's own extraction, and so gives about 20 ps less than sign-off at 1 GHz.
      - 900 MHz
      - 1 GHz
    * - ``clk`` arrival at the registers, SS, TT, FF (ns)
-     - 0.2501, 0.1890, 0.1547
-     - 0.2501, 0.1890, 0.1547
+     - 0.2376, 0.1790, 0.1463
+     - 0.2376, 0.1790, 0.1463
    * - ``rclk`` arrival at the registers, SS, TT, FF (ns)
-     - 0.1050, 0.0776, 0.0618
-     - 0.1050, 0.0776, 0.0618
+     - 0.0954, 0.0706, 0.0567
+     - 0.0954, 0.0706, 0.0567
    * - port skew, sign-off's figure (ps)
-     - 26.4
-     - 26.4
+     - 14.9
+     - 14.9
    * - worst setup slack, SS (ps)
-     - +231.6
-     - +120.6
+     - +163.5
+     - +53.6
    * - worst hold slack, FF (ps)
-     - +11.2
-     - +11.2
+     - +13.6
+     - +13.6
    * - worst port path setup slack, SS, path report (ps)
-     - +207.4 (``jrn_data``)
-     - +96.4 (``jrn_data``)
+     - +169.9 (``jrn_data``)
+     - +58.9 (``jrn_data``)
 
 The arrivals and port skew belong to the clock tree, not to the period, and the
 two runs give the same figures. A chip that runs the block at either grade
 balances its clock pins by the same arrivals. The hand-off folder's port timing
 tables (``piculet_cgj_port_timing.txt`` at 1 GHz and
 ``piculet_cgj_port_timing_900.txt`` at 900 MHz) give each interface's slack
-flat and through the Liberty views at SS, TT and FF (``handoff_71``, within
-0.36 ps of flat timing). Port skew rose from 10.1 ps in release 1.3 to 26.4 ps
-(limit 50 ps at 1 GHz), between the scoreboard's tail registers and the mean,
-since the tree now also reaches the spare flops. In release 1.5 the spare flop
-that holds ``err_status[5]`` becomes a port register, so its clock arrival
-counts in the port skew of that release's sign-off.
+flat and through the Liberty views at SS, TT and FF (``handoff_90``, within
+0.32 ps of flat timing).
 
 Start-up and resets
 -------------------

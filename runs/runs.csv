@@ -89,3 +89,12 @@ handoff_80,2026-12-25,2cd9163 (release build),make handoff-change,,,,,,,22 files
 ci_clone_81,2026-12-25,17d001e (clean clone; empty HOME),.ci/run (make ci),,,,,,,exit 0 in 22.1 min beside a release run and the power split; ci-bench and ci-change-bench pass
 drc_sample_82,2026-12-25,2cd9163 (GDS of range_error_signoff_78),signoff (drc --seed 15 to 20 on the change),,,,,0,,six more seeded draws each pass; with the whole runs the release runs and seeds 14 3 10 4 7 5: 238 of 330 windows checked; 92 never drawn (29 over 90% on macros; 53 partly on macros; 10 on logic only); see drc_sample_82.txt
 range_error_dev_1g,2026-12-25,7a6f734 (release 1.4 build; before the test patch),signoff (change; 1 GHz),0.1135,0,0.0111,,0,11213,SIGNOFF FAIL as expected of the unpatched bench (bench coverage mutants gatesim on the errors run: err_status 00100010) and goals cells_removed 1 (the tie cell left with no connection); the other 24 checks pass, equiv rtl frozen structure among them
+resets_84,2026-12-25,b111b17,make resets-checks resets-checks-bad,,,,,,,26 race runs on two copies pass; 18 planted cases of the earlier RTL rejected; on the earlier RTL generation stuck or stepped twice; stale or torn link word; epoch lost; good macro failing BIST; see reset_mend_84.rst
+probes_85,2026-12-25,b111b17,make probes probes-bad,,,,,,,16 probes at both grades pass; two rst_n pulses merge within 2 clk cycles and stay apart from 3; a rst_n up to 2.3 ns after rrst_n rises can reset both domains; flags 0 from the edge after rst_n falls; BIST 2564 cycles; link words up to rclk edge 7 after rst_n; latency 5 to 6
+throughput_86,2026-12-25,b111b17 and release 1.5 RTL,release 1.2 testbench throughput,,,,,,,four groups in turn at 1 GHz over 288 windows: mean 265.2 and lowest 249 (release 1.5 RTL 266.6 and 250); 900 MHz 274; bursts sustained (settle 6000) 100 at 900 MHz and 97 at 1 GHz (release 1.5 RTL 98); a three-edge count gave 237 at 900 MHz
+full_signoff_87,2026-12-25,8b76558 layout; d98b2cc configuration,signoff --record (900 MHz),0.1635,0,0.0136,,0,11141,SIGNOFF PASS 28 checks; IR 1.85 and 1.93%; 50.32 mW; port skew 14.9 ps; mutants 29 of 30 and 20 of 20; the first run at 8b76558 stopped on a [[retimed]] name
+full_signoff_1g_87,2026-12-25,8b76558 layout; d98b2cc configuration,signoff --record (1 GHz),0.0536,0,0.0136,,0,11141,SIGNOFF PASS 28 checks; IR 2.05 and 2.14%; 55.70 mW; worst setup the store walk's bank to bank read
+ci_clone_89,2026-12-25,c725f7f (clean clone; empty HOME),.ci/run (make ci),,,,,,,exit 0 in 22.5 min beside a release run and the own checks; ci-bench and resets-checks pass
+handoff_90,2026-12-25,c725f7f (release build),make handoff,,,,,,,23 files; Liberty views give mbist_en setup and hold arcs to clk; 60 port checks within 0.32 ps of flat timing
+power_split_91,2026-12-25,c725f7f (release build),make power-split power-split-1g,,,,,,,idle 9.72 mW (900) and 10.56 mW (1 GHz); virus 50.77 and 56.26 mW; MBIST 48.34 and 53.52 mW; 13254 of 13591 clk flops gated (97.5%)
+path_classes_93,2026-12-25,c725f7f (release build),make path-classes (1 GHz),0.0541,,,,,,worst classes at SS: walk loop +54.1 ps; port +58.9 ps (jrn_data); lookup issue +67.1; way compare +71.1; cycle-3 cone +80.8
