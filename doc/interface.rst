@@ -707,9 +707,9 @@ no epoch is sent.
 A reset of the ``clk`` domain is a reset of both domains, and returns the
 generation to 0, when ``rrst_n`` is low as ``rst_n`` falls. It can also be one
 when ``rst_n`` falls less than 5 ns after ``rrst_n`` rises, because the ``clk``
-side sees the ``rclk`` domain's reset end through a synchronizer. Simulation
-gives 2.4 ns at either grade, and the rest covers clock phase and the
-settling of the synchronizers. From 5 ns on it is a reset of the ``clk``
+side sees the ``rclk`` domain's reset end through a synchronizer. In
+simulation it never was from 2.4 ns on at either grade, and the rest covers
+clock phase and the settling of the synchronizers. From 5 ns on it is a reset of the ``clk``
 domain alone. The media path must hold no completion across a reset of both
 domains, nor across fifteen resets of the ``clk`` domain alone.
 

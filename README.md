@@ -95,10 +95,12 @@ build, the idle power from `make power-split` and `power-split-1g` on it (`power
 the rates of the release 1.2 testbench from its runs in `throughput_86` (release 1.5's
 column: release 1.2's RTL, whose release logic release 1.5 kept).
 
-What the change costs. The worst setup path at 1 GHz is now the walk's read of one store bank into the other
-bank's address, +53.6 ps at SS, 60 ps below release 1.5's worst. It is a path of the new
-layout, not of the change: the new reset paths keep over 250 ps (the falling-edge sample to
-the count, +259.8 ps), and the room and ack paths are not among the worst. At 900 MHz the
+What the change costs. The worst setup path at 1 GHz is now the walk's read of one store
+bank into the other bank's address, +53.6 ps at SS, 60 ps below release 1.5's worst. It is
+a path of the new placement, not of the change: the falling-edge sample keeps +259.8 ps to
+the count, and the ack's path into a group's held count +92.9 ps in the path report
+(`path_classes_93`, whose worst classes are the walk's loop at +54.1 ps and the port paths
+at +58.9 ps). At 900 MHz the
 worst is +163.5 ps. Hold at FF rose to +13.6 ps and port skew fell to 14.9 ps. The virus
 leads MBIST by 5.6% at 900 MHz and 5.8% at 1 GHz in the own power check (6.0% and 5.7% in
 release 1.5), and power and IR drop are release 1.5's within 0.01 mW and 0.01 points. The
@@ -1012,7 +1014,7 @@ go to `build/`.
 | folder | contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, the reference model, the SRAM models and the own checks' benches |
+| `tb/` | the testbench, the reference model, the SRAM models and the own checks' benches, locked as delivered (make patches copies in `build/bench`) |
 | `model/` | the Murphi models of the journal protocol and the lookup pipeline |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and one per speed grade (`grade_900`, `grade_1g`), read ahead of `func` and `mbist` |
 | `flow/` | the layout stages and their settings |
