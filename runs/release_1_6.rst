@@ -4,7 +4,8 @@ Release 1.6 (release_build_87, release_1_6, release_1_6_1g)
 Release 1.6 is a new layout from synthesis of the RTL with synchronized resets, the new
 count of taken commits, the single register behind ``mbist_en`` and ``err_status[5]``
 (record of the change: ``reset_mend_84``). The outline, macro places, grid, spare groups
-and flow settings are release 1.5's.
+and flow settings are release 1.5's, except that falling-edge flops have no scan twin and
+that the flow no longer frees ``mbist_en``.
 
 Build. A fresh clone of 8b76558 with an empty build folder ran ``make -j2 signoff
 THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record`` from
@@ -52,7 +53,7 @@ build:
 run             checks   record          own bench, default draw
 ==============  =======  ==============  =========================
 release_1_6     29 PASS  21 of 21 items  26 of 30 and 19 of 20
-release_1_6_1g  RELEASE1G
+release_1_6_1g  29 PASS  21 of 21 items  26 of 30 and 19 of 20
 ==============  =======  ==============  =========================
 
 On the own bench alone the survivors are default mutants 3, 7, 13 and 28 and control
@@ -68,4 +69,6 @@ Other runs on the build:
   of flat timing.
 - ``ci_clone_89``: a clean clone of c725f7f with an empty HOME ran ``.ci/run`` and exited 0
   in 22.5 minutes, beside the 900 MHz release run and the own checks.
-- DRCDRAWS
+- ``drc_sample_92``: seeded DRC draws 1 to 9 on the release GDS each passed; with the whole
+  and release runs they checked 227 of the 330 windows (103 never drawn, listed in
+  ``drc_sample_92.txt``).

@@ -98,3 +98,7 @@ ci_clone_89,2026-12-25,c725f7f (clean clone; empty HOME),.ci/run (make ci),,,,,,
 handoff_90,2026-12-25,c725f7f (release build),make handoff,,,,,,,23 files; Liberty views give mbist_en setup and hold arcs to clk; 60 port checks within 0.32 ps of flat timing
 power_split_91,2026-12-25,c725f7f (release build),make power-split power-split-1g,,,,,,,idle 9.72 mW (900) and 10.56 mW (1 GHz); virus 50.77 and 56.26 mW; MBIST 48.34 and 53.52 mW; 13254 of 13591 clk flops gated (97.5%)
 path_classes_93,2026-12-25,c725f7f (release build),make path-classes (1 GHz),0.0541,,,,,,worst classes at SS: walk loop +54.1 ps; port +58.9 ps (jrn_data); lookup issue +67.1; way compare +71.1; cycle-3 cone +80.8
+release_1_6,2026-12-25,c725f7f on the release_build_87 layout,signoff --release (900 MHz),0.1635,0,0.0136,,0,11141,SIGNOFF PASS 29 checks; record 21 of 21; own bench 26 of 30 and 19 of 20
+release_1_6_1g,2026-12-25,c725f7f on the release_build_87 layout,signoff --release (1 GHz),0.0536,0,0.0136,,0,11141,SIGNOFF PASS 29 checks; record 21 of 21; own bench 26 of 30 and 19 of 20
+dev_signoff_1g_83,2026-12-25,b111b17 (development build),signoff (1 GHz; stopped by hand),,,,,,,bench 15 of 16 with the model before tests/bench/marker_repeat.patch: reset_rclk failed on a reset marker sent again after a link reset; crossings lvs equiv slack and electrical passed; stopped once the release build began
+drc_sample_92,2026-12-25,c725f7f (release GDS of release_build_87),signoff (drc --seed 1 to 9),,,,,0,,nine seeded draws each pass; with the whole and release runs 227 of 330 windows checked; see drc_sample_92.txt

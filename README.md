@@ -26,8 +26,9 @@ green marks the 42 spare cell groups.
 
 **Release 1.6, resets at an edge of their own clock, signed off at 900 MHz and at 1 GHz**
 (version 1.6, runs of 2026-12-25). Release 1.6 is a new layout from synthesis, with
-release 1.5's outline, macro places, grid, spare groups and flow settings. Its RTL
-changes:
+release 1.5's outline, macro places, grid, spare groups and flow settings, but for two:
+falling-edge flops have no scan twin, and the flow no longer frees `mbist_en` under a
+10 ns bound. Its RTL changes:
 
 - Each domain's logic takes its reset from a synchronizer of the reset pin's chain, so
   every register sees a reset start and end at the same edge of its own clock (the third
@@ -905,8 +906,8 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
 - The delivered reference model fails a run in which a reset marker that had moved but
   had not been counted back is sent again after a link reset, which the interface allows
   ("reset marker with no clk-domain reset since the last one"). On this RTL the 1 GHz
-  `reset_rclk` run of the locked testbench sends one, and fails with the model as
-  delivered; with the patch `tests/bench/marker_repeat.patch`, which every run applies to
+  `reset_rclk` run of the locked testbench sends one, and failed with the model before
+  that patch (development run `dev_signoff_1g_83`); with the patch `tests/bench/marker_repeat.patch`, which every run applies to
   a copy, it passes. The patched model takes a repeated epoch only one to seven behind;
   the interface's further bound of two repeats per group is not checked on its own.
 - The reset race testbench moves a whole register, or a bit range, by one edge; a runt
@@ -917,9 +918,11 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
 - The metal-only change flow is not hooked to release 1.6: the Makefile no longer
   includes it, and no fingerprint of this base was written. A metal change on release 1.6
   would need both, from the flow at 156c001.
-- The sampled DRC deck checked 66 of the 330 windows on the release 1.6 GDS in each whole
-  and release run (the same seed, so the same windows); no seeded draw was run on it.
-  DRCWINDOWS
+- The sampled DRC deck checked 227 of the 330 windows on the release 1.6 GDS, in the whole
+  and release runs and nine seeded draws (seeds 1 to 9), each passing (`drc_sample_92`).
+  The other 103 were never drawn: 28 over 90% on macros, 57 partly on macros and 18 on
+  logic only, each listed by position in [the windows](runs/drc_sample_92.txt). The last
+  draws added 5 to 7 new windows each.
 
 ## Using the repository
 
