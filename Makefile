@@ -13,19 +13,13 @@ RTL_FILES := rtl/piculet_pkg.sv $(sort $(filter-out rtl/piculet_pkg.sv,$(wildcar
 # sets the clock periods and comes ahead of each mode's constraints.
 SDC_GRADE := constraints/grade_1g.sdc
 SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
-# The testbench and reference model are locked as delivered. Patches add the range error
-# (err_status[5]) and the remote site's handling of a reset marker sent again after a link
-# reset to copies, in this order, and every bench and sign-off run reads the copies.
-BENCH_DIR := build/bench
-BENCH_PATCHES := tests/bench/range_error.patch tests/bench/marker_repeat.patch
-BENCH_PATCHED := $(BENCH_DIR)/tb/journal_model.sv $(BENCH_DIR)/tb/tb_piculet_cgj.sv
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1G := signoff/$(TOP)_1g.toml
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
 
 include tools/tools.mk
 
-.PHONY: all bench-sources synth synth-units floorplan pdn place flow-ci equiv equiv-synth equiv-place early early-1g \
+.PHONY: all synth synth-units floorplan pdn place flow-ci equiv equiv-synth equiv-place early early-1g \
 	check-floorplan check-floorplan-bad bump-sources model ci ci-bench ci-bench-1g ci-bounds signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -41,14 +35,6 @@ define update_stamp
 @{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
-
-# Patched testbench
-$(BENCH_PATCHED) &: tb/journal_model.sv tb/tb_piculet_cgj.sv $(BENCH_PATCHES)
-	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)/tb
-	@cp tb/journal_model.sv tb/tb_piculet_cgj.sv $(BENCH_DIR)/tb/
-	@for patch in $(BENCH_PATCHES); do patch -p1 -s -d $(BENCH_DIR) < $$patch || exit 1; echo "applied $$patch"; done
-
-bench-sources: $(BENCH_PATCHED)
 
 # Synthesis
 # Thread counts are part of each stage's inputs, because the tools repeat a result exactly
@@ -122,10 +108,10 @@ equiv-place: $(BUILD)/equiv/place.ok
 equiv: equiv-synth equiv-place
 
 # Early sign-off on the placed layout, at each speed grade
-early: $(BUILD)/place.odb $(BENCH_PATCHED)
+early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place.def --out build/signoff/$(TOP).early
 
-early-1g: $(BUILD)/place.odb $(BENCH_PATCHED)
+early-1g: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --early $(BUILD)/place.def --out build/signoff/$(TOP)_1g.early
 
 # Floorplan and scan targets
@@ -173,10 +159,10 @@ ci-checks-bad: $(BUILD)/place.odb
 ci-bounds: $(BUILD)/place.odb
 	$(MAKE) check-bounds check-bounds-bad BOUNDS_DB=$(BUILD)/place.odb
 
-ci-bench: $(BENCH_PATCHED)
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-ci-bench-1g: $(BENCH_PATCHED)
+ci-bench-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-1g
 
 # The whole sign-off at both grades, then the project's own checks of what sign-off does not

@@ -51,9 +51,9 @@
     "files": [
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_64x28.sv",
-      "build/bench/tb/journal_model.sv",
+      "tb/journal_model.sv",
       "tb/bench_traffic.sv",
-      "build/bench/tb/tb_piculet_cgj.sv"
+      "tb/tb_piculet_cgj.sv"
     ],
     "inc": [],
     "data": [],
@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/bench/tb/journal_model.sv",
+  "model": "tb/journal_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x28"

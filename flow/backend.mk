@@ -113,7 +113,7 @@ views: $(BUILD)/final.gds $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNER
 # The whole sign-off on the routed layout at both grades, one after the other, each in a folder
 # of its own. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-full: $(BUILD)/final.def $(BUILD)/final.gds $(BENCH_PATCHED)
+signoff-full: $(BUILD)/final.def $(BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full_1g || status=1; \
@@ -126,7 +126,7 @@ picture: $(BUILD)/final.def
 # Further draws of the sampled DRC deck on the final GDS, each in a folder of its own, and the
 # number of the die's windows that the whole run and these draws have checked
 DRC_SEEDS ?= 1 2 3 4 5 6
-drc-sample: $(BUILD)/final.def $(BUILD)/final.gds $(BENCH_PATCHED)
+drc-sample: $(BUILD)/final.def $(BUILD)/final.gds
 	@for seed in $(DRC_SEEDS); do \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
 	    > build/signoff/drc_seed$$seed.log 2>&1 || { tail -5 build/signoff/drc_seed$$seed.log; exit 1; }; \

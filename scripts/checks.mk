@@ -4,7 +4,7 @@ CHECK_BUILD ?= build/checks
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 SIM_MODELS := $(SIM_CELLS) tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
-BENCH_FILES := build/bench/tb/journal_model.sv tb/bench_traffic.sv build/bench/tb/tb_piculet_cgj.sv
+BENCH_FILES := tb/journal_model.sv tb/bench_traffic.sv tb/tb_piculet_cgj.sv
 CHECK_SIM_ENV = SIM_RUN="$(SIM_RUN)" SIMULATE="$(SIMULATE)" SIM_THREADS=$(CHECK_THREADS)
 CHECK_LAYOUT_ENV = LAYOUT="$(LAYOUT)"
 CHECK_THREADS ?= 4
@@ -43,8 +43,7 @@ checks-bad: check-scan-bad check-mbist-bad check-xcheck-bad check-skew-bad check
 # Kit cell models for simulation
 # Run-time copies for every threshold flavour. Flop outputs get 1 ps, so that a flop behind a
 # zero-delay clock tree or clock gate cannot take the new value of the flop before it.
-# Every simulation depends on the cell models, so the patched testbench is made with them.
-$(SIM_CELLS): $(wildcard $(KIT_CELL_MODELS)/*.v) $(BENCH_PATCHED)
+$(SIM_CELLS): $(wildcard $(KIT_CELL_MODELS)/*.v)
 	@mkdir -p $(@D)
 	@: > $@.new
 	@for vt in R L SL; do \

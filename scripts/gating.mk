@@ -3,7 +3,7 @@
 
 GATING_BUILD ?= build/gating
 GATING_RTL ?= $(RTL_FILES)
-GATING_PORT_BENCH := build/bench/tb/journal_model.sv tb/bench_traffic.sv tests/gating/gating_tb.sv
+GATING_PORT_BENCH := tb/journal_model.sv tb/bench_traffic.sv tests/gating/gating_tb.sv
 GATING_CHECK_BENCH := $(GATING_PORT_BENCH) tests/gating/gating_check_tb.sv
 GATING_EXCEPTIONS := tests/gating/gate_exceptions.txt
 # Release 1.0.1 clocks its SRAMs in every cycle; set this empty to check that RTL
@@ -218,7 +218,7 @@ gating-start-bad: $(SIM_CELLS)
 # 1.2 moves and compares each port's transfers, and every output up to the first cycle that
 # release 1.2 may move.
 GATING_RELEASE_COMMIT ?= 9d51895
-GATING_LOCKSTEP_ARGS = --top lockstep_tb --bench build/bench/tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv \
+GATING_LOCKSTEP_ARGS = --top lockstep_tb --bench tb/journal_model.sv tb/bench_traffic.sv tests/gating/lockstep_tb.sv \
   --tag LOCKSTEP --reference-prefix r101_ --timeout 120
 GATING_LOCKSTEP = $(GATING_RUN) $(GATING_LOCKSTEP_ARGS) --reference $(GATING_RELEASE_COMMIT)
 GATING_LOCKSTEP_SHOW := '^(reference RTL|mismatch|[0-9]+ commands|epochs applied|release 1.2 condition|first condition)'

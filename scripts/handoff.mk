@@ -86,7 +86,7 @@ $(HANDOFF_WORK)/lef.result: $(VIEWS_DIR)/$(TOP).lef $(BUILD)/final.def scripts/h
 
 # Power and IR checks of sign-off, run here only where no run exists. The IR drop is judged by
 # sign-off and its open items, so a drop over the limit does not stop the hand-off.
-$(HANDOFF_SIGNOFF)/report.json: | $(BUILD)/final.def $(BUILD)/final.gds $(BENCH_PATCHED)
+$(HANDOFF_SIGNOFF)/report.json: | $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG_1G) -j $(SIGNOFF_THREADS) --only power,ir --out $(HANDOFF_SIGNOFF) || test -f $@
 
 $(HANDOFF_WORK)/ir_maps.result: $(HANDOFF_SIGNOFF)/report.json $(BUILD)/final.def scripts/ir_maps.py

@@ -4,7 +4,7 @@
 RELEASE12_BUILD ?= build/release12
 RELEASE12_RTL ?= $(RTL_FILES)
 RELEASE12_CASES := tests/release12/cases
-RELEASE12_PORT_BENCH := build/bench/tb/journal_model.sv tb/bench_traffic.sv tests/release12/release12_tb.sv
+RELEASE12_PORT_BENCH := tb/journal_model.sv tb/bench_traffic.sv tests/release12/release12_tb.sv
 # The probe bound into the release unit gives the state checks and the figures of the walk. The
 # bad cases run without it, so that they are rejected by what the ports show.
 RELEASE12_BENCH := $(RELEASE12_PORT_BENCH) tests/release12/release12_probes.sv

@@ -4,7 +4,7 @@
 RESETS_BUILD ?= build/resets
 RESETS_RTL ?= $(RTL_FILES)
 RESETS_CASES := tests/cases
-RESETS_BENCH := build/bench/tb/journal_model.sv tb/bench_traffic.sv tests/resets/transplant.c tests/resets/resets_tb.sv
+RESETS_BENCH := tb/journal_model.sv tb/bench_traffic.sv tests/resets/transplant.c tests/resets/resets_tb.sv
 RESETS_THREADS ?= 1
 RESETS_RUN = $(CHECK_SIM_ENV) SIM_THREADS=$(RESETS_THREADS) python3 tests/gating/gating_run.py --top resets_tb \
   --sources $(RESETS_RTL) --models $(SIM_MODELS) --bench $(RESETS_BENCH) --tag BENCH --timeout 120

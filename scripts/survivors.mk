@@ -3,7 +3,7 @@
 SURVIVORS_BUILD ?= build/survivors
 SURVIVORS_RTL ?= $(RTL_FILES)
 SURVIVORS_CASES := tests/cases
-SURVIVORS_BENCH := build/bench/tb/journal_model.sv tb/bench_traffic.sv tests/survivors/survivors_tb.sv
+SURVIVORS_BENCH := tb/journal_model.sv tb/bench_traffic.sv tests/survivors/survivors_tb.sv
 SURVIVORS_THREADS ?= 1
 SURVIVORS_RUN = $(CHECK_SIM_ENV) SIM_THREADS=$(SURVIVORS_THREADS) python3 tests/gating/gating_run.py --top survivors_tb \
   --sources $(SURVIVORS_RTL) --models $(SIM_MODELS) --bench $(SURVIVORS_BENCH) --tag BENCH --timeout 120

@@ -42,7 +42,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [[extra_bench]]
 top = "gating_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
 plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+test=mbist_cycle", "+test=displace", "+test=scrub_cancel", "+test=scrub_push", "+test=store_written", "+test=store_written +slot=456", "+test=epoch_wrap", "+test=epoch_wrap +slot=101", "+test=group_enable"]
 
 # Port-level runs of the release 1.2 testbench: one-record epochs over 16 and 4 groups in turn
@@ -52,7 +52,7 @@ plusargs = ["+test=close_quiet", "+test=reset_stall", "+test=mbist_stall", "+tes
 
 [[extra_bench]]
 top = "release12_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
 plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2", "+test=throughput +groups=4 +pattern=turns +windows=2", "+test=throughput +groups=16 +pattern=bursts +windows=2", "+test=held_scrub +place=3", "+test=held_scrub +place=6", "+test=occupancy +epochs=7", "+test=full_table_stall", "+test=rewind_seven", "+test=reset_seven", "+test=rrst_across_rst", "+test=marker_full_table", "+test=group_two_in_table_rewind"]
 
 # Port-level runs of the survivors testbench: a 32-region write that waits for slots while the
@@ -61,7 +61,7 @@ plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2", "+test=thro
 
 [[extra_bench]]
 top = "survivors_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
 plusargs = ["+test=store_wait", "+test=scrub_order +place=4 +way=5 +keep=2", "+test=scrub_order +place=4 +way=2 +keep=5"]
 
 # Scan

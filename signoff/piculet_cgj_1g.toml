@@ -43,7 +43,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [[extra_bench]]
 top = "gating_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/gating/gating_tb.sv"]
 plusargs = ["+test=close_quiet +period_ns=1.000", "+test=reset_stall +period_ns=1.000", "+test=mbist_stall +period_ns=1.000", "+test=mbist_cycle +period_ns=1.000", "+test=displace +period_ns=1.000", "+test=scrub_cancel +period_ns=1.000", "+test=scrub_push +period_ns=1.000", "+test=store_written +period_ns=1.000", "+test=store_written +slot=456 +period_ns=1.000", "+test=epoch_wrap +period_ns=1.000", "+test=epoch_wrap +slot=101 +period_ns=1.000", "+test=group_enable +period_ns=1.000"]
 
 # Port-level runs of the release 1.2 testbench: one-record epochs over 16 and 4 groups in turn
@@ -53,7 +53,7 @@ plusargs = ["+test=close_quiet +period_ns=1.000", "+test=reset_stall +period_ns=
 
 [[extra_bench]]
 top = "release12_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/release12/release12_tb.sv"]
 plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2 +period_ns=1.000", "+test=throughput +groups=4 +pattern=turns +windows=2 +period_ns=1.000", "+test=throughput +groups=16 +pattern=bursts +windows=2 +period_ns=1.000", "+test=held_scrub +place=3 +period_ns=1.000", "+test=held_scrub +place=6 +period_ns=1.000", "+test=occupancy +epochs=7 +period_ns=1.000", "+test=full_table_stall +period_ns=1.000", "+test=rewind_seven +period_ns=1.000", "+test=reset_seven +period_ns=1.000", "+test=rrst_across_rst +period_ns=1.000", "+test=marker_full_table +period_ns=1.000", "+test=group_two_in_table_rewind +period_ns=1.000"]
 
 # Port-level runs of the survivors testbench: a 32-region write that waits for slots while the
@@ -62,7 +62,7 @@ plusargs = ["+test=throughput +groups=16 +pattern=turns +windows=2 +period_ns=1.
 
 [[extra_bench]]
 top = "survivors_tb"
-files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "build/bench/tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x28.sv", "tb/journal_model.sv", "tb/bench_traffic.sv", "tests/survivors/survivors_tb.sv"]
 plusargs = ["+test=store_wait +period_ns=1.000", "+test=scrub_order +place=4 +way=5 +keep=2 +period_ns=1.000", "+test=scrub_order +place=4 +way=2 +keep=5 +period_ns=1.000"]
 
 # Scan

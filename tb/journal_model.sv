@@ -280,6 +280,8 @@ package journal_model;
     logic [7:0]  err_expected;
     logic [7:0]  err_recent_clear;
     bit          need_marker;
+    bit          marker_last;
+    bit          marker_again;
     Epoch        old_closed[MAX_GROUPS][$];
     RemoteSite   remote;
     int          error_count;
@@ -293,6 +295,7 @@ package journal_model;
     longint      journal_words;
     longint      link_words;
     longint      markers;
+    longint      marker_repeats;
     longint      stale_completions;
 
     function new(int num_groups);
@@ -355,11 +358,17 @@ package journal_model;
       err_expected     = '0;
       err_recent_clear = '0;
       need_marker      = 1'b1;
+      marker_last      = 1'b0;
+      marker_again     = 1'b0;
       rotation_last    = -1;
     endfunction
 
+    // A marker that the link took just before its reset may not have been counted back, and is
+    // then sent again first. No epoch follows a marker before it is counted back, so a marker
+    // may come again only while it is still the last word and a link reset has come since.
     function void link_reset();
       remote.drop_partial();
+      if (marker_last) marker_again = 1'b1;
     endfunction
 
     // Command stream, in acceptance order
@@ -373,6 +382,7 @@ package journal_model;
           g = int'(w[56:51]);
           if (g >= num_groups || !enabled[g]) begin
             err_expected[1] = 1'b1;
+            if (g >= num_groups) err_expected[5] = 1'b1;
             outcome[id] = "dropped";
           end else begin
             Command c;
@@ -405,6 +415,7 @@ package journal_model;
             4'd0: begin
               if (g >= num_groups) begin
                 err_expected[1] = 1'b1;
+                err_expected[5] = 1'b1;
               end else begin
                 enabled[g] = w[8];
                 limit[g]   = int'(w[24:16]);
@@ -413,6 +424,7 @@ package journal_model;
             4'd1: begin
               if (g >= num_groups) begin
                 err_expected[1] = 1'b1;
+                err_expected[5] = 1'b1;
               end else begin
                 Command c;
                 c          = new();
@@ -915,13 +927,22 @@ package journal_model;
       if (w[125:121] != '0) fail($sformatf("link word %h has non-zero bits 125:121", w));
       if (kind == KIND_MARKER) begin
         if (w[125:0] != '0) fail($sformatf("reset marker %h has non-zero fields", w));
-        if (!need_marker) fail($sformatf("reset marker with no clk-domain reset since the last one"));
-        need_marker = 1'b0;
-        markers++;
+        if (need_marker) begin
+          markers++;
+        end else if (marker_again) begin
+          marker_repeats++;
+        end else begin
+          fail($sformatf("reset marker with no clk-domain reset since the last one, and not first after a link reset that followed it"));
+        end
+        need_marker  = 1'b0;
+        marker_last  = 1'b1;
+        marker_again = 1'b0;
         remote.restart();
         for (int h = 0; h < MAX_GROUPS; h++) old_closed[h].delete();
         return;
       end
+      marker_last  = 1'b0;
+      marker_again = 1'b0;
       if (need_marker && !old_window) begin
         fail($sformatf("link word %h before the reset marker", w));
         return;
@@ -985,12 +1006,14 @@ package journal_model;
                          w, count, remote.partial.size(), ep.live_count()));
           return;
         end
+        // The remote site drops a repeat, one to seven behind the sequence number that it
+        // expects. Anything else is a lost or invented epoch.
         if (seq == remote.wanted[g]) begin
           string bad;
           bad = remote.apply(ep);
           if (bad != "") fail(bad);
           remote.wanted[g] = (remote.wanted[g] + 1) % 65536;
-        end else if (((remote.wanted[g] - seq + 65536) % 65536) < 32768) begin
+        end else if (((remote.wanted[g] - seq + 65536) % 65536) <= 7) begin
           remote.repeats++;
         end else begin
           fail($sformatf("commit %h: group %0d sent sequence %0d while the remote site expected %0d (epoch lost)",

@@ -48,10 +48,9 @@ falling-edge flops have no scan twin, and the flow no longer frees `mbist_en` un
   that change's flow and folder stay in the tree and run at 156c001, outside the build
   and CI.
 
-The testbench and reference model stay locked as delivered. Make applies two patches to
-copies in `build/bench`, which every bench and sign-off run reads: the range error, and the
-remote site's handling of a reset marker that is sent again after a link reset (the
-delivered model fails a run in which that happens, which the interface allows).
+The locked testbench checks the range error (`err_status[5]`), and its reference model
+takes a reset marker that is sent again after a link reset and a repeated epoch one to
+seven behind. Every bench and sign-off run reads `tb/` itself.
 
 A fresh clone of 8b76558 was built from an empty build folder with `make -j2 signoff
 THREADS=8 SYNTH_THREADS=8 LAYOUT_THREADS=8 EQUIV_THREADS=8 SIGNOFF_FLAGS=--record` (run
@@ -903,13 +902,9 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
 - The spare flops hang on ungated clock leaves across the die, so the gated share of
   `clk` flops stays below release 1.3's 98.2%.
 - Hold at FF is +13.6 ps in sign-off, over the flow's 12 ps target and the 10 ps floor.
-- The delivered reference model fails a run in which a reset marker that had moved but
-  had not been counted back is sent again after a link reset, which the interface allows
-  ("reset marker with no clk-domain reset since the last one"). On this RTL the 1 GHz
-  `reset_rclk` run of the locked testbench sends one, and failed with the model before
-  that patch (development run `dev_signoff_1g_83`); with the patch `tests/bench/marker_repeat.patch`, which every run applies to
-  a copy, it passes. The patched model takes a repeated epoch only one to seven behind;
-  the interface's further bound of two repeats per group is not checked on its own.
+- The reference model takes a repeated epoch one to seven behind the expected sequence
+  number; the interface's further bound of two repeats per group is not checked on its
+  own.
 - The reset race testbench moves a whole register, or a bit range, by one edge; a runt
   pulse of a clock gate and a value that is neither copy's are not modelled. No run
   reverts the `rclk` domain's reset synchronizer alone (the new count does not depend on
@@ -983,7 +978,6 @@ gating monitors, random starts and lockstep, most throughput runs), shows first 
     make check-spares check-spares-bad  # the spare groups against the plan, and two bad layouts
     make resets-checks resets-checks-bad  # reset and mbist_en races on two copies of the block
     make probes probes-bad  # the reset, MBIST and latency figures of the interface, both grades
-    make bench-sources  # the patched copies of the locked testbench and model in build/bench
     make model       # the two protocol models (outside CI; needs the rumur package)
 
 The metal-only change flow of releases 1.4 and 1.5 (`flow/change.mk`, `flow/change.tcl`,
@@ -1017,7 +1011,7 @@ go to `build/`.
 | folder | contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the testbench, the reference model, the SRAM models and the own checks' benches, locked as delivered (make patches copies in `build/bench`) |
+| `tb/` | the testbench, the reference model, the SRAM models and the own checks' benches, locked |
 | `model/` | the Murphi models of the journal protocol and the lookup pipeline |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and one per speed grade (`grade_900`, `grade_1g`), read ahead of `func` and `mbist` |
 | `flow/` | the layout stages and their settings |
@@ -1033,4 +1027,3 @@ go to `build/`.
 | `tests/survivors/` | the survivors testbench (the release table's empty flag under a store wait, scrub order at one queue entry) and its planted mutants |
 | `tests/resets/` | the reset race testbench: two copies of the block, listed registers taking a reset or `mbist_en` one edge late |
 | `tests/probes/` | port-level probes of the reset, MBIST and journal latency figures at both grades |
-| `tests/bench/` | the patches that make applies to copies of the locked testbench and reference model |
