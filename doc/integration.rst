@@ -642,12 +642,12 @@ against another corner (the SS view against FF flat timing differs by up to
 249 ps).
 
 ``err_status[0]`` stands for the status outputs. Up to release 1.4,
-``err_status[7:5]`` are driven from tie cells and have no timing path. In
+``err_status[7:5]`` are driven from tie cells and have no timing path. From
 release 1.5 ``err_status[5]`` is a register output like bits 0 to 4, with the
-status ports' budget of half a ``clk`` period. Its register is a spare ``clk``
-flop, and its port is driven through a spare inverter or buffer. Its slack
-comes from the sign-off runs of release 1.5's layout, not from the figures
-above.
+status ports' budget of half a ``clk`` period. In release 1.5 its register was
+a spare ``clk`` flop, with its port driven through a spare inverter or buffer,
+and its slack came from the sign-off runs of that layout; in release 1.6 it is
+a register of the RTL.
 
 Port slack and clock arrivals at each grade
 -------------------------------------------
@@ -728,7 +728,8 @@ reset of one domain alone behaves as the interface specification, Resets of
 one domain, describes. In short, ``rrst_n`` alone makes the engine send again
 every epoch and reset marker that had not been counted back, and ``rst_n``
 alone loses the epochs not yet sent and starts the link with a reset marker.
-Two ``rst_n`` pulses less than two ``clk`` cycles apart count as one reset.
+A ``rst_n`` pulse that starts within two ``clk`` cycles of the end of the one
+before continues that reset.
 
 ``err_status[5]`` tells the two causes of ``err_status[1]``
 apart, so the controller can tell a corrupt descriptor from a write that it
@@ -772,20 +773,22 @@ fails on media is answered with a non-zero status. The engine sets
 ``err_status[4]`` and leaves the slot outstanding, so the media path must
 retry the write and then send a good completion for the same slot with the
 same fields. Until it does, that epoch is not released. Other groups go on,
-but if the failing group has to close a third time meanwhile, the engine
-stops taking commands until the epoch can be released. A second completion
+but if the failing group has to close a third time meanwhile, the command
+port stops (interface specification, Journal rules) until the epoch can be
+released. A second completion
 for a slot is dropped and sets ``err_status[3]``.
 
 After a reset of the ``clk`` domain alone, completions of words sent before
 it carry the old generation and are dropped with ``err_status[2]``. That is
 expected, and the controller clears the flag once they have drained. The
 generation has 4 bits, advances by one at each such reset and returns to 0
-at a reset of both domains. A ``rst_n`` reset counts as one when ``rrst_n``
-is low as ``rst_n`` falls, and can count as one when ``rst_n`` falls less than
-5 ns after ``rrst_n`` rises (interface specification, Resets of one domain).
-The media path must therefore hold no completion across a reset of both
-domains, across a ``rst_n`` reset that starts within 5 ns of the end of an
-``rrst_n`` reset, nor across fifteen resets of the ``clk`` domain alone,
+at a reset of both domains. A ``rst_n`` reset counts as one when the two
+resets overlap, in either order, and can count as one when either pin falls
+less than 5 ns after the other rises (interface specification, Resets of one
+domain). The media path must therefore hold no completion across a ``rst_n``
+reset that overlaps an ``rrst_n`` reset, that starts less than 5 ns after one
+ends or that ends less than 5 ns before one starts, nor across fifteen resets
+of the ``clk`` domain alone,
 because such a completion could match the current generation again and be
 counted against the wrong write.
 
@@ -888,23 +891,25 @@ low.
      - clock
      - flops each
      - flops in all
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0
      - ``clk``
-     - 909
-     - 9,090
-   * - 2, 5, 8, 11, 14
+     - 905
+     - 905
+   * - 1 to 14
      - ``clk``
-     - 910
-     - 4,550
+     - 906
+     - 12,684
    * - 15
      - ``rclk``
-     - 176
-     - 176
+     - 179
+     - 179
 
-The chains hold 13,816 flops, 102 of them spare flops, as stitched at placement
-in the release 1.4 build (``full_signoff_66``). A load takes 910 shift cycles,
-9.1 us at 100 MHz. The two flops of each
-reset synchronizer are on no chain. The kit's scan flops have an inverted
+The chains hold 13,768 flops, 102 of them spare flops (84 ``clk``, 18
+``rclk``), as stitched at placement in the release 1.6 build
+(``full_signoff_87``). A load takes 906 shift cycles, 9.06 us at 100 MHz.
+Five flops are on no chain: the two flops of each reset chain, which the reset
+pins clear asynchronously, and the link's falling-edge sample of the port
+gate (``u_link.port_open_q``). The kit's scan flops have an inverted
 output only, and each flop takes its scan input from the inverted output of
 the one before, so the pattern generator must take each flop's polarity from
 the netlist. The chain file of the hand-off lists each chain's flops from
@@ -927,63 +932,63 @@ Instance names are ``spare_xXXX_yYYY_KIND_N``, with the group's centre in um.
 The picture at the head of the README marks the groups in green.
 
 The table gives each group's lower-left corner, its cells and flops (``clk``,
-plus ``rclk`` where there are two figures), the chains of its flops and the spares
-that release 1.5's change ``range_error`` took (13 in five groups). It is written by
-``scripts/spare_map.py --changes eco/range_error`` from the release 1.5 layout's DEF
-and the chain file.
+plus ``rclk`` where there are two figures) and the chains of its flops. It is
+written by ``scripts/spare_map.py`` from the release 1.6 layout's DEF and chain
+file. No spare is taken in release 1.6.
 
-===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
-group            x (um)  y (um)  cells  flops  clocks     scan chains  taken
-===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
-spare_x014_y014  11.6    13.2    20     2      clk        0            none
-spare_x039_y014  36.6    13.2    20     2      clk        2            none
-spare_x064_y014  61.6    13.2    20     2      clk        3            none
-spare_x089_y014  86.6    13.2    20     2      clk        5            none
-spare_x114_y014  111.6   13.2    20     2      clk        7            none
-spare_x139_y014  136.6   13.2    20     2      clk        8, 9         none
-spare_x164_y014  161.6   13.2    20     2      clk        11           none
-spare_x189_y014  186.6   13.2    22     2 + 2  clk, rclk  13, 15       none
-spare_x212_y014  210.3   13.2    22     2 + 2  clk, rclk  14, 15       none
-spare_x014_y039  11.6    38.3    20     2      clk        0            none
-spare_x039_y039  36.6    38.3    20     2      clk        2            buf_0 (range_error), buf_1 (range_error)
-spare_x064_y039  61.6    38.3    20     2      clk        3            none
-spare_x089_y039  86.6    38.3    20     2      clk        5            none
-spare_x114_y039  111.6   38.3    20     2      clk        7            buf_0 (range_error), buf_1 (range_error)
-spare_x139_y039  136.6   38.3    20     2      clk        8, 9         none
-spare_x164_y039  161.6   38.3    20     2      clk        11           none
-spare_x189_y039  186.6   38.1    22     2 + 2  clk, rclk  13, 15       none
-spare_x212_y039  210.3   38.1    22     2 + 2  clk, rclk  14, 15       none
-spare_x008_y047  5.8     47.2    20     2      clk        0            none
-spare_x043_y047  41.4    47.2    20     2      clk        2            none
-spare_x167_y047  164.8   47.2    20     2      clk        11           none
-spare_x209_y047  207.1   47.0    22     2 + 2  clk, rclk  14, 15       none
-spare_x028_y064  25.8    63.2    20     2      clk        1            and2_0 (range_error), nor2_0 (range_error), oai21_0 (range_error)
-spare_x068_y064  66.0    63.2    20     2      clk        3, 4         none
-spare_x108_y064  106.2   63.2    20     2      clk        7            none
-spare_x148_y064  146.3   63.2    20     2      clk        10           none
-spare_x189_y064  186.6   63.2    22     2 + 2  clk, rclk  13, 15       none
-spare_x028_y089  25.8    88.3    20     2      clk        1            none
-spare_x068_y089  66.0    88.3    20     2      clk        3, 4         none
-spare_x108_y089  106.2   88.3    20     2      clk        7            buf_0 (range_error), buf_1 (range_error)
-spare_x148_y089  146.3   88.3    20     2      clk        10           none
-spare_x189_y089  186.6   88.3    22     2 + 2  clk, rclk  13, 15       none
-spare_x028_y114  25.8    113.4   20     2      clk        1            none
-spare_x068_y114  66.0    113.4   20     2      clk        3, 4         none
-spare_x108_y114  106.2   113.4   20     2      clk        7            none
-spare_x148_y114  146.3   113.4   20     2      clk        10           none
-spare_x189_y114  186.6   113.1   22     2 + 2  clk, rclk  13, 15       none
-spare_x028_y139  25.8    138.2   20     2      clk        1            none
-spare_x068_y139  66.0    138.2   20     2      clk        3, 4         none
-spare_x108_y139  106.2   138.2   20     2      clk        7            and2_0 (range_error), dff_0 (range_error), inv_0 (range_error), oai21_0 (range_error)
-spare_x148_y139  146.3   138.2   20     2      clk        10           none
-spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15       none
-===============  ======  ======  =====  =====  =========  ===========  =====================================================================================
+===============  ======  ======  =====  =====  =========  ===========
+group            x (um)  y (um)  cells  flops  clocks     scan chains
+===============  ======  ======  =====  =====  =========  ===========
+spare_x014_y014  11.6    13.2    20     2      clk        0
+spare_x039_y014  36.6    13.2    20     2      clk        2
+spare_x064_y014  61.6    13.2    20     2      clk        3
+spare_x089_y014  86.6    13.2    20     2      clk        5
+spare_x114_y014  111.6   13.2    20     2      clk        7
+spare_x139_y014  136.6   13.2    20     2      clk        8, 9
+spare_x164_y014  161.6   13.2    20     2      clk        11
+spare_x189_y014  186.6   13.2    22     2 + 2  clk, rclk  13, 15
+spare_x212_y014  210.3   13.2    22     2 + 2  clk, rclk  14, 15
+spare_x014_y039  11.6    38.3    20     2      clk        0
+spare_x039_y039  36.6    38.3    20     2      clk        2
+spare_x064_y039  61.6    38.3    20     2      clk        3
+spare_x089_y039  86.6    38.3    20     2      clk        5
+spare_x114_y039  111.6   38.3    20     2      clk        7
+spare_x139_y039  136.6   38.3    20     2      clk        8, 9
+spare_x164_y039  161.6   38.3    20     2      clk        11
+spare_x189_y039  186.6   38.1    22     2 + 2  clk, rclk  13, 15
+spare_x212_y039  210.3   38.1    22     2 + 2  clk, rclk  14, 15
+spare_x008_y047  5.8     47.2    20     2      clk        0
+spare_x043_y047  41.4    47.2    20     2      clk        2
+spare_x167_y047  164.8   47.2    20     2      clk        11
+spare_x209_y047  207.1   47.0    22     2 + 2  clk, rclk  14, 15
+spare_x028_y064  25.8    63.2    20     2      clk        1
+spare_x068_y064  66.0    63.2    20     2      clk        3
+spare_x108_y064  106.2   63.2    20     2      clk        7
+spare_x148_y064  146.3   63.2    20     2      clk        9, 10
+spare_x189_y064  186.6   63.2    22     2 + 2  clk, rclk  13, 15
+spare_x028_y089  25.8    88.3    20     2      clk        1
+spare_x068_y089  66.0    88.3    20     2      clk        3
+spare_x108_y089  106.2   88.3    20     2      clk        7
+spare_x148_y089  146.3   88.3    20     2      clk        9, 10
+spare_x189_y089  186.6   88.3    22     2 + 2  clk, rclk  13, 15
+spare_x028_y114  25.8    113.4   20     2      clk        1
+spare_x068_y114  66.0    113.4   20     2      clk        3
+spare_x108_y114  106.2   113.4   20     2      clk        7
+spare_x148_y114  146.3   113.4   20     2      clk        9, 10
+spare_x189_y114  186.6   113.1   22     2 + 2  clk, rclk  13, 15
+spare_x028_y139  25.8    138.2   20     2      clk        1
+spare_x068_y139  66.0    138.2   20     2      clk        3, 4
+spare_x108_y139  106.2   138.2   20     2      clk        7
+spare_x148_y139  146.3   138.2   20     2      clk        9, 10
+spare_x189_y139  186.6   138.2   22     2 + 2  clk, rclk  13, 15
+===============  ======  ======  =====  =====  =========  ===========
 
-A change to the block after release is made in metal alone on these cells, by
-the ECO stage described in the README. The chip team receives the changed GDS,
-netlist, routed database and views, and the same base layers. Release 1.5
-(``err_status[5]``, change ``eco/range_error``) is the first such change, and
-the spare map of its hand-off marks the spares that it took.
+A change to the block after release is made in metal alone on these cells.
+The chip team receives the changed GDS, netlist, routed database and views,
+and the same base layers. Release 1.5 made ``err_status[5]`` so on release
+1.4's layout; release 1.6 has it in the RTL, and its layout has no base
+fingerprint for the metal-only change flow yet (README, Known misses and
+weaknesses).
 
 Hand-off views
 --------------

@@ -421,8 +421,9 @@ back. These are its closing and pending epochs and its sent epochs whose
 closing slot has been freed. At most eight groups may hold two at a time. A
 sent epoch whose commit is counted back in the same cycle as its closing free
 is not held. A close that would break either bound waits, and so does a close
-into the pending queue while the queue is full. The engine stops taking
-commands until the release frees room, and ``cmd_ready`` is low. The bound
+into the pending queue while the queue is full. The command port can still
+take up to two commands behind the one that waits, and then stops taking
+commands, with ``cmd_ready`` low, until the release frees room. The bound
 keeps each closed epoch of a group on a 2-bit epoch value of its own, apart
 from the open one, and the second bound matches the queue's eight places. The
 top-level testbench's reference model fails a run on a journal word taken
@@ -705,13 +706,13 @@ waits, commands and journal words go on as usual and epochs are picked, but
 no epoch is sent.
 
 A reset of the ``clk`` domain is a reset of both domains, and returns the
-generation to 0, when ``rrst_n`` is low as ``rst_n`` falls. It can also be one
-when ``rst_n`` falls less than 5 ns after ``rrst_n`` rises, because the ``clk``
-side sees the ``rclk`` domain's reset end through a synchronizer. In
-simulation it never was from 2.4 ns on at either grade, and the rest covers
-clock phase and the settling of the synchronizers. From 5 ns on it is a reset of the ``clk``
-domain alone. The media path must hold no completion across a reset of both
-domains, nor across fifteen resets of the ``clk`` domain alone.
+generation to 0, when the two pins overlap, in either order. It can also be one
+when either pin falls less than 5 ns after the other rises, because each
+domain's logic leaves reset some edges after its pin rises and the ``clk``
+side sees the ``rclk`` domain's reset through a synchronizer. Otherwise it is
+a reset of the ``clk`` domain alone. The media path must hold no completion
+across a reset of both domains, nor across fifteen resets of the ``clk``
+domain alone.
 
 Memory BIST
 -----------

@@ -64,7 +64,7 @@ def main():
     for name in sorted(groups, key=lambda n: (int(GROUP.match(n + "_x").group(3)), int(GROUP.match(n + "_x").group(2)))):
         group = groups[name]
         chains = sorted({chain_of.get(f"{name}_{kind}_{index}", "none") for kind in ("dff", "rdff")
-                         for index in range(group[kind])}, key=lambda c: (c == "none", c))
+                         for index in range(group[kind])}, key=lambda c: (c == "none", int(c) if c.isdigit() else 0))
         clocks = "clk, rclk" if group["rdff"] else "clk"
         rows.append((name, "%.1f" % min(group["x"]), "%.1f" % min(group["y"]), str(group["cells"]),
                      "%d + %d" % (group["dff"], group["rdff"]) if group["rdff"] else str(group["dff"]),

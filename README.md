@@ -113,7 +113,7 @@ cycle more.
 | --- | --- |
 | reset and `mbist_en` races on two copies of the block (`make resets-checks`) | 26 runs pass; 18 planted cases of the earlier RTL rejected (`resets_84`). On the earlier RTL: generation stuck at 6 or stepped to 8, a stale or torn link word, epoch 4 lost after a commit counted that never moved, a good macro failing BIST |
 | lockstep against release 1.0.1, every output in every cycle | seeds 1, 2, 3 and 10 and transfer seeds 1 to 3 pass, with the cycles that the reset change moves named in [the gating testbench's notes](tests/gating/README.rst) |
-| interface figures at both grades (`make probes`) | two `rst_n` pulses 2 cycles apart are one reset, 3 apart are two; a `rst_n` within 2.3 ns of `rrst_n`'s rise can be a reset of both domains, never from 2.4 ns; flags read 0 from the edge after `rst_n` falls; BIST 2,564 cycles; two link words move after the BIST's sampling edge and up to 7 `rclk` edges after `rst_n` falls; journal latency 5 to 6 (`probes_85`) |
+| interface figures at both grades (`make probes`) | two `rst_n` pulses 2 cycles apart are one reset, 3 apart are two; over the probe's 32 clock phases a `rst_n` falling up to 2.3 ns after `rrst_n` rose was a reset of both domains, from 2.4 ns none was; `err_status` forced low from the fall of `rst_n`, reading 0 at the first edge after it at every phase; BIST 2,564 cycles; two link words move after the BIST's sampling edge and up to 7 `rclk` edges after `rst_n` falls; journal latency 5 to 6 (`probes_85`) |
 | one-record epochs, four groups in turn at 1 GHz | 288 windows over seeds 1 to 9: mean 265.2 (release 1.5 RTL 266.6), the 8-in-32-cycle lock in 5 windows (3), lowest 249 (250) (`throughput_86`) |
 | one-record epochs in bursts, sustained | 100 at 900 MHz and 97 at 1 GHz over 2 to 48 groups (release 1.5 RTL: 98 at 900 MHz) (`throughput_86`) |
 | mutants, default draw, 30 and 20 | 29 and 20 at both grades; 26 and 19 on the own bench alone in the release runs |
@@ -126,8 +126,8 @@ cycle more.
 - `mbist_en` is timed against its budget in the functional mode and has arcs in the views
   (`full_signoff_87`, `full_signoff_1g_87`; the Liberty views' arcs in `handoff_90`).
 - The interface specification states when each domain's logic enters and leaves reset, the
-  counting rule, the repeated marker, merged `rst_n` pulses, the window in which a `rst_n`
-  after `rrst_n` counts as a reset of both domains, the link's words after `rst_n` and after
+  counting rule, the repeated marker, merged `rst_n` pulses, when a reset of the `clk`
+  domain is one of both domains, the link's words after `rst_n` and after
   the BIST's start, the BIST's outputs, the first round-robin close after a reset, a release
   under way, the edges that the journal latency counts, ignored configuration bits, the
   `lba` range, and the one-record rates measured on this RTL with the sustained bursts
@@ -842,9 +842,6 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   not happen at the port, and the reset then discards it, and the release can write a word
   of an epoch that it was sending into the link, which may still go out. The probes show
   at most seven `rclk` edges with words after `rst_n` falls; the interface allows eight.
-  A probe also saw two writes taken after a close that waited for room, against the
-  interface's sentence that the engine stops taking commands until the release frees
-  room; the writes behind that close were already past the command port's check.
 - Some gated banks open on a wider condition than their load, to keep late signals
   off the gates' enables, and keep their own load mux: the scoreboard, store, list
   heads, journal, release and tagger banks of release 1.1, and in release 1.2 the
@@ -856,14 +853,6 @@ the RTL changes after it are in the [design review table](doc/design_review.rst)
   elsewhere is caught only where another run happens to reach it.
 - The `+test=scrub_push` gating run rests on the release walk's timing: a scrub push
   meets a write-back only when the walk's read is not held by a record write.
-- The sampled DRC deck checked 247 of the die's 330 windows on the release 1.4 GDS, in
-  the whole runs, the release runs and 14 seeded draws (`drc_sample_70`), each passing.
-  The other 83 were never drawn: 25 over 90% on macros, 49 partly on macros and 9 on
-  logic only, each listed by position in [the windows](runs/drc_sample_70.txt). The aim
-  of drawing every window was not reached. The draws do not pick windows evenly (the
-  last seeds added 2 to 6 new windows each, and windows over macros were drawn least),
-  and a draw took 22 to 31 minutes under the load of the release and trial runs. Every
-  window that the trial's rerouted nets cross was drawn on the trial's own GDS.
 - Utilization is 65.0% routed in the outline of release 1.0. The floorplan
   check holds the core to the outline fixed at RTL freeze and the floorplan utilization
   to at least the freeze's 56%, with no upper bound: the outline is fixed, and
