@@ -72,3 +72,27 @@ Other runs on the build:
 - ``drc_sample_92``: seeded DRC draws 1 to 9 on the release GDS each passed; with the whole
   and release runs they checked 227 of the 330 windows (103 never drawn, listed in
   ``drc_sample_92.txt``).
+
+The locked testbench read in place
+----------------------------------
+
+The lock's ``tb/journal_model.sv`` and ``tb/tb_piculet_cgj.sv`` hold the range error and
+the handling of a reset marker sent again after a link reset. They are identical to the
+copies that the two patches had made (``diff`` of the patched copies against the lock's
+files is empty), so commit 0a4b0ec copied them into ``tb/``, pointed every bench, own
+check and sign-off configuration at ``tb/`` and removed the patches. The same release
+build was signed off again from a clone of 0a4b0ec:
+
+================  =======  ==============  =========================  ==========  =========
+run               checks   record          own bench, default draw    setup (SS)  power
+================  =======  ==============  =========================  ==========  =========
+tb_full_94        29 PASS  21 of 21 items  26 of 30 and 19 of 20      +0.1635 ns  50.32 mW
+tb_full_1g_94     29 PASS  21 of 21 items  26 of 30 and 19 of 20      +0.0536 ns  55.70 mW
+================  =======  ==============  =========================  ==========  =========
+
+Both are run ``tb_signoff_94`` (``tb_signoff_94_report.txt``); bench 16 of 16 at each
+grade, hold +0.0136 ns, every figure equal to ``full_signoff_87`` and
+``full_signoff_1g_87``. The own checks of ``make signoff`` on the same build and clone
+(``tb_checks_96``) passed with every bad case rejected, at the figures above. A clean
+clone of 0a4b0ec ran ``.ci/run`` with an empty HOME and exited 0 in 15.5 minutes
+(``ci_clone_95``).

@@ -88,7 +88,7 @@ release_1_5_1g,2026-12-25,17d001e on the release_build_78 layout,signoff --relea
 handoff_80,2026-12-25,2cd9163 (release build),make handoff-change,,,,,,,22 files from the change's layout; Liberty arc of err_status[5] from clk; views within 0.36 ps of flat timing
 ci_clone_81,2026-12-25,17d001e (clean clone; empty HOME),.ci/run (make ci),,,,,,,exit 0 in 22.1 min beside a release run and the power split; ci-bench and ci-change-bench pass
 drc_sample_82,2026-12-25,2cd9163 (GDS of range_error_signoff_78),signoff (drc --seed 15 to 20 on the change),,,,,0,,six more seeded draws each pass; with the whole runs the release runs and seeds 14 3 10 4 7 5: 238 of 330 windows checked; 92 never drawn (29 over 90% on macros; 53 partly on macros; 10 on logic only); see drc_sample_82.txt
-range_error_dev_1g,2026-12-25,7a6f734 (release 1.4 build; before the test patch),signoff (change; 1 GHz),0.1135,0,0.0111,,0,11213,SIGNOFF FAIL as expected of the unpatched bench (bench coverage mutants gatesim on the errors run: err_status 00100010) and goals cells_removed 1 (the tie cell left with no connection); the other 24 checks pass, equiv rtl frozen structure among them
+range_error_dev_1g,2026-12-25,7a6f734 (release 1.4 build; before the test patch),signoff (change; 1 GHz),0.1135,0,0.0111,,0,11213,"SIGNOFF FAIL as expected of the unpatched bench (bench coverage mutants gatesim on the errors run: err_status 00100010) and goals cells_removed 1 (the tie cell left with no connection); the other 24 checks pass, equiv rtl frozen structure among them"
 resets_84,2026-12-25,b111b17,make resets-checks resets-checks-bad,,,,,,,26 race runs on two copies pass; 18 planted cases of the earlier RTL rejected; on the earlier RTL generation stuck or stepped twice; stale or torn link word; epoch lost; good macro failing BIST; see reset_mend_84.rst
 probes_85,2026-12-25,b111b17,make probes probes-bad,,,,,,,16 probes at both grades pass; two rst_n pulses merge within 2 clk cycles and stay apart from 3; a rst_n up to 2.3 ns after rrst_n rises can reset both domains; flags 0 from the edge after rst_n falls; BIST 2564 cycles; link words up to rclk edge 7 after rst_n; latency 5 to 6
 throughput_86,2026-12-25,b111b17 and release 1.5 RTL,release 1.2 testbench throughput,,,,,,,four groups in turn at 1 GHz over 288 windows: mean 265.2 and lowest 249 (release 1.5 RTL 266.6 and 250); 900 MHz 274; bursts sustained (settle 6000) 100 at 900 MHz and 97 at 1 GHz (release 1.5 RTL 98); a three-edge count gave 237 at 900 MHz
@@ -102,3 +102,6 @@ release_1_6,2026-12-25,c725f7f on the release_build_87 layout,signoff --release 
 release_1_6_1g,2026-12-25,c725f7f on the release_build_87 layout,signoff --release (1 GHz),0.0536,0,0.0136,,0,11141,SIGNOFF PASS 29 checks; record 21 of 21; own bench 26 of 30 and 19 of 20
 dev_signoff_1g_83,2026-12-25,b111b17 (development build),signoff (1 GHz; stopped by hand),,,,,,,bench 15 of 16 with the model before tests/bench/marker_repeat.patch: reset_rclk failed on a reset marker sent again after a link reset; crossings lvs equiv slack and electrical passed; stopped once the release build began
 drc_sample_92,2026-12-25,c725f7f (release GDS of release_build_87),signoff (drc --seed 1 to 9),,,,,0,,nine seeded draws each pass; with the whole and release runs 227 of 330 windows checked; see drc_sample_92.txt
+tb_signoff_94,2026-12-25,0a4b0ec on the release_build_87 layout,signoff (900 MHz and 1 GHz; testbench read from tb/),0.1635,0,0.0136,,0,11141,SIGNOFF PASS 29 checks at each grade with record 21 of 21; 1 GHz setup +0.0536 ns; 50.32 and 55.70 mW; bench 16 of 16; own bench 26 of 30 and 19 of 20; figures equal to full_signoff_87 and full_signoff_1g_87; see tb_signoff_94_report.txt
+ci_clone_95,2026-12-25,0a4b0ec,.ci/run (clean clone; empty HOME),,,,,,,exit 0 in 15.5 min beside the 900 MHz run of tb_signoff_94
+tb_checks_96,2026-12-25,0a4b0ec on the release_build_87 layout,make -j1 -k checks ... resets-checks-bad (own checks of make signoff),,,,,,,every target and bad case passed with the testbench read from tb/; scan 16 chains 13768 flops; MBIST 2564 cycles; skew 33.3/27.2/25.7 ps; power 45.5/43.1/11.7 and 50.4/47.6/11.7 mW; four groups in turn 274 and 265

@@ -65,8 +65,12 @@ gives every check's line. The sign-off command's release runs on that build, at 
 (the commit that holds the recorded rows), gave SIGNOFF PASS with 29 checks and the record
 check's 21 items all passing: `release_1_6` at 900 MHz and `release_1_6_1g` at 1 GHz, see
 [the release record](runs/release_1_6.rst). On the own bench alone, as the release binds,
-the default draw caught 26 of 30 and 19 of 20. `signoff lock` passes, and the locked
-testbench is unchanged.
+the default draw caught 26 of 30 and 19 of 20. `signoff lock` passes. With the lock's
+testbench read from `tb/` in place of the patched copies (identical in content, 0a4b0ec),
+the same build gave SIGNOFF PASS with 29 checks and record 21 of 21 at both grades, at the
+same figures (`tb_signoff_94`, [the excerpt](runs/tb_signoff_94_report.txt)), the own
+checks passed (`tb_checks_96`), and CI on a clean clone exited 0 in 15.5 minutes
+(`ci_clone_95`).
 
 | figure | target | 900 MHz, release 1.5 | 900 MHz, release 1.6 | 1 GHz, release 1.5 | 1 GHz, release 1.6 |
 | --- | --- | --- | --- | --- | --- |
@@ -924,7 +928,8 @@ survivors testbenches are the sign-off configuration's extra benches, so they st
 in CI inside the coverage and mutant checks. CI also runs the reset race testbench and
 its planted cases (`make resets-checks resets-checks-bad`, under a minute). It took 22.5
 minutes on 8 threads from a clean clone of c725f7f with an empty HOME (`.ci/run`, run
-`ci_clone_89`, exit 0), beside a release run and the own checks of the release build.
+`ci_clone_89`, exit 0), beside a release run and the own checks of the release build,
+and 15.5 minutes from a clean clone of 0a4b0ec beside one sign-off run (`ci_clone_95`).
 
 CI aims at 20 minutes, but by release 1.4 it took 53.8 minutes under load
 (`ci_clone_69`). Timed target by target on an empty build folder (`ci_targets_72`, 29.5
