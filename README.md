@@ -65,10 +65,9 @@ gives every check's line. The sign-off command's release runs on that build, at 
 (the commit that holds the recorded rows), gave SIGNOFF PASS with 29 checks and the record
 check's 21 items all passing: `release_1_6` at 900 MHz and `release_1_6_1g` at 1 GHz, see
 [the release record](runs/release_1_6.rst). On the own bench alone, as the release binds,
-the default draw caught 26 of 30 and 19 of 20. `signoff lock` passes. With the lock's
-testbench read from `tb/` in place of the patched copies (identical in content, 0a4b0ec),
-the same build gave SIGNOFF PASS with 29 checks and record 21 of 21 at both grades, at the
-same figures (`tb_signoff_94`, [the excerpt](runs/tb_signoff_94_report.txt)), the own
+the default draw caught 26 of 30 and 19 of 20. `signoff lock` passes. Read from `tb/`
+at 0a4b0ec, the locked testbench gave on the same build SIGNOFF PASS with 29 checks and
+record 21 of 21 at both grades, at the same figures (`tb_signoff_94`, [the excerpt](runs/tb_signoff_94_report.txt)), the own
 checks passed (`tb_checks_96`), and CI on a clean clone exited 0 in 15.5 minutes
 (`ci_clone_95`).
 
