@@ -105,3 +105,4 @@ drc_sample_92,2026-12-25,c725f7f (release GDS of release_build_87),signoff (drc 
 tb_signoff_94,2026-12-25,0a4b0ec on the release_build_87 layout,signoff (900 MHz and 1 GHz; testbench read from tb/),0.1635,0,0.0136,,0,11141,SIGNOFF PASS 29 checks at each grade with record 21 of 21; 1 GHz setup +0.0536 ns; 50.32 and 55.70 mW; bench 16 of 16; own bench 26 of 30 and 19 of 20; figures equal to full_signoff_87 and full_signoff_1g_87; see tb_signoff_94_report.txt
 ci_clone_95,2026-12-25,0a4b0ec,.ci/run (clean clone; empty HOME),,,,,,,exit 0 in 15.5 min beside the 900 MHz run of tb_signoff_94
 tb_checks_96,2026-12-25,0a4b0ec on the release_build_87 layout,make -j1 -k checks ... resets-checks-bad (own checks of make signoff),,,,,,,every target and bad case passed with the testbench read from tb/; scan 16 chains 13768 flops; MBIST 2564 cycles; skew 33.3/27.2/25.7 ps; power 45.5/43.1/11.7 and 50.4/47.6/11.7 mW; four groups in turn 274 and 265
+ci_clone_97,2026-12-25,520b8de,.ci/run (clean clone; empty HOME),,,,,,,exit 0 in 14.2 min
